@@ -1,0 +1,560 @@
+Meteor-head echo detector: interface specification
+===================================================
+
+The detector correlates each radar pulse against Doppler-shifted copies of
+the transmitted binary-phase code, integrates two pulses coherently, detects
+echoes above a threshold scaled by a noise-floor estimate, and follows them
+as tracks. This document gives everything that can be seen at the ports and
+registers, with the numbers that a testbench needs. The block structure,
+floorplan and clocking are in the design plan.
+
+The release has ``LANES`` = 8, so there are 16 Doppler bins (``bin`` 0 to 15)
+and 256 range gates (``gate`` 0 to 255). A map is the set of 4,096 cells
+(bin, gate) that one pulse pair produces.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 117.5 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assertion
+   * - ``s_data``
+     - in
+     - 24
+     - core_clk
+     - sample, I in [23:12], Q in [11:0], two's complement
+   * - ``s_valid``
+     - in
+     - 1
+     - core_clk
+     - one sample in this cycle
+   * - ``s_start``
+     - in
+     - 1
+     - core_clk
+     - with ``s_valid``, the first sample of a pulse
+   * - ``t_data``
+     - out
+     - 64
+     - core_clk
+     - track report
+   * - ``t_valid``
+     - out
+     - 1
+     - core_clk
+     - a report is on ``t_data``
+   * - ``t_ready``
+     - in
+     - 1
+     - core_clk
+     - the host takes the report
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``core_clk``
+   * - ``presetn``
+     - in
+     - 1
+     -
+     - APB reset, active low, asynchronous assertion
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - APB3 controls
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address; bits [1:0] are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - read data, valid with ``apb_pready`` in a read
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - transfer done, and its error flag
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test control; both low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     -
+     - scan chains 0 to 6 on ``core_clk``, chain 7 on ``pclk``
+
+``scan_out`` is driven low in the RTL and becomes the chain outputs once the
+chains are stitched. In functional use ``scan_en`` and ``test_mode`` are held
+low and ``scan_in`` is ignored.
+
+Sample stream
+-------------
+
+The stream has no back-pressure. A sample is taken in each cycle with
+``s_valid`` high. Samples must be at least 4 cycles apart (the down-converter
+gives one every 58.75 cycles on average at 2 MSPS). ``s_start`` is read only
+with ``s_valid``.
+
+A pulse is 288 samples, numbered 0 to 287. It begins with a sample that has
+``s_start`` high and is complete at its 288th sample. The following rules
+decide what happens to each sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``s_valid`` with ``s_start`` while ``CTRL.ENABLE`` is 0
+     - ignored; no pulse begins
+   * - ``s_valid`` with ``s_start`` while a pulse is being received
+     - the partial pulse is dropped and counted in ``DROPS.PULSES``; a new
+       pulse begins with this sample
+   * - ``s_valid`` with ``s_start`` while the echo-history half that the
+       pulse would use still holds a pulse that is waiting or being
+       processed
+     - overrun: the new pulse is dropped and counted in ``DROPS.PULSES``;
+       its samples are ignored up to the next ``s_start``
+   * - ``s_valid`` without ``s_start`` outside a pulse (after a complete
+       pulse, after a drop, after reset)
+     - ignored
+   * - ``CTRL.ENABLE`` cleared while a pulse is being received
+     - the partial pulse is abandoned and not counted
+   * - a sample that finds two words already waiting to be written
+     - the sample is dropped, ``STATUS.OVERFLOW`` is set, and the sample
+       still counts towards the 288; this only happens when the 4-cycle
+       spacing is broken
+
+The echo history holds two pulses. Pulses take its halves in turn: the half
+changes each time a pulse completes, so a dropped pulse's half is used again
+by the next pulse.
+
+Pulse processing
+----------------
+
+A complete pulse is processed when the bank is free, in pass 0 (bins 0 to 7)
+and then pass 1 (bins 8 to 15), with passes that ``PASS_MASK`` leaves out
+skipped. Pulses are processed in the order in which they completed.
+
+Let ``x[n]`` be sample n of the pulse as a complex number (I + jQ) and
+``L`` = ``CODE_LEN``. For pass p, lane k (bin b = 8p + k) and gate g, the
+correlator sum is
+
+.. code-block:: text
+
+   acc[b][g] = sum over c = 0 .. L-1 of  x[g + c] * w[p][c][k]
+
+with exact complex products (I = xi*wi - xq*wq, Q = xi*wq + xq*wi). The sum
+is exact in 24-bit two's complement; it cannot overflow. ``w[p][c][k]`` is
+the coefficient of lane k for chip c of pass p: for lanes 0 to 3 it is slot k
+of word 32p + c of coefficient memory 0, and for lanes 4 to 7 it is slot
+7 - k of the same word of coefficient memory 1. Slot s of a 64-bit word holds
+the 6-bit I part in bits [16s+5:16s] and the 6-bit Q part in bits
+[16s+13:16s+8]; other bits are not read.
+
+Each component of the sum is then scaled:
+
+.. code-block:: text
+
+   scaled = sat16( floor( (acc + h) / 2^SHIFT ) ),  h = 2^(SHIFT-1), or 0 when SHIFT = 0
+   sat16(v) = min(max(v, -32768), 32767)
+
+This is rounding half-up (towards plus infinity on a tie), applied to I and Q
+separately. Lanes that ``LANE_MASK`` leaves out produce no result, and their
+bins are not stored, detected or counted.
+
+Pulse pairs
+-----------
+
+Pulses are integrated in pairs. A pulse is the first of a pair unless a first
+pulse is waiting, in which case it is the second. The pairing restarts, so the
+next pulse is a first pulse, on any of these events:
+
+* a pulse is dropped (short or overrun);
+* ``CTRL.ENABLE`` is cleared;
+* a core reset;
+* the second pulse's ``s_start`` comes more than ``PAIR_GAP`` x 16 core cycles
+  after the first pulse's ``s_start``; the late pulse then becomes a new first
+  pulse.
+
+When a first pulse starts processing, ``LANE_MASK``, ``PASS_MASK``,
+``THRESH_SCALE`` and the track parameters (``GATE_WIN``, ``BIN_WIN``,
+``CONFIRM_HITS``, ``DROP_MISSES``) are copied into shadow registers, and both
+pulses of the pair use the copy. A write to these fields during a pair takes
+effect from the next pair. A write in the same cycle as the copy also takes
+effect from the next pair.
+
+The first pulse stores its scaled sums for every enabled cell. The second
+pulse rotates each of its scaled sums by the bin's phasor and adds the stored
+sum:
+
+.. code-block:: text
+
+   ri = xi*pi - xq*pq        rq = xi*pq + xq*pi      (phasor b: pi + j pq)
+   rot = sat16( floor( (r + 256) / 512 ) )           for ri and rq alike
+   total = sat16( stored + rot )                     for I and Q alike
+
+The phasor has 10-bit two's complement parts with 9 fraction bits, so the
+phasor 511 + j0 is the nearest to 1. The totals go to the detector and are
+not stored. The stored sums of an unfinished pair are never added to a pulse
+of another pair.
+
+Detection
+---------
+
+For every enabled cell of the second pulse the detector forms
+P = I^2 + Q^2 of the total (32 bits, unsigned) and compares it against the
+threshold of the map:
+
+.. code-block:: text
+
+   T = floor( N * THRESH_SCALE / 16 )          N: the noise floor for this map
+   detection  if  P > T
+
+The noise floor follows the clipped mean cell power of the previous map:
+
+.. code-block:: text
+
+   S = sum over the map's enabled cells of min(P, T)
+   C = number of enabled cells (256 per enabled bin)
+   N_next = max( ceil(S / C), NF_INIT )
+
+The first map after a core reset, after ``CTRL.ENABLE`` is set, and the first
+map whose shadow ``LANE_MASK`` or ``PASS_MASK`` differs from the previous
+map's use N = ``NF_INIT``. Because N never falls below ``NF_INIT`` and
+``THRESH_SCALE`` is at least 32 (T at least 2N), the floor recovers from a
+quiet map. ``NOISE_FLOOR`` reads the N that the next map will use, and
+``DETECT_COUNT`` the number of detections in the last complete map.
+
+Detections leave the detector in processing order: pass 0 before pass 1,
+gate 0 to 255 within a pass, and within a gate the bins 8p + 3, 7, 2, 6, 1, 5,
+0, 4 (lanes left out are skipped). Maps are numbered from 0 after a core
+reset; a map's number is the count of maps completed before it, modulo 4,096.
+
+Tracks
+------
+
+The track unit holds up to 64 tracks (``track`` 0 to 63). Each has a valid
+flag, a confirmed flag, a hit flag for the current map, and in the track
+memory its counts, position, rate, first detection and the strongest
+detection of its last hit map. A core reset clears every flag, so no track
+outlives it. ``CTRL.ENABLE`` does not affect tracks.
+
+Detections enter a 16-entry FIFO. A detection that finds the FIFO full is
+dropped and counted in ``DROPS.DETECTIONS``. The unit takes each detection in
+order and compares it with every valid track at once:
+
+* it joins the lowest-numbered valid track for which
+  |gate - (pos + rate)| <= ``GATE_WIN`` and |bin - track bin| <= ``BIN_WIN``;
+* if the track has no hit in this map, the detection becomes its hit;
+  otherwise it replaces the hit only if its power is strictly greater;
+* a detection that joins no track opens the lowest-numbered free track, with
+  pos = gate, rate = 0, bin = bin and no hits; that detection is its hit and
+  its first detection;
+* a detection that joins no track when all 64 are valid is dropped and
+  counted in ``DROPS.DETECTIONS``.
+
+After the last detection of a map has been taken, and before any detection
+of a later map, the unit sweeps every valid track in order 0 to 63, once per
+map, whatever happens at the track port. For a track with a hit (gate gh,
+bin bh, power ph):
+
+* rate = gh - pos if the track had a hit before, else 0, clamped to
+  -128..127; pos = gh; bin = bh; hits = min(hits + 1, 255); misses = 0;
+* if the track is not confirmed and hits reaches ``CONFIRM_HITS``, it is
+  confirmed and a *confirm* report is sent; a confirmed track that was
+  already confirmed sends a *hit* report.
+
+For a track without a hit: pos = pos + rate (clamped to -512..511),
+misses = misses + 1, and when misses reaches ``DROP_MISSES`` the track is
+closed (its valid and confirmed flags clear). Closing a confirmed track sends
+a *close* report. The hit flags then clear for the next map.
+
+When the track port is held, the report queue fills and the unit waits;
+reports are never dropped. Maps that complete meanwhile are swept later, each
+on its own and in order, so every map counts once for every track. The
+association and sweep of a map use the shadow track parameters that are
+current when the unit starts that map; without a hold on the track port these
+are the ones copied at the start of that map's pair.
+
+Track report
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:58]
+     - track number
+   * - [57:56]
+     - kind: 1 confirm, 2 hit, 3 close
+   * - [55:44]
+     - map number
+   * - [43:36]
+     - gate of the hit (for close: of the track's last hit)
+   * - [35:32]
+     - bin of the hit (for close: of the track's last hit)
+   * - [31:0]
+     - power P of the hit (for close: of the track's last hit)
+
+Reports leave in sweep order. ``t_valid`` stays high, and ``t_data`` stable,
+until ``t_ready`` is seen high on a rising edge of ``core_clk``.
+
+Track memory words
+~~~~~~~~~~~~~~~~~~
+
+Track t has words 4t to 4t + 3 of the track memory; the track window reads
+them. Unused bits read 0 once a word has been written. Words of a track that
+has never been valid hold whatever the memory holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - contents
+   * - 4t + 0
+     - [7:0] hits, [15:8] consecutive misses, [27:16] map of the last hit
+   * - 4t + 1
+     - [9:0] pos (two's complement), [19:16] bin, [31:24] rate (two's
+       complement)
+   * - 4t + 2
+     - first detection: [7:0] gate, [11:8] bin, [27:16] map, [63:32] power
+   * - 4t + 3
+     - hit of the last hit map: [7:0] gate, [11:8] bin, [27:16] map,
+       [63:32] power
+
+APB
+---
+
+The slave follows APB3: a setup cycle with ``apb_psel`` high and
+``apb_penable`` low, then access cycles with ``apb_penable`` high until
+``apb_pready`` is high. ``apb_pready`` stays low until the access has been
+carried out in the core domain, which takes about 8 ``pclk`` cycles for a
+register and longer for a window access that waits for its memory.
+``apb_prdata`` is 0 in writes and in reads that end with ``apb_pslverr``.
+
+An access ends with ``apb_pslverr`` high, and changes nothing, when:
+
+* the address is not in the map below, or a read-only location is written;
+* a field is out of range (the register's table gives the range);
+* a protected location is written, or a coefficient-window location is read,
+  while the detector is not disabled;
+* the core domain is in reset.
+
+The detector is disabled when ``CTRL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0.
+Clearing ``CTRL.ENABLE`` lets a pulse that is complete or in processing
+finish, including its detection; ``STATUS.BUSY`` shows when it has.
+
+Register map
+~~~~~~~~~~~~
+
+Every register is read and written as a whole word. Reserved bits read 0 and
+are ignored on writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields (reset value)
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - [0] ``ENABLE`` (0); [15:8] ``LANE_MASK`` (0xFF, not 0);
+       [17:16] ``PASS_MASK`` (3, not 0)
+   * - 0x004
+     - ``CODE``
+     - RW, protected
+     - [5:0] ``CODE_LEN`` (32, 8 to 32); [11:8] ``SHIFT`` (0, 0 to 8)
+   * - 0x008
+     - ``THRESH``
+     - RW
+     - [11:0] ``THRESH_SCALE`` (160, 32 to 4095)
+   * - 0x00C
+     - ``NF_INIT``
+     - RW
+     - [31:0] ``NF_INIT`` (1024, not 0)
+   * - 0x010
+     - ``TRACK_CFG``
+     - RW
+     - [7:0] ``GATE_WIN`` (2); [11:8] ``BIN_WIN`` (1);
+       [15:12] ``CONFIRM_HITS`` (3, not 0); [19:16] ``DROP_MISSES`` (3, not 0)
+   * - 0x014
+     - ``PAIR_GAP``
+     - RW
+     - [15:0] ``PAIR_GAP`` (1600, not 0), in units of 16 core cycles
+   * - 0x020
+     - ``STATUS``
+     - RW
+     - [0] ``BUSY`` (RO); [1] ``OVERFLOW`` (sticky, write 1 to clear);
+       [2] ``PAIR_PENDING`` (RO, a first pulse is waiting);
+       [3] ``TRACK_BUSY`` (RO, the track unit has work)
+   * - 0x024
+     - ``COUNTS``
+     - RO
+     - [15:0] pulses processed; [31:16] maps completed
+   * - 0x028
+     - ``DROPS``
+     - RO
+     - [15:0] ``PULSES`` dropped; [31:16] ``DETECTIONS`` dropped
+   * - 0x02C
+     - ``NOISE_FLOOR``
+     - RO
+     - [31:0] N for the next map
+   * - 0x030
+     - ``DETECT_COUNT``
+     - RO
+     - [15:0] detections in the last complete map
+   * - 0x034
+     - ``PULSE_CYCLES``
+     - RO
+     - [15:0] cycles of the last processed pulse; [31:16] the largest since
+       reset (both saturate at 65,535)
+   * - 0x038, 0x03C
+     - ``TRACK_VALID``
+     - RO
+     - valid flags of tracks 0 to 31, 32 to 63
+   * - 0x040, 0x044
+     - ``TRACK_CONF``
+     - RO
+     - confirmed flags of tracks 0 to 31, 32 to 63
+   * - 0x080 + 4b
+     - ``PHASOR[b]``, b = 0 to 15
+     - RW, protected
+     - [9:0] pi (511); [25:16] pq (0)
+   * - 0x400 to 0x7FC
+     - coefficient window
+     - RW, protected, open only while disabled
+     - bit 9 selects memory 0 or 1, bits [8:3] the word, bit 2 the half
+       ([31:0] or [63:32])
+   * - 0x800 to 0xFFC
+     - track window
+     - RO
+     - bits [10:3] the word (track = [10:5]), bit 2 the half
+
+All counters wrap at 16 bits and are cleared by a core reset.
+``PULSE_CYCLES`` counts the core cycles from the cycle in which a pulse's
+last sample is written to the echo history to the cycle of the integrator's
+last write or output for that pulse. With ``CODE_LEN`` = 32, both passes and
+a pulse every 200 us it must stay at or below 23,500.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - shadow registers
+     - a write to a shadowed field in the cycle of the copy
+     - the copy takes the old value; the write applies from the next pair
+   * - coefficient memories
+     - window access and pulse processing
+     - cannot meet: the window is closed unless disabled
+   * - track memory
+     - track-table read and the track unit's work
+     - the read waits for a cycle in which the unit leaves the memory free;
+       whether it sees a word before or after an update that is in progress
+       is free
+   * - echo history
+     - sample write and bank read
+     - the write waits in a two-word buffer for a free cycle; no sample is
+       lost at the specified spacing
+   * - integration memories
+     - first-pulse write and second-pulse read
+     - cannot meet: the pulses of a pair run one after the other
+   * - ``STATUS.OVERFLOW``
+     - a new overflow and a write of 1 in one cycle
+     - the bit stays set
+   * - counters
+     - an event and a core reset
+     - the reset wins
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Memory contents survive both resets.
+
+``core_rst_n`` returns every core register to its reset value: configuration,
+counters, pairing, pipelines, ingest, the noise floor (the next map uses
+``NF_INIT``) and the track flags. A pulse being received or processed is
+lost. Samples are ignored until the core leaves reset, two ``core_clk``
+rising edges after ``core_rst_n`` rises; the first sample that can begin a
+pulse is the one on the third edge. While the core is in reset,
+``t_valid`` is low and every APB access ends with ``apb_pslverr`` high, as
+soon as the APB side has seen the reset (two ``pclk`` edges).
+
+``presetn`` resets the APB slave. An access in progress ends with no
+response, and ``apb_pready`` is low while ``presetn`` is low. An access that
+the core had already accepted may still complete in the core, so a write can
+take effect. After ``presetn`` rises the slave starts no new access in the
+core until the core has finished the old one; a new access then waits with
+``apb_pready`` low, and always gets its own data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what the length covers
+   * - ``core_rst_n``
+     - 8 ``pclk`` periods and 4 ``core_clk`` periods (160 ns at the nominal
+       clocks)
+     - the APB side sees the reset and withdraws its request before the core
+       can accept it again
+   * - ``presetn``
+     - 4 ``pclk`` periods and 4 ``core_clk`` periods
+     - both stages of the APB reset synchronizer, and the request seen low
+       by the core
+
+Both resets may be asserted together, in any order and in any cycle of an
+APB transfer.
+
+Power states
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - definition
+     - standard-cell power limit
+   * - full load
+     - every lane, both passes, ``CODE_LEN`` = 32, a pulse every 200 us
+     - reference
+   * - partial load
+     - ``PASS_MASK`` = 1, otherwise as full load
+     - at most 60% of full load
+   * - idle
+     - clocks running, ``CTRL.ENABLE`` = 1, no samples
+     - at most 15% of full load
