@@ -1,0 +1,146 @@
+# mhd: synthesis and the physical flow
+
+MHD_ROOT := $(abspath .)
+FLOW_BUILD ?= build/flow
+B := $(MHD_ROOT)/$(FLOW_BUILD)
+K := $(B)/keys
+THREADS ?= 4
+LANES ?= -
+CELL_AREA ?=
+PYTHON ?= python3
+export PYTHONDONTWRITEBYTECODE = 1
+
+include tools/tools.mk
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+
+FLOW_VARIANT := base
+RESULTS := $(B)/orfs/results/ihp-sg13g2/mhd/$(FLOW_VARIANT)
+FLOW = env MHD_ROOT=$(MHD_ROOT) MHD_BUILD=$(B) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(MHD_ROOT)/flow/config.mk WORK_HOME=$(B)/orfs FLOW_VARIANT=$(FLOW_VARIANT) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+.PHONY: synth floorplan place cts route final report-place report-cts ci-checks ci-flow equiv check-floorplan check-floorplan-fails FORCE
+FORCE:
+
+# A stage's key holds a digest of its inputs' content and is rewritten only when that changes,
+# so that a stage is redone when what it reads differs, not when a file is merely touched.
+define key
+$(K)/$(1).key: FORCE $(3)
+	@mkdir -p $(K)
+	@(cat $(2) | sha1sum; echo "$(4)") > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+# Synthesis
+$(eval $(call key,synth,$(RTL_FILES) constraints/func.sdc tools/synth.tcl,,LANES=$(LANES)))
+$(B)/synth/mhd.v: $(K)/synth.key
+	@test -n "$(RTL_FILES)" || (echo "no RTL files: design.json lists none" && false)
+	mkdir -p $(B)/synth
+	$(SYNTH_RUN) $(B)/synth constraints/func.sdc $(LANES) $(RTL_FILES) > $(B)/synth/synth.log 2>&1 \
+		|| (tail -20 $(B)/synth/synth.log && false)
+	$(PYTHON) flow/cell_count.py $(B)/synth/cells.txt | tee $(B)/synth/count.txt
+synth: $(B)/synth/mhd.v
+
+# Floorplan: outline, macros, channels, pins, grid, scan flops
+$(eval $(call key,floorplan,flow/floorplan.py flow/config.mk flow/pdn.tcl flow/pdn_join.tcl flow/scan_swap.tcl flow/tracks.tcl flow/layers.tcl $(B)/synth/mhd.v,$(B)/synth/mhd.v,CELL_AREA=$(CELL_AREA)))
+$(B)/floorplan.done: $(K)/floorplan.key
+	mkdir -p $(B)/floorplan $(RESULTS)
+	$(PYTHON) flow/floorplan.py --netlist $(B)/synth/mhd.v $(foreach f,$(LEFS),--lef $(f)) \
+		$(if $(CELL_AREA),--cell-area $(CELL_AREA)) --tcl $(B)/floorplan/floorplan.tcl \
+		--mk $(B)/floorplan/floorplan.mk --json $(B)/floorplan/plan.json | tee $(B)/floorplan/plan.txt
+	cp $(B)/synth/mhd.v $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+	touch $@
+floorplan: $(B)/floorplan.done
+
+# Placement, with the scan chains stitched after global placement, then setup repair
+# The repaired database replaces the flow's 3_place.odb, so that the clock tree starts from it.
+$(eval $(call key,place,flow/scan_stitch.tcl flow/dont_use.tcl flow/config.mk $(RESULTS)/2_floorplan.odb,$(B)/floorplan.done))
+$(B)/place.done: $(K)/place.key
+	$(FLOW) do-place
+	$(FLOW) do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	touch $@
+place: $(B)/place.done
+
+# Clock tree
+$(eval $(call key,cts,flow/post_cts.tcl flow/config.mk constraints/func.sdc $(RESULTS)/3_place.odb,$(B)/place.done))
+$(B)/cts.done: $(K)/cts.key
+	$(FLOW) do-cts
+	touch $@
+cts: $(B)/cts.done
+
+# Routing
+$(eval $(call key,route,flow/route_layers.tcl flow/config.mk $(RESULTS)/4_cts.odb,$(B)/cts.done))
+$(B)/route.done: $(K)/route.key
+	$(FLOW) do-route
+	touch $@
+route: $(B)/route.done
+
+# Final database and GDS
+$(B)/final.done: $(B)/route.done
+	$(FLOW) do-finish
+	touch $@
+final: $(B)/final.done
+
+# Placement timing at the slow corner, and its failing endpoints by unit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+report-place: $(B)/place.done
+	mkdir -p $(B)/reports/place
+	STAGE_DB=$(RESULTS)/3_place.odb STAGE_SDC=$(RESULTS)/3_place.sdc REPORT_DIR=$(B)/reports/place \
+		SLOW_LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(PNR_EXE) -exit flow/report_timing.tcl > $(B)/reports/place.log 2>&1 || (tail $(B)/reports/place.log && false)
+	grep "^wns" $(B)/reports/place.log
+	$(PYTHON) flow/triage.py $(B)/reports/place | tee $(B)/reports/place/triage.txt
+
+# Timing and clock insertion after the tree
+report-cts: $(B)/cts.done
+	mkdir -p $(B)/reports/cts
+	STAGE_DB=$(RESULTS)/4_cts.odb STAGE_SDC=$(RESULTS)/4_cts.sdc REPORT_DIR=$(B)/reports/cts \
+		SLOW_LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(PNR_EXE) -exit flow/report_timing.tcl > $(B)/reports/cts.log 2>&1 || (tail $(B)/reports/cts.log && false)
+	STAGE_DB=$(RESULTS)/4_cts.odb STAGE_SDC=$(RESULTS)/4_cts.sdc SLOW_LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(PNR_EXE) -exit flow/clock_report.tcl > $(B)/reports/cts_clock.log 2>&1 || (tail $(B)/reports/cts_clock.log && false)
+	grep "^wns" $(B)/reports/cts.log
+	grep "^clock\|^macro\|^gate" $(B)/reports/cts_clock.log | tee $(B)/reports/cts/clock.txt
+	$(PYTHON) flow/triage.py $(B)/reports/cts | tee $(B)/reports/cts/triage.txt
+
+# The placed DEF, for the early sign-off run
+$(B)/placed.def: $(B)/place.done
+	PNR_DB=$(RESULTS)/3_place.odb PNR_DEF=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(B)/placed_def.log 2>&1 \
+		|| (tail $(B)/placed_def.log && false)
+
+# Checks of the placed design against the floorplan and scan targets
+check-floorplan: $(B)/placed.def
+	$(PYTHON) flow/check_floorplan.py --def $(B)/placed.def --plan $(B)/floorplan/plan.json \
+		--config flow/config.mk $(foreach f,$(LEFS),--lef $(f)) --report $(B)/check_floorplan.txt
+
+check-floorplan-fails:
+	@if $(PYTHON) flow/check_floorplan.py --def tests/cases/bad_floorplan.def --plan tests/cases/bad_plan.json \
+		--config flow/config.mk $(foreach f,$(LEFS),--lef $(f)) --report /tmp/mhd_bad_floorplan.txt; then \
+		echo "check_floorplan passed a known bad floorplan"; false; \
+	else echo "check_floorplan failed the known bad floorplan, as it must"; fi
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(B)/place.done
+	$(MAKE) -f tools/equiv.mk MHD_ROOT=$(MHD_ROOT) B=$(B) RESULTS=$(RESULTS) RTL_FILES="$(RTL_FILES)"
+
+ci-checks: $(B)/place.done
+	STAGE_DB=$(RESULTS)/3_place.odb SLOW_LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		MHD_FUNC_SDC=$(MHD_ROOT)/constraints/func.sdc MHD_SCAN_EN_FREE=1 \
+		$(PNR_EXE) -exit flow/ci_checks.tcl > $(B)/ci_checks.log 2>&1; true
+	$(PYTHON) flow/ci_checks.py $(B)/ci_checks.log
+
+# The CI subset: synthesis to placement, checked, proved equal to the RTL, and the placed DEF
+ci-flow: $(B)/place.done $(B)/placed.def
+	$(MAKE) ci-checks
+	$(MAKE) check-floorplan
+	$(MAKE) equiv
+	@echo "placed DEF for the early sign-off run: $(FLOW_BUILD)/placed.def"
