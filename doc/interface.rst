@@ -8,9 +8,11 @@ as tracks. This document gives everything that can be seen at the ports and
 registers, with the numbers that a testbench needs. The block structure,
 floorplan and clocking are in the design plan.
 
-The release has ``LANES`` = 8, so there are 16 Doppler bins (``bin`` 0 to 15)
-and 256 range gates (``gate`` 0 to 255). A map is the set of 4,096 cells
-(bin, gate) that one pulse pair produces.
+The release has ``LANES`` = 7, the lane count that came nearest the planned
+size at first synthesis. Lane k (0 to 6) of pass p (0 or 1) gives Doppler bin
+b = 8p + k, so the 14 bins are 0 to 6 and 8 to 14; bins 7 and 15 do not
+exist. There are 256 range gates (``gate`` 0 to 255). A map is the set of
+3,584 cells (bin, gate) that one pulse pair produces.
 
 Ports
 -----
@@ -157,8 +159,8 @@ by the next pulse.
 Pulse processing
 ----------------
 
-A complete pulse is processed when the bank is free, in pass 0 (bins 0 to 7)
-and then pass 1 (bins 8 to 15), with passes that ``PASS_MASK`` leaves out
+A complete pulse is processed when the bank is free, in pass 0 (bins 0 to 6)
+and then pass 1 (bins 8 to 14), with passes that ``PASS_MASK`` leaves out
 skipped. Pulses are processed in the order in which they completed.
 
 Let ``x[n]`` be sample n of the pulse as a complex number (I + jQ) and
@@ -172,8 +174,9 @@ correlator sum is
 with exact complex products (I = xi*wi - xq*wq, Q = xi*wq + xq*wi). The sum
 is exact in 24-bit two's complement; it cannot overflow. ``w[p][c][k]`` is
 the coefficient of lane k for chip c of pass p: for lanes 0 to 3 it is slot k
-of word 32p + c of coefficient memory 0, and for lanes 4 to 7 it is slot
-7 - k of the same word of coefficient memory 1. Slot s of a 64-bit word holds
+of word 32p + c of coefficient memory 0, and for lanes 4 to 6 it is slot
+7 - k of the same word of coefficient memory 1 (slot 0 of memory 1 is not
+read). Slot s of a 64-bit word holds
 the 6-bit I part in bits [16s+5:16s] and the 6-bit Q part in bits
 [16s+13:16s+8]; other bits are not read.
 
@@ -192,7 +195,8 @@ Pulse pairs
 -----------
 
 Pulses are integrated in pairs. A pulse is the first of a pair unless a first
-pulse is waiting, in which case it is the second. The pairing restarts, so the
+pulse is waiting, in which case it is the second. The role is decided when the
+pulse completes; an event after that affects only later pulses. The pairing restarts, so the
 next pulse is a first pulse, on any of these events:
 
 * a pulse is dropped (short or overrun);
@@ -248,12 +252,14 @@ The first map after a core reset, after ``CTRL.ENABLE`` is set, and the first
 map whose shadow ``LANE_MASK`` or ``PASS_MASK`` differs from the previous
 map's use N = ``NF_INIT``. Because N never falls below ``NF_INIT`` and
 ``THRESH_SCALE`` is at least 32 (T at least 2N), the floor recovers from a
-quiet map. ``NOISE_FLOOR`` reads the N that the next map will use, and
+quiet map. ``NOISE_FLOOR`` reads the N of the map in progress, and between
+maps, once the divide has finished, the N that the next map will use;
 ``DETECT_COUNT`` the number of detections in the last complete map.
 
 Detections leave the detector in processing order: pass 0 before pass 1,
-gate 0 to 255 within a pass, and within a gate the bins 8p + 3, 7, 2, 6, 1, 5,
-0, 4 (lanes left out are skipped). Maps are numbered from 0 after a core
+gate 0 to 255 within a pass, and within a gate the bins 8p + 3, 6, 2, 5, 1, 4, 0
+(lanes left out are skipped). This is the order in which the drain brings the
+lanes' sums to the spine. Maps are numbered from 0 after a core
 reset; a map's number is the count of maps completed before it, modulo 4,096.
 
 Tracks
@@ -387,7 +393,8 @@ are ignored on writes.
    * - 0x000
      - ``CTRL``
      - RW
-     - [0] ``ENABLE`` (0); [15:8] ``LANE_MASK`` (0xFF, not 0);
+     - [0] ``ENABLE`` (0); [15:8] ``LANE_MASK`` (0x7F; bit 7 reads 0; at
+       least one of bits 8 to 14 set);
        [17:16] ``PASS_MASK`` (3, not 0)
    * - 0x004
      - ``CODE``
@@ -448,7 +455,8 @@ are ignored on writes.
    * - 0x080 + 4b
      - ``PHASOR[b]``, b = 0 to 15
      - RW, protected
-     - [9:0] pi (511); [25:16] pq (0)
+     - [9:0] pi (511); [25:16] pq (0); ``PHASOR[7]`` and ``PHASOR[15]``
+       belong to no bin
    * - 0x400 to 0x7FC
      - coefficient window
      - RW, protected, open only while disabled
@@ -512,7 +520,10 @@ lost. Samples are ignored until the core leaves reset, two ``core_clk``
 rising edges after ``core_rst_n`` rises; the first sample that can begin a
 pulse is the one on the third edge. While the core is in reset,
 ``t_valid`` is low and every APB access ends with ``apb_pslverr`` high, as
-soon as the APB side has seen the reset (two ``pclk`` edges).
+soon as the APB side has seen the reset (two ``pclk`` edges). An access whose
+setup cycle falls within 3 ``pclk`` cycles after ``core_rst_n`` rises may
+either end with ``apb_pslverr`` or be carried out, depending on where the
+synchronizers resolve; later ones are carried out.
 
 ``presetn`` resets the APB slave. An access in progress ends with no
 response, and ``apb_pready`` is low while ``presetn`` is low. An access that

@@ -3,7 +3,7 @@ Meteor-head echo detector: design plan
 
 The detector is one flat block, ``mhd``, in IHP SG13G2. It takes beam-summed
 baseband samples from the down-converter, correlates each pulse against
-Doppler-shifted copies of the transmitted phase code in a bank of eight
+Doppler-shifted copies of the transmitted phase code in a bank of seven
 complex multiply-accumulate lanes, integrates two pulses coherently, detects
 echoes against a noise-scaled threshold and follows them as tracks. All
 signal processing runs on ``core_clk`` at 117.5 MHz (8.51 ns). Configuration
@@ -21,7 +21,7 @@ A pulse moves through the block in this order.
 2. When the pulse is complete and the bank is free, the sequencer replays it
    into the replica bank. Every lane gets the same sample and its own
    coefficient from ``u_coef0`` or ``u_coef1`` and accumulates over the code.
-3. Each finished gate leaves the bank as eight lane sums. The drain shifts
+3. Each finished gate leaves the bank as seven lane sums. The drain shifts
    them to the spine, where the scaler takes one a cycle.
 4. The first pulse of a pair stores its scaled sums in the integration banks
    (``u_int0`` to ``u_int3``). The second pulse rotates its sums by the bin's
@@ -55,10 +55,10 @@ Units
      - echo port arbitration, sample select, broadcast register
      - free
      - 400
-   * - ``mhd_lane`` x 8
+   * - ``mhd_lane`` x 7
      - stages S0 to S3 and the hold register
      - bank gate and lane enables
-     - 8 x 2,200
+     - 7 x 2,200
    * - ``mhd_drain``, ``mhd_scale``
      - drain chains, shift, round and saturate
      - bank gate
@@ -78,14 +78,20 @@ Units
    * - ``mhd_track``
      - detection FIFO, parallel association, sweep, report queue, track port
      - track gate
-     - 3,500
+     - 9,000
    * - ``mhd_apb``, ``mhd_regs``
      - APB3 slave, crossing, register file, phasors
      - ``pclk``, free
      - 1,500
 
-The cell count at first synthesis sets ``LANES`` within 6 to 8; the count
-and the choice are recorded in the run table.
+The cell count at first synthesis set ``LANES`` within 6 to 8 to the value
+nearest the planned 32,000 logic cells (buffers and ties left out): 29,632
+at 6, 31,365 at 7 and 33,112 at 8, so ``LANES`` = 7. Lanes 0 to 3 sit in the
+west half of band L and lanes 4 to 6 in the east half; lane 7 is not built,
+and bins 7 and 15 do not exist. The track unit came out at about 9,000 cells
+against the 2,700 first planned, because its FIFO (16 x 56 bits) and the
+per-track predictions (64 x 14 bits) that parallel association needs are
+flip-flops.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -130,7 +136,7 @@ Memories
      - two pulses of 288 samples, two samples a word
    * - ``u_coef0``, ``u_coef1``
      - 64 x 64
-     - coefficients of lanes 0 to 3 and 7 to 4, address pass x 32 + chip
+     - coefficients of lanes 0 to 3 and 6 to 4, address pass x 32 + chip
    * - ``u_int0`` to ``u_int3``
      - 512 x 64
      - stored first-pulse sums, bank bin[1:0], address {bin[3], gate}, half
@@ -165,8 +171,8 @@ use the free cycles. A word arrives every 8 cycles at the fastest permitted
 sample spacing, so the two-word write buffer never overflows in specified
 use.
 
-The drain moves eight sums to the spine in eight cycles, one per cycle, in
-lane order 3, 7, 2, 6, 1, 5, 0, 4. Since a gate lasts at least 8 cycles, it
+The drain moves seven sums to the spine in seven cycles, one per cycle, in
+lane order 3, 6, 2, 5, 1, 4, 0. Since a gate lasts at least 8 cycles, it
 is empty before the next gate ends. Rotator, integrator and detector take
 one sum per cycle.
 
@@ -174,7 +180,7 @@ The track unit compares a detection with all 64 tracks in one cycle,
 because each track's predicted gate and bin are held in flip-flops beside
 its flags. The strongest-hit update is a read, compare and write on
 ``u_track``, so the unit takes a detection every 4 cycles or better, which
-keeps pace with a strong echo over all eight lanes at 32 chips. Sweeps run
+keeps pace with a strong echo over all seven lanes at 32 chips. Sweeps run
 once per map, in map order, after the map's last detection.
 
 Clocks and resets

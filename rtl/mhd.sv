@@ -1,6 +1,6 @@
 // Meteor-head echo detector
 module mhd #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -4,7 +4,7 @@
 // and the spine takes the two heads in turn, so the sums leave in lane order 3, 7, 2, 6, 1, 5,
 // 0, 4. Eight slots follow every load, and a slot whose lane is off carries no sum.
 module mhd_drain #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

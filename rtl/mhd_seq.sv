@@ -3,7 +3,7 @@
 // echo and coefficient reads and the lane, drain and detector controls. It also serves the
 // coefficient window, measures each pulse and drives the four root clock-gate enables.
 module mhd_seq #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   input  logic             clk,
   input  logic             rst_n,
