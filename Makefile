@@ -6,7 +6,6 @@ B := $(MHD_ROOT)/$(FLOW_BUILD)
 K := $(B)/keys
 THREADS ?= 4
 LANES ?= -
-CELL_AREA ?=
 PYTHON ?= python3
 export PYTHONDONTWRITEBYTECODE = 1
 
@@ -46,11 +45,11 @@ $(B)/synth/mhd.v: $(K)/synth.key
 synth: $(B)/synth/mhd.v
 
 # Floorplan: outline, macros, channels, pins, grid, scan flops
-$(eval $(call key,floorplan,flow/floorplan.py flow/config.mk flow/pdn.tcl flow/pdn_join.tcl flow/scan_swap.tcl flow/tracks.tcl flow/layers.tcl $(B)/synth/mhd.v,$(B)/synth/mhd.v,CELL_AREA=$(CELL_AREA)))
+$(eval $(call key,floorplan,flow/floorplan.py flow/config.mk flow/pdn.tcl flow/pdn_join.tcl flow/scan_swap.tcl flow/tracks.tcl flow/layers.tcl $(B)/synth/mhd.v,$(B)/synth/mhd.v))
 $(B)/floorplan.done: $(K)/floorplan.key
 	mkdir -p $(B)/floorplan $(RESULTS)
 	$(PYTHON) flow/floorplan.py --netlist $(B)/synth/mhd.v $(foreach f,$(LEFS),--lef $(f)) \
-		$(if $(CELL_AREA),--cell-area $(CELL_AREA)) --tcl $(B)/floorplan/floorplan.tcl \
+		--tcl $(B)/floorplan/floorplan.tcl \
 		--mk $(B)/floorplan/floorplan.mk --json $(B)/floorplan/plan.json | tee $(B)/floorplan/plan.txt
 	cp $(B)/synth/mhd.v $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
@@ -130,7 +129,7 @@ check-floorplan-fails:
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(B)/place.done
-	$(MAKE) -f tools/equiv.mk MHD_ROOT=$(MHD_ROOT) B=$(B) RESULTS=$(RESULTS) RTL_FILES="$(RTL_FILES)"
+	$(MAKE) -f tools/equiv.mk MHD_ROOT=$(MHD_ROOT) B=$(B) RESULTS=$(RESULTS) RTL_FILES="$(RTL_FILES)" LANES=$(LANES)
 
 ci-checks: $(B)/place.done
 	STAGE_DB=$(RESULTS)/3_place.odb SLOW_LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -144,3 +143,32 @@ ci-flow: $(B)/place.done $(B)/placed.def
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
 	@echo "placed DEF for the early sign-off run: $(FLOW_BUILD)/placed.def"
+
+# Landing checks (the README's test command)
+.PHONY: ci
+ci:
+	bash tests/ci.sh
+
+# Testbench on the RTL, every run, outside the sign-off command
+BENCH_BUILD ?= $(MHD_ROOT)/build/bench
+SIM_MODELS := $(foreach m,512x64 256x64 64x64,$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(m)_c2_bm_bist.v) \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", ":") for r in json.load(open("tb/bench.json"))["plusargs"]))')
+
+.PHONY: cases bench
+cases:
+	$(PYTHON) model/gen_cases.py
+
+$(BENCH_BUILD)/obj/Vmhd_tb: tb/mhd_tb.sv $(RTL_FILES)
+	@mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--top-module mhd_tb -Mdir $(BENCH_BUILD)/obj tb/mhd_tb.sv $(RTL_FILES) $(SIM_MODELS) \
+		> $(BENCH_BUILD)/build.log 2>&1 || (tail -20 $(BENCH_BUILD)/build.log && false)
+
+bench: $(BENCH_BUILD)/obj/Vmhd_tb
+	@status=0; for run in $(BENCH_RUNS); do \
+		args=$$(echo $$run | tr : ' '); log=$(BENCH_BUILD)/$$(echo $$run | tr -c 'a-z0-9=\n' _).log; \
+		$< $$args +period_ns=8.51 > $$log 2>&1; \
+		if grep -q '^BENCH PASS' $$log; then echo "pass  $$args"; else echo "FAIL  $$args, see $$log"; status=1; fi; \
+	done; exit $$status

@@ -1,0 +1,40 @@
+#!/bin/bash
+# The landing checks: the testbench and mutants on the RTL, the flow through global placement with
+# its checks and the equivalence proof, the early sign-off run on the placed design, and the checks
+# that must fail on their known bad inputs. Ends with one line of totals.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+threads=${CI_THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/      /'
+  fi
+}
+
+# A sign-off run passes when it ends on PARTIAL or OPEN with exit 0; FAIL and ERROR exit non-zero.
+signoff_step() {
+  signoff run signoff/mhd.toml -j "$threads" "$@"
+}
+
+step bench signoff_step --only lock,design,bench,mutants --out build/ci/signoff_bench
+step flow make ci-flow THREADS="$threads"
+step early signoff_step --early build/flow/placed.def --out build/ci/signoff_early
+step floorplan_bad_input make check-floorplan-fails
+
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
