@@ -69,7 +69,8 @@
       "+test=masks +seed=6",
       "+test=function +seed=7",
       "+test=codes +seed=8",
-      "+test=tracks +seed=9"
+      "+test=tracks +seed=9",
+      "+test=limits +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

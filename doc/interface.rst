@@ -305,8 +305,13 @@ When the track port is held, the report queue fills and the unit waits;
 reports are never dropped. Maps that complete meanwhile are swept later, each
 on its own and in order, so every map counts once for every track. The
 association and sweep of a map use the shadow track parameters that are
-current when the unit starts that map; without a hold on the track port these
-are the ones copied at the start of that map's pair.
+current when the unit takes the map's first detection, or its sweep if it has
+none. Usually these are the ones copied at the start of that map's pair. They
+are the next pair's when the track port is held, and also when the next pair
+has already started by the time the map's first detection reaches the unit,
+which can only happen when every detection of the map lies in its last few
+gates. A host that changes track parameters between pairs must allow for
+that map taking the new values.
 
 Track report
 ~~~~~~~~~~~~

@@ -640,6 +640,90 @@ def masks_case():
     return case
 
 
+# Boundaries
+
+def limits_case():
+    case = Case('limits', watchdog_us=5000)
+    power_on(case)
+
+    # Every first pulse waits while the pulse before it is processed, so the
+    # next pair's shadow copy is taken before the last detections of a map
+    # reach the track unit. Those still associate under their own map's copy:
+    # (255, 14) must not join the track of (254, 8) although the next pair's
+    # BIN_WIN would let it. The echo at gate 20 opens each map early.
+    case.note(1)
+    scene = Scene(8, 30, 1, 81)
+    scene.target(20.0, 2.0, 60, last=3)
+    scene.target(254.0, 8.0, 60, last=1)
+    scene.target(255.0, 14.0, 60, last=1)
+    scene.target(22.0, 4.0, 60, first=2, last=3)
+    setup(case, scene, tracking=track_cfg(1, 0, 1, 2), thresh=300)
+    case.timebase()
+    case.pulse(scene.pulse(0), 200, 4)
+    case.pulse(scene.pulse(1), 1400, 4)
+    case.at(3000)
+    case.write(TRACK_CFG, track_cfg(2, 15, 2, 3))
+    case.pulse(scene.pulse(2), 5660, 4)
+    case.pulse(scene.pulse(3), 9770, 4)
+    case.settle()
+    case.check_registers()
+    case.check_track_memory()
+    cells = [d[:2] for d, _ in case.model.map_log[0]['detections']]
+    if (255, 14) not in cells or (254, 8) not in cells:
+        raise SceneError(f'limits: map 0 lacks its late detections: {cells}')
+
+    # pulse count past 128: one pass at the shortest sample spacing and a
+    # threshold that nothing reaches, which keeps 130 pulses short
+    case.note(2)
+    quiet = Scene(8, 30, 1, 82)
+    case.write(CTRL, ctrl(0))
+    setup(case, quiet, passes=1, thresh=4095)
+    case.timebase()
+    noise = [quiet.pulse(0), quiet.pulse(1)]
+    for k in range(130):
+        case.pulse(noise[k % 2], 200 + 2200 * k, 4, shared=True)
+    case.settle()
+    case.check_registers()
+
+    # Integrated totals within 20 of both saturation limits. Every lane has
+    # the coefficient 16 on chip 0 alone and every phasor is 511, so gate g
+    # of each bin is 16 x[g] plus the rotated 16 x[g] of the second pulse.
+    case.note(3)
+    rng = np.random.default_rng(83)
+    rotated = {}
+    for x in range(-2048, 2048):
+        rotated.setdefault((16 * x * 511 + 256) >> 9, x)
+    targets = list(range(32760, 32781)) + list(range(-32780, -32759))
+    first = [(0, 0)] * PULSE_SAMPLES
+    second = [(0, 0)] * PULSE_SAMPLES
+    for gate in range(GATES):
+        parts = []
+        for component in range(2):
+            total = targets[(2 * gate + component + gate // 42) % len(targets)]
+            while True:
+                x = int(rng.integers(-2048, 2048))
+                if total - 16 * x in rotated:
+                    parts.append((x, rotated[total - 16 * x]))
+                    break
+        first[gate] = (parts[0][0], parts[1][0])
+        second[gate] = (parts[0][1], parts[1][1])
+    word = [0x00100010, 0x00100010]
+    edges = Scene(8, 30, 0, 84)
+    edges.coefficients = [[list(word) if w % 32 == 0 else [0, 0] for w in range(64)]
+                          for _ in range(2)]
+    edges.phasors = [(511, 0)] * BINS
+    case.write(CTRL, ctrl(0))
+    # T is above every cell's power, so NOISE_FLOOR reads the exact mean
+    # power of the map and DETECT_COUNT stays 0
+    setup(case, edges, thresh=4095, nf_init=1 << 24)
+    case.timebase()
+    case.pulse(first, 200, 4)
+    case.pulse(second, 1500, 4)
+    case.settle()
+    case.check_registers()
+    return case
+
+
 # Resets
 
 def resets_case():
@@ -763,6 +847,19 @@ def resets_case():
             case.read(PAIR_GAP)
             case.read_either(NF_INIT, before, after)
 
+    # presetn in the cycles around the core's accept of a write, so that the
+    # core may complete the write after the bus has moved on to other values
+    dense = np.random.default_rng(73)
+    for edge in (1, 2, 2, 2, 3):
+        for offset in range(500, 20_000, 2_500):
+            offset += int(dense.integers(0, 2_500))
+            before, after = (int(v) for v in dense.integers(1, 1 << 32, 2))
+            case.write(NF_INIT, before)
+            case.arm(APB, edge, offset, apb_ns=80)
+            case.emit(0x01, a=NF_INIT, b=after, d=MAY_BE_CUT)
+            case.released()
+            case.read_either(NF_INIT, before, after)
+
     # and of a coefficient-window write, which waits for its memory
     case.note(8)
     target = COEF_WINDOW | 1 << 9 | 63 << 3
@@ -824,6 +921,7 @@ CASES = {
     'function': function_case,
     'codes': codes_case,
     'tracks': tracks_case,
+    'limits': limits_case,
 }
 
 

@@ -95,6 +95,7 @@ class Case:
         self.bank_free = -10 ** 9
         self.armed = 0
         self.fifo_service = FIFO_SERVICE
+        self.shared_streams = {}
 
     # command stream
 
@@ -219,9 +220,10 @@ class Case:
     # sample stream
 
     def pulse(self, samples, start, spacing=16.0, count=PULSE_SAMPLES, no_start=False,
-              extra=()):
+              extra=(), shared=False):
         """A stream of count samples, the first at cycle start; spacing may be
-        fractional (quarter cycles). Samples past the pulse come from extra."""
+        fractional (quarter cycles). Samples past the pulse come from extra.
+        A shared stream reuses the samples of an earlier one that was equal."""
         if not self.anchored:
             raise SceneError(f'{self.name}: pulse without a timebase')
         quarters = int(round(spacing * 4))
@@ -231,8 +233,13 @@ class Case:
         times = [start + (k * quarters) // 4 for k in range(count)]
         if start < self.stream_end + 4 or start < self.hi + 2:
             raise SceneError(f'{self.name}: stream at {start} overlaps the one before or is late')
-        offset = len(self.samples)
-        self.samples.extend(sample_word(s) for s in stream)
+        words = [sample_word(s) for s in stream]
+        offset = self.shared_streams.get(tuple(words)) if shared else None
+        if offset is None:
+            offset = len(self.samples)
+            self.samples.extend(words)
+            if shared:
+                self.shared_streams[tuple(words)] = offset
         self.emit(OP_PULSE, a=offset, b=start, c=count | no_start << 16, d=quarters)
         self.stream_end = times[-1]
         pulse = Pulse(list(samples[:PULSE_SAMPLES]), start)

@@ -141,6 +141,18 @@ module mhd_tb;
   logic armed;
   longint core_release_cycle;
 
+  // An output is judged in reset only after the time step in which the
+  // reset fell. At time 0 a clock's first edge can come before the reset
+  // has reached the flops, from an all-ones or random start.
+  realtime core_reset_fall = 0.0;
+  realtime apb_reset_fall = 0.0;
+
+  always @(negedge core_rst_n)
+    core_reset_fall = $realtime;
+
+  always @(negedge presetn)
+    apb_reset_fall = $realtime;
+
   initial begin
     core_rst_n = 1'b0;
     presetn = 1'b0;
@@ -207,7 +219,7 @@ module mhd_tb;
   // and a handshake seen there completes at the next rising edge.
   always @(negedge core_clk) begin
     if (!core_rst_n) begin
-      if (t_valid)
+      if (t_valid && $realtime > core_reset_fall)
         fail("t_valid high while the core is in reset");
       last_valid = 1'b0;
     end else begin
@@ -242,7 +254,7 @@ module mhd_tb;
   logic last_write_ok;
 
   always @(negedge pclk) begin
-    if (!presetn && apb_pready)
+    if (!presetn && apb_pready && $realtime > apb_reset_fall)
       fail("apb_pready high while presetn is low");
   end
 
@@ -293,9 +305,22 @@ module mhd_tb;
     #1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
+    apb_pwrite = 1'($urandom);
     apb_paddr = 12'($urandom);
+    apb_pwdata = $urandom;
   endtask
+
+  // Between transfers the address, write data and direction carry noise,
+  // which APB allows. A write cut by presetn that the core still completes
+  // must then use the data it was given, not what the bus shows later.
+  always @(posedge pclk) begin
+    #1;
+    if (!apb_psel) begin
+      apb_pwrite = 1'($urandom);
+      apb_paddr = 12'($urandom);
+      apb_pwdata = $urandom;
+    end
+  end
 
   // Runs one access and checks its response. The expected value comes as
   // two candidates; a plain read passes both the same.

@@ -1,4 +1,4 @@
-// Two flops a chain; the scan enable of chain3_second is tied low, so the shift must fail
+// Two flops a chain, and chain3_second has its scan enable tied low, so the shift check must fail
 module mhd (core_clk, core_rst_n, s_data, s_valid, s_start, t_data, t_valid, t_ready, pclk, presetn,
     apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_prdata, apb_pready, apb_pslverr,
     scan_en, test_mode, scan_in, scan_out);
