@@ -22,7 +22,7 @@ FLOW = env MHD_ROOT=$(MHD_ROOT) MHD_BUILD=$(B) $(MAKE) --no-print-directory -f $
 	DESIGN_CONFIG=$(MHD_ROOT)/flow/config.mk WORK_HOME=$(B)/orfs FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place cts route final report-place report-cts ci-checks ci-flow equiv check-floorplan check-floorplan-fails FORCE
+.PHONY: synth floorplan place cts route final report-place report-cts clock-report clock-report-fails picture signoff ci-checks ci-flow equiv check-floorplan check-floorplan-fails FORCE
 FORCE:
 
 # A stage's key holds a digest of its inputs' content and is rewritten only when that changes,
@@ -45,7 +45,7 @@ $(B)/synth/mhd.v: $(K)/synth.key
 synth: $(B)/synth/mhd.v
 
 # Floorplan: outline, macros, channels, pins, grid, scan flops
-$(eval $(call key,floorplan,flow/floorplan.py flow/config.mk flow/pdn.tcl flow/pdn_join.tcl flow/scan_swap.tcl flow/tracks.tcl flow/layers.tcl $(B)/synth/mhd.v,$(B)/synth/mhd.v))
+$(eval $(call key,floorplan,flow/floorplan.py flow/config.mk flow/cut_rows.tcl flow/pdn.tcl flow/pdn_join.tcl flow/scan_swap.tcl flow/tracks.tcl flow/layers.tcl $(B)/synth/mhd.v,$(B)/synth/mhd.v))
 $(B)/floorplan.done: $(K)/floorplan.key
 	mkdir -p $(B)/floorplan $(RESULTS)
 	$(PYTHON) flow/floorplan.py --netlist $(B)/synth/mhd.v $(foreach f,$(LEFS),--lef $(f)) \
@@ -68,7 +68,7 @@ $(B)/place.done: $(K)/place.key
 place: $(B)/place.done
 
 # Clock tree
-$(eval $(call key,cts,flow/post_cts.tcl flow/config.mk constraints/func.sdc $(RESULTS)/3_place.odb,$(B)/place.done))
+$(eval $(call key,cts,flow/clock_prepare.tcl flow/clock_taps.tcl flow/post_cts.tcl flow/config.mk constraints/func.sdc $(RESULTS)/3_place.odb,$(B)/place.done))
 $(B)/cts.done: $(K)/cts.key
 	$(FLOW) do-cts
 	touch $@
@@ -81,11 +81,24 @@ $(B)/route.done: $(K)/route.key
 	touch $@
 route: $(B)/route.done
 
-# Final database and GDS
+# Final database and GDS, copied to the names that the sign-off configuration reads
 $(B)/final.done: $(B)/route.done
 	$(FLOW) do-finish
+	$(FLOW) do-gds
+	mkdir -p $(B)/final
+	cp $(RESULTS)/6_final.def $(B)/final/mhd.def
+	cp $(RESULTS)/6_final.gds $(B)/final/mhd.gds
+	cp $(RESULTS)/6_final.v $(B)/final/mhd.v
 	touch $@
 final: $(B)/final.done
+
+# Layout picture for the README, drawn by OpenROAD from the final DEF
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(LEFS)
+picture: $(B)/final.done
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(B)/final/mhd.def PICTURE_PNG=$(MHD_ROOT)/doc/layout.png \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(B)/picture.log 2>&1 \
+		|| (tail $(B)/picture.log && false)
+	test -s doc/layout.png
 
 # Placement timing at the slow corner, and its failing endpoints by unit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -105,11 +118,25 @@ report-cts: $(B)/cts.done
 	STAGE_DB=$(RESULTS)/4_cts.odb STAGE_SDC=$(RESULTS)/4_cts.sdc REPORT_DIR=$(B)/reports/cts \
 		SLOW_LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(PNR_EXE) -exit flow/report_timing.tcl > $(B)/reports/cts.log 2>&1 || (tail $(B)/reports/cts.log && false)
-	STAGE_DB=$(RESULTS)/4_cts.odb STAGE_SDC=$(RESULTS)/4_cts.sdc SLOW_LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(PNR_EXE) -exit flow/clock_report.tcl > $(B)/reports/cts_clock.log 2>&1 || (tail $(B)/reports/cts_clock.log && false)
 	grep "^wns" $(B)/reports/cts.log
-	grep "^clock\|^macro\|^gate" $(B)/reports/cts_clock.log | tee $(B)/reports/cts/clock.txt
 	$(PYTHON) flow/triage.py $(B)/reports/cts | tee $(B)/reports/cts/triage.txt
+	$(MAKE) --no-print-directory clock-report
+
+# Clock insertion delay against the specification's limit, and the SRAM clock lead
+INSERTION_LIMIT ?= 2.7
+CLOCK_STAGE ?= 4_cts
+clock-report: $(B)/cts.done
+	mkdir -p $(B)/reports
+	STAGE_DB=$(RESULTS)/$(CLOCK_STAGE).odb STAGE_SDC=$(RESULTS)/$(CLOCK_STAGE).sdc SLOW_LIB_FILES="$(SLOW_LIBS)" \
+		PLATFORM_DIR=$(PLATFORM_DIR) INSERTION_LIMIT=$(INSERTION_LIMIT) \
+		$(PNR_EXE) -exit flow/clock_report.tcl > $(B)/reports/clock_$(CLOCK_STAGE).log 2>&1; status=$$?; \
+		grep "^clock\|^macro\|^gate\|^insertion" $(B)/reports/clock_$(CLOCK_STAGE).log; test $$status -eq 0
+
+# The clock report must fail a limit that no tree can meet
+clock-report-fails:
+	@if $(MAKE) --no-print-directory clock-report INSERTION_LIMIT=1.0; then \
+		echo "the clock report passed a 1.0 ns limit"; false; \
+	else echo "the clock report failed the 1.0 ns limit, as it must"; fi
 
 # The placed DEF, for the early sign-off run
 $(B)/placed.def: $(B)/place.done
@@ -172,3 +199,14 @@ bench: $(BENCH_BUILD)/obj/Vmhd_tb
 		$< $$args +period_ns=8.51 > $$log 2>&1; \
 		if grep -q '^BENCH PASS' $$log; then echo "pass  $$args"; else echo "FAIL  $$args, see $$log"; status=1; fi; \
 	done; exit $$status
+
+# Full sign-off: the layout from a clean build, the sign-off command, then the project's own checks.
+# OWN_CHECKS lists make targets of the project's own scripts (power ratios, scan shift, four-state
+# simulation); each is run after the sign-off command, and every one must pass.
+OWN_CHECKS += clock-report clock-report-fails check-floorplan-fails
+include signoff/own/own.mk
+signoff:
+	$(MAKE) final LANES=$(LANES) THREADS=$(THREADS)
+	signoff run signoff/mhd.toml > $(B)/signoff.log 2>&1; status=$$?; tail -3 $(B)/signoff.log; \
+		for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check LANES=$(LANES) || status=1; done; \
+		test $$status -eq 0

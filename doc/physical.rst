@@ -4,70 +4,75 @@ Physical design of mhd
 This note derives the outline, the bands, the supply grid and the clock tree of the block
 from the synthesized netlist and the kit's views. The scripts that carry it out are
 ``flow/floorplan.py`` (outline, macros, channels, pins), ``flow/pdn.tcl`` with
-``flow/pdn_join.tcl`` (grid), ``flow/scan_swap.tcl`` and ``flow/scan_stitch.tcl`` (scan).
-The tools behind each step are listed in ``tools/README.rst``.
+``flow/pdn_join.tcl`` (grid), ``flow/scan_swap.tcl`` and ``flow/scan_stitch.tcl`` (scan),
+``flow/clock_prepare.tcl`` and ``flow/clock_taps.tcl`` (clock tree), and
+``flow/route_layers.tcl`` (routing). The tools behind each step are listed in
+``tools/README.rst``.
 
 Outline
 -------
 
 The core is sized from the first placed scan netlist at 54% utilization, counting
-standard-cell and macro area over core area, with width over height at 1.3. The floorplan
-script counts every flop at the area of ``sg13g2_sdfrbp_1`` (68.9 um2 against 52.6 for the
-plain flop), since the flow swaps them right after the floorplan.
-
-With the netlist of run place-4 (see ``runs/``) the figures are:
+standard-cell and macro area over core area, with width over height at 1.3. The outline was
+frozen at RTL freeze from run place-5 (``LANES`` 7, clock gates inferred), whose placed DEF
+held 804,792 um2 of standard cells after scan swap, stitching and repair, beside the
+944,671 um2 of the eight SRAM macros.
 
 ================================  ===============
-standard cells, scan flops        868,700 um2
-eight SRAM macros                 944,700 um2
-core at 54%                       3,356,700 um2
-core (width x height)             2,089.4 x 1,606.5 um
+standard cells, placed scan       804,792 um2
+eight SRAM macros                 944,671 um2
+core at 54%                       3,239,746 um2
+core (width x height)             2,052.48 x 1,580.04 um
+die                               2,072.64 x 1,602.72 um
 die margin (x, y)                 10.08, 11.34 um
 ================================  ===============
 
-The margins keep the core on the site grid (0.48 um) and the row grid (3.78 um), so that
-the rows start at the core edge and nothing is lost to snapping. The outline is frozen at
-RTL freeze. Until then it follows the synthesized size on every run.
+The exact width is sqrt(3,239,746 x 1.3) = 2,052.2 um, snapped to 4,276 sites of 0.48 um,
+and the height is 2,052.48 / 1.3 = 1,578.8 um, snapped to 418 rows of 3.78 um. The margins
+keep the core on the site grid and the row grid, so that the rows start at the core edge and
+nothing is lost to snapping. ``flow/floorplan.py`` holds the two core figures as constants,
+and the bands below are still derived from each netlist inside that fixed outline. The
+placed design of run place-6 sits at 0.539 utilization in it.
 
 Rows and bands
 --------------
 
 Every macro is 784.48 um wide with its pins on one long edge, so the macros stand in two
 columns flush with the west and east core edges. The spine between them is
-2,089.4 - 2 x 784.48 = 520.5 um wide. Four macro rows and three bands of logic are stacked
+2,052.48 - 2 x 784.48 = 483.52 um wide. Four macro rows and three bands of logic are stacked
 from north to south:
 
 =====  ======================  =======================  ======================  ==========
 row    west                    spine                    east                    height um
 =====  ======================  =======================  ======================  ==========
 N      ``u_coef0``, pins down  APB                      ``u_coef1``, pins down  64.36
-L      lanes 0 to 3, ingest    broadcast, drain, scale  lanes 7 to 4            417.24
+L      lanes 0 to 3, ingest    broadcast, drain, scale  lanes 7 to 4            394.56
 M1     ``u_echo``, pins up     sequencer, root gates    ``u_track``, pins down  191.34
-D      rotator, detector       clock root               track unit              417.24
+D      rotator, detector       clock root               track unit              409.68
 M2     ``u_int0``, pins down                            ``u_int1``, pins down   191.34
-I      integrator                                                               129.96
+I      integrator                                                               133.74
 S      ``u_int2``, pins up     scan pins                ``u_int3``, pins up     191.34
 =====  ======================  =======================  ======================  ==========
 
 A band spans both columns and the spine. Its height is the area of its units at 65%
 density over the full core width, plus 40 um for each macro pin edge that faces it (two for
 band L, one for band D, two for band I). What is left of the core height after the macros
-(1,606.5 - 638.4 = 968.1 um) is shared out in proportion to that need. Units are found in
+(1,580.04 - 638.38 = 941.66 um) is shared out in proportion to that need. Units are found in
 the flat netlist by the register names of their instances; a gate belongs to the unit of the
 first register whose input cone holds it.
 
-For run place-4 this gives:
+For the netlist of run place-6 (``LANES`` 7) this gives:
 
 ====  ==========  =============  ==========  ======================
 band  cells um2   need um        height um   density after channels
 ====  ==========  =============  ==========  ======================
-L     377,300     358            417.2       0.54
-D     427,800     355            417.2       0.54
-I      39,600     109            130.0       0.38
+L     299,600     305            394.6       0.46
+D     367,200     315            409.7       0.48
+I      31,900     104            133.7       0.29
 ====  ==========  =============  ==========  ======================
 
-The track unit alone is 283,500 um2, twice what band D east can hold by itself, so it
-spreads into the spine of band D. The APB logic (23,900 um2) fills the north spine to 71%.
+The track unit alone is 237,300 um2, more than band D east can hold by itself (0.82 of it),
+so it spreads into the spine of band D. The APB logic fills the north spine to 72%.
 That is expected and is why a band's density is taken
 over its full width.
 
@@ -81,7 +86,9 @@ Every macro pin edge gets a soft placement blockage 40 um deep along its full wi
 placer keeps logic out of it, so the 345 to 351 pins of each macro have room to escape on
 Metal2 to Metal4, while repair buffers and hold cells may still be put there. Any gap under
 30 um between two macros, or between a macro and the core edge, is blocked the same way.
-The macros themselves keep a 2 um halo.
+The macros themselves keep a 2 um halo, and the rows are cut 4 um clear of them above and
+below, because the 256x64 SRAM has its n-well close to its far edge and a row 2.18 um away
+broke the kit's n-well spacing (run signoff-1).
 
 Pins
 ----
@@ -99,73 +106,140 @@ north  ``pclk``, ``presetn``, ``apb_*``                  centre of the spine
 south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  centre of the spine
 =====  ================================================  =============================
 
+Routing
+-------
+
+Signals route on Metal2 to Metal5 only, and TopMetal1 carries nothing but the supply straps.
+Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve,
+since Metal2 carries the macro pins and most cell pins. With these the global route of run
+route-6 had no edge above its full capacity (54 edges over the reserved capacity, all with
+free tracks), and the detailed route closed with no violation. Antennas are repaired after
+global routing and again after detailed routing, and the fill is plain filler cells, since
+the kit's decap cells break rule M1.b.
+
 Supply grid
 -----------
 
-The grid has three parts.
+The grid has four parts.
 
-=================  =========  ==========  ==========  ==============================
-shapes             layer      width um    pitch um    joined to
-=================  =========  ==========  ==========  ==============================
-rails              Metal1     0.44        3.78        TopMetal1, by via stacks
-straps (pins)      TopMetal1  6.0         75.6        rails, macro straps
-macro straps       Metal5     4.0         24 (pairs)  macro Metal4 bars, TopMetal1
-=================  =========  ==========  ==========  ==============================
+=================  =========  ==========  ============  ==================================
+shapes             layer      width um    pitch um      joined to
+=================  =========  ==========  ============  ==================================
+rails              Metal1     0.44        3.78          Metal5 and TopMetal1, by via stacks
+core straps        Metal5     1.2         60.48 (pair)  rails, TopMetal1
+straps (pins)      TopMetal1  6.0         75.6          rails, Metal5 straps
+macro straps       Metal5     4.0         24 (pairs)    macro Metal4 bars, TopMetal1
+=================  =========  ==========  ============  ==================================
 
 The TopMetal1 straps are the block's supply pins, and the chip joins them from TopMetal2.
+
+Across the standard-cell rows, horizontal Metal5 straps lie exactly over the Metal1 rails:
+a VDD strap on a VDD rail (the odd row edges) and a VSS strap on the VSS rail one row above,
+a pair every 16 rows. Because a strap is parallel to the rail under it, the two overlap along
+the whole row instead of crossing. A via stack along the full overlap would close every
+vertical track on Metal2 and Metal4 at that row edge, so the stack is split into single cuts
+every 7.56 um, which leaves the vertical tracks open between them. The other rails join the
+TopMetal1 straps through a via stack at each crossing, and the rails under the Metal5 straps
+reach TopMetal1 through those straps. The straps are 1.2 um wide, because a single cut into
+metal over 1.4 um wide breaks the kit's minimum-cut rule.
+
+Two earlier forms of this grid failed and are recorded in ``runs/route-1.rst``. With one
+four-cut stack at the middle of each strap piece, the rails under the straps were fed from
+that one point and the flow's own analysis showed 17% drop. With 2 um straps and split cuts,
+the router's checker found 10,058 minimum-cut violations on Via4. Without any Metal1 to
+Metal5 connection the grid generator stops (it cannot close the channels between the
+macros), which is what made the first version of this grid leave Metal5 out of the core.
+
 Over each macro, pairs of Metal5 straps (VDD then VSS, 2 um apart) are put inside every
 band of its supply bars, taken from the macro's LEF by query: VDD! from the pin edge to
 38.8 um, VDDARRAY! from 45.5 um to the far edge, VSS! over the full height. The 64x64
 macros have only 18.9 um of VDDARRAY!, which gets one pair centred in it. The script mirrors
 the bands for macros placed pins up. ``VDDARRAY!`` joins VDD.
 
-Horizontal Metal5 straps over the standard-cell rows were planned as well, but they lie
-parallel to the Metal1 rails and over them, so they can join the rails only where they
-overlap, and the grid generator refused the combination (rails left without a via up under
-every strap). The rails therefore join TopMetal1 directly through via stacks at each
-crossing, and Metal5 carries straps only over the macros.
-
 The core grid and each macro grid stop their TopMetal1 straps short of each other. The
 straps are placed on the same positions, and ``flow/pdn_join.tcl`` closes each gap with a
-short piece, so every macro strap reaches the block pins (246 gaps).
+short piece, so every macro strap reaches the block pins.
 
 Drop budget. The limit is 3% of 1.2 V, 36 mV on each rail. We take a full-load
 standard-cell power of 150 mW, which is an estimate from the synthesized size and not a
-measurement, spread over the 868,700 um2 of cells at 65% density: 0.11 uW/um2, or
-0.094 uA/um2 at 1.2 V. A VDD rail serves a 7.56 um tall strip (two half rows each side),
-so it carries i = 0.71 uA per um. The Metal1 rail has 0.135 ohm/sq over 0.44 um, so
+measurement, spread over the 804,800 um2 of cells at 65% density: 0.12 uW/um2, or
+0.10 uA/um2 at 1.2 V. A VDD rail serves a 7.56 um tall strip (two half rows each side),
+so it carries i = 0.77 uA per um. The Metal1 rail has 0.135 ohm/sq over 0.44 um, so
 r = 0.31 ohm/um. Fed from both ends by TopMetal1 straps of one net L = 75.6 um apart, the
 largest drop on the rail is
 
-   i r L^2 / 8 = 0.71e-6 x 0.31 x 75.6^2 / 8 = 0.16 mV.
+   i r L^2 / 8 = 0.77e-6 x 0.31 x 75.6^2 / 8 = 0.17 mV.
 
-Each crossing feeds i L = 54 uA through a via stack of five levels of about 2 ohm each with
-two or more cuts, about 0.3 mV. A macro draws its current through at least four Metal5
-pairs, which the TopMetal1 straps cross every 75.6 um. With 20 mW per macro (an estimate)
-each strap carries 4.2 mA, or 5.4 uA per um along its 784 um, at 0.026 ohm/um for 4 um of
-Metal5, so its largest drop is 5.4e-6 x 0.026 x 75.6^2 / 8 = 0.1 mV. The grid therefore
-stays near 1 mV, far inside 36 mV, and the pitch is set by the via density that the router
-can live with rather than by the drop. Sign-off measures the drop on the final layout with
-the workload's power.
+The rails under the Metal5 straps are fed every 7.56 um as well. Each crossing feeds
+i L = 58 uA through a via stack of five levels of about 2 ohm each with two or more cuts,
+about 0.3 mV. A macro draws its current through at least four Metal5 pairs, which the
+TopMetal1 straps cross every 75.6 um. With 20 mW per macro (an estimate) each strap carries
+4.2 mA, or 5.4 uA per um along its 784 um, at 0.026 ohm/um for 4 um of Metal5, so its
+largest drop is 5.4e-6 x 0.026 x 75.6^2 / 8 = 0.1 mV. The grid therefore stays near 1 mV,
+far inside 36 mV. The router's own static analysis of the final layout at the slow corner,
+with its default activity, gave 0.48% on VDD and 0.61% on VSS (run route-3, the same grid as
+the final build). Sign-off
+measures the drop on the final layout with the workload's power.
 
 Clock tree
 ----------
 
-The root is the middle of the spine in band D, where ``core_clk`` enters on the west edge
-beside the root gates. The farthest register is about 1,050 um across and 890 um up from
-there, 1,940 um of Manhattan wire. With buffers every 150 to 200 um on the trunk (about
-0.12 ns each at slow), two clock gates on the way (0.25 ns each) and three leaf levels of
-fan-out 8 for about 7,400 sinks, the insertion delay comes to about 2.1 ns, or 2.3 ns with
-the 5% derate, under the 2.4 ns aim and the 2.7 ns limit.
+``core_clk`` enters on the west edge at the middle of band D, as the architecture places it,
+and the four root gates (``u_cg_bank``, ``u_cg_integ``, ``u_cg_track``, ``u_cg_coef``) are
+fixed by the floorplan side by side at the middle of the spine in band D. The trunk from the
+pin to the spine centre is about 1,030 um, which the tree builder buffers in five stages
+(0.49 ns at slow). Every root gate then hangs on the trunk's end, so all four clock pins see
+the same early edge. The farthest register is about 1,030 um across and 850 um up from
+there.
 
-The SRAM clock pins are to be tapped about 1.0 ns ahead of the register leaves at slow,
-which leaves the 512x64 read (6.48 ns clock to output) about 2.4 ns for wire and setup and
-covers most of the macros' input hold (1.05 ns on ``A_DIN`` at slow). The flow builds the
-tree with ``CTS_CLUSTER_SIZE`` 8, because the kit's fan-out limit of 8 holds on clocks too,
-and re-reads the constraints after the tree so that port budgets count from the mean
-clock arrival. Neither the early SRAM taps nor the fixed place of the root gates is built
-yet: in the first tree (``runs/cts-1.rst``) the SRAM clock pins arrive with the leaves at
-2.4 ns, and the root gates sit 1.1 to 1.6 ns down the trunk.
+The tree is built in three steps.
+
+1. Before the tree (``flow/clock_prepare.tcl``) the eight SRAM clock pins are taken off
+   their nets, and each root gate gets one ``sg13g2_buf_16`` beside it. The only gate with a
+   test enable, ``sg13g2_slgcp_1``, drives weakly, and with five tree buffers on its output
+   it took 0.5 ns.
+2. The tree builder runs with leaves of eight (the kit's fan-out limit holds on clocks too),
+   repeaters at most 300 um apart and a skew bound of 0.3 ns. The stock 150 um spacing gave
+   eleven inverter levels below a root gate, and without a bound the builder spent up to
+   1.6 ns of skew on data paths.
+3. After the tree (``flow/clock_taps.tcl``) each root gate that the builder had delayed to
+   balance a shallow branch is moved to the trunk's end, and the same delay is put back as
+   buffers behind the gate, so the leaves keep their arrival. Each SRAM clock pin is then
+   connected to its own gate's output (``u_echo``, on the free clock, to the trunk's end)
+   through one tap buffer beside the gate and a chain of ``sg13g2_buf_16`` at most 700 um
+   apart, up the spine and along the macro's pin channel. A stage costs about 0.12 ns of
+   cell delay at slow whatever its length, so the chain uses as few as the wire allows. A
+   macro that would still arrive more than 0.1 ns before its target gets small buffers
+   beside it. The chains and the moved gates are set dont-touch for the later repairs.
+
+After that the constraints are read again with the tree built, so that port budgets count
+from the mean clock arrival, and setup and hold are repaired at both corners with a 0.1 ns
+hold margin.
+
+The figures of the final build (run route-6) at slow with the 5% derate
+(``make clock-report``, placement estimates):
+
+=============================  ================================
+register leaves (core_clk)     1.20 / 2.30 / 2.47 ns (min / mean / max)
+root gate clock pins           0.62 ns, all four
+SRAM clock pins                1.20 to 1.51 ns
+SRAM lead over the leaves      0.79 to 1.10 ns
+gates on any clock path        at most 2
+=============================  ================================
+
+The latest arrival is 2.47 ns, inside the 2.7 ns limit and near the plan's aim of 2.4 ns.
+``u_echo`` leads the leaves by 1.10 ns and ``u_track`` by 0.94 ns. The integration memories
+lead by 0.81 to 0.83 ns and ``u_coef0`` and ``u_coef1`` by 0.79 ns, short of the planned
+1.0 ns, because their chains run 900 to 1,400 um from the spine centre after a gate and a
+tap buffer that cost 0.4 ns together. With 350 um stages the same macros led by only 0.70
+to 0.85 ns. The lost lead is paid in hold buffers on the SRAM inputs (222 after the tree,
+125 more at global route). The report also names the gate that clocks each macro, which
+must be the macro's own root gate (``u_echo`` on ``core_clk`` itself). The tree moves with
+the placement: run route-7, whose only change is the row cut of the next section, came out at
+2.05 ns mean and 2.19 ns latest, with leads of 0.66 to 1.07 ns.
+
+``make clock-report`` fails when the latest arrival is over ``INSERTION_LIMIT`` (2.7 ns), and
+``make clock-report-fails`` checks that a limit of 1.0 ns is failed.
 
 Scan
 ----

@@ -33,6 +33,7 @@ export LIB_FILES = $(TYP_LIB_FILES)
 export MACRO_PLACEMENT_TCL = $(MHD_BUILD)/floorplan/floorplan.tcl
 # Channels are soft blockages of the floorplan's own; the macros keep only a thin halo.
 export MACRO_PLACE_HALO = 2 2
+export TAPCELL_TCL = $(MHD_ROOT)/flow/cut_rows.tcl
 export MAKE_TRACKS = $(MHD_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(MHD_ROOT)/flow/layers.tcl
 export PDN_TCL = $(MHD_ROOT)/flow/pdn.tcl
@@ -54,9 +55,11 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_s
 # Clock tree and repair
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Leaves of eight for the kit's fan-out limit. Repeaters 300 um apart halve the levels of the
+# stock spacing, and the skew bound stops the builder from spending skew on data paths.
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 300 -max_skew 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(MHD_ROOT)/flow/clock_prepare.tcl
 export POST_CTS_TCL = $(MHD_ROOT)/flow/post_cts.tcl
 
 # Routing

@@ -14,9 +14,17 @@ MARGIN_X = 10.08            # core to die, on the site grid
 MARGIN_Y = 11.34
 UTILIZATION = 0.54
 ASPECT = 1.3                # width over height
+
+# Outline, fixed at RTL freeze from the first placed scan netlist (LANES 7, clock gates inferred):
+# 804,792 um2 of standard cells and 944,671 um2 of macros at 54% and 1.3:1, snapped to sites and rows.
+CORE_WIDTH = 2052.48
+CORE_HEIGHT = 1580.04
 BAND_DENSITY = 0.65
 PIN_CHANNEL = 40.0
 NARROW_GAP = 30.0           # gaps under this between macros, or a macro and the core edge, get a soft blockage
+ROOT_GATES = ["u_cg_bank", "u_cg_integ", "u_cg_track", "u_cg_coef"]
+ROOT_GATE_CELL = "sg13g2_slgcp_1"
+ROOT_GATE_WIDTH = 8.16
 PLAIN_FLOP = "sg13g2_dfrbp_1"
 SCAN_FLOP = "sg13g2_sdfrbp_1"
 
@@ -156,14 +164,9 @@ def plan(args):
         else:
             unplaced[unit] += area
 
-    if args.cell_area:
-        cell_area = args.cell_area
     macro_area = sum(sizes[m][0] * sizes[m][1] for m in macros.values())
-
-    # Outline
-    core_area = (cell_area + macro_area) / UTILIZATION
-    core_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
-    core_height = snap(core_width / ASPECT, ROW_HEIGHT)
+    core_width = CORE_WIDTH
+    core_height = CORE_HEIGHT
 
     def wrapper_macro(wrapper):
         found = [n for n in macros if re.split(r"[./]", n)[0] == wrapper]
@@ -281,7 +284,14 @@ def plan(args):
             for index, name in enumerate(names):
                 pins.append((name, edge, round(snap(start + index * pin_pitch, 0.48), 3)))
 
+    # Root clock gates side by side at the middle of the spine in band D
+    gate_y = snap(bottom["D"] + band_height["D"] / 2, ROW_HEIGHT)
+    gate_pitch = ROOT_GATE_WIDTH + 2 * SITE_WIDTH
+    gate_x = snap_down(core_width / 2 - gate_pitch * len(ROOT_GATES) / 2, SITE_WIDTH)
+    root_gates = [(name, round(gate_x + index * gate_pitch, 3), gate_y) for index, name in enumerate(ROOT_GATES)]
+
     return {
+        "root_gates": root_gates,
         "core_width": core_width, "core_height": core_height, "cell_area": round(cell_area, 1),
         "macro_area": round(macro_area, 1), "utilization": (cell_area + macro_area) / (core_width * core_height),
         "spine_width": round(spine, 3), "band_height": {b: round(h, 2) for b, h in band_height.items()},
@@ -320,6 +330,21 @@ def write_tcl(result, path):
     lines.append("  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus LOCKED }")
     lines.append("}")
     lines.append("")
+    lines.append("# Root clock gates, fixed in place before placement")
+    lines.append("proc row_orient {block y} {")
+    lines.append("  foreach row [$block getRows] {")
+    lines.append("    if {[[$row getBBox] yMin] == $y} { return [$row getOrient] }")
+    lines.append("  }")
+    lines.append("  error \"no row at $y\"")
+    lines.append("}")
+    lines.append("")
+    for name, x, y in result["root_gates"]:
+        lines.append(f"set gate [$block findInst [wrapped_macro $block {name} {ROOT_GATE_CELL}]]")
+        lines.append(f"set y [expr {{int(round({y + MARGIN_Y:.3f} * $dbu))}}]")
+        lines.append("$gate setOrient [row_orient $block $y]")
+        lines.append(f"$gate setLocation [expr {{int(round({x + MARGIN_X:.3f} * $dbu))}}] $y")
+        lines.append("$gate setPlacementStatus FIRM")
+    lines.append("")
     lines.append("# Soft blockages: pin channels and narrow gaps")
     for name, x0, y0, x1, y1 in result["blockages"]:
         coords = " ".join(f"[expr {{int({v + m:.3f} * $dbu)}}]"
@@ -349,7 +374,6 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="mhd")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--cell-area", type=float, help="standard-cell area in um2, in place of the netlist's")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--mk", required=True)
     parser.add_argument("--json", required=True)

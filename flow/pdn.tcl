@@ -11,7 +11,6 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The rails join the TopMetal1 straps through via stacks at every crossing.
 set top_width 6.0
 set top_spacing 6.0
 set top_pitch 75.6
@@ -19,6 +18,17 @@ set top_offset 20.0
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_offset
+
+# Metal5 straps lie exactly over a VDD rail (odd row edges) and the VSS rail one row above it,
+# a pair every 16 rows. Their via stacks to the rails are split into single cuts every 7.56 um,
+# because a stack along the whole overlap would be a wall across every vertical signal track on
+# Metal2 and Metal4. One stack at the middle of each piece was tried first and left the rails
+# under the straps at 17% drop. The straps stay under 1.4 um wide, above which a single cut
+# breaks the minimum-cut rule.
+add_pdn_stripe -grid core -layer Metal5 -width 1.2 -spacing 2.58 -pitch 60.48 -offset 3.18 -starts_with POWER
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 7.56 Metal3 7.56 Metal4 7.56}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+# The rails also join the TopMetal1 straps through via stacks at every crossing.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Macro grids

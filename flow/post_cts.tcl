@@ -1,4 +1,6 @@
-# After the clock tree: port budgets follow the tree's mean arrival, then timing repair
+# After the clock tree: SRAM clock taps, port budgets from the tree's mean arrival, then timing repair
+
+source $::env(MHD_ROOT)/flow/clock_taps.tcl
 
 set ::clock_tree_built 1
 source $::env(MHD_FUNC_SDC)

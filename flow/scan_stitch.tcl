@@ -92,7 +92,17 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
   }
 
-  set source [port_net $block "scan_in\[$chain\]"]
+  # Each scan input reaches its chain through a buffer of its own beside the first flop, so
+  # that no port meets logic directly. The flow buffered the ports before this hook runs, and
+  # the later repairs remove a buffer that they see no use for, so this one is dont-touch.
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_in_buffer$chain"]
+  [$buffer findITerm A] connect [port_net $block "scan_in\[$chain\]"]
+  set source [odb::dbNet_create $block "scan_in_net$chain"]
+  [$buffer findITerm X] connect $source
+  lassign [centre [lindex $flops 0]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells scan_in_buffer$chain]
   foreach flop $flops {
     set scd [$flop findITerm SCD]
     if {[$scd getNet] ne "NULL"} { $scd disconnect }
@@ -193,7 +203,7 @@ while {[llength $sinks] > $fanout} {
     set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
     set index [llength $next]
     set buffer [odb::dbInst_create $block $master "scan_en_tree_${level}_$index"]
-    set net [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_tree_net_${level}_$index"]
     [$buffer findITerm X] connect $net
     set xs 0
     set ys 0

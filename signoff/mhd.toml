@@ -2,10 +2,14 @@ include = "signoff/mhd.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's build folder; another can be judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/mhd.v"
-def = "build/flow/final/mhd.def"
-gds = "build/flow/final/mhd.gds"
+synth = "$build/synth/mhd.v"
+def = "$build/final/mhd.def"
+gds = "$build/final/mhd.gds"
 
 [[mode]]
 name = "func"
@@ -29,3 +33,113 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+# Ports that the specification's limits leave out
+# Scan ports in functional mode: the chains are idle, and the constraints give them a short budget
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+# Scan shift at 25 MHz: every port keeps its functional budget, the scan ports get a quarter period
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 10
+
+[[timing.port]]
+name = "s_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "t_*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clocks, resets and test controls: drivers only
+[[timing.port]]
+name = "core_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "presetn"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+# Clock crossings
+# The APB access crosses as a four-phase handshake. Request, acknowledge, the core's busy level and
+# its released reset are levels, each taken through a two-flop synchronizer of the receiving clock.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.core_ack", "u_apb.core_busy", "u_core_reset_sync.u_sync.stage_reg[1]"]
+reason = "handshake levels, each held until the other side has answered"
+
+# Address, write flag and data wait in registers without reset from before the request until after
+# the acknowledge, and the read data and error from before the acknowledge until the request falls.
+# The receiving registers load only on the synchronized handshake.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata", "u_apb.rdata_hold", "u_apb.error_hold"]
+reason = "held stable while the other side samples them, loaded on a synchronized request or acknowledge"
+
+# Shift mode holds both resets inactive by case analysis and has no capture cycle, so the
+# reset bypass under test_mode needs no entry of its own.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits of a word-aligned APB3 access, unread by the interface specification"
+
+# Power from the testbench's workload, over the steady window that it marks
+[power]
+workload = "test=workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
