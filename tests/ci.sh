@@ -31,10 +31,11 @@ signoff_step() {
   signoff run signoff/mhd.toml -j "$threads" "$@"
 }
 
-step bench signoff_step --only lock,design,bench,mutants --out build/ci/signoff_bench
+step bench signoff_step --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench
 step flow make ci-flow THREADS="$threads"
 step early signoff_step --early build/flow/placed.def --out build/ci/signoff_early
 step floorplan_bad_input make check-floorplan-fails
+step own_checks_bad_inputs make own-checks-fail
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

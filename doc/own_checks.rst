@@ -1,0 +1,225 @@
+Own checks
+==========
+
+The sign-off command measures almost everything that the specification asks of the block.
+Three short scripts of our own cover the rest: a scan shift through every chain of the
+netlist, a four-state simulation in which no control output may be unknown after reset, and
+the idle and partial-load power ratios. The scripts are in ``signoff/own``, their make
+targets in ``signoff/own/own.mk``, and the simulator and router commands that they use in
+``tools/own_sim.mk``.
+
+Every check reads the flow's results and never calls the flow's make targets. It takes the
+final database once the flow has written one and the placed database before that, and
+copies it, with its SPEF, into ``build/own/final`` (or ``build/own/placed``) first. A flow run
+in progress therefore cannot change the netlist between two checks. ``stage.txt`` beside the
+copy gives the database's date and digest, and every check prints it. The netlist under test
+is written from the copy without fill and decap cells. The synthesized netlist is the one that
+the flow placed (``1_2_yosys.v`` of the same results).
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+     - time
+   * - ``check-scan-shift``
+     - chain trace and shift simulation of the final (or placed) netlist
+     - 10 s
+   * - ``check-reset-x``
+     - reset simulation of the synthesized netlist and of the final (or placed) one
+     - 20 s
+   * - ``check-power-ratios``
+     - three bench runs in full, three activity runs and three power reports
+     - 20 min
+   * - ``check-scan-shift-fails``, ``check-reset-x-fails``, ``check-power-ratios-fails``
+     - the same check on its bad input under ``tests/cases``, passing only when the check fails
+     - seconds
+
+``OWN_CHECKS`` lists the three checks for ``make signoff``, and ``own-checks`` and
+``own-checks-fail`` run all of them. Simulations use at most ``OWN_THREADS`` (4) threads
+and run one after another.
+
+A check that cannot run fails. That covers a missing database, SPEF or report, a netlist
+that the tracer cannot read, a simulation that crashes or runs past 30 minutes, a bench run
+that fails, an activity run that stops before the end of its window, and a report row that
+cannot be parsed.
+
+Scan shift
+----------
+
+``scan_chains.py`` derives the chains from the netlist alone. From ``scan_in[i]`` it follows
+the net through buffers, delay cells and inverters to the one scan data pin (``SCD``) that it
+reaches, then goes on from that flop's ``Q`` until it reaches ``scan_out[i]``. A fork, a loop,
+a dead end or the wrong port fails the check, and so does a flop that is on no chain or is
+not a scan flop. The length of each chain, and whether it inverts, go to the testbench as
+plusargs.
+
+``scan_shift_tb.sv`` holds the block in shift mode from time zero: ``scan_en`` and
+``test_mode`` high, both resets inactive, and both clocks at 25 MHz in phase, since no chain
+crosses between them. Each chain gets 64 bits of ``0011`` repeated and then 64 random bits,
+one bit at each falling edge, which the first flop takes at the next rising edge. At falling
+edge *m*, ``scan_out[i]`` must show bit *m* - *L*\ :sub:`i`, where *L*\ :sub:`i` is the
+traced length. A chain one flop shorter or longer than traced gives wrong bits, because
+``0011`` shifted by one never matches itself and the random bits tell apart shifts by four.
+The netlist starts from X, so a flop that fails to take its scan data also shows as an X at
+the port.
+
+We run the simulator with the kit's own cell and SRAM models in four states, without their
+specify blocks and without an added clock-to-output delay. Every flop of the final netlist is
+clocked from the clock tree, and through the tree and the clock gates the simulator shifts
+every chain at exactly the traced length. The same run with chain 0 given one flop too few
+reports 63 wrong bits of 128, and 64 with one too many, so the order of events behind the tree
+hides no lost or extra bit. We chose it over Verilator with cells read from Liberty because it
+needs no cell library of our own and keeps the X that an unloaded flop leaves.
+
+The shift is simulated without delays, so hold in shift mode is left to the sign-off timing
+of the ``shift`` mode. Capture is not tested, and the tracer does not check the clock domain
+of each chain, which the flow's placement checks do.
+
+Reset from X
+------------
+
+``reset_x_tb.sv`` starts the netlist from X with both clocks at their functional rates
+(``pclk`` 3.3 ns behind ``core_clk``), ``scan_en`` and ``test_mode`` low and every input idle.
+At 40 ns both resets go low for 200 ns, longer than the specified minimum of either, and rise
+together. Twenty ``pclk`` cycles later the testbench reads ``CTRL`` and ``STATUS`` over APB,
+and the run ends at 4 us, about 440 core cycles after the release.
+
+From the release on, ``t_valid`` is sampled at every falling edge of ``core_clk``,
+``apb_pready`` and ``apb_pslverr`` at every falling edge of ``pclk``, and ``apb_prdata``
+whenever ``apb_pready`` ends a read. Any X fails, and so does a read that never completes.
+``t_data`` is left out because it is defined only with ``t_valid``, and ``scan_out`` because
+it carries the last flop of each chain, which is defined in shift mode only. Several chains
+end on flops without a reset (``u_seq.coef_word``, for example), so ``scan_out`` is X in
+functional mode after reset, as expected.
+
+The stronger check counts flops. The simulator records the last microsecond of the run as
+activity, and ``reset_x.py`` marks a flop as having a reset when its ``RESET_B`` pin traces
+back, through buffers and inverters, to anything but a tie-high cell. Such a flop fails the
+check if its ``Q`` or ``Q_N`` spent any time at X in that window. The flops without a reset
+are data registers whose contents are used only behind a valid or a handshake:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - registers
+   * - ``u_integrate``
+     - 288
+     - ``stored_low``, ``stored_high``, ``bank_din``
+   * - ``u_seq``
+     - 160
+     - ``coef_word``, ``coef_din``
+   * - ``u_echo_read``
+     - 96
+     - ``word``, ``din_reg``
+   * - ``u_ingest``
+     - 96
+     - ``slot_data``
+   * - ``u_apb``
+     - 76
+     - crossing hold registers ``hold_addr``, ``hold_wdata``, ``hold_write``, ``rdata_hold``,
+       ``error_hold``
+   * - ``u_track_unit``
+     - 64
+     - ``memory_word``
+
+Power ratios
+------------
+
+The bench's ``idle``, ``partial`` and ``workload`` runs each go twice through the simulator
+on the netlist under test. The first run is complete. It must end with ``BENCH PASS`` and
+gives the steady-state window from its ``FIGURE power_start_ns`` and ``power_end_ns`` lines.
+The second records the activity of every net over that window alone and stops at its end.
+All three runs print the same window, 464,617 to 864,587 ns, which is 400 us or two
+interpulse periods, so the whole window is used and none had to be shortened. An activity
+run takes about four minutes.
+
+The simulator writes activity by net, while power analysis reads it by pin, so
+``pin_activity.py`` moves each net's figures to the cell pin or input port that drives it.
+Load pins take their activity from the driver. A clock pin keeps its annotated activity too,
+so a closed clock gate counts as closed rather than as a running clock. The check fails if
+more than 1% of the driven nets have no activity.
+
+``power.tcl`` reads the typical libraries (1.2 V, 25 C) of the cells and the three SRAMs, the
+copied database, the functional constraints and the extracted SPEF, then the pin activity, and
+reports power. For a placed database, which has no SPEF, it estimates wires from placement and
+says so. ``power_ratios.py`` takes the macros off each total, checks that the three windows are
+equal, divides idle and partial by full load and judges them against the specification's
+limits (Power states). It writes ``build/own/power/ratios.txt`` and prints a line per figure.
+
+Activity comes from a simulation without delays, so glitches are not counted. That mostly
+lowers the combinational power at full load, which makes both ratios slightly pessimistic.
+Only the typical corner is reported. A placed netlist has no clock tree, and its figures leave
+the tree out. The tree toggles in idle as well, so a ratio from a placed netlist is not a
+measurement of the block.
+
+Results
+-------
+
+All three checks and their bad inputs were run with ``make own-checks own-checks-fail`` on
+the final database of 2026-12-23 00:38:54 (sha1 ``3b1aa456f0cb``), at ``LANES`` = 7, and the
+synthesized netlist that it was placed from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - result
+   * - scan shift
+     - chains 0 to 5 of 978 flops, chain 6 of 977, chain 7 (``pclk``) of 91; 6,936 of 6,936 flops
+       on a chain; 128 bits through each, none wrong
+     - pass
+   * - reset from X, synthesized
+     - no X on ``t_valid``, ``apb_pready`` or ``apb_pslverr``; ``CTRL`` read 0x00037F00;
+       0 of 6,156 flops with a reset X; 780 flops without a reset
+     - pass
+   * - reset from X, final
+     - the same figures
+     - pass
+   * - power, idle
+     - 3.770 mW of standard cells (total 3.772, macros 0.002)
+     -
+   * - power, partial
+     - 15.618 mW (total 16.597, macros 0.980)
+     -
+   * - power, full load
+     - 27.325 mW (total 32.169, macros 4.844)
+     -
+   * - idle / full
+     - 13.8% (limit 15%)
+     - pass
+   * - partial / full
+     - 57.2% (limit 60%)
+     - pass
+
+Each bad input failed its check, as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - fault
+     - how the check failed
+   * - ``tests/cases/scan_shift/sce_tied_low.v``
+     - two flops a chain, the scan enable of ``chain3_second`` tied low
+     - chains traced, then 65 wrong bits on chain 3 in simulation
+   * - ``tests/cases/reset_x/t_valid_no_reset.v``
+     - ``t_valid`` from a flop without a reset that holds its value, and a reset flop loading
+       from a flop without one
+     - 442 X samples of ``t_valid``, and 1 flop with a reset X after reset
+   * - ``tests/cases/power_ratios/over_limit``
+     - reports with idle at 19% of full load
+     - idle/full 19.0% above 15%
+   * - ``tests/cases/power_ratios/truncated``
+     - a full-load report cut off before its ``Macro`` and ``Total`` rows
+     - the report could not be read
+
+Not run: the ratios at any corner but the typical one, and any activity with delays. The
+flow changed the final database several times while these checks were written, and the
+figures above hold for the database named here only.
