@@ -60,8 +60,10 @@ macros (signoff-1).
 
 ## Known weaknesses
 
-- DRC is open (`signoff/pending`): route-7's fix has been routed clean by
-  the router but not yet judged by the sign-off DRC.
+- DRC is open (`signoff/pending`): route-7's fix routed clean, and in a
+  DRC-only sign-off run on route-7 the well rules, NW.b1 among them, found
+  no marker; the rest of that run and a whole run on route-7 had not
+  finished.
 - The idle power ratio passes by 0.02 points. Nearly all idle power is the
   free-running clock trunk and the leaves of the units on the free clock, so
   every clock tree change must be measured again.
