@@ -1,22 +1,23 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
-synth-lanes8,2026-12-22,uncommitted,synth,,,,,,777030,48608,first synthesis of the full RTL; estimate met 8.51 ns with 0.32 ns spare; 45340 logic cells without buffers and ties
-synth-lanes7,2026-12-22,uncommitted,synth,,,,,,,46014,same RTL with LANES=7; 42866 logic cells
-synth-lanes6,2026-12-22,uncommitted,synth,,,,,,,43855,same RTL with LANES=6; 40705 logic cells
-place-1,2026-12-22,uncommitted,place,-0.911,-8.987,-0.658,0.0992,,953890,,first placement; no timing-driven placement and no repair after it; 19 failing endpoints (16 in u_track_unit)
-place-2,2026-12-22,uncommitted,place,0.503,0.0,0.059,0.0998,,931700,,timing-driven global placement and setup repair after placement; repair sized some flops to sg13g2_sdfrbp_2
-place-3,2026-12-22,uncommitted,place,0.544,0.0,0.111,0.0997,,909370,53625,flops kept at sg13g2_sdfrbp_1 in repair; CI checks; floorplan check and equivalence pass
-cts-1,2026-12-22,uncommitted,cts,0.422,0.0,0.155,,,,,tree from the flow with fan-out 8 leaves; 318 hold buffers; insertion 2.39 ns mean at slow; SRAM clocks not yet early
-place-4,2026-12-22,uncommitted,place,0.539,0.0,0.111,0.0997,,909221,53579,scan_en gets only its own four-level tree (1325 placement buffers taken off it); make ci-flow passes
-place-5,2026-12-22,uncommitted,place,0.696,0.0,0.098,,,804792,32863,LANES 7 with 1185 inferred clock gates (all 1185 sg13g2_slgcp_1 placed); outline still from the netlist (2002.56 x 1542.24); equivalence failed until the reference took LANES 7
-place-6,2026-12-22,uncommitted,place,1.137,0.0,0.004,0.0994,,801442,,outline frozen at 2052.48 x 1580.04 from place-5; root gates fixed at the spine centre; Metal5 core straps; utilization 0.538; CI and floorplan checks pass
-cts-2,2026-12-22,uncommitted,cts,,,,,,,,SRAM clocks off the tree and tapped after it; stock repeater spacing and no skew bound; insertion max 3.226 ns over the 2.7 ns limit; root gates at 0.87 to 1.48 ns
-cts-3,2026-12-22,uncommitted,cts,,,,,,,,repeaters 300 um apart; skew bound 0.3 ns; sg13g2_buf_16 behind each root gate; insertion max 2.223 ns; SRAM lead -0.23 to 0.76 ns
-cts-4,2026-12-22,uncommitted,cts,1.551,0.0,0.265,,,,,root gates moved to the trunk end with delay behind them; one tap buffer a gate; insertion 2.367 mean 2.526 max; SRAM lead 0.70 to 1.18 ns; 216 hold buffers
-route-1,2026-12-22,uncommitted,route,,,,0,0,,,one four-cut stack per Metal5 strap piece; routed clean in 8 s; the flow's static drop 17.3% on VDD at the rails under the straps
-route-2,2026-12-22,uncommitted,route,,,,0,10058,,,2 um Metal5 straps with single cuts every 7.56 um; drop 0.43%; 10058 minimum-cut violations on Via4 after antenna repair
-route-3,2026-12-22,uncommitted,route,,,,0,0,840434,,1.2 um Metal5 straps with split cuts; 0 violations; 2944891 um of wire; static drop 0.48% VDD and 0.61% VSS at slow; GDS written
-route-4,2026-12-23,uncommitted,route,1.658,0.0,0.283,0,0,,,rebuilt from placement with a buffer on every scan_in port (sign-off electrical had failed on scan_in[7]); 2922590 um of wire; insertion 2.411 mean 2.537 max; SRAM lead 0.79 to 1.10 ns; 228 + 156 hold buffers
-route-5,2026-12-23,uncommitted,route,1.708,0.0,0.244,0,0,,,scan_in buffers made dont-touch (repair had removed two); SRAM chain stages up to 700 um; insertion 2.277 mean 2.467 max; SRAM lead 0.77 to 1.16 ns; 210 + 114 hold buffers; 2925975 um of wire; the database of the full sign-off run
-route-6,2026-12-23,uncommitted,route,1.704,0.0,0.248,0,0,,,SRAM clock taps told apart by net (u_track had landed on the free clock in route-5 and sign-off equivalence failed); insertion 2.297 mean 2.466 max; SRAM lead 0.79 to 1.10 ns; 222 + 125 hold buffers; 2928766 um of wire; the database of the full sign-off run
-signoff-1,2026-12-23,uncommitted,signoff,1.829,0.0,0.051,0,260,840641,,full sign-off run on route-6 with extracted parasitics: SIGNOFF FAIL on drc alone (NW.b1 x 260 along the far edge of u_track); 28 checks pass; power 34.45 mW; drop 0.04%
-route-7,2026-12-23,uncommitted,route,1.732,0.0,0.240,0,0,,,rows cut 4 um clear of the macros (NW.b1 of signoff-1); insertion 2.047 mean 2.186 max; SRAM lead 0.66 to 1.07 ns; 204 + 106 hold buffers; 2935695 um of wire; judged by sign-off drc alone
+synth-lanes8,2026-12-22,before 351473e (RTL 1e7d1df without clock gating),synth,,,,,,777030,48608,first synthesis of the full RTL; estimate met 8.51 ns with 0.32 ns spare; 45340 logic cells without buffers and ties
+synth-lanes7,2026-12-22,before 351473e (RTL 1e7d1df without clock gating),synth,,,,,,,46014,same RTL with LANES=7; 42866 logic cells
+synth-lanes6,2026-12-22,before 351473e (RTL 1e7d1df without clock gating),synth,,,,,,,43855,same RTL with LANES=6; 40705 logic cells
+place-1,2026-12-22,before 351473e (RTL 1e7d1df without clock gating),place,-0.911,-8.987,-0.658,0.0992,,953890,,first placement; no timing-driven placement and no repair after it; 19 failing endpoints (16 in u_track_unit)
+place-2,2026-12-22,before 351473e (RTL 1e7d1df without clock gating),place,0.503,0.0,0.059,0.0998,,931700,,timing-driven global placement and setup repair after placement; repair sized some flops to sg13g2_sdfrbp_2
+place-3,2026-12-22,before 351473e (RTL 1e7d1df without clock gating),place,0.544,0.0,0.111,0.0997,,909370,53625,flops kept at sg13g2_sdfrbp_1 in repair; CI checks; floorplan check and equivalence pass
+cts-1,2026-12-22,before 351473e (RTL 1e7d1df without clock gating),cts,0.422,0.0,0.155,,,,,tree from the flow with fan-out 8 leaves; 318 hold buffers; insertion 2.39 ns mean at slow; SRAM clocks not yet early
+place-4,2026-12-22,before 351473e (RTL 1e7d1df without clock gating),place,0.539,0.0,0.111,0.0997,,909221,53579,scan_en gets only its own four-level tree (1325 placement buffers taken off it); make ci-flow passes
+place-5,2026-12-22,between 351473e and 3f72ef1 (RTL 4bdc352),place,0.696,0.0,0.098,,,804792,32863,LANES 7 with 1185 inferred clock gates (all 1185 sg13g2_slgcp_1 placed); outline still from the netlist (2002.56 x 1542.24); equivalence failed until the reference took LANES 7
+place-6,2026-12-22,between 351473e and 3f72ef1 (RTL 4bdc352),place,1.137,0.0,0.004,0.0994,,801442,,outline frozen at 2052.48 x 1580.04 from place-5; root gates fixed at the spine centre; Metal5 core straps; utilization 0.538; CI and floorplan checks pass
+cts-2,2026-12-22,between 351473e and 3f72ef1 (RTL 4bdc352),cts,,,,,,,,SRAM clocks off the tree and tapped after it; stock repeater spacing and no skew bound; insertion max 3.226 ns over the 2.7 ns limit; root gates at 0.87 to 1.48 ns
+cts-3,2026-12-22,between 351473e and 3f72ef1 (RTL 4bdc352),cts,,,,,,,,repeaters 300 um apart; skew bound 0.3 ns; sg13g2_buf_16 behind each root gate; insertion max 2.223 ns; SRAM lead -0.23 to 0.76 ns
+cts-4,2026-12-22,between 351473e and 3f72ef1 (RTL 4bdc352),cts,1.551,0.0,0.265,,,,,root gates moved to the trunk end with delay behind them; one tap buffer a gate; insertion 2.367 mean 2.526 max; SRAM lead 0.70 to 1.18 ns; 216 hold buffers
+route-1,2026-12-22,between 351473e and 3f72ef1 (RTL 4bdc352),route,,,,0,0,,,one four-cut stack per Metal5 strap piece; routed clean in 8 s; the flow's static drop 17.3% on VDD at the rails under the straps
+route-2,2026-12-22,between 351473e and 3f72ef1 (RTL 4bdc352),route,,,,0,10058,,,2 um Metal5 straps with single cuts every 7.56 um; drop 0.43%; 10058 minimum-cut violations on Via4 after antenna repair
+route-3,2026-12-22,between 351473e and 3f72ef1 (RTL 4bdc352),route,,,,0,0,840434,,1.2 um Metal5 straps with split cuts; 0 violations; 2944891 um of wire; static drop 0.48% VDD and 0.61% VSS at slow; GDS written
+route-4,2026-12-23,between 351473e and 3f72ef1 (RTL 4bdc352),route,1.658,0.0,0.283,0,0,,,rebuilt from placement with a buffer on every scan_in port (sign-off electrical had failed on scan_in[7]); 2922590 um of wire; insertion 2.411 mean 2.537 max; SRAM lead 0.79 to 1.10 ns; 228 + 156 hold buffers
+route-5,2026-12-23,between 351473e and 3f72ef1 (RTL 4bdc352),route,1.708,0.0,0.244,0,0,,,scan_in buffers made dont-touch (repair had removed two); SRAM chain stages up to 700 um; insertion 2.277 mean 2.467 max; SRAM lead 0.77 to 1.16 ns; 210 + 114 hold buffers; 2925975 um of wire; the database of the full sign-off run
+route-6,2026-12-23,"3f72ef1 without flow/cut_rows.tcl (RTL 4bdc352, bench 6de692c)",route,1.704,0.0,0.248,0,0,,,SRAM clock taps told apart by net (u_track had landed on the free clock in route-5 and sign-off equivalence failed); insertion 2.297 mean 2.466 max; SRAM lead 0.79 to 1.10 ns; 222 + 125 hold buffers; 2928766 um of wire; the database of the full sign-off run
+signoff-1,2026-12-23,"3f72ef1 without flow/cut_rows.tcl (RTL 4bdc352, bench 6de692c)",signoff,1.829,0.0,0.051,0,260,840641,,full sign-off run on route-6 with extracted parasitics: SIGNOFF FAIL on drc alone (NW.b1 x 260 along the far edge of u_track); 28 checks pass; power 34.45 mW; drop 0.04%
+route-7,2026-12-23,3f72ef1 (RTL 4bdc352),route,1.732,0.0,0.240,0,0,,,rows cut 4 um clear of the macros (NW.b1 of signoff-1); insertion 2.047 mean 2.186 max; SRAM lead 0.66 to 1.07 ns; 204 + 106 hold buffers; 2935695 um of wire; judged by sign-off drc alone
+own-checks-1,2026-12-23,"3f72ef1 without flow/cut_rows.tcl (RTL 4bdc352, bench 6de692c)",signoff,,,,,,,,own checks on route-6: scan shift 8 chains 6936 flops pass; reset from X pass; idle/full 14.98%; partial/full 57.75%

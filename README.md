@@ -28,8 +28,10 @@ a report, a review or a failing test.
 
 Figures are from sign-off run signoff-1 (`runs/signoff-1.rst`), the
 project's own checks on the same database (`doc/own_checks.rst`), and the
-runs in `runs/runs.csv`. The runs were made on the working tree that this
-commit lands; route-7 differs from route-6 only in the row cut.
+runs in `runs/runs.csv`, whose commit column names the commit of each
+run's inputs. signoff-1 and the own checks ran on route-6, built from the RTL
+of commit 4bdc352, the bench of 6de692c and the flow scripts of 3f72ef1
+without `flow/cut_rows.tcl`; route-7 is 3f72ef1 as committed.
 
 | target | limit | result | run |
 |---|---|---|---|
