@@ -66,3 +66,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pulse_cycles"
 max = 23500
+
+# Outline fixed at RTL freeze: 54% starting utilization at 1.3:1, die 2,072.64 x 1,602.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 3321862
