@@ -1,6 +1,6 @@
 # Synthesis of mhd for gatesyn
-# Arguments: output folder, constraint file, LANES (or "-"), then the RTL files in order.
-lassign $argv out_dir sdc_file lanes
+# Arguments: output folder, constraint files joined by commas, LANES (or "-"), then the RTL files.
+lassign $argv out_dir sdc_files lanes
 set rtl_files [lrange $argv 3 end]
 file mkdir $out_dir
 
@@ -46,7 +46,9 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 
-read_sdc -read_dir /opt/signoff $sdc_file
+foreach sdc_file [split $sdc_files ,] {
+  read_sdc -read_dir /opt/signoff $sdc_file
+}
 
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints

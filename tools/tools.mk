@@ -3,7 +3,7 @@
 THREADS ?= 4
 
 # Synthesis
-SYNTH_RUN = MHD_SYNTHESIS=1 TMPDIR=/tmp NUM_CORES=$(THREADS) gatesyn $(MHD_ROOT)/tools/synth.tcl
+SYNTH_RUN = TMPDIR=/tmp NUM_CORES=$(THREADS) gatesyn $(MHD_ROOT)/tools/synth.tcl
 SYNTH_REF = gatesyn ref
 
 # Place and route: the open flow's scripts on the router's engine
