@@ -22,7 +22,7 @@ FLOW = env MHD_ROOT=$(MHD_ROOT) MHD_BUILD=$(B) $(MAKE) --no-print-directory -f $
 	DESIGN_CONFIG=$(MHD_ROOT)/flow/config.mk WORK_HOME=$(B)/orfs FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place cts route final report-place report-cts clock-report clock-report-fails picture signoff ci-checks ci-flow equiv check-floorplan check-floorplan-fails FORCE
+.PHONY: sram-hold synth floorplan place cts route eco final report-place report-cts clock-report clock-report-fails picture signoff ci-checks ci-flow equiv check-floorplan check-floorplan-fails FORCE
 FORCE:
 
 # A stage's key holds a digest of its inputs' content and is rewritten only when that changes,
@@ -35,24 +35,24 @@ $(K)/$(1).key: FORCE $(3)
 endef
 
 # Synthesis
-$(eval $(call key,synth,$(RTL_FILES) constraints/func.sdc tools/synth.tcl,,LANES=$(LANES)))
+$(eval $(call key,synth,$(RTL_FILES) constraints/func.sdc constraints/synth.sdc tools/synth.tcl,,LANES=$(LANES)))
 $(B)/synth/mhd.v: $(K)/synth.key
 	@test -n "$(RTL_FILES)" || (echo "no RTL files: design.json lists none" && false)
 	mkdir -p $(B)/synth
-	$(SYNTH_RUN) $(B)/synth constraints/func.sdc $(LANES) $(RTL_FILES) > $(B)/synth/synth.log 2>&1 \
+	$(SYNTH_RUN) $(B)/synth constraints/func.sdc,constraints/synth.sdc $(LANES) $(RTL_FILES) > $(B)/synth/synth.log 2>&1 \
 		|| (tail -20 $(B)/synth/synth.log && false)
 	$(PYTHON) flow/cell_count.py $(B)/synth/cells.txt | tee $(B)/synth/count.txt
 synth: $(B)/synth/mhd.v
 
 # Floorplan: outline, macros, channels, pins, grid, scan flops
-$(eval $(call key,floorplan,flow/floorplan.py flow/config.mk flow/cut_rows.tcl flow/pdn.tcl flow/pdn_join.tcl flow/scan_swap.tcl flow/tracks.tcl flow/layers.tcl $(B)/synth/mhd.v,$(B)/synth/mhd.v))
+$(eval $(call key,floorplan,flow/floorplan.py flow/config.mk constraints/func.sdc constraints/flow.sdc flow/cut_rows.tcl flow/pdn.tcl flow/pdn_join.tcl flow/scan_swap.tcl flow/tracks.tcl flow/layers.tcl $(B)/synth/mhd.v,$(B)/synth/mhd.v))
 $(B)/floorplan.done: $(K)/floorplan.key
 	mkdir -p $(B)/floorplan $(RESULTS)
 	$(PYTHON) flow/floorplan.py --netlist $(B)/synth/mhd.v $(foreach f,$(LEFS),--lef $(f)) \
 		--tcl $(B)/floorplan/floorplan.tcl \
 		--mk $(B)/floorplan/floorplan.mk --json $(B)/floorplan/plan.json | tee $(B)/floorplan/plan.txt
 	cp $(B)/synth/mhd.v $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cat constraints/func.sdc constraints/flow.sdc > $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 	touch $@
 floorplan: $(B)/floorplan.done
@@ -68,7 +68,7 @@ $(B)/place.done: $(K)/place.key
 place: $(B)/place.done
 
 # Clock tree
-$(eval $(call key,cts,flow/clock_prepare.tcl flow/clock_taps.tcl flow/post_cts.tcl flow/config.mk constraints/func.sdc $(RESULTS)/3_place.odb,$(B)/place.done))
+$(eval $(call key,cts,flow/clock_prepare.tcl flow/clock_taps.tcl flow/post_cts.tcl flow/config.mk constraints/func.sdc constraints/flow.sdc $(RESULTS)/3_place.odb,$(B)/place.done))
 $(B)/cts.done: $(K)/cts.key
 	$(FLOW) do-cts
 	touch $@
@@ -81,8 +81,26 @@ $(B)/route.done: $(K)/route.key
 	touch $@
 route: $(B)/route.done
 
+# ECO on the routed database
+# The router's own result (5_3_fillcell.odb) stays as it is; the ECO writes 5_route.odb, which
+# the final stage reads. It runs on every build and reports when it has nothing to fix.
+ECO_HOLD_MARGIN ?= 0.05
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+$(eval $(call key,eco,flow/eco.tcl $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc,$(B)/route.done,margin=$(ECO_HOLD_MARGIN)))
+$(B)/eco.done: $(K)/eco.key
+	rm -rf $(B)/eco && mkdir -p $(B)/eco
+	ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_SDC=$(RESULTS)/5_route.sdc ECO_OUT=$(RESULTS)/5_route.odb \
+		ECO_DIR=$(B)/eco ECO_THREADS=$(THREADS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+		$(PNR_EXE) -exit flow/eco.tcl > $(B)/eco/eco.log 2>&1 || (tail $(B)/eco/eco.log && false)
+	grep "^eco" $(B)/eco/eco.log | tee $(B)/eco/summary.txt
+	touch $@
+eco: $(B)/eco.done
+
 # Final database and GDS, copied to the names that the sign-off configuration reads
-$(B)/final.done: $(B)/route.done
+$(B)/final.done: $(B)/eco.done
 	$(FLOW) do-finish
 	$(FLOW) do-gds
 	mkdir -p $(B)/final
@@ -160,7 +178,7 @@ equiv: $(B)/place.done
 
 ci-checks: $(B)/place.done
 	STAGE_DB=$(RESULTS)/3_place.odb SLOW_LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-		MHD_FUNC_SDC=$(MHD_ROOT)/constraints/func.sdc MHD_SCAN_EN_FREE=1 \
+		MHD_FUNC_SDC=$(MHD_ROOT)/constraints/func.sdc MHD_FLOW_SDC=$(MHD_ROOT)/constraints/flow.sdc \
 		$(PNR_EXE) -exit flow/ci_checks.tcl > $(B)/ci_checks.log 2>&1; true
 	$(PYTHON) flow/ci_checks.py $(B)/ci_checks.log
 
@@ -210,3 +228,15 @@ signoff:
 	signoff run signoff/mhd.toml > $(B)/signoff.log 2>&1; status=$$?; tail -3 $(B)/signoff.log; \
 		for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check LANES=$(LANES) || status=1; done; \
 		test $$status -eq 0
+
+# SRAM clock lead and input hold at each corner, on the final database
+sram-hold: $(B)/final.done
+	mkdir -p $(B)/reports
+	for corner in fast slow; do \
+		libs="$(FAST_LIBS)"; test $$corner = slow && libs="$(SLOW_LIBS)"; \
+		STAGE_DB=$(RESULTS)/6_final.odb STAGE_SDC=$(MHD_ROOT)/constraints/func.sdc STAGE_SPEF=$(RESULTS)/6_final.spef \
+			STAGE_CORNER=$$corner STAGE_LIB_FILES="$$libs" \
+			$(PNR_EXE) -exit flow/sram_hold.tcl > $(B)/reports/sram_hold_$$corner.log 2>&1 \
+			|| { tail $(B)/reports/sram_hold_$$corner.log; exit 1; }; \
+		grep "^corner\|^sram" $(B)/reports/sram_hold_$$corner.log; \
+	done

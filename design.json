@@ -84,7 +84,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/flow.sdc"
     ]
   },
   "goal": {

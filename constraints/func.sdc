@@ -11,11 +11,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Test controls
-# The flow reads this file with MHD_SCAN_EN_FREE set, so that the shift paths get their hold repair.
-if {![info exists ::env(MHD_SCAN_EN_FREE)]} {
-  # Functional mode: no shift, every flop loads its functional data.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Functional mode: no shift, every flop loads its functional data.
+set_case_analysis 0 [get_ports scan_en]
 # Functional mode: test_mode low selects the synchronized resets.
 set_case_analysis 0 [get_ports test_mode]
 
@@ -58,31 +55,14 @@ set_input_delay {*}$apb_edge -max 2.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_edge -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_edge -max 2.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_edge -min 0.0 [get_ports {scan_out[7]}]
-if {[info exists ::env(MHD_SCAN_EN_FREE)]} {
-  set_input_delay {*}$core_edge -max 2.0 [get_ports scan_en]
-  set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
-  set_input_delay {*}$apb_edge -max 2.0 -add_delay [get_ports scan_en]
-  set_input_delay {*}$apb_edge -min 0.0 -add_delay [get_ports scan_en]
-}
 
 # Asynchronous resets
 # Each reset is asserted asynchronously and only reaches the two flops of its own synchronizer here,
 # so it is bounded to half a period of its domain and has no hold check.
-# Synthesis reads this file with MHD_SYNTHESIS set and times the reset release as an ordinary input
-# instead, because it keeps the enable multiplexer of every register whose clear lies behind an
-# exception or behind the untimed test_mode bypass, and so would infer no clock gates.
-if {[info exists ::env(MHD_SYNTHESIS)]} {
-  set_input_delay {*}$core_edge -max 0.0 [get_ports test_mode]
-  set_input_delay {*}$core_edge -max 4.0 [get_ports core_rst_n]
-  set_input_delay {*}$core_edge -min 0.0 [get_ports core_rst_n]
-  set_input_delay {*}$apb_edge -max 10.0 [get_ports presetn]
-  set_input_delay {*}$apb_edge -min 0.0 [get_ports presetn]
-} else {
-  set_max_delay 4.0 -ignore_clock_latency -from [get_ports core_rst_n]
-  set_false_path -hold -from [get_ports core_rst_n]
-  set_max_delay 10.0 -ignore_clock_latency -from [get_ports presetn]
-  set_false_path -hold -from [get_ports presetn]
-}
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
 
 # APB to core crossing
 # Four-phase request and acknowledge through two-flop synchronizers. Address and data are held

@@ -1,5 +1,5 @@
 # Checks on the placed design for CI: constraints, macros and supplies
-# Environment: STAGE_DB, SLOW_LIB_FILES, PLATFORM_DIR, MHD_FUNC_SDC, MHD_SCAN_EN_FREE
+# Environment: STAGE_DB, SLOW_LIB_FILES, PLATFORM_DIR, MHD_FUNC_SDC, MHD_FLOW_SDC
 
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
 read_db $::env(STAGE_DB)
@@ -7,6 +7,7 @@ read_db $::env(STAGE_DB)
 # Constraints as written, so that a name that matches nothing shows here
 puts "check: reading constraints"
 read_sdc $::env(MHD_FUNC_SDC)
+read_sdc $::env(MHD_FLOW_SDC)
 puts "check: constraints read"
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

@@ -13,7 +13,7 @@ SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM
 export VERILOG_FILES = $(MHD_BUILD)/synth/mhd.v
 export SDC_FILE = $(MHD_ROOT)/constraints/func.sdc
 export MHD_FUNC_SDC = $(MHD_ROOT)/constraints/func.sdc
-export MHD_SCAN_EN_FREE = 1
+export MHD_FLOW_SDC = $(MHD_ROOT)/constraints/flow.sdc
 
 # Views
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(KIT_SRAM)/lef/$(m).lef)
