@@ -1,12 +1,15 @@
 Design review
 =============
 
-The plan was reviewed twice by people who had only the requirements and the
-plan, with the aim of breaking it. Each row is a fault that was shown with a
-concrete failing case. The first thirteen rows come from the first review,
-the last six from the second. The last column names the testbench run
-(``+test=NAME``) or the layout run that covers the row; the runs are listed
-in the testbench section of the README.
+The plan went through review rounds that worked concrete cases through the
+requirements and the plan alone, without the RTL, the testbench or any run,
+with the aim of breaking it. Only faults that could be shown with a failing
+case were kept. The first thirteen rows come from the first round, rows 14
+to 19 from the second, and rows 20 on from the third, which took the track
+unit's growth to parallel association and the track parameters that travel
+with each map. The last column names the testbench run (``+test=NAME``) or
+the layout run that covers the row. The testbench runs are listed in the
+README, section Testbench runs.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +172,88 @@ in the testbench section of the README.
      - Pairing restarts on disable and when the second ``s_start`` is more
        than ``PAIR_GAP`` x 16 cycles after the first.
      - ``function`` (a late second pulse, disable between pulses)
+   * - 20
+     - high
+     - Detections, the slot write at the second pulse's start and map ends
+       all reach the track unit while its gate is closed. Read from the plan
+       alone, the FIFO and the slots sat behind the track gate, so a map's
+       detections, its parameters and the sweep of a quiet map could be lost.
+     - No change to the design: the FIFO's write side, the count of ended
+       maps and the slots run on the integration clock, which the sequencer
+       holds open while the detector and the map start are active. The plan
+       now says so, and lists the track gate's reasons.
+     - ``tracks``, ``stall``, ``function``; gate-level runs of every bench
+       run on both netlists
+   * - 21
+     - medium
+     - The track unit's 237,000 um2 cannot fit the east part of band D, so
+       it must take the band's spine, where the clock root, its four gates
+       and the sequencer's enable registers sit.
+     - No change: the root gates are fixed at the spine centre before
+       placement and the unit is placed around them. Placement and routing
+       kept the enables next to their gates and met setup with over 1.5 ns
+       to spare.
+     - route-8 and the sign-off runs (runs/runs.csv)
+   * - 22
+     - high
+     - A one-cycle compare of a detection against 64 tracks with priority
+       selection, modelled alone, missed 8.51 ns at the slow corner by
+       0.117 ns.
+     - No change: association already takes three registered steps
+       (candidate with window bounds, match vector, lowest match), which the
+       plan now states; the unit takes a detection every 4 cycles.
+     - sign-off slack (runs/runs.csv); ``tracks`` (strong echo, no drop)
+   * - 23
+     - low
+     - "Keeps pace" holds only for ``CODE_LEN`` of 28 or more. At 8 chips
+       an echo in all seven bins over 15 gates loses 59 of 105 detections.
+     - The specification states the rate and that the excess is dropped
+       and counted in ``DROPS.DETECTIONS``.
+     - none: the model does not time the FIFO and refuses scenes that may
+       fill it, so a full FIFO is not exercised (listed in the README)
+   * - 24
+     - low
+     - With the port held, a map stopped in mid-sweep would take a later
+       map's parameters for part of its tracks, and the count of waiting
+       maps had no stated bound.
+     - The unit copies a map's slot when it starts the map and keeps it to
+       the end of the sweep; the exception applies only to maps not yet
+       started, and the specification states the 4,095-map bound.
+     - ``stall`` (``t_ready`` low over four maps)
+   * - 25
+     - low
+     - A 14-bit prediction (10-bit gate) cannot hold pos + rate down to -640,
+       so a wrapped value could join a detection to the wrong track.
+     - No change: the prediction is held saturated to -256..511, which keeps
+       every compare exact; the plan now says so.
+     - ``tracks``
+   * - 26
+     - low
+     - The 4.3 ns track port budget assumes that the host bridge's clock
+       arrives as late as the block's registers.
+     - No change: port budgets count from the mean clock arrival at the
+       block's registers, as sign-off times them. The integration notes give
+       the insertion delay that the host side must match.
+     - sign-off slack
+   * - 27
+     - low
+     - A 56-bit FIFO entry has no end-of-map marker, so the plan did not show
+       how a map's sweep stays behind its last detections.
+     - No change: each entry carries its map number, and a map is swept once
+       it has ended and the FIFO head is empty or of a later map. The plan
+       now says so.
+     - ``stall``, ``tracks``
+   * - 28
+     - low
+     - The detector's threshold and masks could change under the last cells
+       of a map when the next pair's first pulse starts.
+     - No change: the threshold, masks and cell count are latched in the
+       detector at the map start. The plan now says so.
+     - ``masks`` (lane mask and threshold changed between pairs)
+   * - 29
+     - low
+     - The plan did not say that the track unit's growth cost the eighth
+       lane, and its units table no longer added up to the synthesized
+       count.
+     - The plan now gives the trade and the synthesized counts.
+     - synth runs in runs/runs.csv

@@ -303,15 +303,30 @@ a *close* report. The hit flags then clear for the next map.
 
 When the track port is held, the report queue fills and the unit waits;
 reports are never dropped. Maps that complete meanwhile are swept later, each
-on its own and in order, so every map counts once for every track. The
-association and sweep of a map use the shadow track parameters that are
-current when the unit takes the map's first detection, or its sweep if it has
-none. Usually these are the ones copied at the start of that map's pair. They
-are the next pair's when the track port is held, and also when the next pair
-has already started by the time the map's first detection reaches the unit,
-which can only happen when every detection of the map lies in its last few
-gates. A host that changes track parameters between pairs must allow for
-that map taking the new values.
+on its own and in order, so every map counts once for every track.
+
+The association and sweep of a map use the track parameters of its own pair,
+the shadow copy taken when the pair's first pulse started. The copy travels
+with the map: when the second pulse starts processing, it is stored for that
+map number in one of four slots (map number modulo 4), and the unit reads the
+slot of the map that it works on. A map therefore keeps its parameters however
+late its detections reach the unit, for example when all of them lie in the
+last gates and the next pair has already started. The unit copies the slot
+into its own registers when it starts a map, at its first detection or its
+sweep, and keeps that copy until the sweep ends. The only exception comes
+with a track port held so long that a map which the unit has not started yet
+is still waiting when the map four numbers after it starts its second pulse;
+that map then uses the later map's copy. This needs the port held for at least
+three further pairs.
+
+The unit counts waiting maps modulo 4,096. If more than 4,095 maps end while
+the port is held (1.6 s at the 200 us pulse period), a multiple of 4,096 maps
+is not swept.
+
+The unit takes one detection every 4 cycles. With ``CODE_LEN`` below 28, a
+gate lasts fewer cycles than the unit needs for seven detections, so an echo
+that is detected in every bin over many gates fills the FIFO, and the
+detections that find it full are dropped and counted as above.
 
 Track report
 ~~~~~~~~~~~~
@@ -574,3 +589,19 @@ Power states
    * - idle
      - clocks running, ``CTRL.ENABLE`` = 1, no samples
      - at most 15% of full load
+
+Operand isolation
+~~~~~~~~~~~~~~~~~
+
+A lane that the shadow ``LANE_MASK`` leaves out, and every lane during a pass
+that the shadow ``PASS_MASK`` leaves out, holds its operands for the whole
+pulse. Its coefficient register at the coefficient memory's output
+(``u_seq.g_coef[m].g_slot[s].load`` for memory m and slot s, slots 0 to 3 of
+memory 0 holding lanes 0 to 3 and of memory 1 holding lanes 7 down to 4) and
+its stage S0 sample and coefficient registers in ``g_lane[n].u_lane`` never
+load, so its multipliers see no new inputs. The coefficient window may still
+load a coefficient register of memory m while a window access (read or
+write) of that memory runs, which can only happen while no pulse is being
+processed. This rule is
+seen only in power, not at the ports, so the testbench checks it with an
+assertion bound to those registers.

@@ -58,7 +58,7 @@ Units
    * - ``mhd_lane`` x 7
      - stages S0 to S3 and the hold register
      - bank gate and lane enables
-     - 7 x 2,200
+     - 7 x 1,740
    * - ``mhd_drain``, ``mhd_scale``
      - drain chains, shift, round and saturate
      - bank gate
@@ -86,12 +86,18 @@ Units
 
 The cell count at first synthesis set ``LANES`` within 6 to 8 to the value
 nearest the planned 32,000 logic cells (buffers and ties left out): 29,632
-at 6, 31,365 at 7 and 33,112 at 8, so ``LANES`` = 7. Lanes 0 to 3 sit in the
+at 6, 31,365 at 7 and 33,112 at 8, so ``LANES`` = 7. A lane costs about
+1,740 cells (the difference between those counts, against 2,200 first
+estimated), so the table adds up to about 31,700. The track unit's growth
+decided the lane count: with the 2,700 cells first planned for it, the same
+rule would have given eight lanes and 16 bins. Lanes 0 to 3 sit in the
 west half of band L and lanes 4 to 6 in the east half; lane 7 is not built,
 and bins 7 and 15 do not exist. The track unit came out at about 9,000 cells
 against the 2,700 first planned, because its FIFO (16 x 56 bits) and the
 per-track predictions (64 x 14 bits) that parallel association needs are
-flip-flops.
+flip-flops. At about 237,000 um2 it is more than the east part of band D
+can hold, so it spreads into the spine of band D next to ``u_track``. The
+outline was frozen from the placed netlist with the unit at this size.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -182,6 +188,32 @@ its flags. The strongest-hit update is a read, compare and write on
 ``u_track``, so the unit takes a detection every 4 cycles or better, which
 keeps pace with a strong echo over all seven lanes at 32 chips. Sweeps run
 once per map, in map order, after the map's last detection.
+
+Each map carries its own track parameters. When the second pulse of a pair
+starts, the sequencer passes the pair's shadow ``GATE_WIN``, ``BIN_WIN``,
+``CONFIRM_HITS`` and ``DROP_MISSES`` to the track unit with the map start,
+and the unit keeps them in four 20-bit slots by map number modulo 4. It reads
+the slot of the map that it works on, so a map whose detections reach it late
+(all in the last gates, after the next pair has begun) still uses its own
+pair's values. A map takes a later copy only if the track port is held for
+three more pairs while it waits for its sweep.
+
+The FIFO's write side, its storage, the count of ended maps and the four
+slots run on the integration clock, because detections, map ends and map
+starts come from the detector and the sequencer while that gate is open and
+the track gate may still be closed. Each entry carries its map number, and the
+unit sweeps a map once the count says that it has ended and the FIFO head is
+empty or belongs to a later map, so a map's last detections are always taken
+before its sweep. The track gate opens for a FIFO entry, an ended map that
+waits for its sweep, a queued report or a window access.
+
+Association runs in three registered steps: the FIFO head with its gate
+window bounds, the 64 compares into a match vector, and the choice of the
+lowest match with the memory address. Each track's prediction is held
+saturated to -256..511 in 10 bits, which keeps every compare exact because no
+gate window reaches outside -255..510. The threshold, the masks and the cell
+count of a map are latched in the detector at the map start, like the track
+parameters, so the late cells of a map are judged with its own values.
 
 Clocks and resets
 -----------------

@@ -721,6 +721,33 @@ def limits_case():
     case.pulse(second, 1500, 4)
     case.settle()
     case.check_registers()
+
+    # The first map here has detections only in gate 255 of pass 1, so even
+    # its first one reaches the track unit after the next pair's copy. Its
+    # own pair's BIN_WIN 0 puts each on a track of its own and CONFIRM_HITS 2
+    # confirms none. The next pair's BIN_WIN 2 and CONFIRM_HITS 1 would join
+    # them into one track and confirm it a map early.
+    case.note(4)
+    late = Scene(8, 30, 1, 86)
+    late.target(255.0, 10.0, 40, last=3)
+    late.target(255.0, 12.0, 40, last=3)
+    case.write(CTRL, ctrl(0))
+    setup(case, late, tracking=track_cfg(1, 0, 2, 2), thresh=400)
+    case.timebase()
+    case.pulse(late.pulse(0), 200, 4)
+    case.pulse(late.pulse(1), 1400, 4)
+    case.at(3000)
+    case.write(TRACK_CFG, track_cfg(1, 2, 1, 2))
+    case.pulse(late.pulse(2), 5660, 4)
+    case.pulse(late.pulse(3), 9770, 4)
+    case.settle()
+    case.check_registers()
+    case.check_track_memory()
+    record = case.model.map_log[-2]
+    cells = sorted(d[:2] for d, _ in record['detections'])
+    if len(cells) < 2 or any(gate != 255 or b < 8 for gate, b in cells):
+        raise SceneError(f'limits: map {record["map"]} needs detections in gate 255 of pass 1 '
+                         f'alone: {cells}')
     return case
 
 

@@ -96,6 +96,9 @@ class Case:
         self.armed = 0
         self.fifo_service = FIFO_SERVICE
         self.shared_streams = {}
+        self.tready_mode = 0
+        self.port_held = False
+        self.map_parameters = []
 
     # command stream
 
@@ -270,6 +273,8 @@ class Case:
                 self.bank_free = begin + 1
         elif event.kind == 'processing start':
             m.processing_start(pulse)
+            if pulse.role == 'second':
+                self.map_started(pulse.shadow)
             passes = bin(pulse.shadow.pass_mask).count('1')
             length = passes * GATES * m.regs.code_len
             pulse.processing = (event.time, length)
@@ -285,6 +290,20 @@ class Case:
                 self.check_fifo(record, pulse)
             m.outstanding -= 1
             m.busy = m.outstanding > 0
+
+    def map_started(self, shadow):
+        """Refuses a scene in which a map could take the track parameters of
+        the map four numbers later. The track unit keeps them in four slots by
+        map number, and a map that still waits for its sweep behind a held
+        track port when its slot is written again uses the new values. The
+        model sweeps every map as soon as it ends, so it cannot tell when that
+        happens."""
+        parameters = (shadow.gate_win, shadow.bin_win, shadow.confirm_hits, shadow.drop_misses)
+        self.map_parameters.append(parameters)
+        if self.port_held and len(self.map_parameters) > 4 and self.map_parameters[-5] != parameters:
+            raise SceneError(f'{self.name}: map {len(self.map_parameters) - 1} starts with other '
+                             f'track parameters than map {len(self.map_parameters) - 5}, which may '
+                             f'still wait behind the held track port')
 
     def stream_start(self, pulse):
         m = self.model
@@ -345,6 +364,7 @@ class Case:
         heapq.heapify(self.events)
         self.model.core_reset()
         self.model.receiving = None
+        self.map_parameters = []
         self.bank_free = -10 ** 9
 
     def arm(self, which, edge, offset_ps, core_ps=CORE_RESET_MIN_PS, apb_ns=80):
@@ -390,6 +410,7 @@ class Case:
         self.drained()
         self.anchored = False
         self.model.busy = False
+        self.port_held = self.tready_mode != 0
 
     def check_registers(self, floor=True, pending=True):
         m = self.model
@@ -418,6 +439,8 @@ class Case:
 
     def tready(self, mode, probability=128):
         self.emit(OP_TREADY, a=mode, b=probability)
+        self.tready_mode = mode
+        self.port_held |= mode != 0
 
     def figure(self, kind):
         self.emit(OP_FIGURE, a=kind)

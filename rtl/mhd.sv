@@ -333,10 +333,10 @@ module mhd #(
   logic                   map_nf_reinit;
   logic [12:0]            map_cells;
   logic                   map_end;
-  logic [7:0]             sh_gate_win;
-  logic [3:0]             sh_bin_win;
-  logic [3:0]             sh_confirm_hits;
-  logic [3:0]             sh_drop_misses;
+  logic [7:0]             map_gate_win;
+  logic [3:0]             map_bin_win;
+  logic [3:0]             map_confirm_hits;
+  logic [3:0]             map_drop_misses;
 
   mhd_seq #(
     .LANES (LANES)
@@ -411,10 +411,10 @@ module mhd #(
     .map_thresh_scale  (map_thresh_scale),
     .map_nf_reinit     (map_nf_reinit),
     .map_cells         (map_cells),
-    .sh_gate_win       (sh_gate_win),
-    .sh_bin_win        (sh_bin_win),
-    .sh_confirm_hits   (sh_confirm_hits),
-    .sh_drop_misses    (sh_drop_misses)
+    .map_gate_win      (map_gate_win),
+    .map_bin_win       (map_bin_win),
+    .map_confirm_hits  (map_confirm_hits),
+    .map_drop_misses   (map_drop_misses)
   );
 
   mhd_sram_64x64 u_coef0 (
@@ -680,6 +680,7 @@ module mhd #(
   mhd_track u_track_unit (
     .clk             (clk_track),
     .clk_free        (core_clk),
+    .clk_write       (clk_integ),
     .rst_n           (core_rst_sync_n),
     .det_valid       (det_valid),
     .det_gate        (det_gate),
@@ -688,10 +689,11 @@ module mhd #(
     .det_map         (det_map),
     .det_map_done    (det_map_done),
     .det_done_map    (det_done_map),
-    .sh_gate_win     (sh_gate_win),
-    .sh_bin_win      (sh_bin_win),
-    .sh_confirm_hits (sh_confirm_hits),
-    .sh_drop_misses  (sh_drop_misses),
+    .map_start        (map_start),
+    .map_gate_win     (map_gate_win),
+    .map_bin_win      (map_bin_win),
+    .map_confirm_hits (map_confirm_hits),
+    .map_drop_misses  (map_drop_misses),
     .trk_win_req     (trk_win_req),
     .trk_win_addr    (trk_win_addr),
     .trk_win_half    (trk_win_half),

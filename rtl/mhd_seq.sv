@@ -86,10 +86,10 @@ module mhd_seq #(
   output logic             map_nf_reinit,
   output logic [12:0]      map_cells,
 
-  output logic [7:0]       sh_gate_win,
-  output logic [3:0]       sh_bin_win,
-  output logic [3:0]       sh_confirm_hits,
-  output logic [3:0]       sh_drop_misses
+  output logic [7:0]       map_gate_win,
+  output logic [3:0]       map_bin_win,
+  output logic [3:0]       map_confirm_hits,
+  output logic [3:0]       map_drop_misses
 );
 
   localparam int TAIL_CYCLES = 8;
@@ -156,6 +156,10 @@ module mhd_seq #(
   logic             issue_map;
   logic             nf_reinit_pending;
   logic [LANES-1:0] map_lane_mask;
+  logic [7:0]       sh_gate_win;
+  logic [3:0]       sh_bin_win;
+  logic [3:0]       sh_confirm_hits;
+  logic [3:0]       sh_drop_misses;
   logic [1:0]       map_pass_mask;
 
   logic [15:0]      cycle_count [2];
@@ -465,6 +469,10 @@ module mhd_seq #(
       map_cells <= '0;
       map_lane_mask <= '0;
       map_pass_mask <= '0;
+      map_gate_win <= 8'd2;
+      map_bin_win <= 4'd1;
+      map_confirm_hits <= 4'd3;
+      map_drop_misses <= 4'd3;
       nf_reinit_pending <= 1'b1;
     end else begin
       if (start && start_second) begin
@@ -479,6 +487,10 @@ module mhd_seq #(
         map_cells <= {5'(count_ones(8'(sh_lane_mask)) * 4'(count_ones({6'd0, sh_pass_mask}))), 8'd0};
         map_lane_mask <= sh_lane_mask;
         map_pass_mask <= sh_pass_mask;
+        map_gate_win <= sh_gate_win;
+        map_bin_win <= sh_bin_win;
+        map_confirm_hits <= sh_confirm_hits;
+        map_drop_misses <= sh_drop_misses;
       end
       if (cfg_enable && !enable_seen) begin
         nf_reinit_pending <= 1'b1;

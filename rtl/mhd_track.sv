@@ -6,6 +6,7 @@
 module mhd_track (
   input  logic        clk,
   input  logic        clk_free,
+  input  logic        clk_write,
   input  logic        rst_n,
 
   input  logic        det_valid,
@@ -16,10 +17,11 @@ module mhd_track (
   input  logic        det_map_done,
   input  logic [11:0] det_done_map,
 
-  input  logic [7:0]  sh_gate_win,
-  input  logic [3:0]  sh_bin_win,
-  input  logic [3:0]  sh_confirm_hits,
-  input  logic [3:0]  sh_drop_misses,
+  input  logic        map_start,
+  input  logic [7:0]  map_gate_win,
+  input  logic [3:0]  map_bin_win,
+  input  logic [3:0]  map_confirm_hits,
+  input  logic [3:0]  map_drop_misses,
 
   input  logic        trk_win_req,
   input  logic [7:0]  trk_win_addr,
@@ -103,10 +105,12 @@ module mhd_track (
   logic [31:0] head_power;
   logic [11:0] head_map;
   logic [11:0] maps_done;
+  logic [19:0] map_params [4];
   logic        table_drop;
 
   mhd_track_fifo u_fifo (
     .clk_free       (clk_free),
+    .clk_write      (clk_write),
     .clk            (clk),
     .rst_n          (rst_n),
     .det_valid      (det_valid),
@@ -116,6 +120,12 @@ module mhd_track (
     .det_map        (det_map),
     .det_map_done   (det_map_done),
     .det_done_map   (det_done_map),
+    .map_start        (map_start),
+    .map_gate_win     (map_gate_win),
+    .map_bin_win      (map_bin_win),
+    .map_confirm_hits (map_confirm_hits),
+    .map_drop_misses  (map_drop_misses),
+    .map_params       (map_params),
     .pop            (pop),
     .head_valid     (head_valid),
     .head_gate      (head_gate),
@@ -158,8 +168,8 @@ module mhd_track (
   assign head_current = head_valid && (!sweep_pending || head_map == next_map);
 
   // map parameters
-  // The shadow parameters are taken when the unit starts a map, at its first detection or
-  // its sweep, and held until the sweep ends.
+  // The parameters of next_map are taken from its slot when the unit starts the map, at its
+  // first detection or its sweep, and held until the sweep ends.
   logic       map_open;
   logic [7:0] gate_window;
   logic [3:0] bin_window;
@@ -170,10 +180,16 @@ module mhd_track (
   logic       sweep_finish;
   logic [7:0] gate_window_now;
   logic [3:0] bin_window_now;
+  logic [7:0] slot_gate_win;
+  logic [3:0] slot_bin_win;
+  logic [3:0] slot_confirm_hits;
+  logic [3:0] slot_drop_misses;
+
+  assign {slot_gate_win, slot_bin_win, slot_confirm_hits, slot_drop_misses} = map_params[next_map[1:0]];
 
   assign map_begin = !map_open && (pop || sweep_start);
-  assign gate_window_now = map_open ? gate_window : sh_gate_win;
-  assign bin_window_now = map_open ? bin_window : sh_bin_win;
+  assign gate_window_now = map_open ? gate_window : slot_gate_win;
+  assign bin_window_now = map_open ? bin_window : slot_bin_win;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,10 +208,10 @@ module mhd_track (
       confirm_hits <= '0;
       drop_misses <= '0;
     end else if (map_begin) begin
-      gate_window <= sh_gate_win;
-      bin_window <= sh_bin_win;
-      confirm_hits <= sh_confirm_hits;
-      drop_misses <= sh_drop_misses;
+      gate_window <= slot_gate_win;
+      bin_window <= slot_bin_win;
+      confirm_hits <= slot_confirm_hits;
+      drop_misses <= slot_drop_misses;
     end
   end
 

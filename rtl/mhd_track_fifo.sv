@@ -1,9 +1,11 @@
-// Detection FIFO of the track unit, with the map-end count and the drop events. Detections
-// and map ends arrive from the detector as one-cycle pulses while the track clock may be
-// stopped, so the write side, the storage and the map-end count run on the free core clock.
-// Only the read pointer runs on the track clock.
+// Detection FIFO of the track unit, with the map-end count, the track parameters of each map
+// and the drop events. Detections, map ends and map starts come from the detector's side while
+// the track clock may be stopped, so the write side, the storage, the map-end count and the
+// parameter slots run on the integration clock that the detector runs on. The read pointer
+// runs on the track clock, and the drop events on the free core clock.
 module mhd_track_fifo (
   input  logic        clk_free,
+  input  logic        clk_write,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -14,6 +16,13 @@ module mhd_track_fifo (
   input  logic [11:0] det_map,
   input  logic        det_map_done,
   input  logic [11:0] det_done_map,
+
+  input  logic        map_start,
+  input  logic [7:0]  map_gate_win,
+  input  logic [3:0]  map_bin_win,
+  input  logic [3:0]  map_confirm_hits,
+  input  logic [3:0]  map_drop_misses,
+  output logic [19:0] map_params [4],
 
   input  logic        pop,
   output logic        head_valid,
@@ -43,7 +52,7 @@ module mhd_track_fifo (
   assign fifo_drop = det_valid && full;
 
   // write side
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk_write or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
     end else if (push) begin
@@ -51,7 +60,7 @@ module mhd_track_fifo (
     end
   end
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk_write or negedge rst_n) begin
     if (!rst_n) begin
       for (int slot = 0; slot < DEPTH; slot++) begin
         entry[slot] <= '0;
@@ -79,11 +88,28 @@ module mhd_track_fifo (
   // map ends
   // maps_done is the number of the map after the last one ended, so the maps from the next
   // one to sweep up to maps_done - 1 are complete and wait for their sweep.
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk_write or negedge rst_n) begin
     if (!rst_n) begin
       maps_done <= '0;
     end else if (det_map_done) begin
       maps_done <= det_done_map + 12'd1;
+    end
+  end
+
+  // map parameters
+  // A map's track parameters are stored when its second pulse starts, in the slot of its
+  // number modulo 4. The previous map has ended by then, so det_map already holds the number.
+  always_ff @(posedge clk_write or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        map_params[slot] <= {8'd2, 4'd1, 4'd3, 4'd3};
+      end
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (map_start && det_map[1:0] == 2'(slot)) begin
+          map_params[slot] <= {map_gate_win, map_bin_win, map_confirm_hits, map_drop_misses};
+        end
+      end
     end
   end
 
