@@ -146,6 +146,7 @@ CLOCK_STAGE ?= 4_cts
 clock-report: $(B)/cts.done
 	mkdir -p $(B)/reports
 	STAGE_DB=$(RESULTS)/$(CLOCK_STAGE).odb STAGE_SDC=$(RESULTS)/$(CLOCK_STAGE).sdc SLOW_LIB_FILES="$(SLOW_LIBS)" \
+		STAGE_SPEF=$(if $(filter 6_final,$(CLOCK_STAGE)),$(RESULTS)/6_final.spef) \
 		PLATFORM_DIR=$(PLATFORM_DIR) INSERTION_LIMIT=$(INSERTION_LIMIT) \
 		$(PNR_EXE) -exit flow/clock_report.tcl > $(B)/reports/clock_$(CLOCK_STAGE).log 2>&1; status=$$?; \
 		grep "^clock\|^macro\|^gate\|^insertion" $(B)/reports/clock_$(CLOCK_STAGE).log; test $$status -eq 0
@@ -205,10 +206,12 @@ BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", "
 cases:
 	$(PYTHON) model/gen_cases.py
 
-$(BENCH_BUILD)/obj/Vmhd_tb: tb/mhd_tb.sv $(RTL_FILES)
+# The operand isolation checks look inside the design, which the sign-off bench may not, so
+# they are bound in only here.
+$(BENCH_BUILD)/obj/Vmhd_tb: tb/mhd_tb.sv tb/mhd_isolation.sv $(RTL_FILES)
 	@mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-		--top-module mhd_tb -Mdir $(BENCH_BUILD)/obj tb/mhd_tb.sv $(RTL_FILES) $(SIM_MODELS) \
+		--top-module mhd_tb -Mdir $(BENCH_BUILD)/obj tb/mhd_tb.sv tb/mhd_isolation.sv $(RTL_FILES) $(SIM_MODELS) \
 		> $(BENCH_BUILD)/build.log 2>&1 || (tail -20 $(BENCH_BUILD)/build.log && false)
 
 bench: $(BENCH_BUILD)/obj/Vmhd_tb
@@ -222,11 +225,12 @@ bench: $(BENCH_BUILD)/obj/Vmhd_tb
 # OWN_CHECKS lists make targets of the project's own scripts (power ratios, scan shift, four-state
 # simulation); each is run after the sign-off command, and every one must pass.
 OWN_CHECKS += clock-report clock-report-fails check-floorplan-fails
+SIGNOFF_ARGS ?= --record
 include signoff/own/own.mk
 signoff:
 	$(MAKE) final LANES=$(LANES) THREADS=$(THREADS)
-	signoff run signoff/mhd.toml > $(B)/signoff.log 2>&1; status=$$?; tail -3 $(B)/signoff.log; \
-		for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check LANES=$(LANES) || status=1; done; \
+	signoff run signoff/mhd.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/signoff.log 2>&1; status=$$?; tail -3 $(B)/signoff.log; \
+		for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check LANES=$(LANES) CLOCK_STAGE=6_final || status=1; done; \
 		test $$status -eq 0
 
 # SRAM clock lead and input hold at each corner, on the final database
@@ -240,3 +244,7 @@ sram-hold: $(B)/final.done
 			|| { tail $(B)/reports/sram_hold_$$corner.log; exit 1; }; \
 		grep "^corner\|^sram" $(B)/reports/sram_hold_$$corner.log; \
 	done
+
+# Hand-off views and the mutant check of the operand isolation assertion
+include flow/views.mk
+include tb/isolation.mk

@@ -1,6 +1,7 @@
 # Clock insertion delay at the slow corner with the 5% derate: register leaves, SRAM clock pins,
 # root gates and gates on a path. Fails when the latest arrival is over the limit.
-# Environment: STAGE_DB, STAGE_SDC, SLOW_LIB_FILES, PLATFORM_DIR, and INSERTION_LIMIT (ns, default 2.7)
+# Environment: STAGE_DB, STAGE_SDC, SLOW_LIB_FILES, PLATFORM_DIR, STAGE_SPEF (optional), and
+# INSERTION_LIMIT (ns, default 2.7)
 
 set limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 2.7}]
 
@@ -8,8 +9,13 @@ foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
 read_db $::env(STAGE_DB)
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# The final database comes with its extracted SPEF; earlier stages are estimated from placement.
+if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+  read_spef $::env(STAGE_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Late arrival of the rising edge at a clock pin, in ns
 proc late_arrival {pin} {

@@ -36,6 +36,7 @@ step flow make ci-flow THREADS="$threads"
 step early signoff_step --early build/flow/placed.def --out build/ci/signoff_early
 step floorplan_bad_input make check-floorplan-fails
 step own_checks_bad_inputs make own-checks-fail
+step isolation_bad_rtl make isolation-fails THREADS="$threads"
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
