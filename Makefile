@@ -224,7 +224,7 @@ bench: $(BENCH_BUILD)/obj/Vmhd_tb
 # Full sign-off: the layout from a clean build, the sign-off command, then the project's own checks.
 # OWN_CHECKS lists make targets of the project's own scripts (power ratios, scan shift, four-state
 # simulation); each is run after the sign-off command, and every one must pass.
-OWN_CHECKS += clock-report clock-report-fails check-floorplan-fails
+OWN_CHECKS += clock-report clock-report-fails check-floorplan-fails sram-hold views views-check views-check-fails
 SIGNOFF_ARGS ?= --record
 include signoff/own/own.mk
 signoff:
