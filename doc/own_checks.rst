@@ -161,9 +161,9 @@ measurement of the block.
 Results
 -------
 
-All three checks and their bad inputs were run with ``make own-checks own-checks-fail`` on
-the final database of 2026-12-23 00:38:54 (sha1 ``3b1aa456f0cb``), at ``LANES`` = 7, and the
-synthesized netlist that it was placed from.
+The figures below are from run own-checks-2, the own checks of ``make signoff`` on a clean
+checkout of commit 78904c1 (final database of route-9, sha1 ``f41dcf01f42a``, ``LANES`` = 7),
+and the synthesized netlist that it was placed from.
 
 .. list-table::
    :header-rows: 1
@@ -172,31 +172,34 @@ synthesized netlist that it was placed from.
      - figure
      - result
    * - scan shift
-     - chains 0 to 5 of 978 flops, chain 6 of 977, chain 7 (``pclk``) of 91; 6,936 of 6,936 flops
+     - chains 0 to 5 of 993 flops, chain 6 of 987, chain 7 (``pclk``) of 91; 7,036 of 7,036 flops
        on a chain; 128 bits through each, none wrong
      - pass
    * - reset from X, synthesized
      - no X on ``t_valid``, ``apb_pready`` or ``apb_pslverr``; ``CTRL`` read 0x00037F00;
-       0 of 6,156 flops with a reset X; 780 flops without a reset
+       0 of 6,256 flops with a reset X; 780 flops without a reset
      - pass
    * - reset from X, final
      - the same figures
      - pass
    * - power, idle
-     - 3.770 mW of standard cells (total 3.772, macros 0.002)
+     - 2.898 mW of standard cells (total 2.900, macros 0.002)
      -
    * - power, partial
-     - 15.618 mW (total 16.597, macros 0.980)
+     - 14.980 mW (total 15.960, macros 0.979)
      -
    * - power, full load
-     - 27.325 mW (total 32.169, macros 4.844)
+     - 26.927 mW (total 31.771, macros 4.843)
      -
    * - idle / full
-     - 13.8% (limit 15%)
+     - 10.76% (limit 15%)
      - pass
    * - partial / full
-     - 57.2% (limit 60%)
+     - 55.63% (limit 60%)
      - pass
+
+The idle figure fell from 14.98% on route-6 (own-checks-1) when the track unit's detection
+FIFO moved from the free clock to the integration clock (``runs/route-8.rst``).
 
 Each bad input failed its check, as it must:
 
@@ -221,5 +224,4 @@ Each bad input failed its check, as it must:
      - the report could not be read
 
 Not run: the ratios at any corner but the typical one, and any activity with delays. The
-flow changed the final database several times while these checks were written, and the
 figures above hold for the database named here only.

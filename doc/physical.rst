@@ -117,6 +117,20 @@ free tracks), and the detailed route closed with no violation. Antennas are repa
 global routing and again after detailed routing, and the fill is plain filler cells, since
 the kit's decap cells break rule M1.b.
 
+ECO stage
+---------
+
+``make eco`` runs ``flow/eco.tcl`` on every build, between the router's result
+(``5_3_fillcell.odb``) and the final stage. It extracts the routed wires with the kit's
+rules for both corners, as sign-off reads them, and reports setup at slow, hold at fast and
+the slew, capacitance and fan-out limits. If all are met and hold has at least 0.05 ns, it
+writes the database unchanged and says that it had nothing to fix. Otherwise it takes out
+the fill, repairs design rules, setup and then hold with that margin, legalizes only the new
+and resized cells, rewires every net whose pins moved or changed with incremental global
+and detailed routing, and places the fill again. On route-9 it found hold at +0.039 ns
+(fast), added 149 cells and resized 33, and left hold at +0.100 ns with setup unchanged at
++1.553 ns and no router violation.
+
 Supply grid
 -----------
 
@@ -216,27 +230,37 @@ After that the constraints are read again with the tree built, so that port budg
 from the mean clock arrival, and setup and hold are repaired at both corners with a 0.1 ns
 hold margin.
 
-The figures of the final build (run route-6) at slow with the 5% derate
-(``make clock-report``, placement estimates):
+The figures of the final build (run route-9, the clean-checkout build of ``make
+signoff``) at slow with the 5% derate (``make clock-report CLOCK_STAGE=6_final``, with the
+final SPEF):
 
 =============================  ================================
-register leaves (core_clk)     1.20 / 2.30 / 2.47 ns (min / mean / max)
-root gate clock pins           0.62 ns, all four
-SRAM clock pins                1.20 to 1.51 ns
-SRAM lead over the leaves      0.79 to 1.10 ns
+register leaves (core_clk)     1.06 / 2.16 / 2.31 ns (min / mean / max)
+register leaves (pclk)         0.48 / 0.49 / 0.49 ns
+root gate clock pins           0.58 ns, all four
+SRAM clock pins                1.06 to 1.55 ns
+SRAM lead over the leaves      0.61 to 1.10 ns
 gates on any clock path        at most 2
 =============================  ================================
 
-The latest arrival is 2.47 ns, inside the 2.7 ns limit and near the plan's aim of 2.4 ns.
-``u_echo`` leads the leaves by 1.10 ns and ``u_track`` by 0.94 ns. The integration memories
-lead by 0.81 to 0.83 ns and ``u_coef0`` and ``u_coef1`` by 0.79 ns, short of the planned
-1.0 ns, because their chains run 900 to 1,400 um from the spine centre after a gate and a
-tap buffer that cost 0.4 ns together. With 350 um stages the same macros led by only 0.70
-to 0.85 ns. The lost lead is paid in hold buffers on the SRAM inputs (222 after the tree,
-125 more at global route). The report also names the gate that clocks each macro, which
-must be the macro's own root gate (``u_echo`` on ``core_clk`` itself). The tree moves with
-the placement: run route-7, whose only change is the row cut of the next section, came out at
-2.05 ns mean and 2.19 ns latest, with leads of 0.66 to 1.07 ns.
+The latest arrival is 2.31 ns, inside the 2.7 ns limit and near the plan's aim of 2.4 ns.
+``u_echo`` leads the leaves by 1.10 ns and ``u_track`` by 0.81 ns, the coefficient memories
+by 0.72 ns and the integration memories by 0.61 ns, short of the planned 1.0 ns, because
+their chains run 900 to 1,400 um from the spine centre after a gate and a tap buffer that
+cost 0.4 ns together. The report also names the gate that clocks each macro, which must be
+the macro's own root gate (``u_echo`` on ``core_clk`` itself).
+
+SRAM hold. We read the hold paths into the SRAM inputs at fast after the tree (``make
+sram-hold``, final database with its SPEF). The macros need 0.26 ns (512 x 64) to 0.37 ns
+(256 x 64) of input hold at fast, and lead the leaves there by 0.23 to 0.43 ns, so a
+register next to a macro would just meet hold without help, and one with a short path would
+not. After repair the worst SRAM input hold slack is 0.20 ns at fast (``u_int3``) and 0.53 ns
+at slow, and 291 of the 803 hold cells of the build sit in front of SRAM pins (138 at
+``u_track``, 93 at ``u_echo``, 3 to 16 at the others). A larger lead would need each
+macro's clock taken from the trunk ahead of its root gate, which would leave the macro clock
+running in idle, or a shorter chain, which the 900 to 1,400 um of wire does not allow. We
+keep the taps as they are and accept the hold cells, which cost about 3,000 um2 and no
+timing: setup into the macros has more than 1.5 ns to spare.
 
 ``make clock-report`` fails when the latest arrival is over ``INSERTION_LIMIT`` (2.7 ns), and
 ``make clock-report-fails`` checks that a limit of 1.0 ns is failed.

@@ -21,3 +21,8 @@ route-6,2026-12-23,"3f72ef1 without flow/cut_rows.tcl (RTL 4bdc352, bench 6de692
 signoff-1,2026-12-23,"3f72ef1 without flow/cut_rows.tcl (RTL 4bdc352, bench 6de692c)",signoff,1.829,0.0,0.051,0,260,840641,,full sign-off run on route-6 with extracted parasitics: SIGNOFF FAIL on drc alone (NW.b1 x 260 along the far edge of u_track); 28 checks pass; power 34.45 mW; drop 0.04%
 route-7,2026-12-23,3f72ef1 (RTL 4bdc352),route,1.732,0.0,0.240,0,0,,,rows cut 4 um clear of the macros (NW.b1 of signoff-1); insertion 2.047 mean 2.186 max; SRAM lead 0.66 to 1.07 ns; 204 + 106 hold buffers; 2935695 um of wire; judged by sign-off drc alone
 own-checks-1,2026-12-23,"3f72ef1 without flow/cut_rows.tcl (RTL 4bdc352, bench 6de692c)",signoff,,,,,,,,own checks on route-6: scan shift 8 chains 6936 flops pass; reset from X pass; idle/full 14.98%; partial/full 57.75%
+route-8,2026-12-23,8db9815,route,1.553,0.0,0.100,0,0,809631,33102,FIFO write side and map-parameter slots on the integration clock; ECO stage found hold +0.039 at fast and added 149 cells (hold +0.100 after); insertion 2.160 mean 2.308 max at slow with the final SPEF; idle/full 10.76% and partial/full 55.63% (2.898 / 14.980 / 26.927 mW); area is placed cells before the tree
+mutants-2,2026-12-23,8db9815,signoff,,,,,,,,"signoff --only lock,design,bench,coverage,mutants: 28 of 30 and 19 of 20 caught; survivors 22 and 27 argued equivalent, 103 seen by the isolation assertion (runs/mutants-2.rst)"
+route-9,2026-12-23,78904c1,route,1.553,0.0,0.100,0,0,852813,33102,"make signoff on a clean checkout with an empty build folder (1:15:27 wall at 8 threads, synthesis to the own checks); identical to route-8: ECO hold +0.039 to +0.100 at fast with 149 cells added; insertion 2.160 mean 2.308 max at slow; area is the final cell area"
+signoff-2,2026-12-23,78904c1,signoff,1.479,0.0,0.088,0,0,852813,,"whole sign-off run of make signoff --record on route-9: SIGNOFF PASS, 28 checks pass; DRC clean on 862 rules; IR 0.033% VDD 0.037% VSS; power 33.94 mW; shift setup +28.67; mutants 28/30 19/20; coverage 99.1% 97.8% (runs/signoff-2.rst)"
+own-checks-2,2026-12-23,78904c1,signoff,,,,,,,,"own checks of make signoff on route-9: scan shift 8 chains 7036 flops pass; reset from X pass; idle/full 10.76% partial/full 55.63% (2.898 / 14.980 / 26.927 mW); clock report 2.308 ns latest; views built and read back"

@@ -1,0 +1,174 @@
+Integrating mhd
+===============
+
+``mhd`` is a flat hard block of 2,072.64 x 1,602.72 um with eight SRAM macros. It uses
+Metal1 to Metal5 for signals and Metal5 with TopMetal1 for its supply grid, and leaves
+TopMetal2 to the chip. This note gives what the chip team needs to place it, supply it,
+clock it and test it. Figures name the run that made them; runs/runs.csv gives each run's
+commit.
+
+Outline and pins
+----------------
+
+The block's origin is its lower left corner, and the core sits 10.08 um in from the west
+and east edges and 11.34 um from the south and north edges. Pins are 2 um apart, on Metal3
+on the west and east edges and on Metal4 on the north and south edges, each group centred on
+the logic that reads it.
+
+=====  =====  ======  ============================================  =========================
+edge   pins   layer   ports                                         place
+=====  =====  ======  ============================================  =========================
+west   28     Metal3  ``core_clk`` (first), ``core_rst_n``,         ``core_clk`` at the middle
+                      ``s_data``, ``s_valid``, ``s_start``          of band D, samples at
+                                                                    band L
+east   66     Metal3  ``t_data``, ``t_valid``, ``t_ready``          middle of band D
+north  83     Metal4  ``pclk``, ``presetn``, ``apb_*``              centre of the spine
+south  18     Metal4  ``scan_en``, ``test_mode``, ``scan_in[7:0]``,  centre of the spine
+                      ``scan_out[7:0]``
+=====  =====  ======  ============================================  =========================
+
+Bands L and D are described in the physical notes (section Rows and bands); band D holds
+the clock root at the centre of the block. The sample stream comes from the down-converter
+on the west, the track port goes to the host bridge on the east.
+
+Supply
+------
+
+The block has one supply pair, VDD at 1.2 V and VSS. Its pins are TopMetal1 straps, 6 um
+wide, running north to south across the whole block, VDD and VSS alternating so that each
+net has a strap every 75.6 um. The straps continue over the macros, and the abstract lists
+their parts over the standard-cell bands as the VDD and VSS pins. The chip joins them from
+TopMetal2 straps that cross them, with vias wherever a TopMetal2 strap of the same net lies
+over a TopMetal1 pin; no other connection is needed, because every rail, Metal5 strap and
+SRAM supply bar inside the block reaches the TopMetal1 straps.
+
+The static drop of the block itself, fed at all its TopMetal1 pins with the workload's
+power, is 0.033% on VDD and 0.037% on VSS (0.39 and 0.45 mV, run signoff-2). The
+specification's 3% per rail is shared between the levels because their drops add, so the
+chip grid above the TopMetal1 pins may use the rest, 2.96% or 35.5 mV of 1.2 V on each rail.
+The block draws 33.94 mW at full load at the typical corner, 4.84 mW of it in the SRAMs, and
+2.90 mW in idle with clocks running (runs signoff-2 and own-checks-2).
+
+Clocks
+------
+
+=============  =========  ============================================================
+clock          period     insertion delay at slow with 5% derate (run own-checks-2)
+=============  =========  ============================================================
+``core_clk``   8.51 ns    2.160 ns mean at the registers, 2.308 ns latest at any
+                          register or SRAM clock pin (limit 2.7 ns)
+``pclk``       20 ns      0.486 ns mean, 0.493 ns latest; asynchronous to ``core_clk``,
+                          and the crossing is internal
+=============  =========  ============================================================
+
+The down-converter that launches the samples must see its clock with the same delay as the
+block's registers, the mean figure above, because the 3.4 ns input budget of ``s_*`` counts
+from that mean arrival. The same holds for the host bridge on the track port and for the APB
+master on ``pclk``. In scan shift both clocks run at 25 MHz.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the block's registers, and the block
+meets it at slow, typical and fast with the specification's 255 ps setup and 50 ps hold
+uncertainty. The block's Liberty models (``make views``) carry these arcs for the chip's
+timing.
+
+====================================  =======  ============================================
+ports                                 clock    budget outside the block
+====================================  =======  ============================================
+``s_data``, ``s_valid``, ``s_start``  core     input delay 3.4 ns
+``t_data``, ``t_valid``               core     output delay 4.3 ns
+``t_ready``                           core     input delay 4.3 ns
+``apb_*`` inputs and outputs          pclk     input and output delay 9 ns
+``scan_in``, ``scan_out``             either   2 ns in functional mode, 10 ns in shift
+====================================  =======  ============================================
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-stage
+synchronizer in their own domain. They may be asserted together, in either order and in any
+cycle of an APB transfer.
+
+==============  ==========================================  ================================
+reset           minimum low time                            clears
+==============  ==========================================  ================================
+``core_rst_n``  8 ``pclk`` and 4 ``core_clk`` periods       the core, its pipelines and the
+                (160 ns at the nominal clocks)              track flags
+``presetn``     4 ``pclk`` and 4 ``core_clk`` periods       the APB slave
+==============  ==========================================  ================================
+
+Both clocks must run while a reset is low for its minimum time. Memory contents survive
+both resets. The specification (section Resets) gives what each reset alone does to an
+access in progress.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of eight chains. Chains 0 to 6 are clocked by
+``core_clk`` and chain 7 by ``pclk``; each chain shifts on the rising edge from
+``scan_in[n]`` to ``scan_out[n]``.
+
+==========================  =========================================================
+control                     use
+==========================  =========================================================
+``test_mode`` = 1           the resets come straight from their pins, past the
+                            synchronizers; hold it for the whole test
+``scan_en`` = 1             every flop loads from its scan input and every clock gate
+                            is open; shift at 25 MHz
+``core_rst_n``, ``presetn``  held high during shift
+==========================  =========================================================
+
+The chains of the signed-off database hold 993 flops each (chains 0 to 5), 987 (chain 6)
+and 91 (chain 7), 7,036 in all (run own-checks-2). In functional use
+``test_mode`` and ``scan_en`` must be tied low.
+
+Keep-outs and what the block needs
+----------------------------------
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole block, so the chip
+routes over it on TopMetal2 only, and may not place cells or fill inside its outline. The
+block needs from the chip:
+
+* VDD and VSS on TopMetal2 straps crossing its TopMetal1 pins, with the chip's own drop
+  inside the share given above;
+* ``core_clk`` and ``pclk`` at its pins, balanced against the block's insertion delay for
+  the interfaces that share them;
+* both resets with their minimum lengths, and ``test_mode`` and ``scan_en`` low outside
+  test;
+* a down-converter, host bridge and APB master that meet the port budgets above.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final routed database into the build's ``views``
+folder, and ``make views-check`` reads each back and fails if one can't be read.
+
+===============  ============================================  ===============================
+view             file                                          how it is made
+===============  ============================================  ===============================
+GDS              ``mhd.gds``                                   the flow's final GDS, copied
+LEF abstract     ``mhd.lef``                                   the router's abstract writer on
+                                                               the final database, with the
+                                                               used layers obstructed
+Liberty          ``mhd_slow.lib``, ``mhd_typ.lib``,            one timing model a corner, each
+                 ``mhd_fast.lib``                              in a session of its own, from
+                                                               the functional constraints
+                                                               without their driver lines
+netlist          ``mhd.v``                                     the routed netlist without fill
+parasitics       ``mhd_slow.spef``, ``mhd_typ.spef``,          one extraction with the kit's
+                 ``mhd_fast.spef``                             nominal rules
+constraints      ``mhd_func.sdc``, ``mhd_shift.sdc``           each mode's constraints read at
+                                                               slow with the tree built and
+                                                               written out with numbers only
+===============  ============================================  ===============================
+
+The kit has calibrated extraction rules only at nominal, so the three SPEF files hold the
+same extraction, the one that the flow and sign-off also use, and the models were written
+from it at every corner. The models carry the 5% derate and leave out the clock-crossing
+bounds, so they can be tighter than the block at ports whose paths cross clocks. The two SDC
+files stand alone, with no sourced file, and each port budget is written against a register
+clock pin near the mean clock arrival (``-reference_pin``), chosen at slow. ``scan_en``,
+``test_mode`` and ``apb_paddr[1:0]`` have no arcs in the models: the first two are held by
+case analysis and the last two reach no logic.
