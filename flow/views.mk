@@ -15,8 +15,7 @@ VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 
-# The constraints switch on these for synthesis and the flow, so they are cleared for every view.
-VIEW_RUN = env -u MHD_SCAN_EN_FREE -u MHD_SYNTHESIS $(PNR_EXE) -threads $(THREADS) -exit
+VIEW_RUN = $(PNR_EXE) -threads $(THREADS) -exit
 
 # The views read the flow's final database and never rebuild it.
 define need_final
