@@ -26,3 +26,4 @@ mutants-2,2026-12-23,8db9815,signoff,,,,,,,,"signoff --only lock,design,bench,co
 route-9,2026-12-23,78904c1,route,1.553,0.0,0.100,0,0,852813,33102,"make signoff on a clean checkout with an empty build folder (1:15:27 wall at 8 threads, synthesis to the own checks); identical to route-8: ECO hold +0.039 to +0.100 at fast with 149 cells added; insertion 2.160 mean 2.308 max at slow; area is the final cell area"
 signoff-2,2026-12-23,78904c1,signoff,1.479,0.0,0.088,0,0,852813,,"whole sign-off run of make signoff --record on route-9: SIGNOFF PASS, 28 checks pass; DRC clean on 862 rules; IR 0.033% VDD 0.037% VSS; power 33.94 mW; shift setup +28.67; mutants 28/30 19/20; coverage 99.1% 97.8% (runs/signoff-2.rst)"
 own-checks-2,2026-12-23,78904c1,signoff,,,,,,,,"own checks of make signoff on route-9: scan shift 8 chains 7036 flops pass; reset from X pass; idle/full 10.76% partial/full 55.63% (2.898 / 14.980 / 26.927 mW); clock report 2.308 ns latest; views built and read back"
+release-1,2026-12-23,2af71a8 (inputs of 78904c1),signoff,1.479,0.0,0.088,0,0,852813,,"signoff --release on the build of route-9: SIGNOFF PASS, 30 checks, lock and record pass, nothing open (runs/release-1.rst)"

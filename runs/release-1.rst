@@ -1,0 +1,27 @@
+release-1: the release bars on the clean-checkout build
+=======================================================
+
+Inputs: the working checkout at commit 2af71a8 (RTL, bench, constraints and sign-off
+configuration unchanged since 78904c1), judging the build of run
+route-9 (``signoff run signoff/mhd.toml --release -D build=build/clean-build/flow``, where
+that folder is the empty build folder that ``make signoff`` filled on the clean checkout).
+Wall time 32 min 29 s.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 190 s
+   PASS  mutants      2 of 2 items passed, 1386 s
+   PASS  lvs          12 of 12 items passed, 1728 s
+   PASS  drc          3 of 3 items passed, 1779 s
+   PASS  rtl          7 of 7 items passed, 1940 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mhd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Nothing is open: ``signoff/pending`` is empty, and every figure lies within 2% of
+``runs/signoff.csv`` as recorded by signoff-2. Against signoff-2 this run also compared the
+lock (2 of 2) and the record (18 of 18).
+
+The release DRC left out the kit's extra rules, which the command skips for a release of
+over 10,000 cells, and the density rules; signoff-2 ran the extra rules as part of its
+862-rule deck. The rtl check still rests 520 of 23,468 compare points on random cycles.

@@ -10,12 +10,15 @@ SRAM macros and is configured over APB3.
 
 ![layout](doc/layout.png)
 
-**Signed off.** `make signoff` on a clean checkout of commit 78904c1, with an
-empty build folder, rebuilt the block from synthesis to GDS (run route-9) and
-gave SIGNOFF PASS (run signoff-2, `runs/signoff-2.rst`); the project's own
-checks passed on the same database (run own-checks-2). The figures below come
-from those runs unless the run column says otherwise, and `runs/runs.csv`
-names the commit of every run's inputs.
+**Release 1.0, signed off.** `make signoff` on a clean checkout of commit
+78904c1, with an empty build folder, rebuilt the block from synthesis to GDS
+(run route-9) and gave SIGNOFF PASS (run signoff-2, `runs/signoff-2.rst`); the
+project's own checks passed on the same database (run own-checks-2). The
+release bars (`signoff run signoff/mhd.toml --release` on that build, run
+release-1, `runs/release-1.rst`) passed with nothing open. The figures below
+come from those runs unless the run column says otherwise, and
+`runs/runs.csv` names the commit of every run's inputs. The tag `v1.0` marks
+the release.
 
 RTL freeze was declared with the outline of run place-5: a core of 2,052.48 x
 1,580.04 um and a die of 2,072.64 x 1,602.72 um (3,321,862 um2). Two later
@@ -75,6 +78,9 @@ without cell delays, so glitch power is left out.
 - The kit has extraction rules at nominal only; sign-off scales capacitance
   by 1.12 and 0.88 for the slow and fast corners, and the three SPEF views
   hold the same nominal extraction.
+- One clock leaf buffer (`clkbuf_leaf_1_core_clk`) drives nothing in
+  route-9. It is left over from the SRAM clock pins that the tap script takes
+  off the tree, and it toggles in idle.
 - The SRAM clocks lead the register leaves by 0.61 to 1.10 ns at slow, short
   of the planned 1.0 ns for most macros; 291 hold cells in front of SRAM pins
   pay for it (`doc/physical.rst`, section Clock tree).
