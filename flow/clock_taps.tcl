@@ -37,6 +37,31 @@ proc loads_of {net} {
   return $pins
 }
 
+# A clock buffer that a move leaves without loads goes, and so does each buffer above it that
+# is left bare in turn, so that no part of the tree toggles for nothing.
+proc remove_bare_buffers {net} {
+  while {$net ne "NULL"} {
+    set sinks 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$sinks > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""} { return }
+    set inst [$driver getInst]
+    if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]] && \
+        ![string match {sg13g2_inv_*} [[$inst getMaster] getName]]} { return }
+    set above [[$inst findITerm A] getNet]
+    puts "clock: [$inst getName] drives nothing after the move and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
 # Mean arrival at the register leaves of core_clk
 set total 0.0
 set count 0
@@ -68,8 +93,10 @@ foreach entry [lrange $gates 1 end] {
   set loads [loads_of $out_net]
   set goal [tcl::mathfunc::max {*}[lmap pin $loads { late_arrival $pin }]]
   set clk [$gate findITerm CLK]
+  set old_net [$clk getNet]
   $clk disconnect
   $clk connect $root_net
+  remove_bare_buffers $old_net
   lassign [$gate getLocation] x y
   set added 0
   estimate_parasitics -placement
