@@ -43,21 +43,21 @@ over a TopMetal1 pin; no other connection is needed, because every rail, Metal5 
 SRAM supply bar inside the block reaches the TopMetal1 straps.
 
 The static drop of the block itself, fed at all its TopMetal1 pins with the workload's
-power, is 0.033% on VDD and 0.037% on VSS (0.39 and 0.45 mV, run signoff-2). The
+power, is 0.033% on VDD and 0.037% on VSS (0.40 and 0.45 mV, run signoff-3). The
 specification's 3% per rail is shared between the levels because their drops add, so the
 chip grid above the TopMetal1 pins may use the rest, 2.96% or 35.5 mV of 1.2 V on each rail.
-The block draws 33.94 mW at full load at the typical corner, 4.84 mW of it in the SRAMs, and
-2.90 mW in idle with clocks running (runs signoff-2 and own-checks-2).
+The block draws 33.91 mW at full load at the typical corner, 4.84 mW of it in the SRAMs, and
+2.88 mW in idle with clocks running (runs signoff-3 and own-checks-3).
 
 Clocks
 ------
 
 =============  =========  ============================================================
-clock          period     insertion delay at slow with 5% derate (run own-checks-2)
+clock          period     insertion delay at slow with 5% derate (run own-checks-3)
 =============  =========  ============================================================
-``core_clk``   8.51 ns    2.160 ns mean at the registers, 2.308 ns latest at any
+``core_clk``   8.51 ns    2.124 ns mean at the registers, 2.267 ns latest at any
                           register or SRAM clock pin (limit 2.7 ns)
-``pclk``       20 ns      0.486 ns mean, 0.493 ns latest; asynchronous to ``core_clk``,
+``pclk``       20 ns      0.492 ns mean, 0.500 ns latest; asynchronous to ``core_clk``,
                           and the crossing is internal
 =============  =========  ============================================================
 
@@ -121,7 +121,7 @@ control                     use
 ==========================  =========================================================
 
 The chains of the signed-off database hold 993 flops each (chains 0 to 5), 987 (chain 6)
-and 91 (chain 7), 7,036 in all (run own-checks-2). In functional use
+and 91 (chain 7), 7,036 in all (run own-checks-3). In functional use
 ``test_mode`` and ``scan_en`` must be tied low.
 
 Keep-outs and what the block needs

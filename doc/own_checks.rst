@@ -161,8 +161,8 @@ measurement of the block.
 Results
 -------
 
-The figures below are from run own-checks-2, the own checks of ``make signoff`` on a clean
-checkout of commit 78904c1 (final database of route-9, sha1 ``f41dcf01f42a``, ``LANES`` = 7),
+The figures below are from run own-checks-3, the own checks of ``make signoff`` on a clean
+checkout of commit b392853 (final database of route-10, sha1 ``d1aabcd230cc``, ``LANES`` = 7),
 and the synthesized netlist that it was placed from.
 
 .. list-table::
@@ -183,19 +183,19 @@ and the synthesized netlist that it was placed from.
      - the same figures
      - pass
    * - power, idle
-     - 2.898 mW of standard cells (total 2.900, macros 0.002)
+     - 2.880 mW of standard cells (total 2.882, macros 0.002)
      -
    * - power, partial
-     - 14.980 mW (total 15.960, macros 0.979)
+     - 14.958 mW (total 15.937, macros 0.979)
      -
    * - power, full load
-     - 26.927 mW (total 31.771, macros 4.843)
+     - 26.901 mW (total 31.744, macros 4.843)
      -
    * - idle / full
-     - 10.76% (limit 15%)
+     - 10.70% (limit 15%)
      - pass
    * - partial / full
-     - 55.63% (limit 60%)
+     - 55.60% (limit 60%)
      - pass
 
 The idle figure fell from 14.98% on route-6 (own-checks-1) when the track unit's detection

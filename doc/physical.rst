@@ -127,9 +127,9 @@ the slew, capacitance and fan-out limits. If all are met and hold has at least 0
 writes the database unchanged and says that it had nothing to fix. Otherwise it takes out
 the fill, repairs design rules, setup and then hold with that margin, legalizes only the new
 and resized cells, rewires every net whose pins moved or changed with incremental global
-and detailed routing, and places the fill again. On route-9 it found hold at +0.039 ns
-(fast), added 149 cells and resized 33, and left hold at +0.100 ns with setup unchanged at
-+1.553 ns and no router violation.
+and detailed routing, and places the fill again. On route-10 it found hold at +0.039 ns
+(fast), added 135 cells and resized 30, and left hold at +0.098 ns with setup unchanged at
++1.583 ns and no router violation.
 
 Supply grid
 -----------
@@ -218,7 +218,9 @@ The tree is built in three steps.
    1.6 ns of skew on data paths.
 3. After the tree (``flow/clock_taps.tcl``) each root gate that the builder had delayed to
    balance a shallow branch is moved to the trunk's end, and the same delay is put back as
-   buffers behind the gate, so the leaves keep their arrival. Each SRAM clock pin is then
+   buffers behind the gate, so the leaves keep their arrival. A tree buffer that the move
+   leaves without a load is removed (route-9 had kept one, ``clkbuf_leaf_1_core_clk``, on the
+   free clock). Each SRAM clock pin is then
    connected to its own gate's output (``u_echo``, on the free clock, to the trunk's end)
    through one tap buffer beside the gate and a chain of ``sg13g2_buf_16`` at most 700 um
    apart, up the spine and along the macro's pin channel. A stage costs about 0.12 ns of
@@ -230,22 +232,22 @@ After that the constraints are read again with the tree built, so that port budg
 from the mean clock arrival, and setup and hold are repaired at both corners with a 0.1 ns
 hold margin.
 
-The figures of the final build (run route-9, the clean-checkout build of ``make
+The figures of the final build (run route-10, the clean-checkout build of ``make
 signoff``) at slow with the 5% derate (``make clock-report CLOCK_STAGE=6_final``, with the
 final SPEF):
 
 =============================  ================================
-register leaves (core_clk)     1.06 / 2.16 / 2.31 ns (min / mean / max)
-register leaves (pclk)         0.48 / 0.49 / 0.49 ns
-root gate clock pins           0.58 ns, all four
-SRAM clock pins                1.06 to 1.55 ns
-SRAM lead over the leaves      0.61 to 1.10 ns
+register leaves (core_clk)     1.02 / 2.12 / 2.27 ns (min / mean / max)
+register leaves (pclk)         0.49 / 0.49 / 0.50 ns
+root gate clock pins           0.55 ns, all four
+SRAM clock pins                1.02 to 1.51 ns
+SRAM lead over the leaves      0.62 to 1.10 ns
 gates on any clock path        at most 2
 =============================  ================================
 
-The latest arrival is 2.31 ns, inside the 2.7 ns limit and near the plan's aim of 2.4 ns.
+The latest arrival is 2.27 ns, inside the 2.7 ns limit and near the plan's aim of 2.4 ns.
 ``u_echo`` leads the leaves by 1.10 ns and ``u_track`` by 0.81 ns, the coefficient memories
-by 0.72 ns and the integration memories by 0.61 ns, short of the planned 1.0 ns, because
+by 0.72 ns and the integration memories by 0.62 ns, short of the planned 1.0 ns, because
 their chains run 900 to 1,400 um from the spine centre after a gate and a tap buffer that
 cost 0.4 ns together. The report also names the gate that clocks each macro, which must be
 the macro's own root gate (``u_echo`` on ``core_clk`` itself).
@@ -254,9 +256,9 @@ SRAM hold. We read the hold paths into the SRAM inputs at fast after the tree (`
 sram-hold``, final database with its SPEF). The macros need 0.26 ns (512 x 64) to 0.37 ns
 (256 x 64) of input hold at fast, and lead the leaves there by 0.23 to 0.43 ns, so a
 register next to a macro would just meet hold without help, and one with a short path would
-not. After repair the worst SRAM input hold slack is 0.20 ns at fast (``u_int3``) and 0.53 ns
-at slow, and 291 of the 803 hold cells of the build sit in front of SRAM pins (138 at
-``u_track``, 93 at ``u_echo``, 3 to 16 at the others). A larger lead would need each
+not. After repair the worst SRAM input hold slack is 0.19 ns at fast (``u_int1``, ``u_int3``)
+and 0.51 ns at slow, and 290 of the 802 hold cells of the build sit in front of SRAM pins (138
+at ``u_track``, 93 at ``u_echo``, 3 to 16 at the others). A larger lead would need each
 macro's clock taken from the trunk ahead of its root gate, which would leave the macro clock
 running in idle, or a shorter chain, which the 900 to 1,400 um of wire does not allow. We
 keep the taps as they are and accept the hold cells, which cost about 3,000 um2 and no

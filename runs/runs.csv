@@ -27,3 +27,7 @@ route-9,2026-12-23,78904c1,route,1.553,0.0,0.100,0,0,852813,33102,"make signoff 
 signoff-2,2026-12-23,78904c1,signoff,1.479,0.0,0.088,0,0,852813,,"whole sign-off run of make signoff --record on route-9: SIGNOFF PASS, 28 checks pass; DRC clean on 862 rules; IR 0.033% VDD 0.037% VSS; power 33.94 mW; shift setup +28.67; mutants 28/30 19/20; coverage 99.1% 97.8% (runs/signoff-2.rst)"
 own-checks-2,2026-12-23,78904c1,signoff,,,,,,,,"own checks of make signoff on route-9: scan shift 8 chains 7036 flops pass; reset from X pass; idle/full 10.76% partial/full 55.63% (2.898 / 14.980 / 26.927 mW); clock report 2.308 ns latest; views built and read back"
 release-1,2026-12-23,2af71a8 (inputs of 78904c1),signoff,1.479,0.0,0.088,0,0,852813,,"signoff --release on the build of route-9: SIGNOFF PASS, 30 checks, lock and record pass, nothing open (runs/release-1.rst)"
+route-10,2026-12-23,b392853,route,1.583,0.0,0.098,0,0,852640,33102,"make signoff on a clean checkout with an empty build folder (1:24:44 wall at 8 threads); the clock-tap script removes the leaf buffer that moving a root gate left without a load; ECO hold +0.039 to +0.098 at fast with 135 cells added; insertion 2.124 mean 2.267 max at slow"
+signoff-3,2026-12-23,b392853,signoff,1.411,0.0,0.083,0,0,852640,,"whole sign-off run of make signoff --record on route-10: SIGNOFF PASS, 28 checks; DRC clean on 862 rules; IR 0.033% VDD 0.037% VSS; power 33.91 mW; shift setup +28.68 (runs/signoff-3.rst)"
+own-checks-3,2026-12-23,b392853,signoff,,,,,,,,"own checks of make signoff on route-10: scan shift 8 chains 7036 flops pass; reset from X pass; idle/full 10.70% partial/full 55.60% (2.880 / 14.958 / 26.901 mW); clock report 2.267 ns latest; views built and read back"
+release-2,2026-12-23,b392853,signoff,1.411,0.0,0.083,0,0,852640,,"signoff --release on the build of route-10: SIGNOFF PASS, 30 checks, lock and record pass, nothing open (runs/release-2.rst); the release of v1.0"

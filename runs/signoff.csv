@@ -2,16 +2,16 @@ name,figure,value
 mhd,bench_power_end_ns,864613
 mhd,bench_power_start_ns,464643
 mhd,bench_pulse_cycles,16407
-mhd,cell_area_um2,852813
+mhd,cell_area_um2,852641
 mhd,core_area_um2,3.243e+06
 mhd,die_area_um2,3.32186e+06
 mhd,excepted_endpoints,330
 mhd,exceptions,18
-mhd,hold_slack_ns,0.087896
+mhd,hold_slack_ns,0.083029
 mhd,max_delays_ns,82.51
 mhd,period_ns,8.51
-mhd,power_mw,33.9369
-mhd,setup_slack_ns,1.47849
+mhd,power_mw,33.9081
+mhd,setup_slack_ns,1.41088
 mhd,synth_cells,33102
 mhd,timed_endpoints,39021
-mhd,wire_length_um,2.96941e+06
+mhd,wire_length_um,2.97189e+06

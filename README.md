@@ -11,11 +11,11 @@ SRAM macros and is configured over APB3.
 ![layout](doc/layout.png)
 
 **Release 1.0, signed off.** `make signoff` on a clean checkout of commit
-78904c1, with an empty build folder, rebuilt the block from synthesis to GDS
-(run route-9) and gave SIGNOFF PASS (run signoff-2, `runs/signoff-2.rst`); the
-project's own checks passed on the same database (run own-checks-2). The
+b392853, with an empty build folder, rebuilt the block from synthesis to GDS
+(run route-10) and gave SIGNOFF PASS (run signoff-3, `runs/signoff-3.rst`);
+the project's own checks passed on the same database (run own-checks-3). The
 release bars (`signoff run signoff/mhd.toml --release` on that build, run
-release-1, `runs/release-1.rst`) passed with nothing open. The figures below
+release-2, `runs/release-2.rst`) passed with nothing open. The figures below
 come from those runs unless the run column says otherwise, and
 `runs/runs.csv` names the commit of every run's inputs. The tag `v1.0` marks
 the release.
@@ -30,30 +30,30 @@ to the integration clock (`runs/route-8.rst`).
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.51 ns | setup slack +1.479 ns (func), every mode and corner met | signoff-2 |
-| hold, slow and fast | 0 ns after 50 ps uncertainty | +0.088 ns (fast) | signoff-2 |
-| APB clock, asynchronous | 20 ns | met; crossings by their listed schemes | signoff-2 |
-| modes | func, shift at 25 MHz | both timed at slow, typical and fast (shift setup +28.67 ns) | signoff-2 |
-| full scan | every flop on a chain | 7,036 flops on 8 chains (993 x 6, 987, 91 on pclk), 128 bits through each | own-checks-2 |
-| clock gating | root gates and fine-grained gates | 4 root gates and 1,203 inferred gates (1,207 in all) | route-9 |
-| sample input delay | 3.4 ns | met | signoff-2 |
-| track port output delay | 4.3 ns | met, output setup +3.025 ns at slow | signoff-2 |
-| APB input and output delay | 9 ns | met | signoff-2 |
-| clock insertion delay, slow with derate | at most 2.7 ns | 2.175 ns mean at the port registers (sign-off); 2.308 ns latest at any register or SRAM clock pin (own report, final SPEF) | signoff-2, own-checks-2 |
-| aspect ratio and starting utilization | 1.3:1 at 54% | 1.299:1; 54.1% placed, 55.4% final with tree, repair and ECO | route-9, signoff-2 |
-| routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, no supply above TopMetal1; 0 router violations | signoff-2 |
-| static IR drop, per rail | at most 3% | 0.033% VDD, 0.037% VSS, fed at the TopMetal1 block pins | signoff-2 |
-| idle standard-cell power | at most 15% of full load | 10.76% (2.898 of 26.927 mW) | own-checks-2 |
-| partial-load standard-cell power | at most 60% of full load | 55.63% (14.980 of 26.927 mW) | own-checks-2 |
-| pulse processing time | at most 23,500 cycles | 16,407 cycles | signoff-2 (bench workload) |
-| DRC | no marker | clean (862 rules) | signoff-2 |
-| LVS | clean | clean | signoff-2 |
-| size | planned 32,000 cells | 31,476 logic cells (33,102 with buffers and ties) at `LANES` = 7 | signoff-2 |
-| testbench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 99.1% lines, 97.8% branches; 28 of 30 and 19 of 20 | signoff-2 |
-| gate-level simulation | every run on both netlists from random starts | 96 runs pass | signoff-2 |
+| core clock, slow corner 1.08 V 125 C | 8.51 ns | setup slack +1.411 ns (func), every mode and corner met | signoff-3 |
+| hold, slow and fast | 0 ns after 50 ps uncertainty | +0.083 ns (fast) | signoff-3 |
+| APB clock, asynchronous | 20 ns | met; crossings by their listed schemes | signoff-3 |
+| modes | func, shift at 25 MHz | both timed at slow, typical and fast (shift setup +28.68 ns) | signoff-3 |
+| full scan | every flop on a chain | 7,036 flops on 8 chains (993 x 6, 987, 91 on pclk), 128 bits through each | own-checks-3 |
+| clock gating | root gates and fine-grained gates | 4 root gates and 1,203 inferred gates (1,207 in all) | route-10 |
+| sample input delay | 3.4 ns | met | signoff-3 |
+| track port output delay | 4.3 ns | met, output setup +2.988 ns at slow | signoff-3 |
+| APB input and output delay | 9 ns | met | signoff-3 |
+| clock insertion delay, slow with derate | at most 2.7 ns | 2.141 ns mean at the port registers (sign-off); 2.267 ns latest at any register or SRAM clock pin (own report, final SPEF) | signoff-3, own-checks-3 |
+| aspect ratio and starting utilization | 1.3:1 at 54% | 1.299:1; 54.1% placed, 55.4% final with tree, repair and ECO | route-10, signoff-3 |
+| routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, no supply above TopMetal1; 0 router violations | signoff-3 |
+| static IR drop, per rail | at most 3% | 0.033% VDD, 0.037% VSS, fed at the TopMetal1 block pins | signoff-3 |
+| idle standard-cell power | at most 15% of full load | 10.70% (2.880 of 26.901 mW) | own-checks-3 |
+| partial-load standard-cell power | at most 60% of full load | 55.60% (14.958 of 26.901 mW) | own-checks-3 |
+| pulse processing time | at most 23,500 cycles | 16,407 cycles | signoff-3 (bench workload) |
+| DRC | no marker | clean (862 rules) | signoff-3 |
+| LVS | clean | clean | signoff-3 |
+| size | planned 32,000 cells | 31,476 logic cells (33,102 with buffers and ties) at `LANES` = 7 | signoff-3 |
+| testbench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 99.1% lines, 97.8% branches; 28 of 30 and 19 of 20 | signoff-3 |
+| gate-level simulation | every run on both netlists from random starts | 96 runs pass | signoff-3 |
 
-Workload power at the typical corner is 33.94 mW in all, macros included
-(signoff-2). The own power ratios use the final SPEF of the flow, extracted
+Workload power at the typical corner is 33.91 mW in all, macros included
+(signoff-3). The own power ratios use the final SPEF of the flow, extracted
 with the same nominal rules as sign-off's, and activity from gate-level runs
 without cell delays, so glitch power is left out.
 
@@ -70,19 +70,16 @@ without cell delays, so glitch power is left out.
   and refuses scenes that could fill it, so the drops that a full FIFO counts
   are not checked by any run. The four-slot exception for a track port held
   over three more pairs is not exercised either.
-- The rtl check rests 520 of 23,468 compare points (the lanes' multiplier
-  stages) on 20,000 random cycles instead of a proof (signoff-2).
+- The rtl check rests 522 of 23,468 compare points (the lanes' multiplier
+  stages) on 20,000 random cycles instead of a proof (signoff-3).
 - The static drop is computed with the block fed at all of its TopMetal1
   pins. The chip's grid above adds its own drop, and the 3% limit has to be
   shared with it (`doc/integration.rst`).
 - The kit has extraction rules at nominal only; sign-off scales capacitance
   by 1.12 and 0.88 for the slow and fast corners, and the three SPEF views
   hold the same nominal extraction.
-- One clock leaf buffer (`clkbuf_leaf_1_core_clk`) drives nothing in
-  route-9. It is left over from the SRAM clock pins that the tap script takes
-  off the tree, and it toggles in idle.
-- The SRAM clocks lead the register leaves by 0.61 to 1.10 ns at slow, short
-  of the planned 1.0 ns for most macros; 291 hold cells in front of SRAM pins
+- The SRAM clocks lead the register leaves by 0.62 to 1.10 ns at slow, short
+  of the planned 1.0 ns for most macros; 290 hold cells in front of SRAM pins
   pay for it (`doc/physical.rst`, section Clock tree).
 
 ## Building and testing
