@@ -85,7 +85,7 @@ views-check: $(VIEW_FILES)
 		check_typ_func.log check_fast_func.log check_gds.log | awk '!seen[$$2]++'
 	@test ! -f $(VIEWS)/logs/check.failed
 
-# The read-back must fail on constraints that source a helper and on an abstract without supply pins
+# The read-back must fail on constraints that source another file and on an abstract without supply pins
 views-check-fails: $(VIEW_FILES)
 	@mkdir -p $(VIEWS)/bad
 	@(echo "source /opt/signoff/sdc.tcl"; cat $(VIEWS)/mhd_func.sdc) > $(VIEWS)/bad/mhd_func.sdc
@@ -93,8 +93,8 @@ views-check-fails: $(VIEW_FILES)
 	@if VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" VIEW_LEFS="$(VIEW_CHECK_LEFS)" VIEW_NETLIST=$(VIEWS)/mhd.v \
 		VIEW_SPEF=$(VIEWS)/mhd_slow.spef VIEW_SDC=$(VIEWS)/bad/mhd_func.sdc \
 		$(VIEW_RUN) flow/views/check_netlist.tcl > $(VIEWS)/bad/check_sdc.log 2>&1; then \
-		echo "the read-back passed constraints that source a helper"; false; \
-	else echo "the read-back failed constraints that source a helper, as it must: $$(grep '^Error' $(VIEWS)/bad/check_sdc.log)"; fi
+		echo "the read-back passed constraints that source another file"; false; \
+	else echo "the read-back failed constraints that source another file, as it must: $$(grep '^Error' $(VIEWS)/bad/check_sdc.log)"; fi
 	@if VIEW_DIR=$(VIEWS) VIEW_LEF=$(VIEWS)/bad/mhd.lef VIEW_TECH_LEF=$(TECH_LEF) VIEW_WORK=$(VIEWS)/bad \
 		$(VIEW_RUN) flow/views/check_abstract.tcl > $(VIEWS)/bad/check_abstract.log 2>&1; then \
 		echo "the read-back passed an abstract without supply pins"; false; \

@@ -21,7 +21,7 @@ puts [format "view %-14s %8s  %d instances, %d nets, %d ports, linked" [file tai
   [llength [$block getInsts]] [llength [$block getNets]] [llength [$block getBTerms]]]
 
 # Constraints
-# The file must stand alone: no sourced helper and no switch on the environment.
+# The file must stand alone: no sourced file and no switch on the environment.
 set file [open $sdc]
 set text [read $file]
 close $file
