@@ -241,20 +241,41 @@ register leaves (core_clk)     1.02 / 2.12 / 2.27 ns (min / mean / max)
 register leaves (pclk)         0.49 / 0.49 / 0.50 ns
 root gate clock pins           0.55 ns, all four
 SRAM clock pins                1.02 to 1.51 ns
-SRAM lead over the leaves      0.62 to 1.10 ns
 gates on any clock path        at most 2
 =============================  ================================
 
 The latest arrival is 2.27 ns, inside the 2.7 ns limit and near the plan's aim of 2.4 ns.
-``u_echo`` leads the leaves by 1.10 ns and ``u_track`` by 0.81 ns, the coefficient memories
-by 0.72 ns and the integration memories by 0.62 ns, short of the planned 1.0 ns, because
-their chains run 900 to 1,400 um from the spine centre after a gate and a tap buffer that
-cost 0.4 ns together. The report also names the gate that clocks each macro, which must be
-the macro's own root gate (``u_echo`` on ``core_clk`` itself).
+The report also names the gate that clocks each macro, which must be the macro's own root
+gate (``u_echo`` on ``core_clk`` itself).
+
+SRAM clock lead. A macro's lead is the mean clock arrival at the ``core_clk`` register
+leaves (clock gates and macros left out) minus the arrival at its ``A_CLK``. It is taken for
+the rising edge at slow with the final SPEF and without the 5% derate, because the derate is
+a margin of the timing checks and on both edges would only scale the lead by 0.95 or 1.05.
+The ``ahead of the leaves`` figures of ``make clock-report`` carry the late derate (0.62 to
+1.10 ns on this build) and are not the lead. ``make sram-hold`` prints it (run route-10,
+make sram-hold, on the build ``build/clean2-build/flow``):
+
+::
+
+   corner slow: lead = mean clock arrival at 6953 core_clk register leaves (2.022 ns) minus arrival at the SRAM's A_CLK, rising edge, no derate, final SPEF
+   sram slow u_coef0.u_macro: lead 0.685 ns, worst input hold slack 0.547 ns, hold buffers 3
+   sram slow u_coef1.u_macro: lead 0.685 ns, worst input hold slack 0.670 ns, hold buffers 14
+   sram slow u_echo.u_macro: lead 1.047 ns, worst input hold slack 1.047 ns, hold buffers 93
+   sram slow u_int0.u_macro: lead 0.590 ns, worst input hold slack 0.545 ns, hold buffers 16
+   sram slow u_int1.u_macro: lead 0.590 ns, worst input hold slack 0.511 ns, hold buffers 4
+   sram slow u_int2.u_macro: lead 0.585 ns, worst input hold slack 0.583 ns, hold buffers 15
+   sram slow u_int3.u_macro: lead 0.586 ns, worst input hold slack 0.507 ns, hold buffers 7
+   sram slow u_track.u_macro: lead 0.776 ns, worst input hold slack 0.855 ns, hold buffers 138
+
+``u_echo`` leads the leaves by 1.05 ns. ``u_track`` leads by 0.78 ns, the coefficient
+memories by 0.69 ns and the integration memories by 0.59 ns, short of the planned 1.0 ns,
+because their chains run 900 to 1,400 um from the spine centre after a gate and a tap buffer
+that cost 0.4 ns together.
 
 SRAM hold. We read the hold paths into the SRAM inputs at fast after the tree (``make
 sram-hold``, final database with its SPEF). The macros need 0.26 ns (512 x 64) to 0.37 ns
-(256 x 64) of input hold at fast, and lead the leaves there by 0.23 to 0.43 ns, so a
+(256 x 64) of input hold at fast, and lead the leaves there by 0.24 to 0.45 ns, so a
 register next to a macro would just meet hold without help, and one with a short path would
 not. After repair the worst SRAM input hold slack is 0.19 ns at fast (``u_int1``, ``u_int3``)
 and 0.51 ns at slow, and 290 of the 802 hold cells of the build sit in front of SRAM pins (138
