@@ -5,9 +5,10 @@ The plan went through review rounds that worked concrete cases through the
 requirements and the plan alone, without the RTL, the testbench or any run,
 with the aim of breaking it. Only faults that could be shown with a failing
 case were kept. The first thirteen rows come from the first round, rows 14
-to 19 from the second, and rows 20 on from the third, which took the track
+to 19 from the second, and rows 20 to 29 from the third, which took the track
 unit's growth to parallel association and the track parameters that travel
-with each map. The last column names the testbench run (``+test=NAME``) or
+with each map. Rows 30 on come from a fourth round, on the held-port rule and
+the track unit's timing of release 1.1. The last column names the testbench run (``+test=NAME``) or
 the layout run that covers the row. The testbench runs are listed in the
 README, section Testbench runs.
 
@@ -257,3 +258,161 @@ README, section Testbench runs.
        count.
      - The plan now gives the trade and the synthesized counts.
      - synth runs in runs/runs.csv
+   * - 30
+     - medium
+     - Track port held over four more pairs at ``CODE_LEN`` 32, both passes
+       and a pulse every 23,500 cycles. The fifth pair's second pulse B is
+       held in one half from cycle T. The next pulse C (``s_start`` near
+       T + 6,600) finds the other half free, because B's first pulse has been
+       processed, so it is received and waits behind B as a first pulse,
+       where the text says that it is dropped. Pulse D (near T + 30,100)
+       finds B's half held and is dropped, and the restart leaves C without
+       a partner, so C is later processed alone and gives no map. The text
+       does not say whether ``PAIR_PENDING`` reads 1 for C after the drop,
+       nor in which cycle a processed pulse frees its half, so overruns after
+       the release (D is dropped whenever the hold outlasts about
+       T + 13,700) cannot be predicted.
+     - Specification and plan: the first pulse that completes during a hold
+       takes the free half and waits, a pulse is an overrun while its half
+       holds a waiting or processing pulse, during the hold or after it, and
+       the cycle in which a half is freed is given. A first pulse left
+       without a partner is processed alone and gives no map, with its
+       ``PAIR_PENDING`` and pulse count stated.
+     - ``backlog``
+   * - 31
+     - medium
+     - Four maps wait, a second pulse is held and ``t_ready`` stays low. The
+       host clears ``CTRL.ENABLE`` to load new coefficients. The held pulse
+       is complete, so it must finish, but it cannot start before a sweep
+       ends, so ``STATUS.BUSY`` stays 1 and every protected write ends with
+       ``apb_pslverr`` for as long as the host takes no report. The text
+       does not say that disabling waits on the track port.
+     - Specification (Held track port and APB): a held pulse and the pulse
+       queued behind it keep ``STATUS.BUSY`` set, so the detector becomes
+       disabled only after the host has taken enough reports, or after a
+       core reset.
+     - ``backlog``, ``errors``
+   * - 32
+     - medium
+     - At ``CODE_LEN`` 32, both passes and a pulse every 200 us, a second
+       pulse held for 30,000 cycles reads about 46,400 in ``PULSE_CYCLES``,
+       and the pulse queued behind it also exceeds 23,500. The register map
+       says that the value must stay at or below 23,500 under exactly these
+       conditions, and the largest-since-reset field keeps the held value
+       until a core reset, so the deadline can no longer be checked from it.
+     - Specification: the 23,500 bound applies to pulses that were neither
+       held nor queued behind a held pulse, and the largest-since-reset field
+       is said to include waits.
+     - ``backlog``
+   * - 33
+     - medium
+     - Port held, map m's sweep stopped. Map m + 1's first detection is
+       stored in cycle t, and m's sweep ends in X > t. Track unit timing
+       gives a(i) = t(i) + 1 for the first detection of a map, but the same
+       section lets the unit take a detection of the next map only from
+       X + 1. With the formula a testbench has the unit take m + 1's
+       detections during the stall and predicts too few FIFO drops (none,
+       where the stall outlasts 16 detections).
+     - Specification: for the first detection of a map,
+       a(i) = max(t(i) + 1, d(i - 1), e + 1), where e is the last cycle of
+       the previous map's sweep, and the sentence on the first detection
+       says so.
+     - ``fifo_held``
+   * - 34
+     - medium
+     - ``t_ready`` low, ``STATUS.BACKLOG`` set and the sweep stopped at a
+       valid track. The host reads a track-window word to see which tracks
+       hold the port. The text says only that the read waits for a cycle in
+       which the unit leaves the memory free, not whether a stopped sweep
+       does. If it does not, ``apb_pready`` stays low until the host takes a
+       report, and after a ``presetn`` every new access waits for the old
+       read as well. What a read does to a running sweep is not given either.
+     - Specification: the cycles in which a read is let in, with a bound on
+       its wait in every state of the unit (a sweep that waits for room
+       included), and the delay that a read adds to a sweep step.
+     - ``windows``, ``resets``
+   * - 35
+     - low
+     - ``CODE_LEN`` 8 and an echo in all seven bins over 15 gates, where the
+       timing formulas give 59 of 105 detections dropped, as in row 23. A
+       track-window read arrives during the burst, in a cycle that the
+       crossing leaves open, and delays one decision. Which cycle the unit
+       lets it in is not given, so the drop count and every later a(i) and
+       d(i) cannot be predicted, against the claim that the unit is exactly
+       timed.
+     - Specification: drop counts follow from the formulas only for a map
+       in which no track-table read is let in. Otherwise the testbench
+       checks that stored detections and ``DROPS.DETECTIONS`` add up to the
+       detector's count.
+     - ``fifo``
+   * - 36
+     - low
+     - A map has ended, its last detection gives a track its first hit
+       (b = 2) in decision cycle d, and the FIFO is empty. "Finished one
+       cycle after a decision with b = 2" puts the sweep's first cycle at
+       d + 1 or d + 2, and "four cycles after" one with b = 4 at d + 4 or
+       d + 5, while b itself spaces decisions by 2 and 4. The sweep's end,
+       the report cycles and, during a hold, the next map's drops move by a
+       cycle.
+     - Specification: the sweep's first cycle as a formula, for example
+       max(E + 1, d + b) with E the map's end and d and b those of its last
+       decision, plus the delay of a read let in.
+     - ``tracks``
+   * - 37
+     - low
+     - With ``t_ready`` high throughout and 64 confirmed tracks with hits, a
+       report queued in cycle c leaves the queue during c + 1. Whether the
+       queue has room for the next valid track in c + 1 is not said, so the
+       sweep takes either 448 or 511 cycles. With two reports waiting and
+       ``t_ready`` low for 100 cycles, then high in cycle h, the move rule
+       covers only the cycle after queuing, so neither the cycle in which
+       the queued report moves nor the one in which the sweep resumes is
+       given.
+     - Specification: the queued report moves in every cycle in which the
+       port is empty or ``t_ready`` is high, and the text states whether a
+       valid track may start in the cycle in which the queue empties.
+     - ``stall``
+   * - 38
+     - low
+     - Four maps wait, and a second pulse's 288th sample is taken at the
+       port in cycle X, in which a sweep ends. Held track port says that the
+       pulse starts in X + 1, and Track unit timing that it is written in
+       X + 3 and starts in X + 4, because "completes" is not tied to the port
+       or to the echo-history write.
+     - Specification: a pulse completes in the cycle in which its last
+       sample is written to the echo history, and both the held-port text
+       and the row of Requests that meet use that cycle.
+     - ``backlog_meet``
+   * - 39
+     - low
+     - S is given only for a pulse that finds the bank free. After a release
+       the pulse queued behind the held one waits for the bank, and with
+       samples every 4 cycles (allowed) a second pulse of 288 samples
+       completes while its first pulse still holds the bank. The cycle in
+       which a waiting pulse starts after the bank frees is not given, so t
+       for every detection of such a map, and its drops, cannot be computed.
+     - Specification: the bank's last cycle for a pulse that started in S
+       (S + 256 n L plus a stated constant) and the start of a waiting pulse
+       relative to it.
+     - ``fifo``
+   * - 40
+     - low
+     - ``CODE_LEN`` 8, every cell detected, all 64 tracks valid. In one cycle
+       a detection finds the FIFO full and the unit drops another for want of
+       a free track, so ``DROPS.DETECTIONS`` must rise by 2. Requests that
+       meet has no row for the counter's two sources, nor for an APB read
+       of ``DROPS`` in the cycle of a drop, so a count that rises by 1 is not
+       shown to be wrong.
+     - Specification: a row saying that both drops are counted in that cycle
+       and that a read sees the value before or after a drop in the same
+       cycle (free).
+     - ``drops_wrap``
+   * - 41
+     - low
+     - Core reset while a second pulse is held and a first pulse waits behind
+       it. Resets says that a pulse being received or processed is lost.
+       These two are neither, and their halves survive the reset as memory
+       does, so whether they are processed after the reset is not stated.
+     - Specification: a core reset loses every pulse that is being received,
+       waiting (held or queued) or processed.
+     - ``resets``

@@ -309,24 +309,117 @@ The association and sweep of a map use the track parameters of its own pair,
 the shadow copy taken when the pair's first pulse started. The copy travels
 with the map: when the second pulse starts processing, it is stored for that
 map number in one of four slots (map number modulo 4), and the unit reads the
-slot of the map that it works on. A map therefore keeps its parameters however
+slot of the map that it works on. The unit copies the slot into its own
+registers when it starts a map, at its first detection or its sweep, and keeps
+that copy until the sweep ends. A map therefore keeps its parameters however
 late its detections reach the unit, for example when all of them lie in the
-last gates and the next pair has already started. The unit copies the slot
-into its own registers when it starts a map, at its first detection or its
-sweep, and keeps that copy until the sweep ends. The only exception comes
-with a track port held so long that a map which the unit has not started yet
-is still waiting when the map four numbers after it starts its second pulse;
-that map then uses the later map's copy. This needs the port held for at least
-three further pairs.
+last gates and the next pair has already started.
 
-The unit counts waiting maps modulo 4,096. If more than 4,095 maps end while
-the port is held (1.6 s at the 200 us pulse period), a multiple of 4,096 maps
-is not swept.
+Held track port
+~~~~~~~~~~~~~~~
 
-The unit takes one detection every 4 cycles. With ``CODE_LEN`` below 28, a
-gate lasts fewer cycles than the unit needs for seven detections, so an echo
-that is detected in every bin over many gates fills the FIFO, and the
-detections that find it full are dropped and counted as above.
+A map is *waiting* from the cycle after it ends (see Track unit timing)
+until the cycle in which its sweep ends, both included. While the track port is held,
+waiting maps build up. At most four maps wait, one for each parameter slot:
+
+* a second pulse does not start processing while four maps wait; it stays in
+  its half of the echo history and starts in the first cycle in which three or
+  fewer wait, and ``STATUS.BACKLOG`` is set while four wait;
+* the next pulse takes the other half, which the pair's first pulse has left,
+  and completes as a first pulse (``STATUS.PAIR_PENDING`` reads 1);
+* pulses after it find no free half and are dropped as overruns and counted in
+  ``DROPS.PULSES``; the first such drop restarts the pairing, so the waiting
+  first pulse is later processed alone and gives no map, and overruns go on
+  until the held second pulse has been processed;
+* detections that find the FIFO full are dropped and counted in
+  ``DROPS.DETECTIONS``.
+
+So every map is associated and swept with its own pair's parameters, no map
+is lost, and every pulse and detection that is lost is counted. A held second
+pulse's ``PULSE_CYCLES`` includes its wait, so it can exceed the 23,500 cycles
+that the register map gives for a served track port, and the largest value
+keeps it until a core reset. ``STATUS.BUSY`` stays 1 while a pulse is held,
+so the detector cannot become disabled, and protected writes are refused,
+until the host takes enough reports for the pulse to be processed.
+
+When a sweep ends in the same cycle in which a complete second pulse could
+start, four maps still wait in that cycle: the pulse starts in the next
+cycle, and its slot is written after that. In general a held second pulse
+starts in the cycle after the sweep that frees a slot ends, or in the cycle
+after its last sample is written, whichever is later, provided it is next in
+order and the bank is free. In release 1.0
+a second pulse started regardless, so that a map which had not started when
+the map four numbers later started its second pulse used that map's copy,
+and more than 4,095 waiting maps lost a multiple of 4,096 maps.
+
+Track unit timing
+~~~~~~~~~~~~~~~~~
+
+The unit is exactly timed, so that the drops of a full FIFO follow from the
+detections. Let S be the cycle in which the second pulse of the map starts
+processing, L = ``CODE_LEN``, n the number of enabled passes and q = 0 for
+the first enabled pass, 1 for the second. The detection of gate g in drain
+slot k (k = 0 to 6 for bins 8p + 3, 6, 2, 5, 1, 4, 0) leaves the detector in
+cycle
+
+.. code-block:: text
+
+   t = S + (256 q + g + 1) L + 20 + k
+
+whether or not the lanes of the other slots are enabled. The map's last
+detection leaves by S + 256 n L + 26, and the map ends in cycle
+S + 256 n L + 27. A pulse starts processing in the
+cycle after its last sample is written to the echo history, which is 3 cycles
+after the sample is taken at the port if the write buffer is empty, or, if the
+bank is still busy then, 9 cycles after the last chip cycle of the pulse
+before it (S' + 256 n' L + 9 for a pulse before it that started in cycle S'
+with n' passes).
+
+A detection that leaves in cycle t is stored if fewer than 16 detections are
+stored at the start of cycle t; a detection that the unit takes in cycle t
+still holds its entry in that cycle. Otherwise it is dropped. The unit takes
+the detections in order. Detection i, stored in cycle t(i), is taken in cycle
+a(i) and decided in cycle d(i):
+
+.. code-block:: text
+
+   a(i) = max( t(i) + 1, d(i-1) )
+   d(i) = max( a(i) + 2, d(i-1) + b(i-1) )
+   b    = 4 when the decision opens a track or meets a track that already
+          has a hit in this map, 2 when it gives a track its first hit in
+          this map or drops the detection for want of a free track
+
+For the first detection of a map, or one after an idle gap, d(i-1) is in the
+past and a(i) = t(i) + 1, but never earlier than the cycle after the sweep of
+an earlier map ends. A track-table read that the unit lets in delays the
+next decision, or the start of the next track in a sweep, by one cycle. A
+read gets in whenever the unit has no decision to make, also while a sweep
+waits for room in the report queue, so a held track port never holds the APB.
+The cycle in which a read arrives depends on the APB crossing, so the drops
+of a burst during which the track table is read are not exactly predictable. So the unit takes one detection every 2 cycles
+while detections join tracks that have no hit yet, and one every 4 cycles
+while they open tracks or meet a track's earlier hit. With ``CODE_LEN`` below
+28, a gate lasts fewer cycles than seven such detections take, so an echo
+that is detected in every bin over many gates fills the FIFO.
+
+The sweep of a map starts in the first cycle after the map ends in which the
+unit has no detection in hand, has finished its last decision (from cycle
+d + 1 after a decision with b = 2, from d + 4 after one with b = 4), lets in no
+track-table read, and finds no detection of that map at the FIFO head. It visits tracks 0
+to 63, one cycle for a track that is not valid, and 7 cycles for a valid
+track, which starts only when the report queue has room. A report is queued
+in the last of the track's 7 cycles. The sweep ends in the last cycle of
+track 63, and the unit can take a detection of the next map in the following
+cycle.
+
+The report queue holds one report behind the port register. In any cycle in
+which a report is queued and the port is empty or ``t_ready`` is high, the
+report moves to the port at the end of that cycle, and ``t_valid`` is high
+from the next cycle. The queue has room in a cycle when it holds no report at
+the start of that cycle, so a report queued in cycle u moves in u + 1 at the
+earliest and the next valid track starts in u + 2 at the earliest. With
+``t_ready`` held low, two reports wait (port and queue), and the sweep stops
+at the next valid track until the host takes one.
 
 Track report
 ~~~~~~~~~~~~
@@ -395,7 +488,9 @@ An access ends with ``apb_pslverr`` high, and changes nothing, when:
 
 The detector is disabled when ``CTRL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0.
 Clearing ``CTRL.ENABLE`` lets a pulse that is complete or in processing
-finish, including its detection; ``STATUS.BUSY`` shows when it has.
+finish, including its detection; ``STATUS.BUSY`` shows when it has. A second
+pulse held for a full backlog (section Held track port) finishes only once
+the host has taken enough reports.
 
 Register map
 ~~~~~~~~~~~~
@@ -442,7 +537,9 @@ are ignored on writes.
      - RW
      - [0] ``BUSY`` (RO); [1] ``OVERFLOW`` (sticky, write 1 to clear);
        [2] ``PAIR_PENDING`` (RO, a first pulse is waiting);
-       [3] ``TRACK_BUSY`` (RO, the track unit has work)
+       [3] ``TRACK_BUSY`` (RO, the track unit has work);
+       [4] ``BACKLOG`` (RO, four maps wait for their sweep, so a second pulse
+       cannot start)
    * - 0x024
      - ``COUNTS``
      - RO
@@ -450,7 +547,8 @@ are ignored on writes.
    * - 0x028
      - ``DROPS``
      - RO
-     - [15:0] ``PULSES`` dropped; [31:16] ``DETECTIONS`` dropped
+     - [15:0] ``PULSES`` dropped; [31:16] ``DETECTIONS`` dropped; both wrap
+       at 16 bits
    * - 0x02C
      - ``NOISE_FLOOR``
      - RO
@@ -491,7 +589,8 @@ All counters wrap at 16 bits and are cleared by a core reset.
 ``PULSE_CYCLES`` counts the core cycles from the cycle in which a pulse's
 last sample is written to the echo history to the cycle of the integrator's
 last write or output for that pulse. With ``CODE_LEN`` = 32, both passes and
-a pulse every 200 us it must stay at or below 23,500.
+a pulse every 200 us it must stay at or below 23,500 while the track port
+takes reports.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -526,6 +625,21 @@ Requests that meet
    * - counters
      - an event and a core reset
      - the reset wins
+   * - parameter slots
+     - the end of a sweep with four maps waiting, and a complete second
+       pulse that could start
+     - the pulse starts in the next cycle; its slot is written after the
+       sweep has ended
+   * - track unit
+     - the last detection of a map and the first of the next map in the
+       FIFO
+     - the map's sweep comes between them
+   * - ``DROPS.DETECTIONS``
+     - a full-FIFO drop and a no-free-track drop in one cycle
+     - both are counted, the second one cycle later
+   * - ``DROPS``
+     - a read and a drop in the same cycle
+     - whether the read sees the drop is free
 
 Resets
 ------
@@ -535,8 +649,8 @@ synchronizer in its own domain. Memory contents survive both resets.
 
 ``core_rst_n`` returns every core register to its reset value: configuration,
 counters, pairing, pipelines, ingest, the noise floor (the next map uses
-``NF_INIT``) and the track flags. A pulse being received or processed is
-lost. Samples are ignored until the core leaves reset, two ``core_clk``
+``NF_INIT``) and the track flags. A pulse being received, waiting, held or processed is
+lost, and none is counted. Samples are ignored until the core leaves reset, two ``core_clk``
 rising edges after ``core_rst_n`` rises; the first sample that can begin a
 pulse is the one on the third edge. While the core is in reset,
 ``t_valid`` is low and every APB access ends with ``apb_pslverr`` high, as
