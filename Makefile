@@ -227,10 +227,15 @@ bench: $(BENCH_BUILD)/obj/Vmhd_tb
 OWN_CHECKS += clock-report clock-report-fails check-floorplan-fails sram-hold views views-check views-check-fails
 SIGNOFF_ARGS ?= --record
 include signoff/own/own.mk
+# Release 1.0 is rebuilt and judged first, then the 1.1 ECO on its database.
 signoff:
 	$(MAKE) final LANES=$(LANES) THREADS=$(THREADS)
 	signoff run signoff/mhd.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/signoff.log 2>&1; status=$$?; tail -3 $(B)/signoff.log; \
 		for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check LANES=$(LANES) CLOCK_STAGE=6_final || status=1; done; \
+		$(MAKE) --no-print-directory eco1 LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		signoff run signoff/mhd_eco1.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/eco1/signoff.log 2>&1 || status=1; \
+		tail -3 $(B)/eco1/signoff.log; \
+		$(MAKE) --no-print-directory eco1-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
 		test $$status -eq 0
 
 # SRAM clock lead and input hold at each corner, on the final database

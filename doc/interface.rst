@@ -404,13 +404,13 @@ that is detected in every bin over many gates fills the FIFO.
 
 The sweep of a map starts in the first cycle after the map ends in which the
 unit has no detection in hand, has finished its last decision (from cycle
-d + 1 after a decision with b = 2, from d + 4 after one with b = 4), lets in no
+d + 2 after a decision with b = 2, from d + 5 after one with b = 4), lets in no
 track-table read, and finds no detection of that map at the FIFO head. It visits tracks 0
 to 63, one cycle for a track that is not valid, and 7 cycles for a valid
 track, which starts only when the report queue has room. A report is queued
 in the last of the track's 7 cycles. The sweep ends in the last cycle of
-track 63, and the unit can take a detection of the next map in the following
-cycle.
+track 63 (cycle W). The unit can take a detection of the next map from cycle
+W + 1, and start the sweep of the next map from cycle W + 2.
 
 The report queue holds one report behind the port register. In any cycle in
 which a report is queued and the port is empty or ``t_ready`` is high, the

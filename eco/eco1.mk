@@ -92,3 +92,37 @@ $(ECO1)/final.done: $(ECO1)/timing.done
 	touch $@
 eco1-final: $(ECO1)/final.done
 eco1: eco1-final
+
+# The project's own checks on the ECO database: SRAM lead and hold, clock insertion delay,
+# scan shift through every chain, reset from X, power ratios, and the hand-off views with their
+# read-back. Each writes under the ECO's folder and never into the 1.0 build's.
+ECO1_OWN_BUILD := $(MHD_ROOT)/build/own-eco1
+.PHONY: eco1-own eco1-sram-hold eco1-clock-report eco1-own-scripts eco1-views
+eco1-sram-hold: $(ECO1)/final.done
+	mkdir -p $(ECO1)/reports
+	for corner in fast slow; do \
+		libs="$(FAST_LIBS)"; test $$corner = slow && libs="$(SLOW_LIBS)"; \
+		STAGE_DB=$(ECO1_RESULTS)/6_final.odb STAGE_SDC=$(MHD_ROOT)/constraints/func.sdc STAGE_SPEF=$(ECO1_RESULTS)/6_final.spef \
+			STAGE_CORNER=$$corner STAGE_LIB_FILES="$$libs" \
+			$(PNR_EXE) -exit flow/sram_hold.tcl > $(ECO1)/reports/sram_hold_$$corner.log 2>&1 \
+			|| { tail $(ECO1)/reports/sram_hold_$$corner.log; exit 1; }; \
+		grep "^corner\|^sram" $(ECO1)/reports/sram_hold_$$corner.log; \
+	done
+
+eco1-clock-report: $(ECO1)/final.done
+	mkdir -p $(ECO1)/reports
+	STAGE_DB=$(ECO1_RESULTS)/6_final.odb STAGE_SDC=$(ECO1_RESULTS)/6_final.sdc SLOW_LIB_FILES="$(SLOW_LIBS)" \
+		STAGE_SPEF=$(ECO1_RESULTS)/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR) INSERTION_LIMIT=$(INSERTION_LIMIT) \
+		$(PNR_EXE) -exit flow/clock_report.tcl > $(ECO1)/reports/clock_6_final.log 2>&1; status=$$?; \
+		grep "^clock\|^macro\|^gate\|^insertion" $(ECO1)/reports/clock_6_final.log; test $$status -eq 0
+
+eco1-own-scripts: $(ECO1)/final.done
+	$(MAKE) --no-print-directory check-scan-shift check-reset-x check-power-ratios \
+		OWN_STAGES=$(ECO1_RESULTS) OWN_BUILD=$(ECO1_OWN_BUILD)
+
+eco1-views: $(ECO1)/final.done
+	$(MAKE) --no-print-directory views views-check views-check-fails RESULTS=$(ECO1_RESULTS) VIEWS=$(ECO1)/views
+
+eco1-own:
+	@status=0; for check in eco1-sram-hold eco1-clock-report eco1-own-scripts eco1-views; do \
+		$(MAKE) --no-print-directory $$check || status=1; done; test $$status -eq 0
