@@ -68,11 +68,14 @@ $(ECO1)/functional.done: $(K)/eco1_functional.key
 		elif [ $$status -ne 1 ]; then exit 1; fi; \
 	done; echo "eco1: still not equivalent after $(ECO1_ROUNDS) rounds"; exit 1
 
-# Timing repair with extracted parasitics, as in the 1.0 flow's ECO stage
+# Timing repair with extracted parasitics, as in the 1.0 flow's ECO stage. The stage extracts
+# nominal RC, and sign-off times setup at slow with 1.12 times that capacitance, which cost the
+# new backlog path 0.36 ns in the first ECO run; so new paths are repaired up to a margin.
+ECO1_SETUP_MARGIN ?= 0.5
 $(ECO1)/timing.done: $(ECO1)/functional.done flow/eco.tcl
 	rm -rf $(ECO1)/timing && mkdir -p $(ECO1)/timing $(ECO1_RESULTS)
 	ECO_IN=$(ECO1)/functional/functional.odb ECO_SDC=$(RESULTS)/5_route.sdc ECO_OUT=$(ECO1_RESULTS)/5_route.odb \
-		ECO_DIR=$(ECO1)/timing ECO_THREADS=$(THREADS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_DIR=$(ECO1)/timing ECO_THREADS=$(THREADS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
 		SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 		$(PNR_EXE) -exit flow/eco.tcl > $(ECO1)/timing/eco.log 2>&1 || (tail $(ECO1)/timing/eco.log && false)

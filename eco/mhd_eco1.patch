@@ -94,11 +94,11 @@ diff -ru a/rtl/mhd_track.sv b/rtl/mhd_track.sv
    assign head_current = head_valid && (!sweep_pending || head_map == next_map);
  
 +  // Four ended maps waiting for their sweep hold every parameter slot, so the sequencer must
-+  // not start another second pulse until the oldest of them has been swept.
-+  logic [11:0] maps_waiting;
-+
-+  assign maps_waiting = maps_done - next_map;
-+  assign backlog_full = maps_waiting[11:2] != 10'd0;
++  // not start another second pulse until the oldest of them has been swept. No more than four
++  // can wait, because a map ends only after its second pulse has started, so four waiting is
++  // the case where the counts differ and agree in their two low bits. The compare has no
++  // carry chain, since it sits in front of the sequencer's start condition.
++  assign backlog_full = maps_done[1:0] == next_map[1:0] && maps_done[11:2] != next_map[11:2];
 +
    // map parameters
    // The parameters of next_map are taken from its slot when the unit starts the map, at its

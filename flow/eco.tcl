@@ -45,8 +45,9 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
   > $::env(ECO_DIR)/setup_before.rpt
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {$setup >= 0.0 && $hold >= $hold_margin && $slew == 0 && $cap == 0 && $fanout == 0} {
-  puts "eco: nothing to fix (setup, hold above the [format %.3f $hold_margin] ns margin, slew, capacitance and fan-out all met)"
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 && $fanout == 0} {
+  puts "eco: nothing to fix (setup above [format %.3f $setup_margin] ns, hold above the [format %.3f $hold_margin] ns margin, slew, capacitance and fan-out all met)"
   write_db $::env(ECO_OUT)
   exit 0
 }
@@ -64,7 +65,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 foreach inst [$block getInsts] {

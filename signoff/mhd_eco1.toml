@@ -18,8 +18,8 @@ gds = "$build/eco1/final/mhd.gds"
 [frozen]
 start = "$build/orfs/results/ihp-sg13g2/mhd/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-# The names after the fill are the gates that the ECO script reported as removed (changes.txt of
-# its last round) on the 1.0 database.
+# The names after the fill are the gates that the ECO script reported as removed on the 1.0
+# database (changes.txt of its last round), written here by flow/eco_frozen.py.
 except = [
   "FILLER_*", "_33164_", "_33165_", "_33166_", "_33169_", "_33170_", "_33524_", "_33526_",
   "_33683_", "_33687_", "_33691_", "_33699_", "_33700_", "_33702_", "_33721_", "_33725_",
