@@ -278,7 +278,7 @@ README, section Testbench runs.
        the cycle in which a half is freed is given. A first pulse left
        without a partner is processed alone and gives no map, with its
        ``PAIR_PENDING`` and pulse count stated.
-     - ``backlog``
+     - ``stall`` of release 1.1
    * - 31
      - medium
      - Four maps wait, a second pulse is held and ``t_ready`` stays low. The
@@ -291,7 +291,7 @@ README, section Testbench runs.
        queued behind it keep ``STATUS.BUSY`` set, so the detector becomes
        disabled only after the host has taken enough reports, or after a
        core reset.
-     - ``backlog``, ``errors``
+     - ``stall`` of release 1.1, ``errors``
    * - 32
      - medium
      - At ``CODE_LEN`` 32, both passes and a pulse every 200 us, a second
@@ -303,7 +303,7 @@ README, section Testbench runs.
      - Specification: the 23,500 bound applies to pulses that were neither
        held nor queued behind a held pulse, and the largest-since-reset field
        is said to include waits.
-     - ``backlog``
+     - ``stall`` of release 1.1
    * - 33
      - medium
      - Port held, map m's sweep stopped. Map m + 1's first detection is
@@ -317,7 +317,7 @@ README, section Testbench runs.
        a(i) = max(t(i) + 1, d(i - 1), e + 1), where e is the last cycle of
        the previous map's sweep, and the sentence on the first detection
        says so.
-     - ``fifo_held``
+     - ``stall``
    * - 34
      - medium
      - ``t_ready`` low, ``STATUS.BACKLOG`` set and the sweep stopped at a
@@ -344,7 +344,7 @@ README, section Testbench runs.
        in which no track-table read is let in. Otherwise the testbench
        checks that stored detections and ``DROPS.DETECTIONS`` add up to the
        detector's count.
-     - ``fifo``
+     - ``codes``
    * - 36
      - low
      - A map has ended, its last detection gives a track its first hit
@@ -382,7 +382,7 @@ README, section Testbench runs.
      - Specification: a pulse completes in the cycle in which its last
        sample is written to the echo history, and both the held-port text
        and the row of Requests that meet use that cycle.
-     - ``backlog_meet``
+     - ``stall`` of release 1.1
    * - 39
      - low
      - S is given only for a pulse that finds the bank free. After a release
@@ -394,7 +394,7 @@ README, section Testbench runs.
      - Specification: the bank's last cycle for a pulse that started in S
        (S + 256 n L plus a stated constant) and the start of a waiting pulse
        relative to it.
-     - ``fifo``
+     - ``codes``
    * - 40
      - low
      - ``CODE_LEN`` 8, every cell detected, all 64 tracks valid. In one cycle
@@ -406,7 +406,7 @@ README, section Testbench runs.
      - Specification: a row saying that both drops are counted in that cycle
        and that a read sees the value before or after a drop in the same
        cycle (free).
-     - ``drops_wrap``
+     - ``limits``
    * - 41
      - low
      - Core reset while a second pulse is held and a first pulse waits behind

@@ -1,21 +1,24 @@
 #!/usr/bin/env python3
 """Writes the testbench's cases to tests/cases/NAME/ from the reference model.
 
-Usage: model/gen_cases.py [--out FOLDER] [CASE ...]   (all cases when none is named)"""
+Usage: model/gen_cases.py [--release 1.0|1.1] [--out FOLDER] [RUN ...]   (every run when none is named)
+
+A run plays one scene or several in turn (RUNS). Release 1.1 writes only the
+runs whose cases differ from release 1.0, and only to another folder."""
 
 import argparse
 import os
 
 import numpy as np
 
-from mhd_model import (BINS, LANES, LANE_BITS, COEF_WINDOW, COUNTS, CTRL, DROPS, GATES, NF_INIT, NOISE_FLOOR,
-                       PAIR_GAP, PHASOR, PULSE_CYCLES, PULSE_SAMPLES, RESET_VALUES, SATURATED,
-                       STATUS, THRESH, TRACK_CFG, TRACK_CONF, TRACK_VALID, TRACK_WINDOW,
+from mhd_model import (BINS, LANES, LANE_BITS, COEF_WINDOW, COUNTS, CTRL, DETECT_COUNT, DROPS,
+                       GATES, NF_INIT, NOISE_FLOOR, PAIR_GAP, PHASOR, PULSE_CYCLES, PULSE_SAMPLES,
+                       RESET_VALUES, SATURATED, STATUS, THRESH, TRACK_CFG, TRACK_CONF, TRACK_VALID, TRACK_WINDOW,
                        enabled_bins, pulse_sums, rotate, sat16)
 from scene import (BARKER_7, DOPPLER_CODE_8, Target, coefficient_words, low_sidelobe_code,
                    phasor_values, pulse_samples)
 from timeline import (APB, APB_RESET_MIN_PS, BOTH, BY_LAST_WRITE, CORE, CORE_RESET_MIN_PS,
-                      EXPECT_ERROR, LENIENT, MAP_TAIL, MAY_BE_CUT, SHOW, START_NOW, Case,
+                      EXPECT_ERROR, LENIENT, MAP_TAIL, MAY_BE_CUT, SHOW, START_NOW, Case, Joined,
                       SceneError)
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
@@ -136,15 +139,16 @@ def summary(case):
              f'saturated values: {saturated or "none"}']
     for record in case.model.map_log:
         lines.append(f'  map {record["map"]}: floor {record["floor"]}{" (restart)" if record["restart"] else ""}'
-                     f', {len(record["detections"])} detections, {len(record["reports"])} reports, '
+                     f', {len(record["detections"])} detections, '
+                     f'{record["work"].lost} lost in the FIFO, '
                      f'next floor {record["next_floor"]}, unclipped {record["unclipped_floor"]}')
     return '\n'.join(lines)
 
 
 # Sustained load and the power runs
 
-def steady_train(name, passes, pulses, scene_seed):
-    case = Case(name, watchdog_us=2500)
+def steady_train(name, passes, pulses, scene_seed, release):
+    case = Case(name, watchdog_us=2500, release=release)
     scene = Scene(32, 60, 3, scene_seed)
     scene.target(40.0, 3.0, 70, rate=1.0)
     scene.target(150.5, 9.0, 50, rate=-1.0)
@@ -163,8 +167,8 @@ def steady_train(name, passes, pulses, scene_seed):
     return case, scene, lower, sorted(actions)
 
 
-def workload_case(name='workload', passes=2, pulses=6):
-    case, scene, lower, actions = steady_train(name, passes, pulses, 11)
+def workload_case(name='workload', passes=2, pulses=6, release='1.0'):
+    case, scene, lower, actions = steady_train(name, passes, pulses, 11, release)
     for time, kind, value in actions:
         case.at(time)
         if kind == 'figure':
@@ -179,8 +183,8 @@ def workload_case(name='workload', passes=2, pulses=6):
     return case
 
 
-def idle_case():
-    case, scene, lower, actions = steady_train('idle', 2, 0, 11)
+def idle_case(release='1.0'):
+    case, scene, lower, actions = steady_train('idle', 2, 0, 11, release)
     for k in range(6):
         last = 400 + k * PERIOD_200US + int(287 * SPACING_2MSPS)
         actions.append((last + lower - 60, 'read', k))
@@ -242,8 +246,8 @@ def error_checks(case, rng):
         case.read(PHASOR + 4 * b)
 
 
-def errors_case():
-    case = Case('errors', watchdog_us=800)
+def errors_case(release='1.0'):
+    case = Case('errors', watchdog_us=800, release=release)
     rng = np.random.default_rng(21)
     power_on(case, core_ps=200_000, apb_ps=500_000)
     case.note(1)
@@ -291,8 +295,8 @@ def errors_case():
     return case
 
 
-def windows_case():
-    case = Case('windows', watchdog_us=800)
+def windows_case(release='1.0'):
+    case = Case('windows', watchdog_us=800, release=release)
     rng = np.random.default_rng(23)
     power_on(case)
 
@@ -346,8 +350,8 @@ def function_tracks(case, scene, maps):
     case.check_track_memory()
 
 
-def function_case():
-    case = Case('function', watchdog_us=3000)
+def function_case(release='1.0'):
+    case = Case('function', watchdog_us=3000, release=release)
     scene = Scene(8, 30, 1, 31, floor_ratio=0.9)
     scene.target(120.5, 5.5, 55)                            # straddles gates and bins
     scene.target(60.0, 10.0, 44)                            # strong
@@ -477,8 +481,8 @@ def function_case():
     return case
 
 
-def stall_case():
-    case = Case('stall', watchdog_us=2000)
+def stall_case(release='1.0'):
+    case = Case('stall', watchdog_us=2000, release=release)
     scene = Scene(8, 30, 1, 33, floor_ratio=0.9)
     scene.target(80.0, 4.0, 40)
     scene.target(170.0, 12.0, 40, rate=0.5)
@@ -522,12 +526,11 @@ def stall_case():
     return case
 
 
-def tracks_case():
+def tracks_case(release='1.0'):
     """Sixty valid tracks, opened over four maps, then a strong echo over every
     lane of a pass at gates 98 to 100, which must lose no detection, then more
     echoes than the table has room for."""
-    case = Case('tracks', watchdog_us=3000)
-    case.fifo_service = 4
+    case = Case('tracks', watchdog_us=3000, release=release)
     scene = Scene(32, 60, 3, 35, floor_ratio=0.9)
     bins = enabled_bins(LANE_BITS, 3)
     for lane in range(LANES):
@@ -558,9 +561,9 @@ def tracks_case():
     return case
 
 
-def codes_case():
+def codes_case(release='1.0'):
     """CODE_LEN 8 with a 7-chip code zero-padded, 9 and 32, against the model."""
-    case = Case('codes', watchdog_us=2000)
+    case = Case('codes', watchdog_us=2000, release=release)
     power_on(case)
     for code_len, shift, code, seed in ((8, 1, BARKER_7, 41), (9, 1, None, 42), (32, 3, None, 43)):
         case.note(code_len)
@@ -611,8 +614,8 @@ def codes_case():
     return case
 
 
-def masks_case():
-    case = Case('masks', watchdog_us=1200)
+def masks_case(release='1.0'):
+    case = Case('masks', watchdog_us=1200, release=release)
     scene = Scene(8, 30, 1, 44)
     for b, gate, ratio in ((0, 30, 45), (1, 80, 45), (2, 110, 45), (8, 140, 45), (9, 170, 45),
                            (10, 200, 45), (14, 230, 45), (5, 250, 40)):
@@ -642,8 +645,8 @@ def masks_case():
 
 # Boundaries
 
-def limits_case():
-    case = Case('limits', watchdog_us=5000)
+def limits_case(release='1.0'):
+    case = Case('limits', watchdog_us=5000, release=release)
     power_on(case)
 
     # Every first pulse waits while the pulse before it is processed, so the
@@ -753,8 +756,8 @@ def limits_case():
 
 # Resets
 
-def resets_case():
-    case = Case('resets', watchdog_us=3000)
+def resets_case(release='1.0'):
+    case = Case('resets', watchdog_us=3000, release=release)
     scene = Scene(8, 30, 1, 71)
     scene.target(100.0, 5.0, 45)
     scene.target(200.0, 12.0, 45)
@@ -936,9 +939,328 @@ def resets_case():
     return case
 
 
-CASES = {
-    'workload': workload_case,
-    'partial': lambda: workload_case('partial', passes=1, pulses=4),
+# Detection FIFO
+
+def burst_pulse(scene, index, first, last, sigma):
+    """A pulse of the scene with loud noise on samples first to last - 1,
+    which is detected in every bin over the gates that see it."""
+    rng = np.random.default_rng(1000 + index)
+    samples = list(scene.pulse(index))
+    for n in range(first, last):
+        xi = int(np.clip(round(samples[n][0] + sigma * rng.standard_normal()), -2048, 2047))
+        xq = int(np.clip(round(samples[n][1] + sigma * rng.standard_normal()), -2048, 2047))
+        samples[n] = (xi, xq)
+    return samples
+
+
+def map_checks(case, pulse, scene, flags=True):
+    """Reads the map's counts once the track unit has finished it."""
+    done = pulse.last_sample + 4 + processing_cycles(scene) + 44
+    case.at(done + MAP_TAIL + 100)
+    case.read(DROPS)
+    case.read(DETECT_COUNT)
+    if flags:
+        case.read(TRACK_VALID)
+        case.read(TRACK_VALID + 4)
+
+
+def fifo_case(release='1.0'):
+    case = Case('fifo', watchdog_us=2000, release=release)
+    power_on(case)
+    for code_len, shift, seed, period in ((8, 1, 51, 4800), (16, 2, 52, 9000)):
+        case.note(code_len)
+        scene = Scene(code_len, 30, shift, seed)
+        scene.target(20.0, 4.0, 60)
+        case.write(CTRL, ctrl(0))
+        setup(case, scene, tracking=track_cfg(2, 1, 2, 2), thresh=32,
+              nf_init=int(4 * scene.noise_power))
+        case.timebase()
+        seconds = []
+        for k in range(6):
+            samples = burst_pulse(scene, k, 60 + 10 * k, 200 + 10 * k, 12 * 30)
+            pulse = case.pulse(samples, 200 + k * period, 4)
+            if k % 2:
+                seconds.append(pulse)
+        for pulse in seconds[:-1]:
+            map_checks(case, pulse, scene)
+        case.settle()
+        case.check_registers()
+        case.check_track_memory()
+    return case
+
+
+def fifo_held_case(release='1.0'):
+    """The port is held while a map with several tracks is swept, so the
+    sweep stops with two reports waiting, and the next map's burst fills
+    the FIFO behind it."""
+    case = Case('fifo_held', watchdog_us=2000, release=release)
+    scene = Scene(8, 30, 1, 53)
+    for gate, b in ((30, 2), (70, 9), (110, 5), (150, 12), (190, 0)):
+        scene.target(gate, b, 50, last=1)
+    power_on(case)
+    setup(case, scene, tracking=track_cfg(2, 1, 1, 3), thresh=64,
+          nf_init=int(2 * scene.noise_power))
+    case.tready(1)
+    period = 4800
+    case.timebase()
+    case.pulse(scene.pulse(0), 200, 4)
+    case.pulse(scene.pulse(1), 200 + period, 4)
+    case.pulse(burst_pulse(scene, 2, 40, 220, 360), 200 + 2 * period, 4)
+    burst = case.pulse(burst_pulse(scene, 3, 40, 220, 360), 200 + 3 * period, 4)
+    case.pulse(scene.pulse(4), 200 + 6 * period, 4)
+    case.pulse(scene.pulse(5), 200 + 7 * period, 4)
+
+    # both reports wait, the burst's map has ended and its rest was dropped
+    case.note(1)
+    map_checks(case, burst, scene, flags=False)
+    case.read(COUNTS)
+    case.read(TRACK_VALID)
+    case.read(TRACK_CONF)
+    case.at(200 + 5 * period)
+    case.tready(0)
+    case.note(2)
+    case.settle()
+    case.check_registers()
+    case.check_track_memory()
+    record = case.model.map_log[1]
+    if record['work'].lost == 0:
+        raise SceneError(f'fifo_held: the held map lost no detection\n{summary(case)}')
+
+    # Released while the burst's detections still arrive, so that how many
+    # are lost depends on the exact cycles of the sweep, the report queue
+    # and the takes that follow.
+    for step, offset in enumerate((0, 1, 2, 3, 9, 40)):
+        case.note(3 + step)
+        case.tready(1)
+        case.timebase()
+        case.pulse(scene.pulse(0), 200, 4)
+        case.pulse(scene.pulse(1), 200 + period, 4)
+        case.pulse(burst_pulse(scene, 2, 40, 220, 360), 200 + 2 * period, 4)
+        burst = case.pulse(burst_pulse(scene, 3, 40, 220, 360), 200 + 3 * period, 4)
+        case.at(burst.last_sample + 4 + 1200 + offset)
+        case.tready(0)
+        case.settle()
+        case.check_registers()
+    return case
+
+
+def drops_wrap_case(release='1.0'):
+    case = Case('drops_wrap', watchdog_us=8000, release=release)
+    power_on(case)
+
+    # one pulse dropped for every sample, past the 16-bit wrap
+    case.note(1)
+    scene = Scene(8, 1500, 0, 54)
+    setup(case, scene, tracking=track_cfg(2, 1, 2, 2), thresh=32, nf_init=1)
+    case.timebase()
+    case.pulse([(5, -5)], 200, 4, count=65530, every_start=True)
+    case.at(200 + 4 * 65530 + 100)
+    case.read(DROPS)
+    case.pulse([(5, -5)], 200 + 4 * 65530 + 400, 4, count=20, every_start=True)
+    case.at(200 + 4 * 65550 + 800)
+    case.read(DROPS)
+    case.read(COUNTS)
+    case.read(STATUS)
+
+    # Every cell of a loud noise map is detected and T only doubles from
+    # one map to the next, so each map drops thousands of detections.
+    case.note(2)
+    case.timebase()
+    period = 4400
+    seconds = []
+    pairs = 30
+    for k in range(2 * pairs):
+        pulse = case.pulse(scene.pulse(k % 16), 200 + k * period, 4, shared=True)
+        if k % 2:
+            seconds.append(pulse)
+    for pulse in seconds[2:-1:3]:
+        map_checks(case, pulse, scene, flags=False)
+    case.settle()
+    case.check_registers()
+    case.check_track_memory()
+    dropped = case.model.unit.dropped()
+    if dropped < 1 << 16:
+        raise SceneError(f'drops_wrap: only {dropped} detections dropped')
+    return case
+
+
+# Release 1.1: second pulses held while four maps wait
+
+BACKLOG_PERIOD = 6000
+BACKLOG_TRACKING = (track_cfg(2, 1, 1, 3), track_cfg(1, 0, 2, 2), track_cfg(3, 2, 1, 4),
+                    track_cfg(2, 1, 3, 2), track_cfg(1, 1, 2, 3), track_cfg(2, 0, 1, 2))
+
+
+def backlog_scene(seed):
+    scene = Scene(8, 30, 1, seed)
+    for gate, b in ((30, 1), (80, 4), (130, 2), (180, 5), (230, 3)):
+        scene.target(gate, b, 50)
+    scene.target(60, 6, 45, rate=1.0)
+    return scene
+
+
+def held_pairs(case, scene, pairs, base, second_starts=None, burst_pair=None):
+    """Pairs with the port held from the start; pair k's own TRACK_CFG is
+    written while its first pulse is received."""
+    case.tready(1)
+    case.timebase()
+    period = BACKLOG_PERIOD
+    seconds = []
+    for k in range(pairs):
+        first = 200 + 2 * k * period
+        second = first + period
+        if second_starts is not None and k == pairs - 1:
+            second = second_starts
+        samples = [scene.pulse(base + 2 * k), scene.pulse(base + 2 * k + 1)]
+        if k == burst_pair:
+            samples = [burst_pulse(scene, base + 2 * k + j, 30, 250, 360) for j in range(2)]
+        case.pulse(samples[0], first, 4, shared=True)
+        case.at(first + 200)
+        case.write(TRACK_CFG, BACKLOG_TRACKING[k % len(BACKLOG_TRACKING)])
+        seconds.append(case.pulse(samples[1], second, 4, shared=True))
+    return seconds
+
+
+def close_tracks(case):
+    """One blank pair with DROP_MISSES 1 closes every track."""
+    case.write(TRACK_CFG, track_cfg(2, 1, 1, 1))
+    case.timebase()
+    blank = [(0, 0)] * PULSE_SAMPLES
+    case.pulse(blank, 200, 4)
+    case.pulse(blank, 2600, 4)
+    case.settle()
+    case.read(TRACK_VALID)
+    case.read(TRACK_VALID + 4)
+
+
+def backlog_case(release='1.1'):
+    case = Case('backlog', watchdog_us=4000, release=release)
+    scene = backlog_scene(61)
+    power_on(case)
+    setup(case, scene, passes=1, tracking=BACKLOG_TRACKING[0], thresh=64,
+          nf_init=int(2 * scene.noise_power))
+    base = 0
+    for further in (3, 4, 5):
+        case.note(further)
+        pairs = further + 1
+        held_pairs(case, scene, pairs, base)
+        base += 2 * pairs
+        end = 200 + 2 * pairs * BACKLOG_PERIOD + 1000
+        case.at(end)
+        case.read(STATUS, mask=0x10)
+        case.read(DROPS)
+        case.read(COUNTS)
+        case.read(TRACK_VALID)
+        case.at(end + 1000)
+        case.tready(0)
+        case.settle()
+        case.check_registers()
+        case.read(STATUS, mask=0x10)
+        case.check_track_memory()
+    return case
+
+
+MEET_OFFSETS = (-3, -2, -1, 0, 1, 2, 3)
+
+
+def backlog_meet_build(starts, release):
+    case = Case('backlog_meet', watchdog_us=6000, release=release)
+    scene = backlog_scene(62)
+    power_on(case)
+    setup(case, scene, passes=1, tracking=BACKLOG_TRACKING[0], thresh=64,
+          nf_init=int(2 * scene.noise_power))
+    meets = []
+    for step, start in enumerate(starts):
+        case.note(step + 1)
+        pairs = 5
+        first_map = len(case.model.map_log)
+        seconds = held_pairs(case, scene, pairs, 0, second_starts=start, burst_pair=4)
+        release = 200 + 2 * (pairs - 1) * BACKLOG_PERIOD + 4500
+        case.at(release - 600)
+        case.read(STATUS, mask=0x10)
+        case.at(release)
+        case.tready(0)
+        case.settle()
+        case.check_registers()
+        case.check_track_memory()
+        oldest = case.model.map_log[first_map]['work']
+        meets.append((oldest.swept, seconds[-1].ready))
+        close_tracks(case)
+    return case, meets
+
+
+def backlog_meet_case(release='1.1'):
+    """The sweep that frees the fourth slot ends within a few cycles of the
+    cycle in which the held map's second pulse could start. The pulse is
+    placed by building the case, reading the sweep's end from the model and
+    building it again."""
+    guess = 200 + 8 * BACKLOG_PERIOD + 4500 - 1000
+    starts = [guess] * len(MEET_OFFSETS)
+    for _ in range(6):
+        case, meets = backlog_meet_build(starts, release)
+        errors = [ready - swept - offset for (swept, ready), offset in zip(meets, MEET_OFFSETS)]
+        if not any(errors):
+            return case
+        starts = [start - error for start, error in zip(starts, errors)]
+    raise SceneError(f'backlog_meet: cannot place the pulses: {meets}')
+
+
+def slot_copy_build(port_release, release='1.0'):
+    case = Case('slot_copy', watchdog_us=2000, release=release)
+    scene = Scene(8, 30, 1, 63)
+    for gate, b in ((30, 1), (80, 4), (130, 2), (180, 5), (230, 3)):
+        scene.target(gate, b, 50, last=1)
+    power_on(case)
+    setup(case, scene, passes=1, tracking=track_cfg(2, 1, 1, 3), thresh=64,
+          nf_init=int(2 * scene.noise_power))
+    tracking = (track_cfg(2, 1, 1, 3), track_cfg(1, 0, 1, 3), track_cfg(2, 1, 1, 3),
+                track_cfg(2, 1, 1, 3), track_cfg(2, 1, 1, 3), track_cfg(1, 3, 1, 3))
+    case.tready(1)
+    case.timebase()
+    period = BACKLOG_PERIOD
+    for k in range(6):
+        first = 200 + 2 * k * period
+        samples = [scene.pulse(2 * k), scene.pulse(2 * k + 1)]
+        if k == 1:
+            samples = [burst_pulse(scene, 2 + j, 30, 250, 360) for j in range(2)]
+        case.pulse(samples[0], first, 4)
+        case.at(first + 200)
+        case.write(TRACK_CFG, tracking[k])
+        last = case.pulse(samples[1], first + period, 4)
+    case.at(port_release)
+    case.tready(0)
+    case.settle()
+    case.check_registers()
+    case.check_track_memory()
+    return case
+
+
+def slot_copy_case(release='1.0'):
+    """Map 1 begins, and so copies its slot, a few cycles before map 5's
+    second pulse starts and writes the same slot with another BIN_WIN;
+    map 1 must keep its own BIN_WIN for the detections that it takes
+    after that. Release 1.1 plays the stimulus placed for release 1.0, in
+    which a second pulse is held instead and a later one is dropped."""
+    port_release = 200 + 11 * BACKLOG_PERIOD + 1152 - 600
+    for _ in range(6):
+        case = slot_copy_build(port_release)
+        begun = case.model.map_log[1]['work'].begun
+        start = case.model.map_log[5]['work'].start
+        error = begun - (start - 6)
+        if error == 0:
+            break
+        port_release -= error
+    else:
+        raise SceneError(f'slot_copy: cannot place the release: map 1 begins at {begun}, '
+                         f'map 5 starts at {start}')
+    if release != '1.0':
+        case = slot_copy_build(port_release, release)
+    return case
+
+
+SCENES = {
+    'workload': lambda release: workload_case(release=release),
+    'partial': lambda release: workload_case('partial', passes=1, pulses=4, release=release),
     'idle': idle_case,
     'windows': windows_case,
     'errors': errors_case,
@@ -949,23 +1271,69 @@ CASES = {
     'codes': codes_case,
     'tracks': tracks_case,
     'limits': limits_case,
+    'fifo': fifo_case,
+    'fifo_held': fifo_held_case,
+    'drops_wrap': drops_wrap_case,
+    'slot_copy': slot_copy_case,
+    'backlog': backlog_case,
+    'backlog_meet': backlog_meet_case,
+}
+
+# The bench runs of each release and the scenes that each plays in turn. The
+# runs of release 1.1 are those whose case differs from release 1.0.
+RUNS = {
+    '1.0': {
+        'workload': ('workload',),
+        'partial': ('partial',),
+        'idle': ('idle',),
+        'windows': ('windows',),
+        'errors': ('errors',),
+        'stall': ('stall', 'fifo_held'),
+        'resets': ('resets',),
+        'masks': ('masks',),
+        'function': ('function',),
+        'codes': ('codes', 'fifo'),
+        'tracks': ('tracks', 'slot_copy'),
+        'limits': ('limits', 'drops_wrap'),
+    },
+    '1.1': {
+        'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet'),
+        'tracks': ('tracks', 'slot_copy'),
+    },
 }
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument('--out', default=ROOT)
-    parser.add_argument('cases', nargs='*', metavar='CASE')
-    arguments = parser.parse_args()
-    unknown = sorted(set(arguments.cases) - set(CASES))
-    if unknown:
-        parser.error(f'no case {", ".join(unknown)}; the cases are {", ".join(CASES)}')
-    for name in arguments.cases or CASES:
+def build_run(name, scenes, release):
+    joined = Joined(name, release)
+    for scene in scenes:
         for stage in SATURATED:
             SATURATED[stage] = 0
-        case = CASES[name]()
-        case.write_files(arguments.out)
+        case = SCENES[scene](release)
         print(summary(case))
+        if len(scenes) == 1:
+            return case
+        joined.add(case)
+    return joined
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description='Writes the bench cases of one release from the reference model.')
+    parser.add_argument('--release', choices=sorted(RUNS), default='1.0')
+    parser.add_argument('--out', default=ROOT)
+    parser.add_argument('runs', nargs='*', metavar='RUN')
+    arguments = parser.parse_args()
+    runs = RUNS[arguments.release]
+    unknown = sorted(set(arguments.runs) - set(runs))
+    if unknown:
+        parser.error(f'no run {", ".join(unknown)} in release {arguments.release}; '
+                     f'its runs are {", ".join(runs)}')
+    if arguments.release != '1.0' and os.path.abspath(arguments.out) == os.path.abspath(ROOT):
+        parser.error(f'the cases of release {arguments.release} go elsewhere with --out')
+    for name in arguments.runs or runs:
+        run = build_run(name, runs[name], arguments.release)
+        run.write_files(arguments.out)
+        print(f'{name}: {len(run.commands)} commands, {len(run.samples)} samples written')
 
 
 if __name__ == '__main__':

@@ -2,6 +2,7 @@
 pulses, maps and register accesses."""
 
 import os
+from collections import deque
 
 import numpy as np
 
@@ -179,14 +180,19 @@ class Tracker:
         self.dropped = 0
 
     def associate(self, det, gate_win, bin_win):
+        """Joins or opens a track; returns the cycles that the decision holds
+        the unit (b of the take and decide recurrence)."""
         gate, bin_, power, map_no = det
         for track in self.tracks:
             if not track.valid:
                 continue
             if abs(gate - (track.pos + track.rate)) <= gate_win and abs(bin_ - track.bin) <= bin_win:
-                if track.hit is None or power > track.hit[2]:
+                if track.hit is None:
                     track.hit = det
-                return
+                    return 2
+                if power > track.hit[2]:
+                    track.hit = det
+                return 4
         for track in self.tracks:
             if not track.valid:
                 track.valid = True
@@ -198,39 +204,39 @@ class Tracker:
                 track.misses = 0
                 track.hit = det
                 track.first = det
-                return
+                return 4
         self.dropped += 1
+        return 2
 
-    def sweep(self, map_no, confirm_hits, drop_misses):
-        reports = []
-        for number, track in enumerate(self.tracks):
-            if not track.valid:
-                continue
-            if track.hit is not None:
-                gate, bin_, power, hit_map = track.hit
-                track.rate = clamp(gate - track.pos, -128, 127) if track.hits > 0 else 0
-                track.pos = gate
-                track.bin = bin_
-                track.hits = min(track.hits + 1, 255)
-                track.misses = 0
-                track.last = track.hit
-                track.last_hit_map = hit_map
+    def sweep_track(self, number, map_no, confirm_hits, drop_misses):
+        """Updates one valid track at the end of a map; returns its report or None."""
+        track = self.tracks[number]
+        report = None
+        if track.hit is not None:
+            gate, bin_, power, hit_map = track.hit
+            track.rate = clamp(gate - track.pos, -128, 127) if track.hits > 0 else 0
+            track.pos = gate
+            track.bin = bin_
+            track.hits = min(track.hits + 1, 255)
+            track.misses = 0
+            track.last = track.hit
+            track.last_hit_map = hit_map
+            if track.confirmed:
+                report = report_word(number, REPORT_HIT, map_no, gate, bin_, power)
+            elif track.hits >= confirm_hits:
+                track.confirmed = True
+                report = report_word(number, REPORT_CONFIRM, map_no, gate, bin_, power)
+        else:
+            track.pos = clamp(track.pos + track.rate, -512, 511)
+            track.misses = min(track.misses + 1, 255)
+            if track.misses >= drop_misses:
                 if track.confirmed:
-                    reports.append(report_word(number, REPORT_HIT, map_no, gate, bin_, power))
-                elif track.hits >= confirm_hits:
-                    track.confirmed = True
-                    reports.append(report_word(number, REPORT_CONFIRM, map_no, gate, bin_, power))
-            else:
-                track.pos = clamp(track.pos + track.rate, -512, 511)
-                track.misses = min(track.misses + 1, 255)
-                if track.misses >= drop_misses:
-                    if track.confirmed:
-                        gate, bin_, power, _ = track.last
-                        reports.append(report_word(number, REPORT_CLOSE, map_no, gate, bin_, power))
-                    track.valid = False
-                    track.confirmed = False
-            track.hit = None
-        return reports
+                    gate, bin_, power, _ = track.last
+                    report = report_word(number, REPORT_CLOSE, map_no, gate, bin_, power)
+                track.valid = False
+                track.confirmed = False
+        track.hit = None
+        return report
 
     def memory_words(self, number):
         """The four 64-bit words of a valid track after its last sweep."""
@@ -257,6 +263,190 @@ def report_word(track, kind, map_no, gate, bin_, power):
 def decode_report(word):
     return dict(track=word >> 58, kind=word >> 56 & 3, map=word >> 44 & 0xFFF,
                 gate=word >> 36 & 0xFF, bin=word >> 32 & 0xF, power=word & 0xFFFFFFFF)
+
+
+# Track unit timing
+
+FIFO_DEPTH = 16
+DETECT_LATENCY = 20
+MAP_END_DELAY = 27
+SWEEP_VALID = 7
+
+
+class MapWork:
+    """One map as the track unit sees it."""
+
+    def __init__(self, number, start, end, parameters):
+        self.number = number
+        self.start = start
+        self.end = end
+        self.parameters = parameters
+        self.begun = None
+        self.swept = None
+        self.stored = 0
+        self.lost = 0
+        self.untaken = 0
+
+
+class TrackUnit:
+    """Detection FIFO, take and decide recurrence, sweeps and the report
+    queue, cycle by cycle. ready(cycle) gives t_ready in that cycle."""
+
+    def __init__(self, tracker, ready, reports):
+        self.tracker = tracker
+        self.ready = ready
+        self.now = 0
+        self.arrivals = deque()
+        self.maps = deque()
+        self.history = deque(maxlen=8)
+        self.fifo = deque()
+        self.hand = None
+        self.last_decision = -10 ** 9
+        self.last_hold = 2
+        self.sweep = None
+        self.sweep_end = -10 ** 9
+        self.queue = None
+        self.port = None
+        self.fifo_drops = 0
+        self.reports = reports
+
+    # maps
+
+    def add_map(self, number, start, code_len, pass_mask, detections, parameters):
+        passes = [p for p in range(2) if pass_mask >> p & 1]
+        end = start + GATES * len(passes) * code_len + MAP_END_DELAY
+        work = MapWork(number, start, end, parameters)
+        for det in detections:
+            gate, bin_ = det[0], det[1]
+            q = passes.index(bin_ // 8)
+            k = DRAIN_ORDER.index(bin_ % 8)
+            leaves = start + (GATES * q + gate + 1) * code_len + DETECT_LATENCY + k
+            assert not self.arrivals or leaves > self.arrivals[-1][0]
+            assert leaves >= self.now
+            self.arrivals.append((leaves, work, det))
+        self.maps.append(work)
+        return work
+
+    def dropped(self):
+        return self.fifo_drops + self.tracker.dropped
+
+    def waiting(self, cycle):
+        """Maps that have ended before this cycle and whose sweep ends in it or later."""
+        count = 0
+        for work in list(self.history) + list(self.maps):
+            if work.end < cycle and (work.swept is None or work.swept >= cycle):
+                count += 1
+        return count
+
+    def busy(self):
+        return bool(self.arrivals or self.maps or self.fifo or self.hand or self.sweep
+                    or self.queue or self.port)
+
+    # cycles
+
+    def run(self, until):
+        while self.now < until:
+            cycle = self.now
+            if not (self.fifo or self.hand or self.sweep or self.queue or self.port):
+                skip = until
+                if self.arrivals:
+                    skip = min(skip, self.arrivals[0][0])
+                if self.maps:
+                    skip = min(skip, max(self.maps[0].end + 1, cycle))
+                if skip > cycle:
+                    self.now = skip
+                    continue
+            self.step(cycle)
+            self.now = cycle + 1
+
+    def finish(self, limit=10 ** 7):
+        stop = self.now + limit
+        while self.busy():
+            if self.now >= stop:
+                raise RuntimeError('track unit never drains')
+            self.run(self.now + 1)
+
+    def step(self, cycle):
+        # detections leaving the detector
+        while self.arrivals and self.arrivals[0][0] == cycle:
+            _, work, det = self.arrivals.popleft()
+            if len(self.fifo) < FIFO_DEPTH:
+                self.fifo.append((cycle, work, det))
+                work.stored += 1
+                work.untaken += 1
+            else:
+                self.fifo_drops += 1
+                work.lost += 1
+
+        # decision
+        if self.hand is not None and self.hand[0] == cycle:
+            _, work, det = self.hand
+            gate_win, bin_win = work.parameters[:2]
+            self.last_hold = self.tracker.associate(det, gate_win, bin_win)
+            self.last_decision = cycle
+            self.hand = None
+
+        # Sweep start. The sweep begins in the cycle after the one in which
+        # the unit has finished its last decision (d + 1, or d + 4 after
+        # b = 4) or an earlier sweep. The timing rules leave that cycle open,
+        # and release 1.0 takes it so.
+        current = self.maps[0] if self.maps else None
+        settled = cycle >= self.last_decision + (2 if self.last_hold == 2 else 5)
+        if (self.sweep is None and self.hand is None and current is not None
+                and cycle > current.end and current.untaken == 0 and settled
+                and cycle > self.sweep_end + 1):
+            if current.begun is None:
+                current.begun = cycle
+            self.sweep = [current, 0, None]
+
+        # take
+        if self.sweep is None and self.hand is None and self.fifo and cycle > self.sweep_end:
+            stored, work, det = self.fifo[0]
+            if stored < cycle and work is current:
+                self.fifo.popleft()
+                work.untaken -= 1
+                if work.begun is None:
+                    work.begun = cycle
+                decide = max(cycle + 2, self.last_decision + self.last_hold)
+                self.hand = (decide, work, det)
+
+        # sweep
+        queued = None
+        if self.sweep is not None:
+            work, number, track_end = self.sweep
+            if track_end is None:
+                if not self.tracker.tracks[number].valid:
+                    self.next_track(cycle)
+                elif self.queue is None:
+                    self.sweep[2] = cycle + SWEEP_VALID - 1
+            if self.sweep is not None and self.sweep[2] == cycle:
+                confirm_hits, drop_misses = work.parameters[2:]
+                queued = self.tracker.sweep_track(number, work.number & 0xFFF, confirm_hits,
+                                                  drop_misses)
+                self.next_track(cycle)
+
+        # report queue and port
+        ready = self.ready(cycle)
+        moving = self.queue is not None and (self.port is None or ready)
+        if self.port is not None and ready:
+            self.port = None
+        if moving:
+            self.port = self.queue
+            self.queue = None
+        if queued is not None:
+            self.queue = queued
+            self.reports.append(queued)
+
+    def next_track(self, cycle):
+        work, number, _ = self.sweep
+        if number == TRACKS - 1:
+            work.swept = cycle
+            self.sweep_end = cycle
+            self.sweep = None
+            self.history.append(self.maps.popleft())
+        else:
+            self.sweep[1] = number + 1
+            self.sweep[2] = None
 
 
 # Whole block
@@ -307,6 +497,8 @@ class Mhd:
 
     def __init__(self):
         self.coef = [[None] * 64, [None] * 64]
+        self.ready = lambda cycle: True
+        self.backlog_rule = True
         self.reports = []
         self.map_log = []
         self.core_reset()
@@ -322,6 +514,7 @@ class Mhd:
         self.previous_masks = None
         self.pending_first = None
         self.tracker = Tracker()
+        self.unit = TrackUnit(self.tracker, self.ready, self.reports)
         self.busy = False
         self.outstanding = 0
         self.receiving = None
@@ -408,11 +601,12 @@ class Mhd:
             return r.pair_gap, False, full
         if address == STATUS:
             pending = self.pending_first is not None
-            return int(self.busy) | r.overflow << 1 | pending << 2, False, full
+            backlog = self.backlog_rule and self.unit.waiting(self.unit.now) >= 4
+            return int(self.busy) | r.overflow << 1 | pending << 2 | backlog << 4, False, full
         if address == COUNTS:
             return (self.pulses_processed & 0xFFFF) | (self.maps & 0xFFFF) << 16, False, full
         if address == DROPS:
-            detections = self.tracker.dropped & 0xFFFF
+            detections = self.unit.dropped() & 0xFFFF
             return (self.dropped_pulses & 0xFFFF) | detections << 16, False, full
         if address == NOISE_FLOOR:
             return r.nf_init if self.floor_restart else self.noise_floor, False, full
@@ -463,21 +657,29 @@ class Mhd:
 
     def processing_start(self, pulse):
         if pulse.role == 'first':
-            pulse.shadow = Shadow(self.regs)
+            r = self.regs
+            pulse.shadow = Shadow(r)
+            pulse.sums = pulse_sums(pulse.samples, self.coef, r.code_len, r.shift,
+                                    pulse.shadow.lane_mask, pulse.shadow.pass_mask)
         else:
             pulse.shadow = pulse.first.shadow
 
     def processing_end(self, pulse):
-        """Runs the pulse through the signal path; returns the map's record
-        for a second pulse."""
+        """Runs a first pulse through the signal path, or commits the map of a
+        second pulse; returns the map's record for a second pulse."""
+        self.pulses_processed += 1
+        if pulse.role == 'first':
+            return None
+        return self.commit_map(pulse.record)
+
+    def prepare_map(self, pulse):
+        """Integrates a second pulse and finds its detections when it starts
+        processing, so that the track unit can be timed; the map's counts
+        and noise floor take effect when it ends (commit_map)."""
         r = self.regs
         shadow = pulse.shadow
         sums = pulse_sums(pulse.samples, self.coef, r.code_len, r.shift,
                           shadow.lane_mask, shadow.pass_mask)
-        self.pulses_processed += 1
-        if pulse.role == 'first':
-            pulse.sums = sums
-            return None
         stored_i, stored_q = pulse.first.sums
         total_i = np.zeros((BINS, GATES), dtype=np.int64)
         total_q = np.zeros((BINS, GATES), dtype=np.int64)
@@ -486,14 +688,9 @@ class Mhd:
             rot_i, rot_q = rotate(sums[0][b], sums[1][b], pi, pq)
             total_i[b] = saturate(stored_i[b] + rot_i, 'integrate')
             total_q[b] = saturate(stored_q[b] + rot_q, 'integrate')
-        return self.detect(total_i, total_q, shadow)
-
-    def detect(self, total_i, total_q, shadow):
         masks = (shadow.lane_mask, shadow.pass_mask)
         restart = self.floor_restart or masks != self.previous_masks
-        self.floor_restart = False
-        self.previous_masks = masks
-        floor = self.regs.nf_init if restart else self.noise_floor
+        floor = r.nf_init if restart else self.noise_floor
         threshold = floor * shadow.thresh_scale >> 4
         power = total_i * total_i + total_q * total_q
         map_no = self.maps & 0xFFF
@@ -506,16 +703,23 @@ class Mhd:
             if p > threshold:
                 detections.append(((g, b, p, map_no), position))
         count = len(cells)
-        self.noise_floor = max(-(-clipped_sum // count), self.regs.nf_init)
-        self.detect_count = len(detections)
-        for det, _ in detections:
-            self.tracker.associate(det, shadow.gate_win, shadow.bin_win)
-        reports = self.tracker.sweep(map_no, shadow.confirm_hits, shadow.drop_misses)
-        self.reports.extend(reports)
-        self.maps += 1
         record = dict(map=map_no, floor=floor, threshold=threshold, restart=restart,
-                      detections=detections, reports=reports, next_floor=self.noise_floor,
+                      detections=detections, masks=masks, nf_init=r.nf_init,
+                      next_floor=max(-(-clipped_sum // count), r.nf_init),
                       cells=count, clipped_sum=clipped_sum, power=power,
                       unclipped_floor=-(-int(sum(int(power[b, g]) for b, g in cells)) // count))
+        return record
+
+    def commit_map(self, record):
+        masks = record['masks']
+        restart = self.floor_restart or masks != self.previous_masks
+        if (restart != record['restart'] or self.regs.nf_init != record['nf_init']
+                or self.maps & 0xFFF != record['map']):
+            raise ValueError(f'map {record["map"]}: the floor state changed while it was processed')
+        self.floor_restart = False
+        self.previous_masks = masks
+        self.noise_floor = record['next_floor']
+        self.detect_count = len(record['detections'])
+        self.maps += 1
         self.map_log.append(record)
         return record

@@ -6,7 +6,7 @@
 module mhd_tb;
 
   localparam int COMMANDS = 16384;
-  localparam int SAMPLES = 16384;
+  localparam int SAMPLES = 32768;
   localparam int REPORTS = 4096;
   localparam int STREAMS = 256;
   localparam int ERROR_LIMIT = 10;
@@ -480,6 +480,7 @@ module mhd_tb;
   longint stream_start [STREAMS];
   int     stream_count [STREAMS];
   logic   stream_no_start [STREAMS];
+  logic   stream_every_start [STREAMS];
   int     stream_quarters [STREAMS];
   longint last_sample_cycle;
   logic   streaming;
@@ -509,12 +510,17 @@ module mhd_tb;
       while (cycle < target - 1)
         next_cycle();
       s_valid = 1'b1;
-      s_data = samples[stream_offset[slot] + k];
-      s_start = (k == 0) && !stream_no_start[slot];
+      if (stream_every_start[slot]) begin
+        s_data = samples[stream_offset[slot]];
+        s_start = 1'b1;
+      end else begin
+        s_data = samples[stream_offset[slot] + k];
+        s_start = (k == 0) && !stream_no_start[slot];
+      end
       next_cycle();
       s_valid = 1'b0;
       s_start = 1'b0;
-      if (k == 287)
+      if (k == 287 && !stream_every_start[slot])
         last_sample_cycle = target;
     end
   endtask
@@ -622,12 +628,20 @@ module mhd_tb;
           stream_start[stream_tail % STREAMS] = timebase + b;
           stream_count[stream_tail % STREAMS] = c[15:0];
           stream_no_start[stream_tail % STREAMS] = c[16];
+          stream_every_start[stream_tail % STREAMS] = c[17];
           stream_quarters[stream_tail % STREAMS] = d;
           stream_tail++;
         end
         8'h09: begin
           tready_mode = a;
           tready_probability = b;
+          // Driven here as well, so that the change takes effect in the next
+          // cycle whichever of this and the t_ready process runs first.
+          case (tready_mode)
+            0: t_ready = 1'b1;
+            1: t_ready = 1'b0;
+            default: t_ready = ($urandom % 256) < tready_probability;
+          endcase
         end
         8'h0A: begin
           pulse_resets(a[1:0], b, c, a[2], d);
