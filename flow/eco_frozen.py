@@ -10,7 +10,7 @@ parser.add_argument('--toml', required=True)
 args = parser.parse_args()
 
 removed = [line.split()[1] for line in open(args.changes) if line.startswith('removed ')]
-items = ['"FILLER_*"'] + [f'"{name}"' for name in removed]
+items = [f'"{name}"' for name in removed]
 lines = []
 current = ''
 for item in items:
@@ -26,4 +26,4 @@ text, count = re.subn(r'except = \[\n.*?\n\]', lambda _: block, text, count=1, f
 if count != 1:
     raise SystemExit(f'no except list in {args.toml}')
 open(args.toml, 'w').write(text)
-print(f'{args.toml}: {len(removed)} removed cells and the fill in the except list')
+print(f'{args.toml}: {len(removed)} removed cells in the except list')

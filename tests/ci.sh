@@ -1,7 +1,8 @@
 #!/bin/bash
-# The landing checks: the testbench and mutants on the RTL, the flow through global placement with
-# its checks and the equivalence proof, the early sign-off run on the placed design, and the checks
-# that must fail on their known bad inputs. Ends with one line of totals.
+# The landing checks: the testbench and mutants on the RTL, the bench of the 1.1 ECO's patched
+# RTL, the flow through global placement with its checks and the equivalence proof, the early
+# sign-off run on the placed design, and the checks that must fail on their known bad inputs.
+# Ends with one line of totals.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -31,7 +32,13 @@ signoff_step() {
   signoff run signoff/mhd.toml -j "$threads" "$@"
 }
 
+# Release 1.1: the patched copy of the RTL, then its lock, design and bench checks
+eco1_bench_step() {
+  make eco1-rtl && signoff run signoff/mhd_eco1.toml -j "$threads" --only lock,design,bench --out build/ci/signoff_eco1_bench
+}
+
 step bench signoff_step --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench
+step eco1_bench eco1_bench_step
 step flow make ci-flow THREADS="$threads"
 step early signoff_step --early build/flow/placed.def --out build/ci/signoff_early
 step floorplan_bad_input make check-floorplan-fails
