@@ -330,7 +330,9 @@ README, section Testbench runs.
      - Specification: the cycles in which a read is let in, with a bound on
        its wait in every state of the unit (a sweep that waits for room
        included), and the delay that a read adds to a sweep step.
-     - ``windows``, ``resets``
+     - none: the model refuses a track-table read while the unit works, so
+       no run reads the table during a stopped sweep (README, Known
+       weaknesses)
    * - 35
      - low
      - ``CODE_LEN`` 8 and an echo in all seven bins over 15 gates, where the
@@ -415,4 +417,4 @@ README, section Testbench runs.
        does, so whether they are processed after the reset is not stated.
      - Specification: a core reset loses every pulse that is being received,
        waiting (held or queued) or processed.
-     - ``resets``
+     - none: no run resets the core while a pulse is held

@@ -139,6 +139,20 @@ block needs from the chip:
   test;
 * a down-converter, host bridge and APB master that meet the port budgets above.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the 1.0 layout. Pins, pin order, outline and every 1.0
+cell's place are unchanged, so a chip floorplan built for 1.0 takes 1.1 as it is. The
+change a host sees is in the specification's sections Held track port and Track unit timing:
+while four maps wait for their sweep, a second pulse is held in the echo history and
+``STATUS.BACKLOG`` (bit 4) reads 1, and later pulses are overruns counted in
+``DROPS.PULSES``. A host that holds ``t_ready`` low for long should therefore expect
+dropped pulses rather than maps swept with another pair's track parameters. The views below
+are written from the ECO's database by ``make eco1-views`` into the build's ``eco1/views``
+folder, and the clock figures above were measured again on it (run own-checks-eco1-1:
+``core_clk`` 2.137 ns mean, 2.279 ns latest).
+
 Hand-off views
 --------------
 

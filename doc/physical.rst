@@ -131,6 +131,38 @@ and detailed routing, and places the fill again. On route-10 it found hold at +0
 (fast), added 135 cells and resized 30, and left hold at +0.098 ns with setup unchanged at
 +1.583 ns and no router violation.
 
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 changes the logic in front of 32 registers on the signed-off 1.0 database rather
+than rebuilding it. ``make eco1`` (``eco/eco1.mk``) applies ``eco/mhd_eco1.patch`` to a copy of
+the RTL in ``build/eco1`` and synthesizes the copy with the release's script. An equivalence
+run between the two syntheses, register by register, lists the registers whose next state
+differs. ``flow/eco_cones.py`` then writes a script that copies each such register's D cone,
+and the enable cone of its clock gate, from the new synthesis into the 1.0 final database.
+Leaves are found by name: the register, macro or port that drives them keeps its name
+through the flow, while gate and net names do not. ``flow/eco_functional.tcl`` runs that
+script, removes the 1.0 gates that are left without loads, places each new cell at the mean
+of the cells it connects to and legalizes only the new cells, with every other cell locked.
+It rewires the touched nets with incremental global and detailed routing and places the fill
+again. Each round is compared with the new synthesis, and a register that still differs
+joins the list for the next round. The equivalence tool names at most 16 differing registers
+a run, so 1.1 took two rounds (16, then 32 registers).
+
+The first version of the patch formed the count of waiting maps with a 12-bit subtract in
+front of the sequencer's start condition. Copied as synthesis built it, that path had +0.336
+ns at the ECO stage's nominal extraction and -0.020 ns at sign-off's slow corner with its
+1.12 times capacitance (run eco1-a). Since at most four maps can wait, the patch now tests
+for four by comparing the two counts' low bits for equality and the rest for difference,
+which has no carry chain. The ECO's timing stage also repairs new paths up to a 0.5 ns
+setup margin. New cells then sit off the critical paths, and the ECO stage reports setup
++1.582 ns, as 1.0 had.
+
+No flop is added, so the scan chains and the clock tree are those of 1.0. The frozen check
+compares the result with the 1.0 final DEF (run eco1-frozen): 371 cells added (356 copied
+and 15 fan-out buffers), 104 removed, none resized or moved, 937 nets rerouted, and pins,
+pin order and outline unchanged.
+
 Supply grid
 -----------
 
