@@ -31,3 +31,9 @@ route-10,2026-12-23,b392853,route,1.583,0.0,0.098,0,0,852640,33102,"make signoff
 signoff-3,2026-12-23,b392853,signoff,1.411,0.0,0.083,0,0,852640,,"whole sign-off run of make signoff --record on route-10: SIGNOFF PASS, 28 checks; DRC clean on 862 rules; IR 0.033% VDD 0.037% VSS; power 33.91 mW; shift setup +28.68 (runs/signoff-3.rst)"
 own-checks-3,2026-12-23,b392853,signoff,,,,,,,,"own checks of make signoff on route-10: scan shift 8 chains 7036 flops pass; reset from X pass; idle/full 10.70% partial/full 55.60% (2.880 / 14.958 / 26.901 mW); clock report 2.267 ns latest; views built and read back"
 release-2,2026-12-23,b392853,signoff,1.411,0.0,0.083,0,0,852640,,"signoff --release on the build of route-10: SIGNOFF PASS, 30 checks, lock and record pass, nothing open (runs/release-2.rst); the release of v1.0"
+eco1-a,2026-12-23,7b463f1,signoff,-0.020,-0.020,,0,,,,"first sign-off run of the 1.1 ECO on route-10 (stopped after its logic, timing and layout checks): setup -0.020 ns at slow on the backlog subtract into u_seq.ready[0] (+0.336 ns at the ECO stage's nominal extraction); frozen could not read the start database (runs/eco1-1.rst)"
+eco1-2,2026-12-23,777083f,route,1.582,0.0,0.098,0,0,,,"make eco1 on route-10 with the carry-free backlog compare: 2 equivalence rounds (16 then 32 registers), 356 cells copied, 104 removed, 15 fan-out buffers; 0 router violations; a clean checkout of 56e315e rebuilt the same 1.0 and ECO DEFs bit for bit in 4 min (clean3)"
+eco1-frozen,2026-12-23,777083f,signoff,,,,,,,,"signoff --only frozen,goals on eco1-2 from the 1.0 final DEF: frozen 5 of 5; 371 cells added, 104 removed, 0 resized, 0 moved, 937 nets rerouted (target 800 set before the run, missed)"
+own-checks-eco1-1,2026-12-23,777083f,signoff,,,,,,,,"make eco1-own on eco1-2: scan shift 8 chains 7036 flops pass (no flop added); reset from X pass; idle/full 10.71% partial/full 55.61% (2.886 / 14.980 / 26.939 mW); insertion 2.137 mean 2.279 ns latest; SRAM lead 0.588 to 1.049 ns at slow; views built and read back (netlist + slow SPEF: setup 1.569 hold 0.295; fast hold 0.097)"
+func-b,2026-12-23,ab05538,signoff,,,,,,,,"signoff --only lock,design,bench,gatesim,coverage,mutants on route-10 with the twelve merged runs (1.0 RTL): all pass; 99.1% lines 97.9% branches; mutants 29/30 and 19/20, the window copy mutant 22 now caught by tracks (runs/mutants-3.rst)"
+eco1-c,2026-12-23,96eaa74,signoff,1.381,0.0,0.087,0,0,854894,43670,"whole sign-off run of signoff/mhd_eco1.toml --record on eco1-2: SIGNOFF PASS, 30 checks; frozen 5/5 (371 added, 104 removed, 0 moved, 937 nets rerouted); IR 0.037%; power 33.95 mW; shift setup +27.27; mutants 28/30 and 19/20 (runs/eco1-1.rst)"

@@ -15,3 +15,19 @@ mhd,setup_slack_ns,1.41088
 mhd,synth_cells,33102
 mhd,timed_endpoints,39021
 mhd,wire_length_um,2.97189e+06
+mhd-eco1,bench_power_end_ns,864613
+mhd-eco1,bench_power_start_ns,464643
+mhd-eco1,bench_pulse_cycles,16407
+mhd-eco1,cell_area_um2,854894
+mhd-eco1,core_area_um2,3.243e+06
+mhd-eco1,die_area_um2,3.32186e+06
+mhd-eco1,excepted_endpoints,330
+mhd-eco1,exceptions,18
+mhd-eco1,hold_slack_ns,0.086794
+mhd-eco1,max_delays_ns,82.51
+mhd-eco1,period_ns,8.51
+mhd-eco1,power_mw,33.9461
+mhd-eco1,setup_slack_ns,1.38114
+mhd-eco1,synth_cells,33081
+mhd-eco1,timed_endpoints,39021
+mhd-eco1,wire_length_um,3.00843e+06
