@@ -205,6 +205,7 @@ BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", "
 .PHONY: cases bench
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --release 1.1 --out eco/cases
 
 # The operand isolation checks look inside the design, which the sign-off bench may not, so
 # they are bound in only here.

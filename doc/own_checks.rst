@@ -42,6 +42,13 @@ Running
 ``own-checks-fail`` run all of them. Simulations use at most ``OWN_THREADS`` (4) threads
 and run one after another.
 
+For release 1.1, ``make eco1-own`` runs the same three scripts on the ECO's final database
+(flow variant ``eco1``, results in ``build/own-eco1``), with the SRAM lead and hold report,
+the clock report and the hand-off views with their read-back, all writing under the build's
+``eco1`` folder. On the ECO of run eco1-2 (run own-checks-eco1-1, 14 min at 3 threads) every
+one passed: 7,036 flops on 8 chains with 128 bits through each, no X after reset, idle/full
+10.71% and partial/full 55.61%, insertion 2.279 ns latest.
+
 A check that cannot run fails. That covers a missing database, SPEF or report, a netlist
 that the tracer cannot read, a simulation that crashes or runs past 30 minutes, a bench run
 that fails, an activity run that stops before the end of its window, and a report row that

@@ -114,7 +114,7 @@ a line `N passed, N failed`.
 | target | what it does |
 |---|---|
 | `make bench` | every testbench run on the RTL in the simulator, with the operand isolation assertions bound in |
-| `make cases` | regenerates the test vectors from the reference model (`python3 model/gen_cases.py --release 1.1 --out eco/cases` writes the release-1.1 cases) |
+| `make cases` | regenerates the test vectors from the reference model, the release-1.1 cases in `eco/cases` too |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage of the flow, redone when the content of its inputs changes |
 | `make ci-flow` | synthesis to global placement, checks and equivalence |
 | `make signoff` | release 1.0 from a clean checkout to GDS with the ECO stage, the sign-off command (`--record`) and the project's own checks; then the 1.1 ECO on that database, the sign-off command on `signoff/mhd_eco1.toml` and the own checks on the ECO's database |
