@@ -283,9 +283,9 @@ gate (``u_echo`` on ``core_clk`` itself).
 SRAM clock lead. A macro's lead is the mean clock arrival at the ``core_clk`` register
 leaves (clock gates and macros left out) minus the arrival at its ``A_CLK``. It is taken for
 the rising edge at slow with the final SPEF and without the 5% derate, because the derate is
-a margin of the timing checks and on both edges would only scale the lead by 0.95 or 1.05.
+a margin of the timing checks and on both edges would only scale the SRAM lead by 0.95 or 1.05.
 The ``ahead of the leaves`` figures of ``make clock-report`` carry the late derate (0.62 to
-1.10 ns on this build) and are not the lead. ``make sram-hold`` prints it (run route-10,
+1.10 ns on this build) and are not the SRAM lead. ``make sram-hold`` prints it (run route-10,
 make sram-hold, on the build ``build/clean2-build/flow``):
 
 ::

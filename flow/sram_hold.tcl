@@ -48,7 +48,7 @@ foreach inst $macros {
 }
 
 # Clock lead
-# The lead is a property of the tree, so it is taken without the 5% derate. With the derate on
+# The SRAM lead is a property of the tree, so it is taken without the 5% derate. With the derate on
 # both edges it only scales by 0.95 or 1.05, and that margin belongs to the timing checks.
 unset_timing_derate
 set values {}
