@@ -129,3 +129,11 @@ eco1-views: $(ECO1)/final.done
 eco1-own:
 	@status=0; for check in eco1-sram-hold eco1-clock-report eco1-own-scripts eco1-views; do \
 		$(MAKE) --no-print-directory $$check || status=1; done; test $$status -eq 0
+
+# Layout picture for the README, from the ECO's final DEF
+.PHONY: eco1-picture
+eco1-picture: $(ECO1)/final.done
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(ECO1)/final/mhd.def PICTURE_PNG=$(MHD_ROOT)/doc/layout.png \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(ECO1)/picture.log 2>&1 \
+		|| (tail $(ECO1)/picture.log && false)
+	test -s doc/layout.png

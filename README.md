@@ -123,7 +123,7 @@ a line `N passed, N failed`.
 | `make views` | the hand-off views of the final database in `build/flow/views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF and one SDC per mode |
 | `make views-check` | reads every view back with the router and KLayout, one line per view; fails on any view that can't be read |
 | `make clock-report`, `make sram-hold` | clock insertion delay against 2.7 ns; SRAM clock lead and input hold at fast and slow |
-| `make picture` | the layout picture above, from the final DEF |
+| `make picture`, `make eco1-picture` | the layout picture, from the 1.0 or the ECO's final DEF (the picture above is the ECO's, eco1-2) |
 
 The project needs the sign-off command `signoff` (version 1.6d was used), the
 OpenROAD flow scripts and the IHP SG13G2 kit. The synthesis, place-and-route,
