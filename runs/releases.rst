@@ -22,5 +22,5 @@ ECO on top.
    * - 1.1
      - commit 96eaa74
      - eco1-2, the functional ECO on the route-10 database (``make eco1``)
-     - eco1-c (SIGNOFF PASS), own-checks-eco1-1, release-3 (``--release``)
+     - eco1-c (SIGNOFF PASS), own-checks-eco1-1, release-3 (``--release``, SIGNOFF PASS)
      - current

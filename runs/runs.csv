@@ -37,3 +37,4 @@ eco1-frozen,2026-12-23,777083f,signoff,,,,,,,,"signoff --only frozen,goals on ec
 own-checks-eco1-1,2026-12-23,777083f,signoff,,,,,,,,"make eco1-own on eco1-2: scan shift 8 chains 7036 flops pass (no flop added); reset from X pass; idle/full 10.71% partial/full 55.61% (2.886 / 14.980 / 26.939 mW); insertion 2.137 mean 2.279 ns latest; SRAM lead 0.588 to 1.049 ns at slow; views built and read back (netlist + slow SPEF: setup 1.569 hold 0.295; fast hold 0.097)"
 func-b,2026-12-23,ab05538,signoff,,,,,,,,"signoff --only lock,design,bench,gatesim,coverage,mutants on route-10 with the twelve merged runs (1.0 RTL): all pass; 99.1% lines 97.9% branches; mutants 29/30 and 19/20, the window copy mutant 22 now caught by tracks (runs/mutants-3.rst)"
 eco1-c,2026-12-23,96eaa74,signoff,1.381,0.0,0.087,0,0,854894,43670,"whole sign-off run of signoff/mhd_eco1.toml --record on eco1-2: SIGNOFF PASS, 30 checks; frozen 5/5 (371 added, 104 removed, 0 moved, 937 nets rerouted); IR 0.037%; power 33.95 mW; shift setup +27.27; mutants 28/30 and 19/20 (runs/eco1-1.rst)"
+release-3,2026-12-23,a28017c (build inputs of 96eaa74),signoff,1.381,0.0,0.087,0,0,854894,,"signoff run signoff/mhd_eco1.toml --release on eco1-2: SIGNOFF PASS, 31 checks, lock, frozen, goals and record pass, nothing open (runs/release-3.rst); the release of 1.1"

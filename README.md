@@ -17,8 +17,9 @@ with another pair's track parameters and every loss is counted. `make eco1`
 applies `eco/mhd_eco1.patch` to a copy of the locked RTL and copies the
 changed cones into the 1.0 database (run eco1-2). The figures below come from
 the 1.1 sign-off run eco1-c (`signoff run signoff/mhd_eco1.toml --record` on
-that database, SIGNOFF PASS), the own checks own-checks-eco1-1 and the release
-run release-3, all on inputs of commit 96eaa74; the run column names
+that database, SIGNOFF PASS, 30 checks), the own checks own-checks-eco1-1 and
+the release run release-3 (`--release`, SIGNOFF PASS with nothing open,
+`runs/release-3.rst`), all on build inputs of commit 96eaa74; the run column names
 any other run. Release 1.0 stays buildable: `make signoff` rebuilds its
 database from `rtl/` exactly (the rebuilt ECO stage gave the same 135 cells
 and +0.098 ns hold as route-10) and then builds and judges 1.1 on it. Its
