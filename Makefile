@@ -228,13 +228,26 @@ bench: $(BENCH_BUILD)/obj/Vmhd_tb
 OWN_CHECKS += clock-report clock-report-fails check-floorplan-fails sram-hold views views-check views-check-fails
 SIGNOFF_ARGS ?= --record
 include signoff/own/own.mk
-# Release 1.0 is rebuilt and judged first, then the 1.1 ECO on its database.
+# The current release, 1.2, is built from a clean checkout through 1.0 and 1.1 and judged: the
+# sign-off command on its configuration and every own check on its database. Each earlier
+# release is judged by its own targets.
+.PHONY: signoff-1.0 signoff-1.1
 signoff:
+	$(MAKE) eco2 LANES=$(LANES) THREADS=$(THREADS)
+	signoff run signoff/mhd_eco2.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/eco2/signoff.log 2>&1; status=$$?; \
+		tail -3 $(B)/eco2/signoff.log; \
+		$(MAKE) --no-print-directory eco2-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		test $$status -eq 0
+
+signoff-1.0:
 	$(MAKE) final LANES=$(LANES) THREADS=$(THREADS)
 	signoff run signoff/mhd.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/signoff.log 2>&1; status=$$?; tail -3 $(B)/signoff.log; \
 		for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check LANES=$(LANES) CLOCK_STAGE=6_final || status=1; done; \
-		$(MAKE) --no-print-directory eco1 LANES=$(LANES) THREADS=$(THREADS) || status=1; \
-		signoff run signoff/mhd_eco1.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/eco1/signoff.log 2>&1 || status=1; \
+		test $$status -eq 0
+
+signoff-1.1:
+	$(MAKE) eco1 LANES=$(LANES) THREADS=$(THREADS)
+	signoff run signoff/mhd_eco1.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/eco1/signoff.log 2>&1; status=$$?; \
 		tail -3 $(B)/eco1/signoff.log; \
 		$(MAKE) --no-print-directory eco1-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
 		test $$status -eq 0
@@ -257,3 +270,6 @@ include tb/isolation.mk
 
 # Release 1.1: the functional ECO on the 1.0 database
 include eco/eco1.mk
+
+# Release 1.2: power recovery on the 1.1 database
+include eco/eco2.mk

@@ -1,6 +1,6 @@
 #!/bin/bash
 # The landing checks: the testbench and mutants on the RTL, the bench of the 1.1 ECO's patched
-# RTL, the flow through global placement with its checks and the equivalence proof, the early
+# RTL, the lock and design checks of the 1.2 configuration, the flow through global placement with its checks and the equivalence proof, the early
 # sign-off run on the placed design, and the checks that must fail on their known bad inputs.
 # Ends with one line of totals.
 set -u
@@ -37,8 +37,14 @@ eco1_bench_step() {
   make eco1-rtl && signoff run signoff/mhd_eco1.toml -j "$threads" --only lock,design,bench --out build/ci/signoff_eco1_bench
 }
 
+# Release 1.2 keeps 1.1's function: the lock and design checks of its configuration
+eco2_design_step() {
+  make eco1-rtl && signoff run signoff/mhd_eco2.toml -j "$threads" --only lock,design --out build/ci/signoff_eco2_design
+}
+
 step bench signoff_step --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench
 step eco1_bench eco1_bench_step
+step eco2_design eco2_design_step
 step flow make ci-flow THREADS="$threads"
 step early signoff_step --early build/flow/placed.def --out build/ci/signoff_early
 step floorplan_bad_input make check-floorplan-fails
