@@ -64,7 +64,7 @@ eco2-frozen: $(ECO2)/power.done
 
 # The project's own checks on the 1.2 database, each in the ECO's folder
 ECO2_OWN_BUILD := $(MHD_ROOT)/build/own-eco2
-.PHONY: eco2-own eco2-sram-hold eco2-clock-report eco2-own-scripts eco2-views eco2-power-split
+.PHONY: eco2-own eco2-sram-hold eco2-clock-report eco2-own-scripts eco2-views
 eco2-sram-hold: $(ECO2)/final.done
 	mkdir -p $(ECO2)/reports
 	for corner in fast slow; do \
@@ -101,3 +101,51 @@ eco2-picture: $(ECO2)/final.done
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(ECO2)/picture.log 2>&1 \
 		|| (tail $(ECO2)/picture.log && false)
 	test -s doc/layout.png
+
+# Power split and slack profile of a routed database, from the own full-load window
+# (make power-split for 1.1; POWER_SPLIT_BUILD=$(MHD_ROOT)/build/own-eco2 for 1.2)
+
+POWER_SPLIT_BUILD ?= $(MHD_ROOT)/build/own-eco1
+POWER_SPLIT_DB ?= $(POWER_SPLIT_BUILD)/final/stage.odb
+POWER_SPLIT_SPEF ?= $(POWER_SPLIT_BUILD)/final/stage.spef
+POWER_SPLIT_NETLIST ?= $(POWER_SPLIT_BUILD)/final/mhd.v
+POWER_SPLIT_SAIF ?= $(POWER_SPLIT_BUILD)/power/workload.saif
+POWER_SPLIT_SCOPE ?= mhd_tb/dut
+POWER_SPLIT_SDC ?= $(MHD_ROOT)/constraints/func.sdc
+POWER_SPLIT_DIR ?= $(POWER_SPLIT_BUILD)/split
+POWER_SPLIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/verilog/$(m).v)
+# Timing reads the libraries that the flow and sign-off read
+POWER_SPLIT_LIBS_slow ?= $(SLOW_LIBS)
+POWER_SPLIT_LIBS_fast ?= $(FAST_LIBS)
+
+.PHONY: power-split
+power-split: $(POWER_SPLIT_DIR)/power_split.txt
+	@cat $(POWER_SPLIT_DIR)/inputs.txt $<
+
+# Power at the typical corner, one line an instance
+$(POWER_SPLIT_DIR)/instances.tsv: $(POWER_SPLIT_DB) $(POWER_SPLIT_SPEF) $(POWER_SPLIT_SAIF) flow/power_split.tcl
+	@mkdir -p $(@D)
+	SPLIT_DB=$(POWER_SPLIT_DB) SPLIT_SDC=$(POWER_SPLIT_SDC) SPLIT_SPEF=$(POWER_SPLIT_SPEF) \
+		SPLIT_SAIF=$(POWER_SPLIT_SAIF) SPLIT_SCOPE=$(POWER_SPLIT_SCOPE) SPLIT_OUT=$@.new \
+		$(PNR_EXE) -exit flow/power_split.tcl > $(@D)/power.log 2>&1 || (tail $(@D)/power.log && false)
+	@mv $@.new $@
+
+# Worst slack through each cell: setup at slow, hold at fast
+$(POWER_SPLIT_DIR)/slack_%.tsv: $(POWER_SPLIT_DB) $(POWER_SPLIT_SPEF) flow/slack_profile.tcl
+	@mkdir -p $(@D)
+	PROFILE_DB=$(POWER_SPLIT_DB) PROFILE_SDC=$(POWER_SPLIT_SDC) PROFILE_SPEF=$(POWER_SPLIT_SPEF) \
+		PROFILE_CORNER=$* PROFILE_LIBS="$(POWER_SPLIT_LIBS_$*)" PROFILE_OUT=$@.new \
+		$(PNR_EXE) -exit flow/slack_profile.tcl > $(@D)/slack_$*.log 2>&1 || (tail $(@D)/slack_$*.log && false)
+	@mv $@.new $@
+	@grep "^worst" $(@D)/slack_$*.log
+
+# Tables by class, unit, slack and master
+$(POWER_SPLIT_DIR)/power_split.txt: $(POWER_SPLIT_DIR)/instances.tsv $(POWER_SPLIT_DIR)/slack_slow.tsv \
+		$(POWER_SPLIT_DIR)/slack_fast.tsv $(POWER_SPLIT_NETLIST) flow/power_split.py
+	$(PYTHON) flow/power_split.py --power $< --netlist $(POWER_SPLIT_NETLIST) --models $(POWER_SPLIT_MODELS) \
+		--setup $(@D)/slack_slow.tsv --hold $(@D)/slack_fast.tsv > $@.new
+	@mv $@.new $@
+	@for file in $(POWER_SPLIT_DB) $(POWER_SPLIT_SPEF) $(POWER_SPLIT_SAIF) $(POWER_SPLIT_NETLIST); do \
+		echo "$$file of $$(date -r $$file '+%F %T'), sha1 $$(sha1sum < $$file | cut -c1-12)"; \
+	done > $(@D)/inputs.txt

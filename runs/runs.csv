@@ -38,3 +38,4 @@ own-checks-eco1-1,2026-12-23,777083f,signoff,,,,,,,,"make eco1-own on eco1-2: sc
 func-b,2026-12-23,ab05538,signoff,,,,,,,,"signoff --only lock,design,bench,gatesim,coverage,mutants on route-10 with the twelve merged runs (1.0 RTL): all pass; 99.1% lines 97.9% branches; mutants 29/30 and 19/20, the window copy mutant 22 now caught by tracks (runs/mutants-3.rst)"
 eco1-c,2026-12-23,96eaa74,signoff,1.381,0.0,0.087,0,0,854894,43670,"whole sign-off run of signoff/mhd_eco1.toml --record on eco1-2: SIGNOFF PASS, 30 checks; frozen 5/5 (371 added, 104 removed, 0 moved, 937 nets rerouted); IR 0.037%; power 33.95 mW; shift setup +27.27; mutants 28/30 and 19/20 (runs/eco1-1.rst)"
 release-3,2026-12-23,a28017c (build inputs of 96eaa74),signoff,1.381,0.0,0.087,0,0,854894,,"signoff run signoff/mhd_eco1.toml --release on eco1-2: SIGNOFF PASS, 31 checks, lock, frozen, goals and record pass, nothing open (runs/release-3.rst); the release of 1.1"
+power-1,2026-12-23,83b924b (scripts of the next commit),analysis,1.417,0.0,0.092,,,,43662,"make power-split on the own checks' copy of the 1.1 database (eco1-2) with the workload window's activity: standard cells 26.939 mW, clock tree 6.772, gates 1.816, flops 12.903, hold cells 0.062, repair buffers 1.510, logic 3.875; lanes 62.3%; 386 of 822 hold cells above 0.2 ns hold slack at fast (runs/power-1.rst)"
