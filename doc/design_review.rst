@@ -7,10 +7,12 @@ with the aim of breaking it. Only faults that could be shown with a failing
 case were kept. The first thirteen rows come from the first round, rows 14
 to 19 from the second, and rows 20 to 29 from the third, which took the track
 unit's growth to parallel association and the track parameters that travel
-with each map. Rows 30 on come from a fourth round, on the held-port rule and
-the track unit's timing of release 1.1. The last column names the testbench run (``+test=NAME``) or
-the layout run that covers the row. The testbench runs are listed in the
-README, section Testbench runs.
+with each map. Rows 30 to 41 come from a fourth round, on the held-port rule
+and the track unit's timing of release 1.1. Rows 42 on come from a fifth,
+which looked for what the power recovery of release 1.2 could break, and
+their fix column says what the recovery stage does. The last column names
+the testbench run (``+test=NAME``) or the layout run that covers the row. The
+testbench runs are listed in the README, section Testbench runs.
 
 .. list-table::
    :header-rows: 1
@@ -418,3 +420,127 @@ README, section Testbench runs.
      - Specification: a core reset loses every pulse that is being received,
        waiting (held or queued) or processed.
      - none: no run resets the core while a pulse is held
+   * - 42
+     - high
+     - In the functional mode ``scan_en`` is held at 0, which turns off the
+       scan data arc of every scan flop. If the ECO timed that mode alone, a
+       hold cell on a scan data net would show no hold path and go. The
+       Q-to-SI hop between branches with different gate counts then fails hold
+       at fast in shift mode, whatever the shift period.
+     - The stage times the flow's constraints, in which ``scan_en`` is free, so
+       the scan data paths are timed with the functional ones and a hold cell
+       on them goes only with 0.10 ns left. Sign-off times shift mode at fast,
+       and the scan shift simulation runs through all eight chains.
+     - eco2-c (shift hold +0.067 ns at fast); own-checks-eco2-2 (scan shift)
+   * - 43
+     - high
+     - The SRAM clock taps show the most insertion headroom, so a rule that
+       downsizes where insertion allows takes them first. A smaller lead costs
+       macro input hold at fast, and a moved register leaf costs macro input
+       setup or the hold of the read registers.
+     - The taps stay as the flow set them (dont_touch). Downsizing the rest of
+       the tree makes the register leaves later, so the lead grows from 0.59
+       to 1.05 ns to 0.74 to 1.21 ns at slow. Macro input hold gains (one hold
+       buffer left in front of a macro pin, against 340), and macro setup and
+       the read paths are timed in sign-off.
+     - eco2-c (setup and hold); own-checks-eco2-2 (SRAM lead and input hold)
+   * - 44
+     - high
+     - Hold slack taken from a timing run without sign-off's 5% derate or its
+       parasitics overstates the spare slack on paths whose clocks part at the
+       root, so a hold cell removed at +0.12 ns can leave under 0.05 ns.
+     - The stage reads the same constraints and derate and extracts with the
+       technology LEF's via resistances and sign-off's capacitance scaling
+       (1.12 and 0.88). Its hold at fast read +0.065 ns where sign-off read
+       +0.067 ns, and setup +0.663 against +0.767 ns.
+     - eco2-1 (stage log) against eco2-c
+   * - 45
+     - medium
+     - Changes picked from one timing report spend the same slack twice. Two
+       gates on one path at +0.7 ns, each costing 0.15 ns, both pass a check
+       against +0.5 ns and together leave +0.4 ns.
+     - Logic is downsized one cell at a time, and each change is kept only if
+       the design's worst setup stays above 0.6 ns and its worst hold gets no
+       worse, read after the change. A hold cell's spare slack is read again
+       before each removal. Parasitics are extracted again after routing.
+     - eco2-c (setup +0.767 ns, hold +0.067 ns)
+   * - 46
+     - medium
+     - A smaller gate lowers the load on its driver, which then speeds up
+       every other path through that net. A test that times only the changed
+       cell's paths misses a Q-to-SI hop that loses hold this way.
+     - The acceptance test reads the worst hold of the whole design after each
+       change, not the changed cell's paths.
+     - eco2-c (hold in both modes)
+   * - 47
+     - medium
+     - Clock cells downsized under one root gate move its leaves later
+       against the other branches, and paths or scan hops from another branch
+       into it lose hold with no logic to absorb it.
+     - For every end below 0.07 ns at fast, the downsized cells on the capture
+       clock's path that the launch clock's path does not share go back one
+       size, in rounds until no end is below. A per-branch arrival report
+       before and after was not made.
+     - eco2-c (hold); the branch report is not covered
+   * - 48
+     - medium
+     - The trunk and root drivers carry most of the insertion delay, and a
+       few downsized cells there take the far sinks over 2.7 ns. They also move
+       the port registers, whose budgets count from the clock arrival.
+     - Every sink is kept at or below 2.65 ns with the stage's parasitics,
+       which read 0.17 ns more than the own clock report (2.494 ns latest on
+       1.2). The port registers' mean arrival moves from 2.151 to 2.302 ns;
+       sign-off times the port budgets against it, and the integration notes
+       give the change.
+     - own-checks-eco2-2 (insertion); eco2-c (port budgets)
+   * - 49
+     - high
+     - A lower full load with the same idle power raises both ratios, so a 5%
+       cut can take a ratio over its rebuild margin.
+     - The clock tree also runs in idle and partial load, so both fell: idle
+       by 12.5% and partial by 6.1%. The ratios went down to 9.91% and 55.21%.
+     - own-checks-eco2-2 (power ratios)
+   * - 50
+     - medium
+     - A repeater removed on a long broadcast net passes on the old route, but
+       the rerouted net comes out longer and breaks slew or capacitance at the
+       far lanes.
+     - No repair buffer is removed; only hold cells go, and downsizing is
+       checked against slew, load and fan-out limits after every change.
+       Sign-off reads the limits on the routed result.
+     - eco2-c (electrical)
+   * - 51
+     - medium
+     - Removed or narrower cells leave gaps in the rows, which can break well
+       and implant rules, and longer rerouted nets can break antenna rules.
+     - Fill is taken out before the edits and placed again after routing, and
+       the router repairs antennas on the rerouted nets. DRC and LVS run on
+       the 1.2 GDS.
+     - eco2-c (DRC, LVS, antenna)
+   * - 52
+     - medium
+     - With recovery and removal unchecked, the ECO could downsize the buffers
+       of the synchronized reset and leave far flops a cycle late out of reset.
+     - The synchronizer flops are not resized. Reset buffers may be downsized,
+       and sign-off times recovery and removal on the result. The reset from X
+       simulation runs on the 1.2 netlist.
+     - eco2-c (slack); own-checks-eco2-2 (reset from X)
+   * - 53
+     - low
+     - Removing the buffer behind a pin changes the pin's capacitance and
+       timing that the integrator signed against in 1.1.
+     - Port buffers are left out of downsizing, and none is removed. Hold
+       cells in front of 47 track port outputs were removed, so those pins
+       now see the flop's net (up to 18 fF, against 1 to 2 fF) and their clock
+       to output grows by about 0.1 ns. Input pins are within 15%. The
+       rebuilt Liberty views carry the change, and the integration notes
+       list it.
+     - own-checks-eco2-2 (views read back); pin comparison of the 1.1 and 1.2
+       slow models
+   * - 54
+     - low
+     - Reusing the 1.1 activity gives renamed or merged nets a default rate,
+       which skews both ratios.
+     - The three runs are simulated again on the 1.2 netlist, and the pin
+       activity step reports every driven net annotated.
+     - own-checks-eco2-2 (power ratios)

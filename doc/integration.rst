@@ -15,17 +15,17 @@ and east edges and 11.34 um from the south and north edges. Pins are 2 um apart,
 on the west and east edges and on Metal4 on the north and south edges, each group centred on
 the logic that reads it.
 
-=====  =====  ======  ============================================  =========================
-edge   pins   layer   ports                                         place
-=====  =====  ======  ============================================  =========================
-west   28     Metal3  ``core_clk`` (first), ``core_rst_n``,         ``core_clk`` at the middle
-                      ``s_data``, ``s_valid``, ``s_start``          of band D, samples at
-                                                                    band L
-east   66     Metal3  ``t_data``, ``t_valid``, ``t_ready``          middle of band D
-north  83     Metal4  ``pclk``, ``presetn``, ``apb_*``              centre of the spine
+=====  =====  ======  =============================================  ==========================
+edge   pins   layer   ports                                          place
+=====  =====  ======  =============================================  ==========================
+west   28     Metal3  ``core_clk`` (first), ``core_rst_n``,          ``core_clk`` at the middle
+                      ``s_data``, ``s_valid``, ``s_start``           of band D, samples at
+                                                                     band L
+east   66     Metal3  ``t_data``, ``t_valid``, ``t_ready``           middle of band D
+north  83     Metal4  ``pclk``, ``presetn``, ``apb_*``               centre of the spine
 south  18     Metal4  ``scan_en``, ``test_mode``, ``scan_in[7:0]``,  centre of the spine
                       ``scan_out[7:0]``
-=====  =====  ======  ============================================  =========================
+=====  =====  ======  =============================================  ==========================
 
 Bands L and D are described in the physical notes (section Rows and bands); band D holds
 the clock root at the centre of the block. The sample stream comes from the down-converter
@@ -110,9 +110,9 @@ Every flip-flop is a scan flip-flop on one of eight chains. Chains 0 to 6 are cl
 ``core_clk`` and chain 7 by ``pclk``; each chain shifts on the rising edge from
 ``scan_in[n]`` to ``scan_out[n]``.
 
-==========================  =========================================================
-control                     use
-==========================  =========================================================
+
+
+
 ``test_mode`` = 1           the resets come straight from their pins, past the
                             synchronizers; hold it for the whole test
 ``scan_en`` = 1             every flop loads from its scan input and every clock gate
@@ -152,6 +152,34 @@ dropped pulses rather than maps swept with another pair's track parameters. The 
 are written from the ECO's database by ``make eco1-views`` into the build's ``eco1/views``
 folder, and the clock figures above were measured again on it (run own-checks-eco1-1:
 ``core_clk`` 2.137 ns mean, 2.279 ns latest).
+
+Release 1.2
+-----------
+
+Release 1.2 is a power recovery on the 1.1 layout. The function, pins, pin order, outline and
+every 1.1 cell's place are unchanged, so a chip floorplan built for 1.0 or 1.1 takes it as it
+is. Clock tree cells are smaller, 561 hold cells are gone and some logic is one size down
+(``doc/physical.rst``, section Power recovery of release 1.2). What changes for the chip is
+its power figures and the timing views.
+
+==================================  ===========  ===========  ==========================
+standard cells, typical (mW)        1.1          1.2          run
+==================================  ===========  ===========  ==========================
+full load (own workload window)     26.939       25.463       own-checks-eco2-1
+partial load                        14.980       14.059       own-checks-eco2-1
+idle                                2.886        2.524        own-checks-eco2-1
+==================================  ===========  ===========  ==========================
+
+The eight SRAMs add 4.843 mW at full load in both releases. The clock tree is slower, so the
+block's clock arrives later: ``core_clk`` at the port registers 2.302 ns mean at slow with the
+derate (2.151 ns in 1.1), 2.494 ns latest at any register (own report, final SPEF), and
+``pclk`` 0.830 ns (0.505 ns). A chip whose clock tree was balanced against the 1.1 views must
+be balanced again against the 1.2 views. The rebuilt Liberty models give the new clock to
+output times. The 47 track port outputs whose hold cells were removed now see their flop's
+net, so their pin capacitance grew from 1 to 2 fF to up to 18 fF and their clock to output by
+about 0.1 ns. Input pin capacitances are within 15% of 1.1's, and ``pclk`` fell from 12 to
+4 fF. The read-back wrapper at slow gives setup +3.271 and hold +0.243 ns at the ports
+(3.220 and 0.303 ns in 1.1), and at fast hold +0.116 ns (0.099 ns).
 
 Hand-off views
 --------------

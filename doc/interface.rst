@@ -276,7 +276,7 @@ dropped and counted in ``DROPS.DETECTIONS``. The unit takes each detection in
 order and compares it with every valid track at once:
 
 * it joins the lowest-numbered valid track for which
-  |gate - (pos + rate)| <= ``GATE_WIN`` and |bin - track bin| <= ``BIN_WIN``;
+  ``|gate - (pos + rate)| <= GATE_WIN`` and ``|bin - track bin| <= BIN_WIN``;
 * if the track has no hit in this map, the detection becomes its hit;
   otherwise it replaces the hit only if its power is strictly greater;
 * a detection that joins no track opens the lowest-numbered free track, with

@@ -96,15 +96,15 @@ Pins
 Pins are placed by the floorplan script at fixed positions, 2 um apart, on Metal3 on the
 west and east edges and on Metal4 on the north and south edges.
 
-=====  ================================================  =============================
-edge   ports                                             height or place
-=====  ================================================  =============================
-west   ``core_clk`` (first), ``core_rst_n``              middle of band D
-west   ``s_data``, ``s_valid``, ``s_start``              middle of band L
-east   ``t_data``, ``t_valid``, ``t_ready``              middle of band D
-north  ``pclk``, ``presetn``, ``apb_*``                  centre of the spine
-south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  centre of the spine
-=====  ================================================  =============================
+=====  ==========================================================  =============================
+edge   ports                                                       height or place
+=====  ==========================================================  =============================
+west   ``core_clk`` (first), ``core_rst_n``                        middle of band D
+west   ``s_data``, ``s_valid``, ``s_start``                        middle of band L
+east   ``t_data``, ``t_valid``, ``t_ready``                        middle of band D
+north  ``pclk``, ``presetn``, ``apb_*``                            centre of the spine
+south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``       centre of the spine
+=====  ==========================================================  =============================
 
 Routing
 -------
@@ -162,6 +162,71 @@ No flop is added, so the scan chains and the clock tree are those of 1.0. The fr
 compares the result with the 1.0 final DEF (run eco1-frozen): 371 cells added (356 copied
 and 15 fan-out buffers), 104 removed, none resized or moved, 937 nets rerouted, and pins,
 pin order and outline unchanged.
+
+Power recovery of release 1.2
+-----------------------------
+
+Release 1.2 gives back power that the tools spent without need on the routed 1.1 database.
+The function does not change. ``make eco2`` (``eco/eco2.mk``) runs ``flow/eco_power.tcl`` on the
+1.1 final database and the flow's final stage as flow variant ``eco2``. The analysis behind it
+is ``runs/power-1.rst``: of 26.94 mW of full-load standard-cell power, the flops draw 12.90 mW
+at the smallest scan flop already, and the clock tree's buffers and inverters draw 6.77 mW,
+which a size step there can cut by 1.1 to 1.6 mW. Logic, repair buffers and hold cells hold
+little (3.88, 1.51 and 0.06 mW), so the clock tree is where the 5% must come from.
+
+The stage times the way sign-off does. The database keeps the via resistances that the
+platform's RC script writes for its estimates, ten times below the technology LEF's, and the
+1.1 stage also extracted at nominal capacitance, which is why it read setup 0.36 ns better than
+sign-off. The stage now sets the LEF's cut resistances before it extracts and writes the slow
+and fast SPEF with the capacitance unit scaled by 1.12 and 0.88. It then read setup +0.663 ns
+and hold +0.065 ns where sign-off read +0.767 and +0.067 ns (runs eco2-1 and eco2-a). Every
+cell of the start is locked, so that the repairs resize cells in place and only new cells are
+legalized.
+
+The stage has three parts, in this order.
+
+1. Clock tree. Every buffer and inverter that drives a clock net goes one size down in a round,
+   two rounds in all, except the 28 cells that the flow set dont_touch (the SRAM clock taps,
+   whose lead sets the macros' input hold). After a round, a cell that moved goes back one size
+   where a clock pin below it is slower than 0.20 ns at slow, where a sink arrives later than
+   2.65 ns, or where it is on the capture clock's path of a hold end below 0.07 ns at fast and
+   not on the launch clock's. Sign-off's clock slew bar is 150 ps at typical, and typical slews
+   are about 0.65 of slow ones, so 0.20 ns keeps about 20 ps in hand. The stage's arrivals read
+   0.17 ns later than the own clock report's, so 2.65 ns is about 2.48 ns there, against the
+   2.7 ns limit. After routing, a clock pin over the slew cap sends its driver back one size and
+   its nets are routed again (15 cells in one round).
+2. Hold cells. A hold cell goes when every path through it keeps 0.10 ns of hold at fast
+   without its delay (the 0.07 ns floor and 0.03 ns for the new wire and the driver's new load),
+   read again before each removal. Taking one out only helps setup. A final hold repair is run
+   only if an end misses 0.06 ns, because the repair also pads ends that meet hold narrowly and
+   would put back the cells just taken out.
+3. Logic. Cells with more than 0.8 ns of setup slack through them go one size down, one at a
+   time, and a change is kept only if the worst setup stays above 0.6 ns, the worst hold gets
+   no worse and no slew, load or fan-out limit breaks. Port buffers, hold cells, clock gates and
+   flops are left out.
+
+Repair buffers are not removed. Their own internal power is 0.21 mW in all, and most of their
+switching power charges the wire they drive, which stays, while a removed repeater on a long
+net can break slew once the net is rerouted. The changed nets are rerouted incrementally and
+fill is placed again.
+
+===================================  ===================  ==========  ===============
+step (run eco2-1, stage timer)       cells                setup (ns)  std. cells (mW)
+===================================  ===================  ==========  ===============
+1.1 database                         813 hold cells       +1.392      26.788
+clock tree, two size steps           1,619 of 1,776       +1.177      25.257
+hold cells with spare slack out      561 removed          +1.177      25.240
+logic one size down                  1,186                +0.612      25.210
+routed, 15 clock cells back a size   14 added             +0.663      25.212
+===================================  ===================  ==========  ===============
+
+The stage's power column uses propagated clocks and reads 0.15 mW below the own full-load
+check, which keeps the clocks ideal. By the own check, full load falls from 26.939 to
+25.463 mW (5.5%), and idle and partial load fall with it, since the clock tree also runs
+there (own-checks-eco2-1). Sign-off's frozen check against the 1.1 final DEF passes on pins,
+pin order, outline, logic (sizes and buffers only) and placement, with the 561 hold cells
+listed as removed: 14 cells added, 2,805 resized, none moved and 5,918 nets rerouted
+(eco2-frozen).
 
 Supply grid
 -----------
