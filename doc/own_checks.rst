@@ -49,6 +49,13 @@ the clock report and the hand-off views with their read-back, all writing under 
 one passed: 7,036 flops on 8 chains with 128 bits through each, no X after reset, idle/full
 10.71% and partial/full 55.61%, insertion 2.279 ns latest.
 
+Release 1.2 has ``make eco2-own`` in the same form, on flow variant ``eco2`` with results in
+``build/own-eco2``, and ``make signoff`` runs it after the sign-off command. On the power
+recovery of run eco2-1 (run own-checks-eco2-1, 21 min at 4 threads, with a sign-off run beside
+it) every one passed: the same 8 chains, no X after reset, idle/full 9.91% and partial/full
+55.21% (2.524, 14.059 and 25.463 mW), insertion 2.494 ns latest. ``make power-split`` splits
+the full-load figure by cell class and unit (``runs/power-1.rst``).
+
 A check that cannot run fails. That covers a missing database, SPEF or report, a netlist
 that the tracer cannot read, a simulation that crashes or runs past 30 minutes, a bench run
 that fails, an activity run that stops before the end of its window, and a report row that
