@@ -31,3 +31,19 @@ mhd-eco1,setup_slack_ns,1.38114
 mhd-eco1,synth_cells,33081
 mhd-eco1,timed_endpoints,39021
 mhd-eco1,wire_length_um,3.00843e+06
+mhd-eco2,bench_power_end_ns,864613
+mhd-eco2,bench_power_start_ns,464643
+mhd-eco2,bench_pulse_cycles,16407
+mhd-eco2,cell_area_um2,835629
+mhd-eco2,core_area_um2,3.243e+06
+mhd-eco2,die_area_um2,3.32186e+06
+mhd-eco2,excepted_endpoints,330
+mhd-eco2,exceptions,18
+mhd-eco2,hold_slack_ns,0.066729
+mhd-eco2,max_delays_ns,82.51
+mhd-eco2,period_ns,8.51
+mhd-eco2,power_mw,32.3543
+mhd-eco2,setup_slack_ns,0.766962
+mhd-eco2,synth_cells,33081
+mhd-eco2,timed_endpoints,39021
+mhd-eco2,wire_length_um,3.0006e+06
