@@ -226,7 +226,10 @@ check, which keeps the clocks ideal. By the own check, full load falls from 26.9
 there (own-checks-eco2-1). Sign-off's frozen check against the 1.1 final DEF passes on pins,
 pin order, outline, logic (sizes and buffers only) and placement, with the 561 hold cells
 listed as removed: 14 cells added, 2,805 resized, none moved and 5,918 nets rerouted
-(eco2-frozen).
+(eco2-frozen). The whole sign-off run on the database that ``make signoff`` rebuilt from a
+clean checkout passed (eco2-c in run signoff-5): setup +0.767 ns at slow, hold +0.067 ns at
+fast, clock slew 125.75 ps at typical, workload power 32.35 mW against 33.95 mW for 1.1,
+cell area 835,629 against 854,894 um2. ``runs/eco2-1.rst`` sets every figure beside 1.1's.
 
 Supply grid
 -----------

@@ -39,3 +39,12 @@ func-b,2026-12-23,ab05538,signoff,,,,,,,,"signoff --only lock,design,bench,gates
 eco1-c,2026-12-23,96eaa74,signoff,1.381,0.0,0.087,0,0,854894,43670,"whole sign-off run of signoff/mhd_eco1.toml --record on eco1-2: SIGNOFF PASS, 30 checks; frozen 5/5 (371 added, 104 removed, 0 moved, 937 nets rerouted); IR 0.037%; power 33.95 mW; shift setup +27.27; mutants 28/30 and 19/20 (runs/eco1-1.rst)"
 release-3,2026-12-23,a28017c (build inputs of 96eaa74),signoff,1.381,0.0,0.087,0,0,854894,,"signoff run signoff/mhd_eco1.toml --release on eco1-2: SIGNOFF PASS, 31 checks, lock, frozen, goals and record pass, nothing open (runs/release-3.rst); the release of 1.1"
 power-1,2026-12-23,83b924b (scripts of the next commit),analysis,1.417,0.0,0.092,,,,43662,"make power-split on the own checks' copy of the 1.1 database (eco1-2) with the workload window's activity: standard cells 26.939 mW, clock tree 6.772, gates 1.816, flops 12.903, hold cells 0.062, repair buffers 1.510, logic 3.875; lanes 62.3%; 386 of 822 hold cells above 0.2 ns hold slack at fast (runs/power-1.rst)"
+eco2-1,2026-12-23,da03efa,eco,0.663,0.0,0.065,0,0,,,"make eco2 on the 1.1 database (eco1-2), stage timer with sign-off's parasitic scaling: 1619 of 1776 clock cells smaller, 561 hold cells removed, 1186 logic cells one size down, 14 buffers added by slew repair, 0 start cells moved, 4870 nets rewired; stage power 26.788 to 25.212 mW (runs/eco2-1.rst)"
+eco2-a,2026-12-23,da03efa,signoff,0.767,0.0,0.067,,,,,"signoff --only frozen,equiv,slack,clocks,electrical on eco2-1: equiv, slack, clocks, electrical pass (clock slew 125.75 ps, core_clk port registers 2.302 ns); frozen failed only because the except list was read before make eco2-frozen wrote it"
+eco2-frozen,2026-12-23,da03efa,signoff,,,,,,,,"signoff --only frozen on eco2-1 after make eco2-frozen: 6 of 6 pass; 14 added, 561 removed (listed), 2805 resized, 0 moved, 5918 nets rerouted"
+own-checks-eco2-1,2026-12-23,da03efa,signoff,,,,,,,,"make eco2-own on eco2-1: scan 8 chains pass; reset from X pass; idle/full 9.91% partial/full 55.21% (2.524 / 14.059 / 25.463 mW); insertion 2.293 mean 2.494 ns latest; SRAM lead 0.740 to 1.205 ns slow; views built and read back"
+signoff-5,2026-12-23,c65d085,signoff,0.767,0.0,0.067,0,0,835629,43123,"make signoff THREADS=8 from a clean checkout: 1.0, 1.1 and 1.2 built in 4 min, eco2-c SIGNOFF PASS, own-checks-eco2-2 pass; 2 h 1 min in all, exit 0 (runs/signoff-5.rst)"
+eco2-c,2026-12-23,c65d085,signoff,0.767,0.0,0.067,0,0,835629,43123,"whole sign-off run of signoff/mhd_eco2.toml --record on the 1.2 database (inside signoff-5): SIGNOFF PASS, 30 checks; frozen 6/6 (14 added, 561 removed, 2805 resized, 0 moved, 5918 nets rerouted); goals 8/8, power 32.354 mW (goal 32.49); IR 0.035%; clock slew 125.75 ps; DRC 0, LVS clean"
+own-checks-eco2-2,2026-12-23,c65d085,signoff,,,,,,,,"make eco2-own inside signoff-5: scan 8 chains 7036 flops pass; reset from X pass; idle/full 9.91% partial/full 55.21% (2.524 / 14.059 / 25.463 mW); insertion 2.293 mean 2.494 ns latest; SRAM lead 0.740 to 1.205 ns slow, 0.301 to 0.511 fast, input hold +0.180 ns fast; views built and read back"
+power-2,2026-12-23,c65d085,analysis,0.691,0.0,0.059,,,,43115,"make power-split on own-checks-eco2-2's database: 25.463 mW; clock tree 5.363, gates 1.811, flops 12.899, hold cells 0.043 (261), repair 1.475, logic 3.872 (runs/eco2-1.rst); slacks from the profile with the platform libraries"
+release-4,2026-12-23,e04e8aa (build inputs of c65d085),signoff,0.767,0.0,0.067,0,0,835629,,"signoff run signoff/mhd_eco2.toml --release on the working checkout's make eco2 build (1.2 final DEF identical to eco2-c's): SIGNOFF PASS, 31 checks, lock, frozen, goals and record pass, nothing open (runs/release-4.rst); the release of 1.2"
