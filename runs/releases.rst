@@ -2,9 +2,11 @@ Releases
 ========
 
 Each release names the commit whose sources made its figures and the runs that judged it.
-A release is marked here rather than by a tag. Release 1.0 stays buildable: ``make
-signoff`` rebuilds its database from ``rtl/`` and the flow scripts before it builds the 1.1
-ECO on top.
+Each release also has an annotated tag on the commit that released it (``v1.0``, ``v1.1``,
+``v1.2``); a clone made without tags has this table only. Every release stays buildable:
+``make signoff`` rebuilds the 1.0 database from ``rtl/`` and the flow scripts, builds the 1.1
+ECO and the 1.2 power recovery on it, and judges 1.2; ``make signoff-1.0`` and ``make
+signoff-1.1`` judge the earlier ones by their own configurations.
 
 .. list-table::
    :header-rows: 1
@@ -17,10 +19,18 @@ ECO on top.
    * - 1.0
      - commit b392853 (documents at aaf171c)
      - route-10, ``make signoff`` from a clean checkout
-     - signoff-3 (SIGNOFF PASS), own-checks-3, release-2 (``--release``, SIGNOFF PASS)
-     - superseded by 1.1; still rebuilt by ``make signoff``
+     - signoff-3 (SIGNOFF PASS), own-checks-3, release-2 (``--release``, SIGNOFF PASS);
+       signoff-4 (``make signoff`` of 83b924b from a clean checkout)
+     - superseded; still rebuilt by ``make signoff``, judged by ``make signoff-1.0``
    * - 1.1
      - commit 96eaa74
      - eco1-2, the functional ECO on the route-10 database (``make eco1``)
-     - eco1-c (SIGNOFF PASS), own-checks-eco1-1, release-3 (``--release``, SIGNOFF PASS)
+     - eco1-c (SIGNOFF PASS), own-checks-eco1-1, release-3 (``--release``, SIGNOFF PASS);
+       signoff-4 (``make signoff`` of 83b924b from a clean checkout)
+     - superseded by 1.2; still rebuilt by ``make signoff``, judged by ``make signoff-1.1``
+   * - 1.2
+     - commit c65d085 (sign-off figures recorded at e04e8aa)
+     - eco2-1, the power recovery on the 1.1 database (``make eco2``)
+     - signoff-5 (``make signoff`` from a clean checkout): eco2-c (SIGNOFF PASS),
+       own-checks-eco2-2; release-4 (``--release``, SIGNOFF PASS, 31 checks, nothing open)
      - current

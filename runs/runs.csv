@@ -48,3 +48,4 @@ eco2-c,2026-12-23,c65d085,signoff,0.767,0.0,0.067,0,0,835629,43123,"whole sign-o
 own-checks-eco2-2,2026-12-23,c65d085,signoff,,,,,,,,"make eco2-own inside signoff-5: scan 8 chains 7036 flops pass; reset from X pass; idle/full 9.91% partial/full 55.21% (2.524 / 14.059 / 25.463 mW); insertion 2.293 mean 2.494 ns latest; SRAM lead 0.740 to 1.205 ns slow, 0.301 to 0.511 fast, input hold +0.180 ns fast; views built and read back"
 power-2,2026-12-23,c65d085,analysis,0.691,0.0,0.059,,,,43115,"make power-split on own-checks-eco2-2's database: 25.463 mW; clock tree 5.363, gates 1.811, flops 12.899, hold cells 0.043 (261), repair 1.475, logic 3.872 (runs/eco2-1.rst); slacks from the profile with the platform libraries"
 release-4,2026-12-23,e04e8aa (build inputs of c65d085),signoff,0.767,0.0,0.067,0,0,835629,,"signoff run signoff/mhd_eco2.toml --release on the working checkout's make eco2 build (1.2 final DEF identical to eco2-c's): SIGNOFF PASS, 31 checks, lock, frozen, goals and record pass, nothing open (runs/release-4.rst); the release of 1.2"
+signoff-4,2026-12-23,83b924b,signoff,1.381,0.0,0.087,0,0,854894,,"make signoff THREADS=6 from a clean checkout of 83b924b (release 1.1), end to end for the first time: 1.0 SIGNOFF PASS 29 checks (setup 1.411, hold 0.083, 33.91 mW) and own checks pass; 1.1 SIGNOFF PASS 30 checks (every figure as eco1-c) and eco1-own pass; 4 h 0 min, exit 0; both DEFs as judged (runs/signoff-4.rst)"
