@@ -5,7 +5,8 @@ Integrating mhd
 Metal1 to Metal5 for signals and Metal5 with TopMetal1 for its supply grid, and leaves
 TopMetal2 to the chip. This note gives what the chip team needs to place it, supply it,
 clock it and test it. Figures name the run that made them; runs/runs.csv gives each run's
-commit.
+commit. The sections up to Release 1.1 give release 1.0's figures; the sections Release 1.1
+and Release 1.2 say what each later release changed, and release 1.2 is current.
 
 Outline and pins
 ----------------
@@ -165,12 +166,15 @@ its power figures and the timing views.
 ==================================  ===========  ===========  ==========================
 standard cells, typical (mW)        1.1          1.2          run
 ==================================  ===========  ===========  ==========================
-full load (own workload window)     26.939       25.463       own-checks-eco2-1
-partial load                        14.980       14.059       own-checks-eco2-1
-idle                                2.886        2.524        own-checks-eco2-1
+full load (own workload window)     26.939       25.463       own-checks-eco2-2
+partial load                        14.980       14.059       own-checks-eco2-2
+idle                                2.886        2.524        own-checks-eco2-2
 ==================================  ===========  ===========  ==========================
 
-The eight SRAMs add 4.843 mW at full load in both releases. The clock tree is slower, so the
+The eight SRAMs add 4.843 mW at full load in both releases. Sign-off's workload power,
+macros included, fell from 33.95 to 32.35 mW (eco1-c, eco2-c), and the block's own static
+drop is 0.032% on VDD and 0.035% on VSS (eco2-c), so the share of the 3% left to the chip is
+as before. The clock tree is slower, so the
 block's clock arrives later: ``core_clk`` at the port registers 2.302 ns mean at slow with the
 derate (2.151 ns in 1.1), 2.494 ns latest at any register (own report, final SPEF), and
 ``pclk`` 0.830 ns (0.505 ns). A chip whose clock tree was balanced against the 1.1 views must
@@ -179,7 +183,14 @@ output times. The 47 track port outputs whose hold cells were removed now see th
 net, so their pin capacitance grew from 1 to 2 fF to up to 18 fF and their clock to output by
 about 0.1 ns. Input pin capacitances are within 15% of 1.1's, and ``pclk`` fell from 12 to
 4 fF. The read-back wrapper at slow gives setup +3.271 and hold +0.243 ns at the ports
-(3.220 and 0.303 ns in 1.1), and at fast hold +0.116 ns (0.099 ns).
+(3.220 and 0.303 ns in 1.1), and at fast hold +0.116 ns (0.099 ns). ``make eco2-views``
+writes the 1.2 views into the build's ``eco2/views`` folder, one timing view a corner, each in
+a session of its own, and reads each back (own-checks-eco2-2); The 1.1 Liberty, netlist, SPEF and GDS
+must be replaced. The LEF abstract differs from 1.1's only in the antenna areas of its pins
+(pins, layers, obstructions and supply shapes are the same), and the two SDC files differ only
+in the register clock pin that each port budget names as its ``-reference_pin``, now the
+register nearest the new mean arrival of each clock; every budget value is 1.1's (a
+comparison of the 1.1 views of run signoff-4 with the 1.2 views of run signoff-5).
 
 Hand-off views
 --------------
