@@ -54,7 +54,9 @@ Release 1.2 has ``make eco2-own`` in the same form, on flow variant ``eco2`` wit
 recovery of run eco2-1 (run own-checks-eco2-1, 21 min at 4 threads, with a sign-off run beside
 it) every one passed: the same 8 chains, no X after reset, idle/full 9.91% and partial/full
 55.21% (2.524, 14.059 and 25.463 mW), insertion 2.494 ns latest. ``make power-split`` splits
-the full-load figure by cell class and unit (``runs/power-1.rst``).
+the full-load figure by cell class and unit (``runs/power-1.rst``). ``make signoff`` from a
+clean checkout ran the same checks on its own rebuild of 1.2 (run own-checks-eco2-2 in
+signoff-5) and every figure came out the same.
 
 A check that cannot run fails. That covers a missing database, SPEF or report, a netlist
 that the tracer cannot read, a simulation that crashes or runs past 30 minutes, a bench run
