@@ -439,7 +439,7 @@ testbench runs are listed in the README, section Testbench runs.
        macro input hold at fast, and a moved register leaf costs macro input
        setup or the hold of the read registers.
      - The taps stay as the flow set them (dont_touch). Downsizing the rest of
-       the tree makes the register leaves later, so the lead grows from 0.59
+       the tree makes the register leaves later, so the SRAM clock lead grows from 0.59
        to 1.05 ns to 0.74 to 1.21 ns at slow. Macro input hold gains (one hold
        buffer left in front of a macro pin, against 340), and macro setup and
        the read paths are timed in sign-off.
