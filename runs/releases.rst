@@ -2,8 +2,8 @@ Releases
 ========
 
 Each release names the commit whose sources made its figures and the runs that judged it.
-Each release also has an annotated tag on the commit that released it (``v1.0``, ``v1.1``,
-``v1.2``); a clone made without tags has this table only. Every release stays buildable:
+The repository carries no release tags, so this table is the only record of which commit
+made which release. Every release stays buildable:
 ``make signoff`` rebuilds the 1.0 database from ``rtl/`` and the flow scripts, builds the 1.1
 ECO and the 1.2 power recovery on it, and judges 1.2; ``make signoff-1.0`` and ``make
 signoff-1.1`` judge the earlier ones by their own configurations.

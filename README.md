@@ -10,8 +10,8 @@ SRAM macros and is configured over APB3.
 
 ![layout](doc/layout.png)
 
-**Release 1.2 is current** (`runs/releases.rst` lists every release with
-its commit, and the tags `v1.0`, `v1.1` and `v1.2` mark them). It is a power recovery on the routed 1.1 layout with the same
+**Release 1.2 is current** (`runs/releases.rst` lists every release by the commit that made it;
+the repository carries no release tags). It is a power recovery on the routed 1.1 layout with the same
 function: clock tree cells one or two sizes smaller where slew, insertion and
 hold allow, 561 hold cells that the paths no longer need taken out, and logic
 with setup slack one size down, each change timed with sign-off's parasitics
