@@ -228,11 +228,18 @@ bench: $(BENCH_BUILD)/obj/Vmhd_tb
 OWN_CHECKS += clock-report clock-report-fails check-floorplan-fails sram-hold views views-check views-check-fails
 SIGNOFF_ARGS ?= --record
 include signoff/own/own.mk
-# The current release, 1.2, is built from a clean checkout through 1.0 and 1.1 and judged: the
-# sign-off command on its configuration and every own check on its database. Each earlier
+# The current release, 1.3, is built from a clean checkout through 1.0, 1.1 and 1.2 and judged:
+# the sign-off command on its configuration and every own check on its database. Each earlier
 # release is judged by its own targets.
-.PHONY: signoff-1.0 signoff-1.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
 signoff:
+	$(MAKE) eco3 LANES=$(LANES) THREADS=$(THREADS)
+	signoff run signoff/mhd_eco3.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/eco3/signoff.log 2>&1; status=$$?; \
+		tail -3 $(B)/eco3/signoff.log; \
+		$(MAKE) --no-print-directory eco3-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		test $$status -eq 0
+
+signoff-1.2:
 	$(MAKE) eco2 LANES=$(LANES) THREADS=$(THREADS)
 	signoff run signoff/mhd_eco2.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/eco2/signoff.log 2>&1; status=$$?; \
 		tail -3 $(B)/eco2/signoff.log; \
@@ -273,3 +280,6 @@ include eco/eco1.mk
 
 # Release 1.2: power recovery on the 1.1 database
 include eco/eco2.mk
+
+# Release 1.3: timing ECO on the 1.2 database for the kit's current library
+include eco/eco3.mk

@@ -42,9 +42,16 @@ eco2_design_step() {
   make eco1-rtl && signoff run signoff/mhd_eco2.toml -j "$threads" --only lock,design --out build/ci/signoff_eco2_design
 }
 
+# Release 1.3 keeps it too, on the kit's library: the same checks of its configuration
+eco3_design_step() {
+  make eco1-rtl && signoff run signoff/mhd_eco3.toml -j "$threads" --only lock,design --out build/ci/signoff_eco3_design
+}
+
 step bench signoff_step --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench
 step eco1_bench eco1_bench_step
 step eco2_design eco2_design_step
+step eco3_design eco3_design_step
+step lib_compare_bad_input make lib-compare-fails
 step flow make ci-flow THREADS="$threads"
 step early signoff_step --early build/flow/placed.def --out build/ci/signoff_early
 step floorplan_bad_input make check-floorplan-fails
