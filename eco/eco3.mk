@@ -137,10 +137,12 @@ eco3-own-scripts: $(ECO3)/final.done
 	$(MAKE) --no-print-directory check-scan-shift check-reset-x check-power-ratios \
 		OWN_STAGES=$(ECO3_RESULTS) OWN_BUILD=$(ECO3_OWN_BUILD)
 
-eco3-views: $(ECO3)/final.done
+# The views carry sign-off's parasitics, one scaled file a corner, so that the models' clock arrivals
+# are those that sign-off and the own clock report read
+eco3-views: $(ECO3)/final.done $(ECO3)/parasitics/slow.spef
 	$(MAKE) --no-print-directory views views-check views-check-fails RESULTS=$(ECO3_RESULTS) VIEWS=$(ECO3)/views \
 		SLOW_LIBS="$(KIT_SLOW_LIBS)" VIEW_LIBS_slow="$(KIT_SLOW_LIBS)" VIEW_LIBS_typ="$(KIT_TYP_LIBS)" \
-		VIEW_LIBS_fast="$(KIT_FAST_LIBS)"
+		VIEW_LIBS_fast="$(KIT_FAST_LIBS)" VIEW_PARASITICS=$(ECO3)/parasitics
 
 eco3-own:
 	@status=0; for check in eco3-sram-hold eco3-clock-report eco3-own-scripts eco3-views; do \

@@ -17,6 +17,11 @@ VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 VIEW_RUN = $(PNR_EXE) -threads $(THREADS) -exit
 
+# A folder with slow.spef, typ.spef and fast.spef (flow/extract.tcl, sign-off's parasitics) replaces
+# the extraction of flow/views/layout.tcl, whose via resistances are the flow's lowered ones. Empty
+# for releases 1.0 to 1.2, whose views keep the flow's extraction as released.
+VIEW_PARASITICS =
+
 # The views read the flow's final database and never rebuild it.
 define need_final
 @test -f $(VIEW_DB) -a -f $(VIEW_GDS) || (echo "no final database in $(RESULTS): run make final first" && false)
@@ -36,6 +41,7 @@ $(addprefix $(VIEWS)/,mhd.lef mhd.v $(foreach c,$(VIEW_CORNERS),mhd_$(c).spef)) 
 	$(need_final)
 	VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEWS) VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		$(VIEW_RUN) flow/views/layout.tcl > $(VIEWS)/logs/layout.log 2>&1 || (tail $(VIEWS)/logs/layout.log && false)
+	$(if $(VIEW_PARASITICS),for corner in $(VIEW_CORNERS); do cp $(VIEW_PARASITICS)/$$corner.spef $(VIEWS)/mhd_$$corner.spef; done)
 
 # Constraints of each mode, at slow
 $(VIEWS)/mhd_%.sdc: constraints/%.sdc flow/views/sdc.tcl $(VIEWS)/mhd_slow.spef
