@@ -144,6 +144,20 @@ eco3-views: $(ECO3)/final.done $(ECO3)/parasitics/slow.spef
 		SLOW_LIBS="$(KIT_SLOW_LIBS)" VIEW_LIBS_slow="$(KIT_SLOW_LIBS)" VIEW_LIBS_typ="$(KIT_TYP_LIBS)" \
 		VIEW_LIBS_fast="$(KIT_FAST_LIBS)" VIEW_PARASITICS=$(ECO3)/parasitics
 
+# What changes for a chip that times with 0.1.3: the 1.3 models made with the platform's 0.1.3
+# files on the same parasitics, beside the 0.1.4 ones, and the 1.2 models beside the 1.3 ones
+.PHONY: eco3-views-013 eco3-views-compare
+eco3-views-013: $(ECO3)/final.done $(ECO3)/parasitics/slow.spef
+	$(MAKE) --no-print-directory views RESULTS=$(ECO3_RESULTS) VIEWS=$(ECO3)/views013 VIEW_PARASITICS=$(ECO3)/parasitics
+
+eco3-views-compare: eco3-views-013 eco2-views
+	@for corner in slow typ fast; do \
+		echo "1.3 at $$corner, 0.1.3 to 0.1.4 (the same database and parasitics)"; \
+		$(PYTHON) flow/views/compare_models.py $(ECO3)/views013/mhd_$$corner.lib $(ECO3)/views/mhd_$$corner.lib || exit 1; \
+		echo "1.2 (0.1.3, the flow's parasitics) to 1.3 (0.1.4, sign-off's) at $$corner"; \
+		$(PYTHON) flow/views/compare_models.py $(ECO2)/views/mhd_$$corner.lib $(ECO3)/views/mhd_$$corner.lib || exit 1; \
+	done
+
 eco3-own:
 	@status=0; for check in eco3-sram-hold eco3-clock-report eco3-own-scripts eco3-views; do \
 		$(MAKE) --no-print-directory $$check || status=1; done; test $$status -eq 0
