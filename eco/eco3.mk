@@ -158,6 +158,12 @@ eco3-views-compare: eco3-views-013 eco2-views
 		$(PYTHON) flow/views/compare_models.py $(ECO2)/views/mhd_$$corner.lib $(ECO3)/views/mhd_$$corner.lib || exit 1; \
 	done
 
+# Power by cell class on the own checks' copy of the 1.3 database, slacks on the kit's files
+.PHONY: eco3-power-split
+eco3-power-split:
+	$(MAKE) --no-print-directory power-split POWER_SPLIT_BUILD=$(ECO3_OWN_BUILD) \
+		POWER_SPLIT_LIBS_slow="$(KIT_SLOW_LIBS)" POWER_SPLIT_LIBS_fast="$(KIT_FAST_LIBS)"
+
 eco3-own:
 	@status=0; for check in eco3-sram-hold eco3-clock-report eco3-own-scripts eco3-views; do \
 		$(MAKE) --no-print-directory $$check || status=1; done; test $$status -eq 0
