@@ -10,7 +10,10 @@ unit's growth to parallel association and the track parameters that travel
 with each map. Rows 30 to 41 come from a fourth round, on the held-port rule
 and the track unit's timing of release 1.1. Rows 42 on come from a fifth,
 which looked for what the power recovery of release 1.2 could break, and
-their fix column says what the recovery stage does. The last column names
+their fix column says what the recovery stage does. Rows 55 on come from a
+sixth, which looked for what the standard-cell library's new revision (0.1.4)
+breaks in the 1.2 layout and what the timing ECO of release 1.3 could break
+in turn; their fix column says what that stage or its records do. The last column names
 the testbench run (``+test=NAME``) or the layout run that covers the row. The
 testbench runs are listed in the README, section Testbench runs.
 
@@ -544,3 +547,133 @@ testbench runs are listed in the README, section Testbench runs.
      - The three runs are simulated again on the 1.2 netlist, and the pin
        activity step reports every driven net annotated.
      - own-checks-eco2-2 (power ratios)
+   * - 55
+     - high
+     - Release 1.2 took hold cells out down to +0.05 ns at fast on 0.1.3. On
+       0.1.4 the early pin capacitances are up to 12% lower, so launch clocks and
+       data arrive earlier, and a path from one root gate's branch into another's
+       loses more hold than a path inside one branch. Upsizing clock cells for
+       insertion makes their branch earlier again, which takes hold from every
+       path that it launches into another branch.
+     - The clock step runs first and the hold step after it, on every end of the
+       design at fast, so the ends that the upsizing moved are padded too. Both
+       run again on the routed wires. The stage reads +0.060 ns at fast after
+       routing.
+     - eco3-c (hold at fast in both modes)
+   * - 56
+     - high
+     - Scan hops from a flop's Q to the next flop's scan input have no logic. In
+       shift mode they are the shortest paths of the block, and 1.2 removed hold
+       cells on some of them; on 0.1.4 a hop between branches misses hold.
+     - The flow's constraints leave ``scan_en`` free, so the stage's hold search
+       at the functional clock sees every scan hop; hold does not depend on the
+       25 MHz shift period. Sign-off holds ``scan_en`` by case analysis and times
+       shift mode on its own.
+     - eco3-c (hold, shift mode, three corners)
+   * - 57
+     - high
+     - The SRAM clocks lead the register leaves, and that lead is their input
+       hold margin. Upsizing clock cells above late registers makes those
+       registers earlier, so the lead shrinks and a register that feeds an SRAM
+       can miss its input hold, which the macro's own constraint sets at 0.26 to
+       0.37 ns at fast.
+     - The SRAM clock taps are dont-touch and keep their size. SRAM data,
+       address and enable pins are hold ends of the stage like any other, and the
+       own SRAM report reads the lead and the input hold at fast and slow on
+       sign-off's parasitics and 0.1.4.
+     - own-checks-eco3-1 and own-checks-eco3-2 (``make eco3-sram-hold``); eco3-c (hold)
+   * - 58
+     - medium
+     - The input budgets of ``scan_in`` count from the mean clock arrival at the
+       port registers. A session with three corners picks that reference
+       differently from sign-off's runs of one corner. On the 1.2 database the
+       stage read hold at typical and slow 33 and 73 ps better than sign-off
+       did, on the scan ports (lib-1, eco3-1); at fast the two agreed.
+     - Ends launched at a scan input are padded to 0.10 ns at fast in the stage,
+       against 0.06 ns for the rest. Sign-off, one corner at a time, judges them.
+     - eco3-c (hold at every corner, worst end named)
+   * - 59
+     - medium
+     - Upsizing only the late branches shortens them against the rest, which
+       changes skew between branches and the mean arrival at the port registers
+       that the port budgets and the port skew bar count from.
+     - A size step stays only if the summed lateness of all sinks falls; cells
+       above no late sink are not touched. Sign-off's clocks group
+       judges port skew and clock slew, and the hold step runs after the
+       clock step.
+     - eco3-c (clocks, port skew); own-checks-eco3-1 (insertion)
+   * - 60
+     - medium
+     - Nets that 1.2 took down to the smallest driver now see up to 8.4% more
+       late pin capacitance at slow (11% at fast). A net near its slew or
+       capacitance limit on 0.1.3 crosses it on 0.1.4.
+     - The stage runs a slew, capacitance and fan-out repair on 0.1.4 at all
+       three corners after the hold cells. The timer counted no miss before or
+       after it, and it still put 27 buffers on nets for its own slew aims.
+       Sign-off's electrical group reads the limits on the routed result.
+     - eco3-c (electrical)
+   * - 61
+     - medium
+     - Hold cells put in front of ends with little setup slack, and the late
+       capacitance ranges, take setup at slow below the 0.25 ns bar.
+     - A hold cell that takes its end's setup at slow below 0.30 ns is taken
+       out again and the end is listed; none was. A sizing-only setup repair runs
+       if the worst slack is under 0.30 ns; it was not needed.
+     - eco3-c (setup at slow)
+   * - 62
+     - medium
+     - 0.1.4 renames 26 footprints and puts ``sg13g2_nand2b_1`` in one footprint
+       with ``sg13g2_nand2b_2``. A sizing command that swaps cells by footprint
+       could swap in a cell of a different width, and any larger cell swapped in
+       place can overlap its neighbour when every cell of 1.2 keeps its origin.
+     - The stage sizes by the cell family in the name with ``replace_cell`` and
+       passes no footprint option. Every upsized cell is tested against the
+       cells beside it and goes back if it does not fit; 221 candidates were
+       refused so in the first round. Only new cells are legalized.
+     - eco3-1 (stage log, placement check); eco3-c (frozen placement, DRC)
+   * - 63
+     - high
+     - If the flow's platform is pointed at 0.1.4, the builds of 1.0 to 1.2
+       change: the releases that were signed off on 0.1.3 are no longer rebuilt
+       exactly, and the 1.3 stage starts from a different database.
+     - 0.1.4 is named only in ``eco/eco3.mk``, for the 1.3 stage, its own checks
+       and views, and in ``signoff/mhd_eco3.toml``; the earlier stages read the
+       platform's files as before. The 1.2 final DEF of the clean-checkout
+       build is compared with eco2-c's by md5.
+     - signoff-6 (1.2 final DEF md5 equal to eco2-c's)
+   * - 64
+     - high
+     - The block's Liberty views carry pin capacitances and arcs of the
+       revision that made them. A chip timed with 0.1.3 around a 0.1.4 view (or
+       the reverse) mixes early and late figures of two characterisations, and a
+       view written with several corners loaded takes the slow clock-to-output
+       at fast.
+     - Each view is written in a session of its own corner, from 0.1.4, and
+       read back. The integration notes say which revision made each view and
+       what an integrator who times with 0.1.3 sees.
+     - own-checks-eco3-1 (views read back); the chip-level mix of revisions is not covered
+   * - 65
+     - medium
+     - Hold cells switch with their flop's data and upsized clock cells switch
+       every cycle, in idle too, so the repair can take full load over 25.59 mW
+       and move both ratios.
+     - One cell per end, the smallest that mends it; clock cells grow only where
+       they take a late sink in. The own power check reads full load, idle and
+       partial on the 1.3 netlist.
+     - own-checks-eco3-1 (power ratios)
+   * - 66
+     - low
+     - The clock gate's enable pin (``sg13g2_slgcp_1`` GATE) has a late
+       capacitance range up to 2.41 fF against 1.82 fF, so enable paths to the
+       gates get slower and the gating setup check loses slack.
+     - Sign-off times the clock-gating checks with setup at slow on 0.1.4.
+     - eco3-c (setup at slow, gating checks)
+   * - 67
+     - medium
+     - A repair judged in one mode or corner breaks another: a hold cell for func
+       could break shift or setup at slow, and the rerouted nets could break
+       routing, antenna, DRC or LVS.
+     - Every report of the stage reads slow, typical and fast together with
+       ``scan_en`` free. After routing, the clock and hold steps run again on the
+       extracted wires. Sign-off runs every group on the result.
+     - eco3-c (every group)
