@@ -1,6 +1,10 @@
 eco1-1: release 1.1, the functional ECO on the 1.0 database
 ===========================================================
 
+Every timing figure of this record comes from the flow platform's copy of the standard-cell
+Liberty, revision 0.1.3, as did every release up to 1.2; release 1.3 is timed on the kit's
+revision 0.1.4 (``runs/lib-1.rst``, ``runs/eco3-1.rst``).
+
 Inputs: the build of route-10 (commit b392853, rebuilt by ``make signoff`` from a clean
 checkout into ``build/clean2-build/flow``) and ``eco/mhd_eco1.patch``. Command: ``make eco1
 FLOW_BUILD=build/clean2-build/flow THREADS=8``, then ``signoff run signoff/mhd_eco1.toml -D

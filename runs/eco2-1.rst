@@ -1,6 +1,10 @@
 eco2-1: release 1.2, the power recovery on the 1.1 database
 ==========================================================
 
+Every timing figure of this record comes from the flow platform's copy of the standard-cell
+Liberty, revision 0.1.3, as did every release up to 1.2; release 1.3 is timed on the kit's
+revision 0.1.4 (``runs/lib-1.rst``, ``runs/eco3-1.rst``).
+
 Inputs: the 1.1 final database of run eco1-2 (rebuilt by ``make eco1`` from a clean
 checkout), ``flow/eco_power.tcl`` and the settings in ``eco/eco2.mk`` at commit da03efa.
 Command: ``make eco2 FLOW_BUILD=build/clean2-build/flow THREADS=4`` (2 min). The sign-off
@@ -198,3 +202,8 @@ propagated clocks read 0.15 mW lower. Sign-off's workload power comes from its o
 workload and includes the macros. No per-branch clock arrival report was made to show how far a gated branch moved
 against the rest (design review row 47): the hold check at fast in both modes stands in for
 it.
+
+Found later (run lib-1): the own insertion figures in the table above read the flow's final
+SPEF, whose via resistances are ten times lower than the technology LEF's. With sign-off's
+parasitics the same report gives 2.648 ns latest for 1.2, the stage's own figure, so 1.2 was
+52 ps under the 2.7 ns limit, not 0.2 ns.

@@ -1,6 +1,10 @@
 release-1: the release bars on the clean-checkout build
 =======================================================
 
+Every timing figure of this record comes from the flow platform's copy of the standard-cell
+Liberty, revision 0.1.3, as did every release up to 1.2; release 1.3 is timed on the kit's
+revision 0.1.4 (``runs/lib-1.rst``, ``runs/eco3-1.rst``).
+
 Inputs: the working checkout at commit 2af71a8 (RTL, bench, constraints and sign-off
 configuration unchanged since 78904c1), judging the build of run
 route-9 (``signoff run signoff/mhd.toml --release -D build=build/clean-build/flow``, where

@@ -1,6 +1,10 @@
 release-2: the release bars on the clean-checkout build of b392853
 ==================================================================
 
+Every timing figure of this record comes from the flow platform's copy of the standard-cell
+Liberty, revision 0.1.3, as did every release up to 1.2; release 1.3 is timed on the kit's
+revision 0.1.4 (``runs/lib-1.rst``, ``runs/eco3-1.rst``).
+
 Inputs: the working checkout at commit b392853, the commit that ``make signoff`` built,
 judging the build of run route-10 (``signoff run signoff/mhd.toml --release -D
 build=build/clean2-build/flow``, where that folder is the empty build folder that ``make

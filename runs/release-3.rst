@@ -1,6 +1,10 @@
 release-3: the release bars of 1.1 on the ECO's database
 ========================================================
 
+Every timing figure of this record comes from the flow platform's copy of the standard-cell
+Liberty, revision 0.1.3, as did every release up to 1.2; release 1.3 is timed on the kit's
+revision 0.1.4 (``runs/lib-1.rst``, ``runs/eco3-1.rst``).
+
 Inputs: the working checkout at commit a28017c (the build inputs of 96eaa74, with
 ``runs/signoff.csv`` as eco1-c recorded it), judging the ECO's database of run eco1-2
 (``signoff run signoff/mhd_eco1.toml --release -D build=build/clean2-build/flow``, 12

@@ -1,6 +1,10 @@
 release-4: the release bars of 1.2 on the power recovery's database
 ===================================================================
 
+Every timing figure of this record comes from the flow platform's copy of the standard-cell
+Liberty, revision 0.1.3, as did every release up to 1.2; release 1.3 is timed on the kit's
+revision 0.1.4 (``runs/lib-1.rst``, ``runs/eco3-1.rst``).
+
 Inputs: the working checkout at commit e04e8aa (the build inputs of c65d085, with
 ``runs/signoff.csv`` as eco2-c recorded it), with its own ``make eco2 THREADS=4`` build,
 whose 1.2 final DEF is the file that eco2-c judged, bit for bit (md5

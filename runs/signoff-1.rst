@@ -1,6 +1,10 @@
 Full sign-off run on route-6
 ============================
 
+Every timing figure of this record comes from the flow platform's copy of the standard-cell
+Liberty, revision 0.1.3, as did every release up to 1.2; release 1.3 is timed on the kit's
+revision 0.1.4 (``runs/lib-1.rst``, ``runs/eco3-1.rst``).
+
 Command: ``signoff run signoff/mhd.toml --record`` on the route-6 database (53 min 39 s on a
 shared machine). Verdict::
 

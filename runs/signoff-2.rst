@@ -1,6 +1,10 @@
 signoff-2: make signoff from a clean checkout
 =============================================
 
+Every timing figure of this record comes from the flow platform's copy of the standard-cell
+Liberty, revision 0.1.3, as did every release up to 1.2; release 1.3 is timed on the kit's
+revision 0.1.4 (``runs/lib-1.rst``, ``runs/eco3-1.rst``).
+
 Inputs: commit 78904c1, cloned into an empty folder with an empty build folder, and
 ``make signoff THREADS=8``: synthesis, floorplan, placement, clock tree, routing, the ECO
 stage, the final database and GDS (run route-9), then ``signoff run signoff/mhd.toml

@@ -1,6 +1,10 @@
 signoff-3: make signoff from a clean checkout, after the clock-tap fix
 =====================================================================
 
+Every timing figure of this record comes from the flow platform's copy of the standard-cell
+Liberty, revision 0.1.3, as did every release up to 1.2; release 1.3 is timed on the kit's
+revision 0.1.4 (``runs/lib-1.rst``, ``runs/eco3-1.rst``).
+
 Inputs: commit b392853, cloned into an empty folder with an empty build folder, and
 ``make signoff THREADS=8``: synthesis to the final database and GDS with the ECO stage (run
 route-10), ``signoff run signoff/mhd.toml --record`` on that build (run signoff-3), then the

@@ -1,6 +1,10 @@
 signoff-4: make signoff of release 1.1 (83b924b) from a clean checkout
 ======================================================================
 
+Every timing figure of this record comes from the flow platform's copy of the standard-cell
+Liberty, revision 0.1.3, as did every release up to 1.2; release 1.3 is timed on the kit's
+revision 0.1.4 (``runs/lib-1.rst``, ``runs/eco3-1.rst``).
+
 Inputs: commit 83b924b, the release of 1.1, cloned into an empty folder with an empty build
 folder and the lock beside it, and ``make signoff THREADS=6``, as that commit's README gives
 it: release 1.0 to GDS, ``signoff run signoff/mhd.toml --record`` and the own checks on it,

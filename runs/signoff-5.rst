@@ -1,6 +1,10 @@
 signoff-5: make signoff of release 1.2 from a clean checkout
 ============================================================
 
+Every timing figure of this record comes from the flow platform's copy of the standard-cell
+Liberty, revision 0.1.3, as did every release up to 1.2; release 1.3 is timed on the kit's
+revision 0.1.4 (``runs/lib-1.rst``, ``runs/eco3-1.rst``).
+
 Inputs: commit c65d085, cloned into an empty folder with an empty build folder and the lock
 beside it, and ``make signoff THREADS=8``, as the README gives it. From 20:10:42 to 22:11:45,
 2 h 1 min in all, exit status 0, with run signoff-4 (6 threads) beside it on the same
