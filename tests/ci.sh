@@ -1,6 +1,6 @@
 #!/bin/bash
 # The landing checks: the testbench and mutants on the RTL, the bench of the 1.1 ECO's patched
-# RTL, the lock and design checks of the 1.2 configuration, the flow through global placement with its checks and the equivalence proof, the early
+# RTL, the lock and design checks of the 1.2 and 1.3 configurations, the flow through global placement with its checks and the equivalence proof, the early
 # sign-off run on the placed design, and the checks that must fail on their known bad inputs.
 # Ends with one line of totals.
 set -u
