@@ -47,3 +47,19 @@ mhd-eco2,setup_slack_ns,0.766962
 mhd-eco2,synth_cells,33081
 mhd-eco2,timed_endpoints,39021
 mhd-eco2,wire_length_um,3.0006e+06
+mhd-eco3,bench_power_end_ns,864613
+mhd-eco3,bench_power_start_ns,464643
+mhd-eco3,bench_pulse_cycles,16407
+mhd-eco3,cell_area_um2,840631
+mhd-eco3,core_area_um2,3.243e+06
+mhd-eco3,die_area_um2,3.32186e+06
+mhd-eco3,excepted_endpoints,330
+mhd-eco3,exceptions,18
+mhd-eco3,hold_slack_ns,0.056692
+mhd-eco3,max_delays_ns,82.51
+mhd-eco3,period_ns,8.51
+mhd-eco3,power_mw,33.0109
+mhd-eco3,setup_slack_ns,0.484603
+mhd-eco3,synth_cells,33081
+mhd-eco3,timed_endpoints,39021
+mhd-eco3,wire_length_um,3.00364e+06
