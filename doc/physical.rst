@@ -192,8 +192,11 @@ The stage has three parts, in this order.
    2.65 ns, or where it is on the capture clock's path of a hold end below 0.07 ns at fast and
    not on the launch clock's. Sign-off's clock slew bar is 150 ps at typical, and typical slews
    are about 0.65 of slow ones, so 0.20 ns keeps about 20 ps in hand. The stage's arrivals read
-   0.17 ns later than the own clock report's, so 2.65 ns is about 2.48 ns there, against the
-   2.7 ns limit. After routing, a clock pin over the slew cap sends its driver back one size and
+   0.15 to 0.17 ns later than the own clock report of 1.2 did, and this note once read 2.65 ns
+   as about 2.48 ns by that report. That was wrong: the two differ in parasitics only (the own
+   report read the flow's SPEF, with its lowered via resistances), and with sign-off's
+   parasitics the own report gives the stage's figure (run lib-1). The cap of 2.65 ns was
+   therefore 50 ps under the 2.7 ns limit, not 0.2 ns. After routing, a clock pin over the slew cap sends its driver back one size and
    its nets are routed again (15 cells in one round).
 2. Hold cells. A hold cell goes when every path through it keeps 0.10 ns of hold at fast
    without its delay (the 0.07 ns floor and 0.03 ns for the new wire and the driver's new load),
@@ -230,6 +233,105 @@ listed as removed: 14 cells added, 2,805 resized, none moved and 5,918 nets rero
 clean checkout passed (eco2-c in run signoff-5): setup +0.767 ns at slow, hold +0.067 ns at
 fast, clock slew 125.75 ps at typical, workload power 32.35 mW against 33.95 mW for 1.1,
 cell area 835,629 against 854,894 um2. ``runs/eco2-1.rst`` sets every figure beside 1.1's.
+
+Library update of release 1.3
+-----------------------------
+
+Releases 1.0 to 1.2 were timed with the flow platform's copy of the standard-cell Liberty,
+revision 0.1.3. Release 1.3 is timed and signed off on the kit's own files, revision 0.1.4,
+at slow, typical and fast, and it is a timing ECO on the routed 1.2 database with the same
+function. ``make eco3`` (``eco/eco3.mk``) runs ``flow/eco_lib.tcl`` on the 1.2 final database
+and then the flow's final stage as flow variant ``eco3``. Only this stage, its own checks,
+its hand-off views and ``signoff/mhd_eco3.toml`` read 0.1.4, in place in the kit, with the
+kit's SRAM files; the builds of 1.0, 1.1 and 1.2 read the platform's 0.1.3 files as before,
+and the 1.2 final DEF that ``make signoff`` rebuilds on the way is the file that eco2-c
+judged.
+
+What 0.1.4 changes (``runs/lib-1.rst``). The delay and constraint tables are practically
+those of 0.1.3, and so are the limits. Input capacitance is now a range: the timer takes the
+low end on early paths and the high end on late ones, -10.6% to +8.4% of the netlist's pin
+load at slow. Early paths and early clocks get faster and late ones slower. On 0.1.4 the 1.2
+database missed hold in both modes at every corner (-0.037 ns at fast, 15 ends, the worst
+behind scan inputs), its latest clock sink arrived at 2.750 ns against the 2.7 ns limit, and setup
+at slow fell from +0.767 to +0.488 ns, still 0.238 ns over the bar.
+
+The stage times with parasitics as sign-off reads them: the technology LEF's cut resistances
+and the nominal extraction scaled by 1.12 at slow and 0.88 at fast. Every cell of 1.2 is
+locked, so that a repair resizes it in place; only new cells are legalized, and no cell of
+1.2 is moved or removed. Its sections run in this order, each finding its objects by query:
+
+1. Clock insertion. Every sink later than 2.62 ns (80 ps under the limit, for the routing)
+   names the buffers and inverters on its clock path, up to its root gate. The cells above
+   most late sinks go one size up first, on trial. A step stays if the lateness summed over
+   all sinks falls by more than 2 ps for each late sink below the cell, and if the slowest
+   clock pin stays under 0.20 ns at slow, or no slower than it already was. A larger cell
+   that does not fit in the free sites beside its fixed origin goes back. The SRAM clock taps
+   (dont-touch) keep their size, since their lead sets the macros' input hold.
+2. Setup at slow, by sizing alone and only if a path is under 0.30 ns. The stage did not
+   need it.
+3. Hold at fast. Each end under 0.06 ns gets one cell in front of its pin: ``sg13g2_buf_1``
+   where it misses by 0.02 ns or less, else ``sg13g2_dlygate4sd1_1``, and a second one in the
+   next round if one was not enough. Ends launched at a scan input are padded to 0.10 ns,
+   because the stage, with three corners in one session, reads their hold up to 73 ps better
+   than sign-off does (``runs/lib-1.rst``). A cell that takes its end's setup at slow under
+   0.30 ns goes out again. The flow's constraints leave ``scan_en`` free, so the shift hops
+   are among the ends. The resizer's own hold repair had put in 1,261 to 1,970 cells for
+   about 460 ends below 0.07 ns (the attempts below).
+4. Slew, capacitance and fan-out against 0.1.4's limits.
+
+The changed nets are then rewired by incremental global and detailed routing. After the
+first routing, hold at fast had fallen to +0.006 ns and the latest sink had risen to 2.682
+ns, so sections 1 and 3 run again on the extracted routed wires, at most three times, and the
+nets of the cells that they change are routed again each time. Fill is placed last.
+
+============================================  =====================  ==========  ==========  ============
+step (run eco3-1, stage timer, 0.1.4)         cells                  setup slow  hold fast   latest clock
+============================================  =====================  ==========  ==========  ============
+1.2 database                                  -                      +0.371      -0.035      2.750 ns
+clock cells one size up                       33 of 1,098 tried      +0.362      -0.048      2.622 ns
+                                              (221 without room)
+hold cells                                    356 added              +0.362      +0.060      2.622 ns
+slew and capacitance repair                   27 buffers added       +0.362      +0.060      2.622 ns
+routed                                        788 nets rewired       +0.367      +0.006      2.682 ns
+clock and hold again, routed wires, 3 times   26 clock cells up,     +0.367      +0.060      2.624 ns
+                                              48 hold cells
+============================================  =====================  ==========  ==========  ============
+
+In all the stage added 431 cells (194 ``sg13g2_dlygate4sd1_1``, 223 ``sg13g2_buf_1``, 14
+larger buffers), upsized 59 clock buffers and inverters by one step, removed none, moved
+none and rewired 892 nets. The clock slew at slow stayed at 0.206 ns. Its counts are in the
+stage's ``changes.txt``.
+
+Why the first routing took the latest sink from 2.622 to 2.682 ns was not traced to the
+sink. The clock step times the upsized cells on the parasitics of the wires that they had in
+1.2, and their nets are rerouted afterwards. Over the 90 nets on those cells, wire length and
+capacitance came out of the router within 0.1% of 1.2's, but single nets under the track
+root gate, where the latest sinks are, came out with more resistance: one trunk net from 646
+to 1,123 ohm and 83 to 94 fF, the root gate's output net from 1,005 to 1,090 ohm (the
+stage's SPEF before and after). That is a likely cause, not a measured one. The repeat on
+the routed wires mends it, with 26 more clock cells.
+
+Three approaches came before this one, on the working build (the trial records are in
+``runs/eco3-1.rst``). The resizer's own hold repair with every buffer allowed put in 1,970
+cells, and its upsized cells overlapped their neighbours, since every cell of 1.2 keeps its
+origin. With delay cells only and a 0.08 ns margin it put in 1,261 cells, and sign-off's
+timing group read hold +0.095 ns and setup +0.483 ns, but full load came to 25.654 mW, over the 25.59 mW target. One cell an end met
+the power target, but without the repeat on the routed wires hold ended at +0.006 ns, and
+with it the clock step was blocked after routing by a slew bound that counted the clock
+pins already over the cap, which left the latest sink at 2.683 ns.
+
+The whole sign-off run on the database that ``make signoff`` rebuilt from a clean checkout
+passed (eco3-c in run signoff-6; the working checkout's eco3-b gave the same figures): on
+0.1.4, setup +0.485 ns at slow, hold +0.057 ns at fast in both modes (+0.106 at typical,
++0.152 at slow), ``core_clk`` at the port registers 2.242 ns mean at slow with port skew
+0.138 ns (1.2: 2.302 and 0.172), skew over all registers 0.410 ns, clock slew 130.63 ps at
+typical, workload power 33.01 mW (goal at most 33.06), cell area 840,631 um2, IR drop
+0.035%, DRC and LVS clean. The frozen check against the 1.2 final DEF passed on pins, pin
+order, outline, logic and placement: 431 cells added, 59 resized, none removed or moved,
+1,028 nets rerouted (the stage counted 892 nets whose pins changed; sign-off counts every
+net whose wires differ). The own checks put the latest clock sink at 2.624 ns and the worst
+SRAM input hold at +0.110 ns at fast (own-checks-eco3-1). ``runs/eco3-1.rst`` sets every
+figure beside 1.2's on both revisions.
 
 Supply grid
 -----------
@@ -345,6 +447,10 @@ gates on any clock path        at most 2
 =============================  ================================
 
 The latest arrival is 2.27 ns, inside the 2.7 ns limit and near the plan's aim of 2.4 ns.
+These figures read the flow's final SPEF, whose via resistances are the lowered ones of the
+flow's estimates; with sign-off's parasitics the same report reads about 0.15 ns more (run
+lib-1, on 1.2), so the 1.0 to 1.2 own insertion figures are low by that much. The 1.3 own
+checks read sign-off's parasitics (section Library update of release 1.3).
 The report also names the gate that clocks each macro, which must be the macro's own root
 gate (``u_echo`` on ``core_clk`` itself).
 
