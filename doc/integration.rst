@@ -192,6 +192,79 @@ in the register clock pin that each port budget names as its ``-reference_pin``,
 register nearest the new mean arrival of each clock; every budget value is 1.1's (a
 comparison of the 1.1 views of run signoff-4 with the 1.2 views of run signoff-5).
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 layout re-timed on the kit's standard-cell Liberty, revision 0.1.4,
+with a timing ECO: 431 cells added (404 hold cells and 27 slew buffers), 59 clock buffers
+and inverters one size up, no cell of 1.2 removed or moved (``doc/physical.rst``, section
+Library update of release 1.3). The function, pins, pin order, outline and supply grid are
+1.2's, so a chip floorplan built for an earlier release takes it as it is.
+
+Which Liberty made each view. The 1.3 views (``make eco3-views``, in the build's
+``eco3/views`` folder) are made on 0.1.4, from the kit's files at each corner, one corner a
+session, with the kit's SRAM views. Their SPEF files are sign-off's parasitics: the
+technology LEF's via resistances and the nominal extraction, with the capacitance unit
+scaled by 1.12 in ``mhd_slow.spef`` and 0.88 in ``mhd_fast.spef``. The views of 1.0, 1.1 and
+1.2 were made on the flow platform's 0.1.3 copy with the flow's own extraction, whose via
+resistances are ten times lower; that extraction put the block's clock about 0.15 ns
+earlier than sign-off does (run lib-1). The netlist, LEF, GDS and SDC views do not depend on
+the revision.
+
+What changes against the 1.2 views (``make eco3-views-compare``, run views-cmp-1; the first
+entry of each table, the larger of rise and fall):
+
+==================================  =====================  =====================  =====================
+model arcs, 1.2 to 1.3 (mean;       slow                   typical                fast
+range)
+==================================  =====================  =====================  =====================
+clock to output                     +0.192 ns; +0.106 to   +0.092; +0.034 to      +0.053; -0.033 to
+                                    +0.393                 +0.181                 +0.126
+input setup                         +0.108; -0.032 to      +0.090; +0.003 to      +0.072; +0.009 to
+                                    +0.554 (``scan_in``)   +0.374                 +0.256
+input hold                          +0.003; -0.278         -0.015; -0.172 to      -0.017; -0.114 to
+                                    (``scan_in[6]``) to    +0.057                 +0.042
+                                    +0.124
+``core_clk`` minimum period         7.532 to 8.143 ns      4.849 to 5.186         3.277 to 3.472
+``core_clk`` pin capacitance        37.2 to 54.0 fF        37.9 to 53.0           38.6 to 53.0
+==================================  =====================  =====================  =====================
+
+Clock to output and input setup grow because the block's clock arrives later in the 1.3
+views, mostly through the parasitics, and the paths from the ``scan_in`` inputs gained hold
+cells, which lengthen those paths: their setup requirement rises and their hold requirement falls. The root inverter behind ``core_clk`` went from
+``sg13g2_inv_4`` to ``sg13g2_inv_8``, so the chip's clock tree sees 54 fF at that pin
+instead of 37 fF. Sign-off puts ``core_clk`` at the port registers 2.242 ns mean at slow
+with the derate (1.2: 2.302 ns on 0.1.3) and the port skew at 0.138 ns (0.172 ns), and the
+latest clock sink at 2.624 ns by the own report (eco3-c, own-checks-eco3-1). A chip whose
+tree was balanced against the 1.2 views must be balanced again. The read-back of the 1.3 views (own-checks-eco3-1) gives the wrapper around the
+models setup +3.171 and hold +0.359 ns at slow, and hold +0.122 ns at fast; the netlist with
+the views' SPEF and SDC gives setup +0.367 ns at slow and hold +0.050 ns at fast.
+
+A chip that still times with 0.1.3. The same database and parasitics give, with 0.1.3 in
+place of 0.1.4 (``make eco3-views-013``, run views-cmp-1), models whose arcs are smaller:
+clock to output by 0.049 ns on average at fast (0.074 at slow), input hold by 0.029 ns at
+fast (at most 0.071 ns, on ``scan_in[0]``), input setup by 0.021 ns at fast and the
+``core_clk`` pin capacitance by 5.3 fF at fast. So:
+
+* Use the 1.3 models as they are, with the chip's own cells on whichever revision it uses.
+  Models rebuilt from the netlist with 0.1.3 would understate the block's input hold by up to
+  71 ps at fast and its clock to output by up to 0.10 ns at slow.
+* Flat timing of the block's netlist with 0.1.3 reads the inside of the block better than
+  sign-off does on 0.1.4: on the 1.2 database 0.1.3 read hold about 0.10 ns and setup at
+  slow about 0.28 ns better (runs eco2-c and lib-1), so it is not expected to show a miss
+  that 0.1.4 does not have; it was not run on 1.3. It does not stand in for the block's
+  sign-off, which is on 0.1.4 (eco3-c).
+* At the boundary, a chip cell on 0.1.3 against a block arc on 0.1.4 mixes two
+  characterisations. The two revisions' tables are equal to within 15 ps; the difference is
+  the input capacitance ranges, so the chip's own nets into and out of the block carry the
+  error of the chip's revision, not the block's.
+
+Power. Full-load standard-cell power is 25.540 mW (1.2: 25.463), idle 2.553 mW and partial
+14.112 mW (own-checks-eco3-1, on 0.1.4 typical as before); the SRAMs add 4.843 mW. The
+block's own static drop is 0.035% on its worse rail (eco3-c), as in 1.2.
+Sign-off's workload power, macros included, is 33.01 mW on 0.1.4 (eco3-c), against
+32.93 mW for 1.2 on 0.1.4 (lib-1-power) and 32.35 mW for 1.2 on 0.1.3 (eco2-c).
+
 Hand-off views
 --------------
 
@@ -217,9 +290,11 @@ constraints      ``mhd_func.sdc``, ``mhd_shift.sdc``           each mode's const
                                                                written out with numbers only
 ===============  ============================================  ===============================
 
-The kit has calibrated extraction rules only at nominal, so the three SPEF files hold the
-same extraction, the one that the flow and sign-off also use, and the models were written
-from it at every corner. The models carry the 5% derate and leave out the clock-crossing
+The kit has calibrated extraction rules only at nominal. Up to 1.2 the three SPEF files
+hold the same extraction, the flow's, and the models were written from it at every corner,
+on the platform's Liberty 0.1.3. From 1.3 on they hold sign-off's parasitics (the technology
+LEF's via resistances, and the nominal capacitance scaled by 1.12 at slow and 0.88 at fast),
+and the models are written from them on the kit's Liberty 0.1.4 (section Release 1.3). The models carry the 5% derate and leave out the clock-crossing
 bounds, so they can be tighter than the block at ports whose paths cross clocks. The two SDC
 files stand alone, with no sourced file, and each port budget is written against a register
 clock pin near the mean clock arrival (``-reference_pin``), chosen at slow. ``scan_en``,
