@@ -49,3 +49,14 @@ own-checks-eco2-2,2026-12-23,c65d085,signoff,,,,,,,,"make eco2-own inside signof
 power-2,2026-12-23,c65d085,analysis,0.691,0.0,0.059,,,,43115,"make power-split on own-checks-eco2-2's database: 25.463 mW; clock tree 5.363, gates 1.811, flops 12.899, hold cells 0.043 (261), repair 1.475, logic 3.872 (runs/eco2-1.rst); slacks from the profile with the platform libraries"
 release-4,2026-12-23,e04e8aa (build inputs of c65d085),signoff,0.767,0.0,0.067,0,0,835629,,"signoff run signoff/mhd_eco2.toml --release on the working checkout's make eco2 build (1.2 final DEF identical to eco2-c's): SIGNOFF PASS, 31 checks, lock, frozen, goals and record pass, nothing open (runs/release-4.rst); the release of 1.2"
 signoff-4,2026-12-23,83b924b,signoff,1.381,0.0,0.087,0,0,854894,,"make signoff THREADS=6 from a clean checkout of 83b924b (release 1.1), end to end for the first time: 1.0 SIGNOFF PASS 29 checks (setup 1.411, hold 0.083, 33.91 mW) and own checks pass; 1.1 SIGNOFF PASS 30 checks (every figure as eco1-c) and eco1-own pass; 4 h 0 min, exit 0; both DEFs as judged (runs/signoff-4.rst)"
+lib-1,2026-12-24,7a7a571,analysis,0.488,0.0,-0.037,,,835629,43115,"library analysis of the 1.2 database on the kit's Liberty 0.1.4 (runs/lib-1.rst): every master present with the same pins and functions; tables equal within 14.7 ps; input capacitance now ranges (-10.6% to +8.4% of pin load at slow); sign-off timing group on signoff/mhd_eco3.toml -D stage=eco2 fails hold only (-0.037 ns at fast, 15 ends, scan_in); own insertion on sign-off's parasitics 2.648 ns on 0.1.3 and 2.750 ns on 0.1.4"
+lib-1-power,2026-12-24,7a7a571,analysis,,,,,,,,"signoff run signoff/mhd_eco3.toml -D stage=eco2 --only power: workload power of 1.2 at typical on 0.1.4 32.931 mW (eco2-c on 0.1.3: 32.354)"
+eco3-try0,2026-12-24,before 075fe13 (uncommitted stage scripts),eco,,,,,,,,"trial of the 1.3 stage: the resizer's hold repair with every buffer allowed put in 1970 cells; cells it upsized in place overlapped their neighbours; dropped"
+eco3-try1,2026-12-24,before 075fe13 (uncommitted stage scripts),eco,0.483,0.0,0.095,,,,,"trial: the resizer's hold repair with delay cells only at 0.08 ns margin, 1261 cells; sign-off timing group setup 0.483 hold 0.095; own full load 25.654 mW, over the 25.59 mW target"
+eco3-try2,2026-12-24,before 075fe13 (uncommitted stage scripts),eco,,,0.006,,,,,"trial: one hold cell an end (356 cells); stage timer after routing hold +0.006 ns, latest clock 2.682 ns"
+eco3-try3,2026-12-24,before 075fe13 (uncommitted stage scripts),eco,,,0.057,,,,,"trial: clock and hold repeated on the routed wires; stage hold +0.060, sign-off timing group hold +0.0572; latest clock 2.683 ns, the clock step blocked after routing by its slew bound"
+eco3-1,2026-12-24,075fe13,eco,0.367,0.0,0.060,,,,,"make eco3 THREADS=8 on the 1.2 database (3 min in all): 59 clock cells one size up, 404 hold cells and 27 slew buffers added, 0 removed, 0 moved, 892 nets rewired; stage timer on 0.1.4 with sign-off's parasitics: setup 0.367 slow, hold 0.060 fast, latest clock 2.750 to 2.624 ns; final DEF md5 beb7d7ef69f5bdf03f7b4f32d08e3431 (runs/eco3-1.rst)"
+eco3-a,2026-12-24,075fe13,signoff,,,,,,,,"signoff --only frozen,goals,power,ir,routing,electrical on eco3-1: all pass (workload power 33.011 mW) but goals, 6 of 8 items, which could not read the figures of the groups left out"
+own-checks-eco3-1,2026-12-24,075fe13 (views at 7e4bbde),signoff,,,,,,,,"make eco3-own on eco3-1: scan 8 chains 7036 flops pass; reset from X pass; idle/full 10.00% partial/full 55.25% (2.553 / 14.112 / 25.540 mW); insertion 2.624 ns latest 2.460 mean on 0.1.4 and sign-off's parasitics; SRAM lead 0.780 to 1.277 slow 0.321 to 0.545 fast, input hold +0.110 fast +0.321 slow; views made again with sign-off's parasitics at 7e4bbde and read back (netlist: setup 0.367 slow, hold 0.050 fast)"
+power-3,2026-12-24,668e363,analysis,,,,,,,,"make eco3-power-split on own-checks-eco3-1's database: 25.540 mW; clock tree 5.405, gates 1.811, flops 12.899, hold cells 0.078 (665), repair 1.476, logic 3.872"
+views-cmp-1,2026-12-24,475ca5a,analysis,,,,,,,,"make eco3-views-compare: 1.3 models 0.1.3 to 0.1.4 at fast: clock to output +0.049 ns mean, input hold +0.029 (at most +0.071, scan_in[0]); 1.2 to 1.3 models at slow: clock to output +0.192 mean, core_clk pin 37.2 to 54.0 fF"
