@@ -58,6 +58,24 @@ the full-load figure by cell class and unit (``runs/power-1.rst``). ``make signo
 clean checkout ran the same checks on its own rebuild of 1.2 (run own-checks-eco2-2 in
 signoff-5) and every figure came out the same.
 
+Release 1.3 has ``make eco3-own``, on flow variant ``eco3`` with results in
+``build/own-eco3``, and ``make signoff`` runs it after the sign-off command. Its timing checks
+read the kit's Liberty 0.1.4 and sign-off's parasitics, which ``flow/extract.tcl`` writes from
+the final database into the build's ``eco3/parasitics`` folder: the technology LEF's via
+resistances, and the nominal extraction's capacitance scaled by 1.12 at slow and 0.88 at
+fast. The checks of 1.0 to 1.2 read the flow's final SPEF, whose via resistances are ten
+times lower, and the platform's 0.1.3; on the 1.2 database that read the latest clock
+0.154 ns early (2.494 against 2.648 ns, run lib-1), so their insertion figures are low by
+about that much. The SRAM report, the clock report and the hand-off views of 1.3 all use the
+extracted files; the scan, reset and power scripts are those of 1.0 (power already read the
+kit's typical 0.1.4 file). On the 1.3 database of run eco3-1 (run own-checks-eco3-1, in the
+working checkout) every check passed: 7,036 flops on 8 chains with 128 bits through each, no
+X after reset on either netlist, idle/full 10.00% and partial/full 55.25% (2.553, 14.112 and
+25.540 mW), insertion 2.624 ns latest and 2.460 ns mean over the ``core_clk`` registers, SRAM
+input hold +0.110 ns at fast and +0.321 ns at slow (both ``u_track``), and the views built and
+read back. ``make signoff`` from a clean checkout ran the same checks on its own rebuild of
+1.3 (run own-checks-eco3-2 in signoff-6, 8 min) and every figure came out the same.
+
 A check that cannot run fails. That covers a missing database, SPEF or report, a netlist
 that the tracer cannot read, a simulation that crashes or runs past 30 minutes, a bench run
 that fails, an activity run that stops before the end of its window, and a report row that

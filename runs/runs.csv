@@ -60,3 +60,8 @@ eco3-a,2026-12-24,075fe13,signoff,,,,,,,,"signoff --only frozen,goals,power,ir,r
 own-checks-eco3-1,2026-12-24,075fe13 (views at 7e4bbde),signoff,,,,,,,,"make eco3-own on eco3-1: scan 8 chains 7036 flops pass; reset from X pass; idle/full 10.00% partial/full 55.25% (2.553 / 14.112 / 25.540 mW); insertion 2.624 ns latest 2.460 mean on 0.1.4 and sign-off's parasitics; SRAM lead 0.780 to 1.277 slow 0.321 to 0.545 fast, input hold +0.110 fast +0.321 slow; views made again with sign-off's parasitics at 7e4bbde and read back (netlist: setup 0.367 slow, hold 0.050 fast)"
 power-3,2026-12-24,668e363,analysis,,,,,,,,"make eco3-power-split on own-checks-eco3-1's database: 25.540 mW; clock tree 5.405, gates 1.811, flops 12.899, hold cells 0.078 (665), repair 1.476, logic 3.872"
 views-cmp-1,2026-12-24,475ca5a,analysis,,,,,,,,"make eco3-views-compare: 1.3 models 0.1.3 to 0.1.4 at fast: clock to output +0.049 ns mean, input hold +0.029 (at most +0.071, scan_in[0]); 1.2 to 1.3 models at slow: clock to output +0.192 mean, core_clk pin 37.2 to 54.0 fF"
+ci-eco3,2026-12-24,668e363,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it: 10 passed, 0 failed (eco3_design and lib_compare_bad_input among them), 14 min 8 s with two sign-off runs beside it"
+eco3-b,2026-12-24,7e4bbde,signoff,0.485,0.0,0.057,0,0,840631,43554,"whole sign-off run of signoff/mhd_eco3.toml --record on the working checkout's eco3-1 build: SIGNOFF PASS, 30 checks, 57 min; its 16 rows of runs/signoff.csv committed at af99f9a"
+signoff-6,2026-12-24,7e4bbde,signoff,0.485,0.0,0.057,0,0,840631,43554,"make signoff THREADS=6 from a clean checkout: 1.0 to 1.3 built in 4 min 18 s (1.2 DEF as eco2-c judged it, 1.3 DEF as eco3-1), eco3-c SIGNOFF PASS, own-checks-eco3-2 pass; 1 h 9 min in all, exit 0 (runs/signoff-6.rst)"
+eco3-c,2026-12-24,7e4bbde,signoff,0.485,0.0,0.057,0,0,840631,43554,"whole sign-off run of signoff/mhd_eco3.toml --record on the 1.3 database, on Liberty 0.1.4 (inside signoff-6): SIGNOFF PASS, 30 checks; setup 0.485 slow, hold 0.057 fast (0.106 typ, 0.152 slow); frozen 5/5 (431 added, 0 removed, 59 resized, 0 moved, 1028 nets rerouted); goals 8/8, power 33.011 mW (goal 33.06); clock slew 130.63 ps; port skew 0.138 ns; IR 0.035%; DRC 0, LVS clean; rows equal to eco3-b's"
+own-checks-eco3-2,2026-12-24,7e4bbde,signoff,,,,,,,,"make eco3-own inside signoff-6 (8 min): every figure as own-checks-eco3-1: scan 8 chains pass; reset from X pass; 10.00% and 55.25% (2.553 / 14.112 / 25.540 mW); insertion 2.624 latest; SRAM input hold +0.110 fast; views with sign-off's parasitics built and read back"
