@@ -88,7 +88,7 @@ and `runs/eco1-1.rst` 1.1's beside 1.0's.
 
 ## Known weaknesses
 
-- The sign-off mutant check lists three survivors, in 1.1 and 1.2 alike
+- The sign-off mutant check lists three survivors, in 1.1, 1.2 and 1.3 alike
   (`runs/mutants-3.rst`). The integrator's saturation compare with bit 4
   inverted is exactly equivalent (checked over every sum). The track unit's
   window copy loaded on every cycle is killed by the 1.0 bench, but under the
@@ -164,8 +164,10 @@ and `runs/eco1-1.rst` 1.1's beside 1.0's.
   pins. The chip's grid above adds its own drop, and the 3% limit has to be
   shared with it (`doc/integration.rst`).
 - The kit has extraction rules at nominal only; sign-off scales capacitance
-  by 1.12 and 0.88 for the slow and fast corners, and the three SPEF views
-  hold the same nominal extraction.
+  by 1.12 and 0.88 for the slow and fast corners. The three SPEF views of
+  1.0 to 1.2 hold the flow's nominal extraction; those of 1.3 hold sign-off's,
+  the nominal one with its capacitance scaled so, and no corner has its own
+  extraction.
 - The SRAM clocks lead the mean arrival at the register leaves by 0.78 to
   1.28 ns at slow and 0.32 to 0.55 ns at fast, without derate, on 0.1.4
   (own-checks-eco3-1, `make eco3-own`). One hold cell stays in front of an
