@@ -574,12 +574,12 @@ testbench runs are listed in the README, section Testbench runs.
      - high
      - The SRAM clocks lead the register leaves, and that lead is their input
        hold margin. Upsizing clock cells above late registers makes those
-       registers earlier, so the lead shrinks and a register that feeds an SRAM
+       registers earlier, so the SRAM clock lead shrinks and a register that feeds an SRAM
        can miss its input hold, which the macro's own constraint sets at 0.26 to
        0.37 ns at fast.
      - The SRAM clock taps are dont-touch and keep their size. SRAM data,
        address and enable pins are hold ends of the stage like any other, and the
-       own SRAM report reads the lead and the input hold at fast and slow on
+       own SRAM report reads the clock lead and the input hold at fast and slow on
        sign-off's parasitics and 0.1.4.
      - own-checks-eco3-1 and own-checks-eco3-2 (``make eco3-sram-hold``); eco3-c (hold)
    * - 58
