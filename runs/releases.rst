@@ -5,8 +5,10 @@ Each release names the commit whose sources made its figures and the runs that j
 The repository carries no release tags, so this table is the only record of which commit
 made which release. Every release stays buildable:
 ``make signoff`` rebuilds the 1.0 database from ``rtl/`` and the flow scripts, builds the 1.1
-ECO and the 1.2 power recovery on it, and judges 1.2; ``make signoff-1.0`` and ``make
-signoff-1.1`` judge the earlier ones by their own configurations.
+ECO, the 1.2 power recovery and the 1.3 timing ECO on it, and judges 1.3; ``make
+signoff-1.0``, ``make signoff-1.1`` and ``make signoff-1.2`` judge the earlier ones by their
+own configurations. Releases 1.0 to 1.2 were timed and signed off on the flow platform's copy
+of the standard-cell Liberty, revision 0.1.3; release 1.3 on the kit's revision 0.1.4.
 
 .. list-table::
    :header-rows: 1
@@ -33,4 +35,10 @@ signoff-1.1`` judge the earlier ones by their own configurations.
      - eco2-1, the power recovery on the 1.1 database (``make eco2``)
      - signoff-5 (``make signoff`` from a clean checkout): eco2-c (SIGNOFF PASS),
        own-checks-eco2-2; release-4 (``--release``, SIGNOFF PASS, 31 checks, nothing open)
+     - superseded by 1.3; still rebuilt by ``make signoff``, judged by ``make signoff-1.2``
+   * - 1.3
+     - commit 7e4bbde (sign-off figures recorded at af99f9a)
+     - eco3-1, the timing ECO on the 1.2 database on Liberty 0.1.4 (``make eco3``)
+     - signoff-6 (``make signoff`` from a clean checkout): eco3-c, own-checks-eco3-2;
+       eco3-b (the working checkout's ``--record``); release-5 (``--release``, SIGNOFF PASS, 31 checks, nothing open)
      - current

@@ -65,3 +65,4 @@ eco3-b,2026-12-24,7e4bbde,signoff,0.485,0.0,0.057,0,0,840631,43554,"whole sign-o
 signoff-6,2026-12-24,7e4bbde,signoff,0.485,0.0,0.057,0,0,840631,43554,"make signoff THREADS=6 from a clean checkout: 1.0 to 1.3 built in 4 min 18 s (1.2 DEF as eco2-c judged it, 1.3 DEF as eco3-1), eco3-c SIGNOFF PASS, own-checks-eco3-2 pass; 1 h 9 min in all, exit 0 (runs/signoff-6.rst)"
 eco3-c,2026-12-24,7e4bbde,signoff,0.485,0.0,0.057,0,0,840631,43554,"whole sign-off run of signoff/mhd_eco3.toml --record on the 1.3 database, on Liberty 0.1.4 (inside signoff-6): SIGNOFF PASS, 30 checks; setup 0.485 slow, hold 0.057 fast (0.106 typ, 0.152 slow); frozen 5/5 (431 added, 0 removed, 59 resized, 0 moved, 1028 nets rerouted); goals 8/8, power 33.011 mW (goal 33.06); clock slew 130.63 ps; port skew 0.138 ns; IR 0.035%; DRC 0, LVS clean; rows equal to eco3-b's"
 own-checks-eco3-2,2026-12-24,7e4bbde,signoff,,,,,,,,"make eco3-own inside signoff-6 (8 min): every figure as own-checks-eco3-1: scan 8 chains pass; reset from X pass; 10.00% and 55.25% (2.553 / 14.112 / 25.540 mW); insertion 2.624 latest; SRAM input hold +0.110 fast; views with sign-off's parasitics built and read back"
+release-5,2026-12-24,af99f9a (build inputs of 7e4bbde),signoff,0.485,0.0,0.057,0,0,840631,,"signoff run signoff/mhd_eco3.toml --release on the working checkout's make eco3 build (1.3 final DEF identical to eco3-c's): SIGNOFF PASS, 31 checks, lock, frozen, goals and record pass, nothing open, 32 min (runs/release-5.rst); the release of 1.3 on Liberty 0.1.4"
