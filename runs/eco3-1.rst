@@ -63,10 +63,10 @@ The stage
 sign-off's parasitics; ``build/flow/eco3/lib/summary.txt`` holds every line). The setup
 repair did not run, since setup stayed above its 0.30 ns floor. The slew, capacitance and
 fan-out repair found no miss by the timer's count and still put 27 buffers on nets into SRAM
-pins and ahead of set and reset pins, for its own estimate of crosstalk; it warned that
-switching neighbours could take 13 SRAM inputs over their slew limit (worst
-``u_coef1.u_macro/A_DIN[6]``, 0.468 ns where it aims under 0.357 ns; the 1.2 stage warned of
-that one pin at 0.446 ns, against a pin limit of 0.595 ns). The added cells are 194
+pins and ahead of set and reset pins, for its own estimate of crosstalk. It flagged 13 SRAM
+inputs whose slew with switching neighbours could exceed its own aim of 0.357 ns, which is 60%
+of the pins' 0.595 ns limit (worst ``u_coef1.u_macro/A_DIN[6]`` at 0.468 ns, under the limit;
+the 1.2 stage flagged that one pin at 0.446 ns). The added cells are 194
 ``sg13g2_dlygate4sd1_1``, 223 ``sg13g2_buf_1``, 12 ``sg13g2_buf_2`` and 2 ``sg13g2_buf_4``
 (404 hold cells, 27 slew buffers); the resized ones are 59 clock buffers and inverters, one
 step each, the root inverter behind ``core_clk`` among them (``sg13g2_inv_4`` to ``_8``).
@@ -232,8 +232,8 @@ What was not checked
   stage read +0.060 ns and sign-off +0.057 ns.
 * Why the first routing moved the latest sink by 60 ps was not traced to the sink
   (``doc/physical.rst``, section Library update of release 1.3, gives the likely cause).
-* The crosstalk estimate on 13 SRAM inputs was not repaired; no sign-off limit covers
-  crosstalk.
+* The 13 SRAM inputs over the crosstalk estimate's aim (60% of the pin limit) were not
+  repaired; none is over the pin limit, and no sign-off limit covers crosstalk.
 * The chip-level mix of a 0.1.3 chip around the 0.1.4 views was not timed; views-cmp-1 gives
   the arcs' difference only.
 * Releases 1.0 and 1.1 were not timed on 0.1.4.

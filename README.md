@@ -131,10 +131,12 @@ and `runs/eco1-1.rst` 1.1's beside 1.0's.
   1.2 read the flow's SPEF, whose via resistances are ten times lower than
   the technology LEF's, and are about 0.15 ns low: 1.2's latest sink was at
   2.648 ns by sign-off's parasitics, not 2.494 ns (lib-1).
-- The design repair's own crosstalk estimate says that switching neighbours
-  could take 13 SRAM inputs over the macros' slew limit (worst
-  `u_coef1.u_macro/A_DIN[6]`, 0.468 ns; 1.2 had one such input). No sign-off
-  limit covers crosstalk, sign-off's slew check passes, and they were not
+- The design repair's own crosstalk estimate flags 13 SRAM inputs of 1.3
+  (1.2 had one). It compares the slew that switching neighbours could cause
+  with the repair's own aim, which is 60% of the pin's limit (0.357 of
+  0.595 ns), not with the limit itself. The worst, `u_coef1.u_macro/A_DIN[6]`
+  at 0.468 ns, stays under the macros' 0.595 ns limit. No sign-off limit
+  covers crosstalk, sign-off's slew check passes, and the 13 inputs were not
   repaired (`runs/eco3-1.rst`).
 - The 1.3 hand-off views are made on 0.1.4 with sign-off's parasitics, so their
   clock arrivals are about 0.15 ns later than the 1.2 views' and the
