@@ -283,3 +283,6 @@ include eco/eco2.mk
 
 # Release 1.3: timing ECO on the 1.2 database for the kit's current library
 include eco/eco3.mk
+
+# The 130 MHz grade, laid out anew on the 1.3 floorplan
+include flow/g130.mk
