@@ -44,10 +44,13 @@ $(addprefix $(VIEWS)/,mhd.lef mhd.v $(foreach c,$(VIEW_CORNERS),mhd_$(c).spef)) 
 	$(if $(VIEW_PARASITICS),for corner in $(VIEW_CORNERS); do cp $(VIEW_PARASITICS)/$$corner.spef $(VIEWS)/mhd_$$corner.spef; done)
 
 # Constraints of each mode, at slow
-$(VIEWS)/mhd_%.sdc: constraints/%.sdc flow/views/sdc.tcl $(VIEWS)/mhd_slow.spef
+VIEW_SDC_func = constraints/func.sdc
+VIEW_SDC_shift = constraints/shift.sdc
+.SECONDEXPANSION:
+$(VIEWS)/mhd_%.sdc: $$(VIEW_SDC_$$*) flow/views/sdc.tcl $(VIEWS)/mhd_slow.spef
 	$(need_final)
 	VIEW_LIBS="$(SLOW_LIBS)" VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEWS)/mhd_slow.spef \
-		VIEW_MODE_SDC=$(MHD_ROOT)/constraints/$*.sdc VIEW_SDC=$@ \
+		VIEW_MODE_SDC=$(MHD_ROOT)/$(VIEW_SDC_$*) VIEW_SDC=$@ \
 		$(VIEW_RUN) flow/views/sdc.tcl > $(VIEWS)/logs/sdc_$*.log 2>&1 || (tail $(VIEWS)/logs/sdc_$*.log && false)
 
 # The models are written from the functional constraints without the input drivers. A driver

@@ -8,6 +8,8 @@ OWN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OWN_THREADS ?= 4
 OWN_PYTHON ?= python3
 OWN_SCRIPTS := check-scan-shift check-reset-x check-power-ratios
+OWN_PERIOD_NS ?= 8.51
+OWN_FUNC_SDC ?= $(OWN_ROOT)/constraints/func.sdc
 OWN_CHECKS += $(OWN_SCRIPTS)
 
 OWN_DEFAULT_GOAL := $(.DEFAULT_GOAL)
@@ -110,7 +112,7 @@ OWN_POWER_RUNS := idle partial workload
 $(OWN_POWER)/%.log: $(OWN_NETLIST) tb/mhd_tb.sv tests/cases/%/commands.hex
 	@mkdir -p $(@D)
 	@echo "bench run $* on the $(OWN_STAGE) netlist"
-	@$(call own_sim,mhd_tb,tb/mhd_tb.sv $(OWN_NETLIST) $(OWN_SIM_FILES),+test=$* +period_ns=8.51) \
+	@$(call own_sim,mhd_tb,tb/mhd_tb.sv $(OWN_NETLIST) $(OWN_SIM_FILES),+test=$* +period_ns=$(OWN_PERIOD_NS)) \
 		> $@.new 2>&1 || (tail $@.new && false)
 	@mv $@.new $@
 
@@ -121,7 +123,7 @@ $(OWN_POWER)/%.nets.saif: $(OWN_POWER)/%.window
 	@rm -f $@ $(@D)/$*.status
 	@echo "activity of $* over its window"
 	@read from to < $< && \
-	$(call own_sim,mhd_tb,tb/mhd_tb.sv $(OWN_NETLIST) $(OWN_SIM_FILES),+test=$* +period_ns=8.51 \
+	$(call own_sim,mhd_tb,tb/mhd_tb.sv $(OWN_NETLIST) $(OWN_SIM_FILES),+test=$* +period_ns=$(OWN_PERIOD_NS) \
 		$(call own_sim_activity,$@,mhd_tb.dut,$$from) $(call own_sim_until,$$to,$(@D)/$*.status)) \
 		> $(@D)/$*.activity.log 2>&1; \
 	$(call own_sim_stopped,$(@D)/$*.status) || (tail $(@D)/$*.activity.log && false)
@@ -132,7 +134,7 @@ $(OWN_POWER)/%.saif: $(OWN_POWER)/%.nets.saif
 
 $(OWN_POWER)/%.power: $(OWN_POWER)/%.saif $(OWN_DB) signoff/own/power.tcl
 	@echo "power of $*"
-	@OWN_DB=$(OWN_DB) OWN_SDC=$(OWN_ROOT)/constraints/func.sdc OWN_SAIF=$< OWN_SCOPE=mhd_tb/dut \
+	@OWN_DB=$(OWN_DB) OWN_SDC=$(OWN_FUNC_SDC) OWN_SAIF=$< OWN_SCOPE=mhd_tb/dut \
 		OWN_SPEF=$(if $(OWN_STAGE_SPEF),$(OWN_BUILD)/$(OWN_STAGE)/stage.spef) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 		$(call own_pnr_script,signoff/own/power.tcl) > $@.new 2>&1 || (tail $@.new && false)
