@@ -45,7 +45,7 @@ $(G130)/place.done: $(K)/g130_place.key
 g130-place: $(G130)/place.done
 
 # Clock tree
-$(eval $(call key,g130_cts,flow/clock_prepare.tcl flow/clock_taps.tcl flow/post_cts.tcl flow/config.mk flow/g130/config.mk $(G130_SDC) constraints/flow.sdc $(G130_RESULTS)/3_place.odb,$(G130)/place.done))
+$(eval $(call key,g130_cts,flow/clock_prepare.tcl flow/clock_taps.tcl flow/post_cts.tcl flow/config.mk flow/g130/config.mk $(G130_SDC) constraints/flow.sdc $(G130_RESULTS)/3_place.odb flow/g130/post_cts.tcl,$(G130)/place.done))
 $(G130)/cts.done: $(K)/g130_cts.key
 	$(G130_FLOW) do-cts
 	touch $@
@@ -186,3 +186,31 @@ compare-lef-fails:
 	@if $(PYTHON) flow/views/compare_lef.py tests/cases/compare_lef/grade.lef /tmp/mhd_compare_lef/moved_pin.lef; then \
 		echo "the abstract comparison passed a moved pin"; false; \
 	else echo "the abstract comparison failed the moved pin, as it must"; fi
+
+# The CI subset of the grade: synthesis to placement, checked, proved equal to the patched RTL
+.PHONY: ci-flow-g130
+$(G130)/placed.def: $(G130)/place.done
+	PNR_DB=$(G130_RESULTS)/3_place.odb PNR_DEF=$@ $(PNR_EXE) -exit flow/write_def.tcl > $(G130)/placed_def.log 2>&1 \
+		|| (tail $(G130)/placed_def.log && false)
+
+ci-flow-g130: $(G130)/placed.def
+	STAGE_DB=$(G130_RESULTS)/3_place.odb SLOW_LIB_FILES="$(KIT_SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		MHD_FUNC_SDC=$(MHD_ROOT)/$(G130_SDC) MHD_FLOW_SDC=$(MHD_ROOT)/constraints/flow.sdc \
+		$(PNR_EXE) -exit flow/ci_checks.tcl > $(G130)/ci_checks.log 2>&1; true
+	$(PYTHON) flow/ci_checks.py $(G130)/ci_checks.log
+	$(PYTHON) flow/check_floorplan.py --def $(G130)/placed.def --plan $(G130)/floorplan/plan.json \
+		--config flow/config.mk $(foreach f,$(LEFS),--lef $(f)) --report $(G130)/check_floorplan.txt
+	$(MAKE) -f tools/equiv.mk MHD_ROOT=$(MHD_ROOT) B=$(G130) RESULTS=$(G130_RESULTS) RTL_FILES="$(ECO1_RTL)" LANES=$(LANES)
+	@echo "placed DEF for the grade's early sign-off run: $(FLOW_BUILD)/g130/placed.def"
+
+# The grade's constraints differ from 1.3's only in the period and the APB to core bound
+.PHONY: g130-constraints g130-constraints-fails
+g130-constraints:
+	@bash flow/check_grade_sdc.sh constraints/func.sdc $(G130_SDC) 7.69
+
+g130-constraints-fails:
+	@mkdir -p /tmp/mhd_grade_sdc
+	@sed 's/-max 4.3 \$$track_out/-max 3.9 $$track_out/' $(G130_SDC) > /tmp/mhd_grade_sdc/func.sdc
+	@if bash flow/check_grade_sdc.sh constraints/func.sdc /tmp/mhd_grade_sdc/func.sdc 7.69; then \
+		echo "the constraint comparison passed a changed output budget"; false; \
+	else echo "the constraint comparison failed the changed output budget, as it must"; fi

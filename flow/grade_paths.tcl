@@ -1,5 +1,6 @@
 # Setup paths at one corner for the speed grade's analysis: a routed database on sign-off's
-# parasitics, or a synthesized netlist with ideal clocks and no wires
+# parasitics, a placed one with ideal clocks and estimated wires (no SPEF), or a synthesized netlist
+# with ideal clocks and no wires
 # Environment: PATHS_LIBS, PATHS_SDC, PATHS_OUT, PATHS_SLACK_MAX, and PATHS_DB with PATHS_SPEF or PATHS_NETLIST
 
 foreach lib $::env(PATHS_LIBS) { read_liberty $lib }
@@ -9,6 +10,11 @@ if {[info exists ::env(PATHS_NETLIST)]} {
   read_verilog $::env(PATHS_NETLIST)
   link_design mhd
   read_sdc $::env(PATHS_SDC)
+} elseif {$::env(PATHS_SPEF) eq ""} {
+  read_db $::env(PATHS_DB)
+  read_sdc $::env(PATHS_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
 } else {
   read_db $::env(PATHS_DB)
   read_spef $::env(PATHS_SPEF)
@@ -30,3 +36,38 @@ report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -s
   -format full_clock_expanded -fields {input_pins fanout cap slew} -digits 3 > $out/paths.txt
 report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max \
   -format end -digits 3 > $out/ends.txt
+
+# Worst setup slack of each path class that the grade's analysis follows
+proc class_slack {label args} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  if {[llength $ends] == 0} {
+    puts [format "class %-28s no path" $label]
+    return
+  }
+  set path_end [lindex $ends 0]
+  puts [format "class %-28s %7.3f ns  %s -> %s" $label [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+set macros [get_cells -filter "ref_name =~ RM_IHPSG13*"]
+set sram_inputs [get_pins -of_objects $macros -filter "direction == input"]
+class_slack "rotation multiplier" -from [get_cells u_scale.out_phasor*] -to [get_cells u_rotate.product*]
+class_slack "lane multiplier" -from [get_cells g_lane*.u_lane.s0_*] -to [get_cells g_lane*.u_lane.s1_*]
+class_slack "lane adder" -from [get_cells g_lane*.u_lane.s1_*] -to [get_cells g_lane*.u_lane.s2_*]
+class_slack "lane accumulator loop" -from [get_cells g_lane*.u_lane.s3_*] -to [get_pins g_lane*.u_lane.s3_*/D]
+class_slack "lane accumulator" -to [get_pins g_lane*.u_lane.s3_*/D]
+class_slack "sample broadcast" -to [get_pins g_lane*.u_lane.s0_sample*/D]
+class_slack "coefficient broadcast" -to [get_pins g_lane*.u_lane.s0_coef*/D]
+class_slack "SRAM read" -from $macros
+class_slack "SRAM inputs" -to $sram_inputs
+class_slack "root gate enables" -to [get_pins u_cg_*.u_cell/GATE]
+class_slack "inferred gate enables" -to [get_pins clockgate*/GATE]
+class_slack "register read select" -from [get_cells u_regs.*] -to [get_cells u_apb.*]
+class_slack "track unit" -to [get_pins u_track_unit.*/D]
+class_slack "detector" -to [get_pins u_detect.*/D]
+class_slack "integrator" -to [get_pins u_integrate.*/D]
+class_slack "sample inputs" -from [get_ports {s_data* s_valid s_start}]
+class_slack "track port in" -from [get_ports t_ready]
+class_slack "track port out" -to [get_ports {t_data* t_valid}]
+class_slack "APB to core crossing" -from [get_clocks pclk] -to [get_clocks core_clk]
+class_slack "core to APB crossing" -from [get_clocks core_clk] -to [get_clocks pclk]
+class_slack "APB outputs" -to [get_ports {apb_prdata* apb_pready apb_pslverr}]

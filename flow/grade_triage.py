@@ -72,6 +72,8 @@ def parse(text):
             if m and m.group("pin").rsplit("/", 1)[0] == end_inst.rsplit("/", 1)[0] and \
                     re.search(r"/(CLK|A_CLK|B_CLK)$", m.group("pin")):
                 capture = float(m.group("nums").split()[-1]) - (float(period.group(1)) if period else 0.0)
+        if "(ideal)" in block:
+            capture = None
         paths.append({
             "start": start_inst, "end": end.group("pin"), "slack": float(slack.group(1)),
             "start_unit": unit_of(start_inst), "end_unit": unit_of(end.group("pin")),

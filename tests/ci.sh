@@ -1,7 +1,8 @@
 #!/bin/bash
 # The landing checks: the testbench and mutants on the RTL, the bench of the 1.1 ECO's patched
-# RTL, the lock and design checks of the 1.2 and 1.3 configurations, the flow through global placement with its checks and the equivalence proof, the early
-# sign-off run on the placed design, and the checks that must fail on their known bad inputs.
+# RTL, the lock and design checks of the 1.2, 1.3 and 130 MHz configurations, the flow of 1.0 and
+# of the grade through global placement with their checks and equivalence proofs, their early
+# sign-off runs on the placed designs, and the checks that must fail on their known bad inputs.
 # Ends with one line of totals.
 set -u
 cd "$(dirname "$0")/.."
@@ -47,6 +48,16 @@ eco3_design_step() {
   make eco1-rtl && signoff run signoff/mhd_eco3.toml -j "$threads" --only lock,design --out build/ci/signoff_eco3_design
 }
 
+# The 130 MHz grade: the same checks of its configuration, its flow through global placement with
+# the checks and equivalence proof, and its early sign-off run
+g130_design_step() {
+  make eco1-rtl && signoff run signoff/mhd_g130.toml -j "$threads" --only lock,design --out build/ci/signoff_g130_design
+}
+
+g130_early_step() {
+  signoff run signoff/mhd_g130.toml -j "$threads" --early build/flow/g130/placed.def --out build/ci/signoff_g130_early
+}
+
 step bench signoff_step --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench
 step eco1_bench eco1_bench_step
 step eco2_design eco2_design_step
@@ -54,6 +65,12 @@ step eco3_design eco3_design_step
 step lib_compare_bad_input make lib-compare-fails
 step flow make ci-flow THREADS="$threads"
 step early signoff_step --early build/flow/placed.def --out build/ci/signoff_early
+step g130_design g130_design_step
+step g130_constraints make g130-constraints
+step g130_constraints_bad_input make g130-constraints-fails
+step g130_flow make ci-flow-g130 THREADS="$threads"
+step g130_early g130_early_step
+step compare_lef_bad_input make compare-lef-fails
 step floorplan_bad_input make check-floorplan-fails
 step own_checks_bad_inputs make own-checks-fail
 step isolation_bad_rtl make isolation-fails THREADS="$threads"

@@ -21,3 +21,4 @@ G130_SETUP_MARGIN ?= 0.15
 G130_CTS_SKEW ?= 0.15
 export SETUP_SLACK_MARGIN = $(G130_SETUP_MARGIN)
 export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 300 -max_skew $(G130_CTS_SKEW)
+export POST_CTS_TCL = $(MHD_ROOT)/flow/g130/post_cts.tcl
