@@ -228,15 +228,30 @@ bench: $(BENCH_BUILD)/obj/Vmhd_tb
 OWN_CHECKS += clock-report clock-report-fails check-floorplan-fails sram-hold views views-check views-check-fails
 SIGNOFF_ARGS ?= --record
 include signoff/own/own.mk
-# The current release, 1.3, is built from a clean checkout through 1.0, 1.1 and 1.2 and judged:
-# the sign-off command on its configuration and every own check on its database. Each earlier
-# release is judged by its own targets.
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+# The current releases, 1.3 at 117.5 MHz and the 130 MHz grade, are built from a clean checkout
+# (1.3 through 1.0, 1.1 and 1.2) and judged: the sign-off command on each configuration and every
+# own check on each database. Each earlier release is judged by its own targets.
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-g130
 signoff:
+	$(MAKE) eco3 LANES=$(LANES) THREADS=$(THREADS)
+	$(MAKE) g130 LANES=$(LANES) THREADS=$(THREADS)
+	@status=0; \
+		$(MAKE) --no-print-directory signoff-1.3 LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		$(MAKE) --no-print-directory signoff-g130 LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		test $$status -eq 0
+
+signoff-1.3:
 	$(MAKE) eco3 LANES=$(LANES) THREADS=$(THREADS)
 	signoff run signoff/mhd_eco3.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/eco3/signoff.log 2>&1; status=$$?; \
 		tail -3 $(B)/eco3/signoff.log; \
 		$(MAKE) --no-print-directory eco3-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		test $$status -eq 0
+
+signoff-g130:
+	$(MAKE) g130 LANES=$(LANES) THREADS=$(THREADS)
+	signoff run signoff/mhd_g130.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/g130/signoff.log 2>&1; status=$$?; \
+		tail -3 $(B)/g130/signoff.log; \
+		$(MAKE) --no-print-directory g130-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
 		test $$status -eq 0
 
 signoff-1.2:

@@ -1,5 +1,5 @@
 # Clock arrival by root-gated branch and at the port registers, at one corner, against the mean
-# over every core_clk register leaf. An arrival is midway between the early and the late edge, as
+# over every core_clk register leaf (clock gates and SRAM clock pins left out). An arrival is midway between the early and the late edge, as
 # the constraints' port budgets take it.
 # Environment: STAGE_DB, STAGE_SDC, STAGE_SPEF, STAGE_LIB_FILES, STAGE_CORNER
 
@@ -45,7 +45,7 @@ set all {}
 set branches {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   set inst [$pin instance]
-  if {[get_property $inst is_macro] || [get_property $inst ref_name] eq "sg13g2_slgcp_1"} { continue }
+  if {[string match RM_IHPSG13* [get_property $inst ref_name]] || [get_property $inst ref_name] eq "sg13g2_slgcp_1"} { continue }
   set value [mid_arrival $pin]
   if {$value eq ""} { continue }
   set name [get_full_name $pin]
@@ -69,6 +69,11 @@ foreach branch [lsort [dict keys $branches]] {
   summary $branch [dict get $branches $branch] $mean $corner
 }
 
+# Registers clocked well ahead of the mean, with the first of them by name
+set early [lsort -real -index 1 [lmap {name value} $all { if {$value < $mean - 0.3} { list $name $value } else continue }]]
+puts [format "branch %s early registers %d more than 0.3 ns ahead of the mean, earliest %s" $corner [llength $early] \
+  [join [lmap item [lrange $early 0 4] { format "%s %.3f" {*}$item }] ", "]]
+
 # Registers on the functional port paths of core_clk
 foreach {label ports} {samples {s_data* s_valid s_start} track_in {t_ready} track_out {t_data* t_valid}} {
   if {$label eq "track_out"} {
@@ -78,7 +83,7 @@ foreach {label ports} {samples {s_data* s_valid s_start} track_in {t_ready} trac
   }
   set values {}
   foreach cell $regs {
-    if {[get_property $cell is_macro] || [get_property $cell ref_name] eq "sg13g2_slgcp_1"} { continue }
+    if {[string match RM_IHPSG13* [get_property $cell ref_name]] || [get_property $cell ref_name] eq "sg13g2_slgcp_1"} { continue }
     set pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {$pin eq ""} { continue }
     set name [get_full_name $pin]

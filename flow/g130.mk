@@ -138,17 +138,23 @@ g130-clock-report: $(G130)/parasitics/slow.spef
 	mkdir -p $(G130)/reports
 	$(call eco3_clock,$(G130_RESULTS)/6_final.odb,$(G130_RESULTS)/6_final.sdc,$(G130)/parasitics/slow.spef,$(KIT_SLOW_LIBS),$(G130)/reports/clock_6_final.log)
 
-# Arrival of each root-gated branch and of the port registers against the mean, at slow and fast
-g130-clock-branches: $(G130)/parasitics/slow.spef
-	mkdir -p $(G130)/reports
-	for corner in slow fast; do \
+# Arrival of each root-gated branch and of the port registers against the mean, at slow and fast;
+# the same report on 1.3 for comparison
+# $(call clock_branches,DB,SDC,SPEF_DIR,DIR)
+clock_branches = mkdir -p $(4) && for corner in slow fast; do \
 		libs="$(KIT_FAST_LIBS)"; test $$corner = slow && libs="$(KIT_SLOW_LIBS)"; \
-		STAGE_DB=$(G130_RESULTS)/6_final.odb STAGE_SDC=$(MHD_ROOT)/$(G130_SDC) STAGE_SPEF=$(G130)/parasitics/$$corner.spef \
-			STAGE_CORNER=$$corner STAGE_LIB_FILES="$$libs" \
-			$(PNR_EXE) -exit flow/clock_branches.tcl > $(G130)/reports/clock_branches_$$corner.log 2>&1 \
-			|| { tail $(G130)/reports/clock_branches_$$corner.log; exit 1; }; \
-		grep "^branch" $(G130)/reports/clock_branches_$$corner.log; \
+		STAGE_DB=$(1) STAGE_SDC=$(2) STAGE_SPEF=$(3)/$$corner.spef STAGE_CORNER=$$corner STAGE_LIB_FILES="$$libs" \
+			$(PNR_EXE) -exit flow/clock_branches.tcl > $(4)/clock_branches_$$corner.log 2>&1 \
+			|| { tail $(4)/clock_branches_$$corner.log; exit 1; }; \
+		grep "^branch" $(4)/clock_branches_$$corner.log; \
 	done
+
+.PHONY: eco3-clock-branches
+g130-clock-branches: $(G130)/parasitics/slow.spef
+	$(call clock_branches,$(G130_RESULTS)/6_final.odb,$(MHD_ROOT)/$(G130_SDC),$(G130)/parasitics,$(G130)/reports)
+
+eco3-clock-branches: $(ECO3)/parasitics/slow.spef
+	$(call clock_branches,$(ECO3_RESULTS)/6_final.odb,$(MHD_ROOT)/constraints/func.sdc,$(ECO3)/parasitics,$(ECO3)/reports)
 
 g130-own-scripts: $(G130)/final.done
 	$(MAKE) --no-print-directory check-scan-shift check-reset-x check-power-ratios \
@@ -214,3 +220,26 @@ g130-constraints-fails:
 	@if bash flow/check_grade_sdc.sh constraints/func.sdc /tmp/mhd_grade_sdc/func.sdc 7.69; then \
 		echo "the constraint comparison passed a changed output budget"; false; \
 	else echo "the constraint comparison failed the changed output budget, as it must"; fi
+
+# Analysis of the grade (runs/grade-1.rst): the 1.3 database at 7.69 ns on sign-off's parasitics,
+# the grade's netlist placed with ideal clocks, and the grade's final database, each with the
+# failing or nearest paths by cause and the worst slack of each path class
+G130_ANALYSIS := $(G130)/analysis
+g130_paths = PATHS_DB=$(1) PATHS_SPEF=$(2) PATHS_SDC=$(3) PATHS_LIBS="$(KIT_SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	PATHS_OUT=$(4) PATHS_SLACK_MAX=1.5 $(PNR_EXE) -exit flow/grade_paths.tcl > $(4).log 2>&1 || (tail $(4).log && false); \
+	grep "^paths\|^class\|^sram" $(4).log | tee $(4)/classes.txt; \
+	$(PYTHON) flow/grade_triage.py $(4)/paths.txt --below 0 > $(4)/failing.txt; \
+	$(PYTHON) flow/grade_triage.py $(4)/paths.txt --below 1.5 > $(4)/triage.txt; head -20 $(4)/failing.txt
+
+.PHONY: g130-analysis g130-paths
+g130-analysis: $(ECO3)/parasitics/slow.spef $(G130)/place.done
+	mkdir -p $(G130_ANALYSIS)/eco3 $(G130_ANALYSIS)/placed
+	@echo "1.3 at 7.69 ns, slow, sign-off's parasitics"
+	$(call g130_paths,$(ECO3_RESULTS)/6_final.odb,$(ECO3)/parasitics/slow.spef,$(MHD_ROOT)/$(G130_SDC),$(G130_ANALYSIS)/eco3)
+	@echo "the grade's netlist placed, ideal clocks"
+	$(call g130_paths,$(G130_RESULTS)/3_place.odb,,$(G130_RESULTS)/3_place.sdc,$(G130_ANALYSIS)/placed)
+	grep "FLOW-040\|FLOW-046" $(G130)/synth/synth.log
+
+g130-paths: $(G130)/parasitics/slow.spef
+	mkdir -p $(G130_ANALYSIS)/final
+	$(call g130_paths,$(G130_RESULTS)/6_final.odb,$(G130)/parasitics/slow.spef,$(MHD_ROOT)/$(G130_SDC),$(G130_ANALYSIS)/final)

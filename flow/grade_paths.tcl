@@ -71,3 +71,19 @@ class_slack "track port out" -to [get_ports {t_data* t_valid}]
 class_slack "APB to core crossing" -from [get_clocks pclk] -to [get_clocks core_clk]
 class_slack "core to APB crossing" -from [get_clocks core_clk] -to [get_clocks pclk]
 class_slack "APB outputs" -to [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# Slew at the SRAM inputs against the macros' limit
+set worst 0.0
+set worst_pin ""
+set over_aim 0
+foreach pin $sram_inputs {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew eq "INF"} { continue }
+  if {$slew > 0.357} { incr over_aim }
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "sram inputs %d, worst slew %.3f ns at %s, %d over 0.357 ns (60%% of the 0.595 ns limit)" \
+  [llength $sram_inputs] $worst $worst_pin $over_aim]

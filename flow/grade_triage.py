@@ -74,11 +74,20 @@ def parse(text):
                 capture = float(m.group("nums").split()[-1]) - (float(period.group(1)) if period else 0.0)
         if "(ideal)" in block:
             capture = None
+        figures = {}
+        for key, pattern in (("setup", r"(-?\d+\.\d+)\s+-?\d+\.\d+\s+library setup time"),
+                             ("uncertainty", r"(-?\d+\.\d+)\s+-?\d+\.\d+\s+clock uncertainty"),
+                             ("crpr", r"(-?\d+\.\d+)\s+-?\d+\.\d+\s+clock reconvergence pessimism")):
+            found = re.search(pattern, tail)
+            figures[key] = abs(float(found.group(1))) if found else 0.0
+        first_cell = next((float(m.group("nums").split()[3]) for m in lines[first + 1:]
+                           if len(m.group("nums").split()) == 5), 0.0)
         paths.append({
             "start": start_inst, "end": end.group("pin"), "slack": float(slack.group(1)),
             "start_unit": unit_of(start_inst), "end_unit": unit_of(end.group("pin")),
             "cls": f"{start_kind}-{end_kind}", "stages": stages, "cell": cell_delay, "wire": wire_delay,
-            "launch": launch, "capture": capture, "slow_cells": slow_cells,
+            "launch": launch, "capture": capture, "slow_cells": slow_cells, "clock_to_output": first_cell,
+            **figures,
         })
     return paths
 
@@ -108,6 +117,19 @@ def main():
         slow = sum(d for d, _, _ in worst["slow_cells"])
         print(f"{key[0]:16} {key[1]:16} {key[2]:10} {len(members):5d} {worst['slack']:7.3f} {worst['stages']:6d} "
               f"{worst['cell']:6.3f} {worst['wire']:6.3f} {skew:>6} {slow:5.2f}")
+    print()
+    print("period budget of each group's worst path, ns: clock to output + logic + wire + setup + uncertainty")
+    print("- (capture minus launch clock) - common path pessimism removed + slack = period; the delays hold the")
+    print("5% derates, whose cost less the common path is the last column")
+    for key, members in sorted(groups.items(), key=lambda item: min(p["slack"] for p in item[1])):
+        worst = min(members, key=lambda p: p["slack"])
+        if worst["capture"] is None:
+            continue
+        data = worst["cell"] + worst["wire"]
+        variation = (worst["launch"] + data) * (1 - 1 / 1.05) + worst["capture"] * (1 / 0.95 - 1) - worst["crpr"]
+        print(f"{key[0]:16} {key[1]:16} {worst['clock_to_output']:6.3f} {worst['cell'] - worst['clock_to_output']:6.3f} "
+              f"{worst['wire']:6.3f} {worst['setup']:6.3f} {worst['uncertainty']:6.3f} "
+              f"{worst['capture'] - worst['launch']:7.3f} {worst['crpr']:6.3f} {worst['slack']:7.3f}   {variation:6.3f}")
     print()
     print("worst paths: slack, stages, cell and wire delay, capture minus launch clock, cells behind slews over 0.3 ns")
     for path in sorted(paths, key=lambda p: p["slack"])[:args.worst]:
