@@ -227,7 +227,7 @@ g130-constraints-fails:
 G130_ANALYSIS := $(G130)/analysis
 g130_paths = PATHS_DB=$(1) PATHS_SPEF=$(2) PATHS_SDC=$(3) PATHS_LIBS="$(KIT_SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	PATHS_OUT=$(4) PATHS_SLACK_MAX=1.5 $(PNR_EXE) -exit flow/grade_paths.tcl > $(4).log 2>&1 || (tail $(4).log && false); \
-	grep "^paths\|^class\|^sram" $(4).log | tee $(4)/classes.txt; \
+	grep "^paths\|^class\|^sram\|^synchronizer" $(4).log | tee $(4)/classes.txt; \
 	$(PYTHON) flow/grade_triage.py $(4)/paths.txt --below 0 > $(4)/failing.txt; \
 	$(PYTHON) flow/grade_triage.py $(4)/paths.txt --below 1.5 > $(4)/triage.txt; head -20 $(4)/failing.txt
 
@@ -243,3 +243,9 @@ g130-analysis: $(ECO3)/parasitics/slow.spef $(G130)/place.done
 g130-paths: $(G130)/parasitics/slow.spef
 	mkdir -p $(G130_ANALYSIS)/final
 	$(call g130_paths,$(G130_RESULTS)/6_final.odb,$(G130)/parasitics/slow.spef,$(MHD_ROOT)/$(G130_SDC),$(G130_ANALYSIS)/final)
+
+# Metastability of the synchronizers' flop in simulation (runs/mtbf-1.rst), about 20 minutes on 4 cores
+.PHONY: mtbf
+mtbf:
+	mkdir -p $(B)/mtbf
+	$(PYTHON) flow/mtbf/metastability.py --jobs 4 | tee $(B)/mtbf/result.txt

@@ -87,3 +87,8 @@ foreach pin $sram_inputs {
 }
 puts [format "sram inputs %d, worst slew %.3f ns at %s, %d over 0.357 ns (60%% of the 0.595 ns limit)" \
   [llength $sram_inputs] $worst $worst_pin $over_aim]
+
+# The hop between the two stages of each synchronizer: its slack is the time left to resolve
+foreach sync {u_apb.u_request_sync u_apb.u_busy_sync u_core_reset_sync.u_sync u_apb.u_ack_sync u_apb.u_core_ready_sync u_apb_reset_sync.u_sync} {
+  class_slack "synchronizer $sync" -from [get_cells $sync.stage_reg\[0\]*] -to [get_pins $sync.stage_reg\[1\]*/D]
+}
