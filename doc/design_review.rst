@@ -13,9 +13,12 @@ which looked for what the power recovery of release 1.2 could break, and
 their fix column says what the recovery stage does. Rows 55 on come from a
 sixth, which looked for what the standard-cell library's new revision (0.1.4)
 breaks in the 1.2 layout and what the timing ECO of release 1.3 could break
-in turn; their fix column says what that stage or its records do. The last column names
+in turn; their fix column says what that stage or its records do. Rows 68 on come from a
+seventh, in which a reader with only the requirements and the plan of the 130 MHz grade
+looked for what the shorter period breaks; their fix column says what the grade's flow,
+constraints or records do. The last column names
 the testbench run (``+test=NAME``) or the layout run that covers the row. The
-testbench runs are listed in the README, section Testbench runs.
+testbench runs are listed in ``doc/testbench.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +219,8 @@ testbench runs are listed in the README, section Testbench runs.
      - The specification states the rate and that the excess is dropped
        and counted in ``DROPS.DETECTIONS``.
      - none: the model does not time the FIFO and refuses scenes that may
-       fill it, so a full FIFO is not exercised (listed in the README)
+       fill it, so a full FIFO is not exercised (listed in the README
+       of release 1.0)
    * - 24
      - low
      - With the port held, a map stopped in mid-sweep would take a later
@@ -336,8 +340,8 @@ testbench runs are listed in the README, section Testbench runs.
        its wait in every state of the unit (a sweep that waits for room
        included), and the delay that a read adds to a sweep step.
      - none: the model refuses a track-table read while the unit works, so
-       no run reads the table during a stopped sweep (README, Known
-       weaknesses)
+       no run reads the table during a stopped sweep (``runs/releases.rst``,
+       Known weaknesses of 1.0 to 1.3)
    * - 35
      - low
      - ``CODE_LEN`` 8 and an echo in all seven bins over 15 gates, where the
@@ -677,3 +681,141 @@ testbench runs are listed in the README, section Testbench runs.
        ``scan_en`` free. After routing, the clock and hold steps run again on the
        extracted wires. Sign-off runs every group on the result.
      - eco3-c (every group)
+   * - 68
+     - medium
+     - The lane accumulator (stage 3) is a one-cycle loop by architecture: a 24-bit add with the
+       first-chip load select. An adder that was fast enough at 8.51 ns can end near the 7.1 ns
+       that 7.69 ns leaves after uncertainty and derate, and no pipeline stage may be added.
+     - The loop and every path into stage 3 are timed as classes of their own on 1.3 at 7.69 ns
+       and on the grade. On 1.3 the loop had +0.114 ns, but the load select ``s2_first``,
+       which drives all 48 bits of its lane, missed by 0.109 ns. The grade's synthesis and
+       sizing close both.
+     - grade-1 (class table); g130-a (setup at slow)
+   * - 69
+     - high
+     - The RTL stays as 1.1, so any unit that was a single long cycle at 8.51 ns (scaler,
+       rotator, detector, track unit) can miss 7.69 ns with sizing as the only remedy.
+     - The routed 1.3 database was timed at 7.69 ns before the grade's synthesis and its misses
+       grouped by cause. All 40 failing ends were register to register and owed the miss to
+       skew (0.3 to 0.5 ns) and weak drivers, not to depth that sizing cannot reach. No RTL
+       change was needed.
+     - grade-1; g130-a (setup at slow, typical and fast)
+   * - 70
+     - medium
+     - The sample and coefficient broadcasts and the lane controls reach seven lanes across band
+       L. If a control comes unregistered from the sequencer, it shares its cycle with about
+       1,000 um of wire.
+     - The broadcasts are timed as classes of their own: +4.24 ns (sample) and +4.22 ns
+       (coefficient) on the grade. The lane controls are registered in each lane; the load
+       select is the stage 3 row above.
+     - grade-1 (class table); g130-a
+   * - 71
+     - medium
+     - The 512 x 64 read takes 6.8 ns at slow with derate, so the read capture meets 7.69 ns only
+       with the SRAM clock lead, while the same lead takes input hold from the macro's
+       address, data and enable at fast. Sizing the clock cells after the read paths were
+       closed can move the lead.
+     - The grade keeps the 1.3 tap chains, set dont-touch. The read paths and the macro inputs
+       are timed in sign-off at every corner, and the own check reads each macro's lead and
+       input hold at fast and slow: leads 0.37 to 0.47 ns at fast, reads +1.09 ns at slow,
+       input hold +0.245 ns at fast.
+     - own-checks-g130-2 (SRAM hold); g130-a (setup and hold)
+   * - 72
+     - high
+     - A macro whose read takes 6.5 ns may have a minimum cycle or pulse width that 130 MHz
+       breaks, which no sizing can mend.
+     - The three macros' slow Liberty files give no minimum period and a minimum pulse width of
+       0.4 ns, high and low, at ``A_CLK``; a 7.69 ns clock gives 3.85 ns a phase. Sign-off
+       times pulse width at every clock pin. The datasheet's cycle time beyond the Liberty
+       files was not read.
+     - g130-a (pulse-width slack); the datasheet is not covered
+   * - 73
+     - medium
+     - Root-gate enables lose the tree's insertion from their period, and the inferred gates of
+       the lanes and the track unit lose the subtree below them.
+     - Both are timed as classes. The root gates have +4.99 ns. The inferred gates of the track
+       unit are the grade's worst ends at +0.636 ns, 15 ps in 1.3 at 7.69 ns.
+     - grade-1; g130-a (clock-gating setup)
+   * - 74
+     - medium
+     - Sizing for setup speeds up short paths at fast and moves skew, so more ends need hold
+       padding, and a delay cell on a path that is also setup critical at slow can turn a pass
+       into a miss.
+     - The ECO pads each end under 0.08 ns at fast with one cell where one is enough, and takes
+       out any cell that puts its end's setup at slow under 0.30 ns. The stage reads all three
+       corners with the flow's constraints, and sign-off reads both modes at every corner.
+     - g130-2 (stage log: 11 cells, setup unchanged); g130-a (hold at fast +0.080 ns)
+   * - 75
+     - low
+     - The APB to core bound falls from 8.51 to 7.69 ns. If the clock latencies entered the
+       bound, the two insertions would shift it by more than the 0.82 ns lost.
+     - Both bounds stay ``set_max_delay -ignore_clock_latency``, data path only, at 7.69 and 20
+       ns, with no hold check. ``make g130-constraints`` checks that the grade's constraints
+       differ from 1.3's only in the period and this bound.
+     - CI (g130_constraints); g130-a (crossings, exceptions)
+   * - 76
+     - medium
+     - The core-side synchronizers get 0.82 ns less to resolve and sample 10.6% more often, so
+       their MTBF falls. No figure was given for either grade.
+     - The metastability time constant of the scan flop was measured in simulation, and
+       ``doc/physical.rst``, section 130 MHz grade, gives the MTBF of each synchronizer at
+       both clocks. No chain ends on a synchronizer's first stage.
+     - mtbf-1; g130-a (crossings)
+   * - 77
+     - medium
+     - Synthesis maps to the plain flop and the scan flop comes in after the floorplan, so its
+       mux delay and larger setup are missing from the timing that synthesis closed.
+     - Placement, the tree's repair and the ECO time the scan flop (0.32 to 0.60 ns of setup
+       at slow). Shift mode is signed off at every corner and the chains are shifted through
+       in simulation on the final netlist.
+     - g130-a (setup and hold in both modes); own-checks-g130-2 (scan shift)
+   * - 78
+     - high
+     - Idle power is mostly the free clock and grows with the frequency, while work that the
+       requirements define in time (2 MSPS, 200 us between pulses) does not, so the idle
+       ratio of a time-based workload rises.
+     - The bench counts cycles and is locked, so at 7.69 ns it runs a 2.2 MSPS stream with 180.7
+       us between pulses: every figure then scales alike, and the measured ratios are 10.2%
+       and 55.4%. ``doc/physical.rst`` estimates the ratios of a time-based workload from the
+       power split.
+     - own-checks-g130-2 (power ratios); the time-based workload is an estimate only
+   * - 79
+     - medium
+     - The grid is 1.3's, and static drop grows with the current at 130 MHz.
+     - Sign-off computes the drop at the grade's workload power on the same grid.
+     - g130-a (IR drop)
+   * - 80
+     - medium
+     - A bench that counts samples and pulses in cycles simulates a workload that cannot occur
+       at 130 MHz, and any register figure in cycles changes its meaning in time.
+     - The pulse deadline is in cycles in the specification (23,500) and the bench checks it; the
+       grade meets it with the same 16,407 cycles. The integration notes give the time of
+       each figure at both clocks.
+     - g130-a (bench_pulse_cycles); doc/integration.rst
+   * - 81
+     - high
+     - The port budgets stay in ns, so the share of the period inside the block shrinks by
+       0.82 ns for the sample inputs and the track port, and a port register far from its pin
+       or on a late branch can miss.
+     - The port registers' clock arrivals are reported against the mean at slow and fast
+       (-0.009 to +0.077 ns at slow), and the port paths are timed as classes: sample inputs
+       +2.48 ns, ``t_ready`` to its gate +1.03 ns, track outputs +1.97 ns.
+     - own-checks-g130-2 (clock branches); g130-a (port skew, setup)
+   * - 82
+     - medium
+     - Under the same cell name no physical check tells a 1.3 view from a grade view, and pin
+       capacitances and arcs differ, so a chip could mix the layout of one grade with the
+       timing of the other.
+     - ``flow/views/compare_lef.py`` compares the grade's abstract with 1.3's pin by pin and fails
+       on any difference but antenna figures; the views of each grade stay in a folder of
+       their own, and the integration notes list what differs. The files carry no grade
+       property.
+     - views-g130-1 (equal for a drop-in); CI (compare_lef_bad_input)
+   * - 83
+     - high
+     - The floorplan is rebuilt from the 1.0 netlist, so a larger netlist at 7.69 ns, with its
+       repair and hold cells, would crowd bands that were sized for 8.51 ns.
+     - The grade's synthesis has 728,587 um2 of cells against 1.0's 728,973 um2 and gives the
+       same floorplan. Utilization is 55% after routing, as in 1.3, with no overflow and no
+       router violation.
+     - g130-2; g130-a (placement, routing)

@@ -259,3 +259,57 @@ Each bad input failed its check, as it must:
 
 Not run: the ratios at any corner but the typical one, and any activity with delays. The
 figures above hold for the database named here only.
+
+130 MHz grade
+-------------
+
+The grade runs the same three scripts on its own final database, at its own period and
+constraints (``make g130-own-scripts``: ``OWN_PERIOD_NS=7.69`` and
+``OWN_FUNC_SDC=constraints/g130/func.sdc``, into ``build/own-g130``), and three reports and
+comparisons of its own:
+
+* ``make g130-clock-branches`` (``flow/clock_branches.tcl``) gives, at slow and at fast on
+  sign-off's parasitics, the mean clock arrival of each root-gated branch, of the free clock
+  and of the registers behind the sample and track ports, against the mean over all
+  ``core_clk`` register leaves. It stops with an error when a register's clock leads to
+  neither a root gate nor the port. ``make eco3-clock-branches`` gives the same for 1.3.
+* ``make g130-views-compare`` compares the grade's abstract with 1.3's
+  (``flow/views/compare_lef.py``): outline, class, symmetry, every pin's direction, use,
+  layers and shapes, and the order of the pins must be equal, and only antenna figures may
+  differ. ``make compare-lef-fails`` moves one pin of ``tests/cases/compare_lef/grade.lef`` by
+  2.1 um and checks that the comparison fails.
+* ``make g130-constraints`` checks that the grade's constraints differ from 1.3's only in
+  the core period and the APB to core bound; ``make g130-constraints-fails`` changes the track
+  output budget in a copy and checks that the comparison fails.
+
+Results of the grade's final database (run own-checks-g130-2, database of run g130-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - result
+   * - scan shift
+     - chains 0 to 5 of 993 flops, chain 6 of 987, chain 7 (``pclk``) of 91; 7,036 of 7,036 flops
+       on a chain; 128 bits through each, none wrong
+     - pass
+   * - reset from X, synthesized and final
+     - no X on ``t_valid``, ``apb_pready`` or ``apb_pslverr``; 0 of 6,256 flops with a reset X;
+       780 flops without a reset
+     - pass
+   * - power at 7.69 ns
+     - idle 3.090 mW, partial 16.699 mW, full load 30.153 mW of standard cells (macros 5.358 mW)
+     - full load under 31.0 mW
+   * - idle / full, partial / full
+     - 10.25% (limit 15%, margin 14.0%), 55.38% (limit 60%, margin 59.0%)
+     - pass
+   * - clock insertion
+     - latest 2.470 ns at slow with the derate, limit 2.7 ns
+     - pass
+   * - SRAM input hold
+     - +0.245 ns at fast (``u_coef0``), +0.779 ns at slow (``u_coef1``)
+     - pass
+   * - abstract against 1.3
+     - 197 pins, equal for a drop-in; 69 pins with other antenna figures
+     - pass

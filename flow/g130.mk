@@ -249,3 +249,9 @@ g130-paths: $(G130)/parasitics/slow.spef
 mtbf:
 	mkdir -p $(B)/mtbf
 	$(PYTHON) flow/mtbf/metastability.py --jobs 4 | tee $(B)/mtbf/result.txt
+
+# Power by cell class on the own checks' copy of the grade's database
+.PHONY: g130-power-split
+g130-power-split:
+	$(MAKE) --no-print-directory power-split POWER_SPLIT_BUILD=$(G130_OWN_BUILD) POWER_SPLIT_SDC=$(MHD_ROOT)/$(G130_SDC) \
+		POWER_SPLIT_LIBS_slow="$(KIT_SLOW_LIBS)" POWER_SPLIT_LIBS_fast="$(KIT_FAST_LIBS)"
