@@ -63,3 +63,19 @@ mhd-eco3,setup_slack_ns,0.484603
 mhd-eco3,synth_cells,33081
 mhd-eco3,timed_endpoints,39021
 mhd-eco3,wire_length_um,3.00364e+06
+mhd-g130,bench_power_end_ns,787284
+mhd-g130,bench_power_start_ns,425854
+mhd-g130,bench_pulse_cycles,16407
+mhd-g130,cell_area_um2,852739
+mhd-g130,core_area_um2,3.243e+06
+mhd-g130,die_area_um2,3.32186e+06
+mhd-g130,excepted_endpoints,330
+mhd-g130,exceptions,18
+mhd-g130,hold_slack_ns,0.079522
+mhd-g130,max_delays_ns,81.69
+mhd-g130,period_ns,7.69
+mhd-g130,power_mw,38.5461
+mhd-g130,setup_slack_ns,0.6575
+mhd-g130,synth_cells,33182
+mhd-g130,timed_endpoints,39021
+mhd-g130,wire_length_um,3.0108e+06
