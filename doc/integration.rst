@@ -265,6 +265,57 @@ block's own static drop is 0.035% on its worse rail (eco3-c), as in 1.2.
 Sign-off's workload power, macros included, is 33.01 mW on 0.1.4 (eco3-c), against
 32.93 mW for 1.2 on 0.1.4 (lib-1-power) and 32.35 mW for 1.2 on 0.1.3 (eco2-c).
 
+130 MHz grade
+-------------
+
+The grade is a second implementation of the same block for a chip that runs ``core_clk`` at
+up to 130 MHz (7.69 ns). Its function is 1.1's, and its outline, pins, pin order, pin
+shapes, supply pins and grid are 1.3's: ``flow/views/compare_lef.py`` finds the two
+abstracts equal pin by pin, with only the antenna figures of 69 pins differing (``make
+g130-views-compare``, run views-g130-1). A chip floorplan built for 1.3 takes it as it is.
+Everything inside is new, so the timing views, the netlist, the SPEF and the GDS are its own,
+in the build's ``g130/views`` folder. The two grades share the cell name ``mhd`` and no file
+says which grade it holds, so keep each grade's views in a folder of its own and never mix
+one grade's LEF or GDS with the other's Liberty.
+
+What an integrator sees differ, 1.3 to the grade (views-g130-1; each model arc's first table
+entry, the larger of rise and fall):
+
+==================================  ==========================  ==========================  ==========================
+figure                              slow                        typical                     fast
+==================================  ==========================  ==========================  ==========================
+``core_clk`` period                 8.51 to 7.69 ns             same                        same
+minimum period of the model         8.143 to 7.054 ns           5.186 to 4.400              3.472 to 2.975
+clock to output, mean (range)       -0.334 (-1.303 to +0.132)   -0.188 (-0.715 to +0.108)   -0.099 (-0.380 to +0.091)
+input setup, mean (range)           +0.255 (-0.155 to +0.672)   +0.124 (-0.125 to +0.333)   +0.062 (-0.112 to +0.198)
+input hold, mean (range)            -0.308 (-0.548 to -0.003)   -0.165 (-0.290 to +0.010)   -0.088 (-0.158 to +0.029)
+``core_clk`` pin capacitance        54.0 to 43.0 fF             53.0 to 41.5                53.0 to 40.3
+``pclk`` pin capacitance            4.6 to 4.7 fF               4.7 to 4.7                  4.9 to 4.7
+==================================  ==========================  ==========================  ==========================
+
+The budgets outside the block are the same in ns for both grades (``doc/physical.rst``,
+section 130 MHz grade), so a chip that met them for 1.3 meets them for the grade as long as
+its own paths also meet 7.69 ns. The APB to core crossing is bounded to one core period,
+7.69 ns. Sign-off puts ``core_clk`` at the port registers 2.140 ns after the pin at slow with
+the derate (1.3: 2.242 ns), with 0.155 ns of port skew (0.138 ns), and ``pclk`` at its
+registers 0.573 ns after its pin (0.833 ns) (g130-a, eco3-c). The latest clock sink is at
+2.470 ns by the own report (1.3: 2.624 ns). A chip tree balanced against the 1.3 views must be
+balanced again for the grade, whose clock arrives about 0.1 ns earlier.
+
+Cycles and time. The block counts in ``core_clk`` cycles. The pulse deadline of 23,500 cycles
+is the 200 us interpulse period at 117.5 MHz; at 130 MHz the same count is 180.7 us, and the
+block needs 16,407 cycles for a pulse of a 32-chip code at either clock (126.2 us at 130 MHz,
+139.6 us at 117.5 MHz). ``PULSE_CYCLES`` and every other figure that the registers give in
+cycles mean 10.6% less time at 130 MHz. A sample stream of 2 MSPS is one sample every 65.0
+cycles at 130 MHz against 58.75 at 117.5 MHz. The minimum reset lengths of the resets table,
+in cycles of each clock, stay as they are.
+
+Power. Sign-off's workload power at 7.69 ns, macros included, is 38.55 mW (g130-a), against
+33.01 mW for 1.3 at 8.51 ns. Full-load standard-cell power is 30.153 mW, idle 3.090 mW and
+partial 16.699 mW (own-checks-g130-2), and the SRAMs add 5.358 mW. The chip's supply must
+deliver about 17% more current at full load than for 1.3. The block's own static drop is
+0.043% on its worse rail (g130-a), against 0.035% for 1.3.
+
 Hand-off views
 --------------
 

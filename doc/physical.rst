@@ -507,3 +507,153 @@ grouped by place into eights, with a buffer at each group's centre, level by lev
 
 The flow times ``scan_en`` as a slow input and leaves it free, so that the shift paths get
 their hold repair. Sign-off holds it by case analysis in each mode.
+
+130 MHz grade
+-------------
+
+The grade is the same block closed at 7.69 ns (130 MHz) instead of 8.51 ns, for a chip that
+needs more than 117.5 MHz. It has the 1.1 function, the outline, macros, pins and grid of
+1.3, and the kit's Liberty 0.1.4 at every step. Timing 1.3 at 7.69 ns showed 40 endpoints
+short by up to 0.453 ns, all of them register to register, with skew and weak drivers as the
+causes (``runs/grade-1.rst``). No cell of 1.3 can be moved by an ECO, so the grade is laid out
+anew from synthesis as flow variant ``g130`` (``flow/g130.mk``, ``flow/g130/config.mk``), and
+``make g130`` builds it next to the releases without touching them.
+
+Floorplan. The floorplan script runs on the 1.0 synthesis, as for 1.0 to 1.3, so the bands,
+channels, macro places and orientations, pin places and order and the root gates are exactly
+1.3's; the grade's only check on this is the frozen pins, pin order and outline of its
+sign-off configuration. The grade's own netlist would have given the same plan: it has
+728,587 um2 of cells before scan against 728,973 um2 for 1.0, and the script writes the same
+floorplan from it. The final utilization is 55% of the core, as in 1.3.
+
+Synthesis. The release script with the grade's constraints gives 33,190 cells, 101 more than
+at 8.51 ns, and its own estimate meets 7.69 ns with 0.18 ns to spare. The rotation, the
+deepest path, arrives 0.9 ns earlier than in the 8.51 ns netlist.
+
+Constraints. ``constraints/g130/func.sdc`` differs from ``constraints/func.sdc`` in two lines:
+the core period and the APB to core bound, which stays one core period. The port budgets in
+ns, the uncertainty, the derates and the exceptions are the same, and ``make
+g130-constraints`` checks that nothing else differs. Shift mode is unchanged at 25 MHz and
+uses ``constraints/shift.sdc``.
+
+Period budget
+~~~~~~~~~~~~~
+
+At 7.69 ns, 0.255 ns go to uncertainty and the scan flop takes 0.32 to 0.60 ns of setup, so
+a register-to-register path has about 7.1 ns for clock to output, logic and wire before skew
+and variation. The worst path of each class on the final database, at slow on sign-off's
+parasitics (run g130-2, ``make g130-paths``), in ns:
+
+=======================  ========  =====  =====  =====  ===========  ======  ======  =====  =========
+class                    clk to Q  logic  wire   setup  uncertainty  skew    common  slack  variation
+=======================  ========  =====  =====  =====  ===========  ======  ======  =====  =========
+track unit to its gates  0.594     5.095  0.129  0.494  0.255        -0.639  0.155   0.636  0.326
+track unit               0.594     5.491  0.170  0.408  0.255        -0.294  0.192   0.667  0.328
+rotation multiplier      0.407     5.714  0.028  0.351  0.255        -0.166  0.065   0.832  0.443
+lane accumulator         1.140     4.844  0.095  0.358  0.255        -0.295  0.149   0.856  0.349
+integrator               1.277     4.572  0.078  0.368  0.255        -0.350  0.155   0.943  0.343
+detector                 0.429     5.508  0.012  0.339  0.255        -0.325  0.221   1.034  0.279
+SRAM read (``u_int1``)   6.777     0      0      0.324  0.255        +0.661  0.100   1.093  0.391
+=======================  ========  =====  =====  =====  ===========  ======  ======  =====  =========
+
+The columns add up to the period: clock to output (clk to Q) + logic + wire + setup + uncertainty - skew
+(capture minus launch clock) - common path pessimism removed + slack. The delays hold the 5%
+derates, and the last column is what these cost on the path, less the common clock path.
+Wire is 0.1 ns at most. Logic and variation set the budget, so the grade's margin comes from
+synthesis and sizing, and the clock tree must not spend it. The SRAM read takes 6.78 ns and
+meets only because the macro's clock leads the capture register by 0.66 ns; with ideal clocks
+it has 0.32 ns.
+
+The lane accumulator's clock to output is 1.14 ns because ``s2_first`` selects the load of
+all 48 accumulator bits of its lane; the integrator's worst start is likewise a register with
+many loads. Both are one-cycle by architecture and keep about 0.9 ns.
+
+Clock tree and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the 1.3 tree's structure (root gates at the trunk's end, leaves of eight,
+repeaters at most 300 um apart, SRAM taps from each root gate) and changes two things. The
+skew bound is 0.15 ns instead of 0.3 ns, because skew took 0.3 to 0.5 ns from every failing
+path of 1.3 at 7.69 ns. The builder had hung two ``sg13g2_buf_16`` straight on the ``pclk``
+pin (63 fF); ``flow/g130/post_cts.tcl`` puts one ``sg13g2_buf_2`` behind the pin, so that the
+pin keeps 1.3's load of about 5 fF for the chip's APB clock tree.
+
+The repair after the tree aims at 0.15 ns of setup slack by the flow's estimates, which read
+the router's lowered via resistances. The ECO stage on the routed database is 1.3's
+(``flow/eco_lib.tcl``), on sign-off's parasitics: setup by sizing under 0.30 ns, hold padded
+an end at a time to 0.08 ns at fast (0.10 ns behind scan inputs), then limits, incremental
+routing and fill. 1.3 padded to 0.06 ns and sign-off read 0.057 ns, so the grade keeps 30 ps
+over the 0.05 ns bar. On the grade it found setup at +0.636 ns and hold at -0.003 ns at fast,
+and added 11 cells.
+
+Clock arrival by branch (``make g130-clock-branches``, and ``make eco3-clock-branches`` for
+1.3), on sign-off's parasitics, midway between the early and late edge, as the mean of each
+branch less the mean over all 6,945 ``core_clk`` register leaves (clock gates and SRAM clock
+pins left out), in ns:
+
+======================  =========  =========  ===========  =========  ===========
+branch                  registers  1.3, slow  grade, slow  1.3, fast  grade, fast
+======================  =========  =========  ===========  =========  ===========
+all (mean)              6,945      2.261      2.152        0.954      0.920
+free clock              1,223      -0.037     -0.031       -0.051     -0.029
+``u_cg_bank``           1,918      -0.069     -0.047       -0.027     -0.015
+``u_cg_integ``          2,037      +0.038     +0.018       +0.011     +0.002
+``u_cg_track``          1,639      +0.061     +0.047       +0.057     +0.032
+``u_cg_coef``           128        +0.002     +0.123       -0.013     +0.059
+sample input registers  26         +0.071     -0.009       -0.009     -0.021
+track input registers   2          +0.116     +0.077       +0.025     +0.034
+track output registers  65         +0.064     +0.055       +0.012     +0.040
+======================  =========  =========  ===========  =========  ===========
+
+Every register of the grade lies within -0.10 and +0.15 ns of the mean at slow (2.050 to
+2.306 ns), against -0.28 and +0.14 ns in 1.3, and within -0.06 and +0.07 ns at fast. The
+coefficient branch is the latest; its 128 registers hold the coefficient words and the window
+logic, whose paths have more than 4 ns to spare. The latest sink at slow with the 5% derate is
+at 2.470 ns (``make g130-clock-report``), 230 ps under the 2.7 ns limit. The SRAM clocks lead
+the mean by 0.37 to 0.47 ns at fast and 0.91 to 1.11 ns at slow, and the worst SRAM input hold
+at fast is +0.245 ns (``u_coef0``). The flow's hold repair put 268 cells in front of macro
+pins, 131 of them at ``u_track`` and 96 at ``u_echo`` (``make g130-sram-hold``).
+
+Synchronizers
+~~~~~~~~~~~~~
+
+The block has two synchronizers on ``core_clk``: ``u_apb.u_request_sync``, which takes the
+APB request into the core, and ``u_core_reset_sync.u_sync``, which releases the core reset.
+The four on ``pclk`` (acknowledge, core busy, core ready, APB reset) keep their 20 ns. Each
+is two ``sg13g2_sdfrbp_1`` in a row, and its MTBF is
+
+    MTBF = exp(t_r / tau) / (2 T0 f_clk f_data)
+
+with tau and T0 of the flop, measured in simulation at the slow corner (run mtbf-1, ``make
+mtbf``, ``runs/mtbf-1.rst``): tau 114.3 ps and T0 18.1 ps for a rising input, the worse edge
+(at typical 63.0 and 9.0 ps). T0 is the window on one side of the balance point, so the
+formula takes it twice. The resolution time t_r is the setup slack of the hop between the two
+stages at slow with the 5% derate and the 255 ps uncertainty already taken off (``make
+g130-paths``): 6.739 ns for the request and 6.691 ns for the reset release in the grade.
+1.3 timed at 7.69 ns has 6.628 and 6.702 ns, so about 7.45 and 7.52 ns at its own 8.51 ns.
+With f_data bounded by one change every two ``pclk`` cycles (25 MHz), the request's MTBF is
+3.5e20 s (1.1e13 years) at 130 MHz and the reset release's 2.3e20 s, against 1.9e23 and
+3.7e23 s for 1.3 at 117.5 MHz. The shorter period costs a factor of 550 to 1,600 and leaves
+the synchronizers far from any concern. The ``pclk`` synchronizers have 19 ns to resolve.
+
+Power at 130 MHz
+~~~~~~~~~~~~~~~~
+
+The own power check runs the bench at 7.69 ns on the grade's final netlist with the flow's
+SPEF (run own-checks-g130-2, ``make g130-own-scripts``): full load 30.153 mW of standard
+cells against the grade's 31.0 mW, idle 3.090 mW (10.25%) and partial load 16.699 mW
+(55.38%). 1.3's 25.540 mW would be 28.26 mW at 130 MHz. The grade spends 1.9 mW more, most
+of it in the clock tree, 7.40 mW against 5.98 mW scaled (``make g130-power-split``, run
+power-g130-1): its tree was built with a tighter skew bound and never had 1.2's power
+recovery, which took 1,619 of 1,776 clock cells one or two sizes down. Flops take 14.58 mW,
+clock gates 2.06 mW, logic 4.34 mW and repair buffers 1.68 mW, each about 1.3's times 1.106.
+
+The bench counts cycles, so at 7.69 ns its samples arrive at 2.2 MSPS and its pulses 180.7 us
+apart, and every part of the power scales with the clock alike; the ratios are then nearly
+1.3's. A workload defined in time (2 MSPS, 200 us) does the same work in the same number of
+cycles per pulse, so only the free-running part of the clock, which is about the idle power,
+grows with the frequency. As an estimate from the figures above, full load would then be
+27.26 + 0.106 x 2.794 = 27.56 mW at 130 MHz (the bench's figures divided by 1.106, plus 10.6%
+of the idle power) and partial load 15.39 mW, so idle would be 11.2% and partial 55.8% of
+full load, inside the 14.0% and 59.0% margins. No run measured such a workload, because the
+bench is shared with 1.3 and counts cycles.
