@@ -66,3 +66,17 @@ signoff-6,2026-12-24,7e4bbde,signoff,0.485,0.0,0.057,0,0,840631,43554,"make sign
 eco3-c,2026-12-24,7e4bbde,signoff,0.485,0.0,0.057,0,0,840631,43554,"whole sign-off run of signoff/mhd_eco3.toml --record on the 1.3 database, on Liberty 0.1.4 (inside signoff-6): SIGNOFF PASS, 30 checks; setup 0.485 slow, hold 0.057 fast (0.106 typ, 0.152 slow); frozen 5/5 (431 added, 0 removed, 59 resized, 0 moved, 1028 nets rerouted); goals 8/8, power 33.011 mW (goal 33.06); clock slew 130.63 ps; port skew 0.138 ns; IR 0.035%; DRC 0, LVS clean; rows equal to eco3-b's"
 own-checks-eco3-2,2026-12-24,7e4bbde,signoff,,,,,,,,"make eco3-own inside signoff-6 (8 min): every figure as own-checks-eco3-1: scan 8 chains pass; reset from X pass; 10.00% and 55.25% (2.553 / 14.112 / 25.540 mW); insertion 2.624 latest; SRAM input hold +0.110 fast; views with sign-off's parasitics built and read back"
 release-5,2026-12-24,af99f9a (build inputs of 7e4bbde),signoff,0.485,0.0,0.057,0,0,840631,,"signoff run signoff/mhd_eco3.toml --release on the working checkout's make eco3 build (1.3 final DEF identical to eco3-c's): SIGNOFF PASS, 31 checks, lock, frozen, goals and record pass, nothing open, 32 min (runs/release-5.rst); the release of 1.3 on Liberty 0.1.4"
+grade-1,2026-12-24,8388b50 (scripts of 6ed88e6),analysis,-0.453,-8.134,0.147,,,840631,43554,"1.3 timed at 7.69 ns on 0.1.4 at slow with sign-off's parasitics (make g130-analysis): 40 ends fail, all register to register (rotation -0.453, track unit -0.416, u_regs to track -0.335, detector -0.234, lanes -0.109), each captured 0.32 to 0.51 ns before it is launched and behind weak drivers; the 7.69 ns synthesis meets by its estimate with 0.18 ns, placed with ideal clocks +0.320 (SRAM reads) (runs/grade-1.rst)"
+synth-g130,2026-12-24,8388b50,synth,,,,,,,33190,"make g130-synth: the 1.1 RTL at 7.69 ns with the release script, 31733 logic cells without 1447 buffers and 2 ties, 7036 flops, 1207 clock gates; estimate met with 0.18 ns; a trial at high effort kept 0.009 ns and was not used"
+g130-1,2026-12-24,8388b50,flow,0.758,0.0,0.080,0,0,,,"make g130 THREADS=8, first build: routed on sign-off's parasitics setup +0.751 hold +0.007 at fast; ECO stage 9 cells; pclk pin driven by two sg13g2_buf_16 (62.9 fF) (runs/g130-1.rst)"
+g130-t1,2026-12-24,8388b50,signoff,0.758,0.0,0.080,,,,,"signoff run signoff/mhd_g130.toml --only timing,frozen,clocks,electrical on g130-1: 9 pass; setup 0.758 slow, hold 0.0798 fast, 18 exceptions over 330 endpoints"
+g130-p1,2026-12-24,8388b50,signoff,,,,,,,,"signoff run signoff/mhd_g130.toml --only power,ir on g130-1: workload power 38.569 mW at 7.69 ns, IR pass"
+g130-early-1,2026-12-24,8388b50,signoff,,,,,,,,"signoff run signoff/mhd_g130.toml --early on g130-1's placed DEF: PARTIAL, 4 passed, placement not applicable"
+own-checks-g130-1,2026-12-24,a3f0ab3,signoff,,,,,,,,"make g130-own-scripts and the clock, SRAM and view targets on g130-1: scan 8 chains pass; reset from X pass; full 30.178 mW, idle 10.21%, partial 55.37%; insertion 2.479 ns; SRAM input hold +0.253 fast; abstract equal to 1.3's; pclk pin 62.9 fF against 4.6"
+g130-2,2026-12-24,56f0a2c,flow,0.636,0.0,0.080,0,0,,,"make g130-final THREADS=8 from the tree on, with a sg13g2_buf_2 behind the pclk pin: stage timer on sign-off's parasitics setup +0.636 slow, hold -0.003 to +0.080 fast after 11 cells; latest clock 2.470 ns (runs/g130-1.rst)"
+own-checks-g130-2,2026-12-24,56f0a2c,signoff,,,,,,,,"make g130-own on g130-2: scan 8 chains 7036 flops pass; reset from X pass; full 30.153 mW, idle 3.090 mW 10.25%, partial 16.699 mW 55.38%; insertion 2.470 latest; SRAM lead 0.37 to 0.47 fast, input hold +0.245 fast +0.779 slow; branches within -0.10 and +0.15 ns of the mean at slow"
+views-g130-1,2026-12-24,56f0a2c,analysis,,,,,,,,"make g130-views-compare on g130-2: views built and read back; abstract equal to 1.3's for a drop-in (69 pins with other antenna figures); model minimum period 7.054 ns at slow (1.3: 8.143); core_clk pin 43.0 fF (54.0), pclk 4.7 fF (4.6)"
+power-g130-1,2026-12-24,b065b56,analysis,,,,,,,,"make g130-power-split on own-checks-g130-2's database: 30.153 mW; clock tree 7.399, gates 2.062, flops 14.580, hold cells 0.098 (889), repair 1.677, logic 4.336"
+g130-a,2026-12-24,56f0a2c,signoff,0.658,0.0,0.080,0,0,852739,42492,"whole sign-off run of signoff/mhd_g130.toml --record on g130-2, working checkout: SIGNOFF PASS, 30 checks, 44 min 54 s; setup 0.658 slow 1.858 typ 2.319 fast, hold 0.0795 fast 0.158 typ 0.249 slow in both modes; power 38.546 mW (goal 39.4); clock slew 61.71 ps; skew 0.255; port skew 0.155; IR 0.043%; DRC 0, LVS clean; rows committed at 6502bdc"
+mtbf-1,2026-12-24,d1e168f,analysis,,,,,,,,"flow/mtbf/metastability.py (make mtbf), ngspice on the kit's sg13g2_sdfrbp_1: tau 114.25 ps T0 18.05 ps at slow, 62.98 and 9.01 ps at typical, rising D the worse edge; fits r2 over 0.9999, half-step repeat within 0.9% (runs/mtbf-1.rst)"
+ci-g130-1,2026-12-24,b065b56,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it: 16 passed, 0 failed (g130_design, g130_constraints and its bad input, g130_flow, g130_early, compare_lef_bad_input among them), 10 min 4 s with a sign-off run beside it"
