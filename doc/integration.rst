@@ -351,3 +351,10 @@ files stand alone, with no sourced file, and each port budget is written against
 clock pin near the mean clock arrival (``-reference_pin``), chosen at slow. ``scan_en``,
 ``test_mode`` and ``apb_paddr[1:0]`` have no arcs in the models: the first two are held by
 case analysis and the last two reach no logic.
+
+The 130 MHz grade's views are made the same way from its own final database (``make
+g130-views``, in the build's ``g130/views`` folder), on 0.1.4 with sign-off's parasitics and
+the grade's functional constraints (``constraints/g130/func.sdc``), and read back. Their
+read-back gives the wrapper around the models setup +3.169 ns and hold +0.329 ns at slow and
+hold +0.124 ns at fast, and the netlist with the views' SPEF and SDC gives setup +0.636 ns
+at slow and hold +0.080 ns at fast, the hold that sign-off reads (views-g130-1).
