@@ -536,6 +536,14 @@ ns, the uncertainty, the derates and the exceptions are the same, and ``make
 g130-constraints`` checks that nothing else differs. Shift mode is unchanged at 25 MHz and
 uses ``constraints/shift.sdc``.
 
+Placement and sizing. Wire takes at most 0.14 ns of any failing path of 1.3 at 7.69 ns, and
+the grade's netlist placed with 1.3's settings (target density 0.60, timing-driven and
+routability-driven) has +0.32 ns with ideal clocks, the SRAM reads being the worst. Placement
+is therefore left as it is. Sizing and buffering come from the repairs after placement and
+after the tree, which now work against the shorter period. The grade's worst path still has
+an ``sg13g2_inv_1`` driving five pins (1.48 ns), which the repairs left because the path
+meets.
+
 Period budget
 ~~~~~~~~~~~~~
 
