@@ -71,6 +71,14 @@ from X on the synthesized and final netlists, full load 30.153 mW, idle 10.25%, 
 55.38%, latest clock sink 2.470 ns, SRAM input hold +0.245 ns at fast and +0.779 ns at slow,
 views read back and the abstract equal to 1.3's pin by pin (views-g130-1).
 
+SRAM inputs and crosstalk. No stage of the grade raised the router's crosstalk warning on
+SRAM inputs (``RSZ-9973``), which flagged 13 inputs of 1.3. At placement the design repair
+found 205 nets into or over the macros that needed sharper edges (``RSZ-9972``) and repaired
+them, and after routing the worst slew at any of the 2,258 macro inputs is 0.326 ns at slow
+(``u_coef1.u_macro/A_DIN[1]``), under the repair's aim of 0.357 ns and the macros' limit of
+0.595 ns; 1.3 has 15 inputs over the aim, worst 0.468 ns (``make g130-paths``, ``make
+g130-analysis``). So none is left to list.
+
 The stage's timer and sign-off agree closely on the grade: +0.636 against +0.658 ns of setup
 and +0.080 against +0.0795 ns of hold. On 1.3 the same timer read 0.118 ns less setup than
 sign-off.
