@@ -255,3 +255,8 @@ mtbf:
 g130-power-split:
 	$(MAKE) --no-print-directory power-split POWER_SPLIT_BUILD=$(G130_OWN_BUILD) POWER_SPLIT_SDC=$(MHD_ROOT)/$(G130_SDC) \
 		POWER_SPLIT_LIBS_slow="$(KIT_SLOW_LIBS)" POWER_SPLIT_LIBS_fast="$(KIT_FAST_LIBS)"
+
+# Two GDS files shape by shape (GDS_A, GDS_B), for a rebuilt release against the one judged
+.PHONY: compare-gds
+compare-gds:
+	$(PYTHON_EXE) flow/compare_gds.py $(GDS_A) $(GDS_B)
