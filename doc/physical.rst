@@ -515,8 +515,9 @@ The grade is the same block closed at 7.69 ns (130 MHz) instead of 8.51 ns, for 
 needs more than 117.5 MHz. It has the 1.1 function, the outline, macros, pins and grid of
 1.3, and the kit's Liberty 0.1.4 at every step. Timing 1.3 at 7.69 ns showed 40 endpoints
 short by up to 0.453 ns, all of them register to register, with skew and weak drivers as the
-causes (``runs/grade-1.rst``). No cell of 1.3 can be moved by an ECO, so the grade is laid out
-anew from synthesis as flow variant ``g130`` (``flow/g130.mk``, ``flow/g130/config.mk``), and
+causes (``runs/grade-1.rst``). Skew spread over the whole tree and drivers sized for 8.51 ns
+are not mended by an ECO that keeps every cell in place, so the grade is laid out anew from
+synthesis as flow variant ``g130`` (``flow/g130.mk``, ``flow/g130/config.mk``), and
 ``make g130`` builds it next to the releases without touching them.
 
 Floorplan. The floorplan script runs on the 1.0 synthesis, as for 1.0 to 1.3, so the bands,
