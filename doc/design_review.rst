@@ -488,7 +488,9 @@ testbench runs are listed in ``doc/testbench.rst``.
        clock's path that the launch clock's path does not share go back one
        size, in rounds until no end is below. A per-branch arrival report
        before and after was not made.
-     - eco2-c (hold); the branch report is not covered
+     - eco2-c (hold); branches-1 (``make eco3-clock-branches``: each branch's mean
+       arrival on 1.3 against the mean, slow and fast, made in release 1.4); the
+       arrivals of 1.2 before its recovery were not reported
    * - 48
      - medium
      - The trunk and root drivers carry most of the insertion delay, and a
@@ -605,7 +607,8 @@ testbench runs are listed in ``doc/testbench.rst``.
        above no late sink are not touched. Sign-off's clocks group
        judges port skew and clock slew, and the hold step runs after the
        clock step.
-     - eco3-c (clocks, port skew); own-checks-eco3-1 (insertion)
+     - eco3-c (clocks, port skew); own-checks-eco3-1 (insertion); branches-1
+       (branch and port register arrivals of 1.3, slow and fast)
    * - 60
      - medium
      - Nets that 1.2 took down to the smallest driver now see up to 8.4% more
