@@ -117,10 +117,12 @@ list is in the README.
   stage's first routing moved it from 2.622 to 2.682 ns, and the stage's
   repeat on the routed wires took it back; the cause was not traced to the
   sink (``doc/physical.rst``, section Library update of release 1.3).
-- Skew over all core registers is 0.410 ns at slow (eco3-c), and no report
-  shows how far each gated branch moved against the rest after 1.2 downsized
-  and 1.3 upsized clock cells (design review rows 47 and 59); the hold checks
-  at fast in both modes stand in for it.
+- Skew over all core registers is 0.410 ns at slow (eco3-c). Release 1.4 added
+  the per-branch report that design review rows 47 and 59 asked for: on 1.3 the
+  branch means lie within -0.069 and +0.061 ns of the mean at slow (run
+  branches-1, ``doc/physical.rst``, section 130 MHz grade). How far each branch
+  moved in 1.2 and 1.3 was not reported, since the earlier databases were not
+  measured.
 - The 47 track port outputs whose hold cells were removed in 1.2 now see
   their flop's net: pin capacitance up to 18 fF against 1 to 2 fF, and about
   0.1 ns more clock to output (``doc/integration.rst``, section Release 1.2).
