@@ -5,10 +5,11 @@ Each release names the commit whose sources made its figures and the runs that j
 The repository carries no release tags, so this table is the only record of which commit
 made which release. Every release stays buildable:
 ``make signoff`` rebuilds the 1.0 database from ``rtl/`` and the flow scripts, builds the 1.1
-ECO, the 1.2 power recovery and the 1.3 timing ECO on it, and judges 1.3; ``make
-signoff-1.0``, ``make signoff-1.1`` and ``make signoff-1.2`` judge the earlier ones by their
-own configurations. Releases 1.0 to 1.2 were timed and signed off on the flow platform's copy
-of the standard-cell Liberty, revision 0.1.3; release 1.3 on the kit's revision 0.1.4.
+ECO, the 1.2 power recovery and the 1.3 timing ECO on it, builds the 130 MHz grade (1.4) from
+synthesis, and judges 1.3 and 1.4; ``make signoff-1.0``, ``make signoff-1.1`` and ``make
+signoff-1.2`` judge the earlier ones by their own configurations. Releases 1.0 to 1.2 were timed and signed off on the flow platform's copy
+of the standard-cell Liberty, revision 0.1.3; releases 1.3 and 1.4 on the kit's revision 0.1.4.
+1.3 and 1.4 are two speed grades of the same function and outline, both current.
 
 .. list-table::
    :header-rows: 1
@@ -41,10 +42,25 @@ of the standard-cell Liberty, revision 0.1.3; release 1.3 on the kit's revision 
      - eco3-1, the timing ECO on the 1.2 database on Liberty 0.1.4 (``make eco3``)
      - signoff-6 (``make signoff`` from a clean checkout): eco3-c, own-checks-eco3-2;
        eco3-b (the working checkout's ``--record``); release-5 (``--release``, SIGNOFF PASS, 31 checks, nothing open)
-     - current
+     - current at 117.5 MHz
+   * - 1.4
+     - commit 33d95c8 (build inputs of 56f0a2c, sign-off figures recorded at 6502bdc)
+     - g130-2, the 130 MHz grade laid out anew from synthesis on the 1.3 floorplan
+       (``make g130``)
+     - g130-a (the working checkout's ``--record``, SIGNOFF PASS); signoff-7 (``make signoff``
+       from a clean checkout): g130-c, own-checks-g130-3; release-6 (``--release``, SIGNOFF
+       PASS, 31 checks, nothing open)
+     - current at 130 MHz
 
 Release notes
 -------------
+
+Release 1.4 is the 130 MHz grade of the block: the 1.1 function synthesized at 7.69 ns and
+laid out anew inside the 1.3 outline, with 1.3's macros, pins, pin order and grid, on the
+kit's Liberty 0.1.4 (``runs/grade-1.rst``, ``runs/g130-1.rst``, ``doc/physical.rst``,
+section 130 MHz grade). It meets 7.69 ns with +0.658 ns of setup at slow and +0.080 ns of hold
+at fast (g130-a), and it does not replace 1.3: a chip chooses the grade that its clock needs
+(``doc/integration.rst``, section 130 MHz grade).
 
 Release 1.3 is the 1.2 layout timed and signed off on the
 kit's own standard-cell Liberty, revision 0.1.4, at slow, typical and fast, with a timing

@@ -81,3 +81,4 @@ g130-a,2026-12-24,56f0a2c,signoff,0.658,0.0,0.080,0,0,852739,42492,"whole sign-o
 mtbf-1,2026-12-24,d1e168f,analysis,,,,,,,,"flow/mtbf/metastability.py (make mtbf), ngspice on the kit's sg13g2_sdfrbp_1: tau 114.25 ps T0 18.05 ps at slow, 62.98 and 9.01 ps at typical, rising D the worse edge; fits r2 over 0.9999, half-step repeat within 0.9% (runs/mtbf-1.rst)"
 ci-g130-1,2026-12-24,b065b56,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it: 16 passed, 0 failed (g130_design, g130_constraints and its bad input, g130_flow, g130_early, compare_lef_bad_input among them), 10 min 4 s with a sign-off run beside it"
 branches-1,2026-12-24,6ed88e6,analysis,,,,,,,,"make eco3-clock-branches on the 1.3 database with sign-off's parasitics: branch means against the mean of 6945 core_clk registers at slow free -0.037 bank -0.069 integ +0.038 track +0.061 coef +0.002, port registers +0.064 to +0.116; all registers -0.28 to +0.14 ns of the mean at slow (doc/physical.rst, section 130 MHz grade)"
+release-6,2026-12-24,6502bdc (build inputs of 56f0a2c),signoff,0.658,0.0,0.080,0,0,852739,,"signoff run signoff/mhd_g130.toml --release on the working checkout's build of g130-2 (the DEF and GDS that g130-a judged): SIGNOFF PASS, 31 checks, lock, frozen, goals and record pass, nothing open, 48 min with signoff-7 beside it (runs/release-6.rst); the release of 1.4, the 130 MHz grade"
