@@ -717,7 +717,7 @@ testbench runs are listed in ``doc/testbench.rst``.
      - The 512 x 64 read takes 6.8 ns at slow with derate, so the read capture meets 7.69 ns only
        with the SRAM clock lead, while the same lead takes input hold from the macro's
        address, data and enable at fast. Sizing the clock cells after the read paths were
-       closed can move the lead.
+       closed can move the SRAM clock lead.
      - The grade keeps the 1.3 tap chains, set dont-touch. The read paths and the macro inputs
        are timed in sign-off at every corner, and the own check reads each macro's lead and
        input hold at fast and slow: leads 0.37 to 0.47 ns at fast, reads +1.09 ns at slow,

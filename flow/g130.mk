@@ -238,7 +238,7 @@ g130-analysis: $(ECO3)/parasitics/slow.spef $(G130)/place.done
 	$(call g130_paths,$(ECO3_RESULTS)/6_final.odb,$(ECO3)/parasitics/slow.spef,$(MHD_ROOT)/$(G130_SDC),$(G130_ANALYSIS)/eco3)
 	@echo "the grade's netlist placed, ideal clocks"
 	$(call g130_paths,$(G130_RESULTS)/3_place.odb,,$(G130_RESULTS)/3_place.sdc,$(G130_ANALYSIS)/placed)
-	grep "FLOW-040\|FLOW-046" $(G130)/synth/synth.log
+	$(call synth_estimate,$(G130)/synth/synth.log)
 
 g130-paths: $(G130)/parasitics/slow.spef
 	mkdir -p $(G130_ANALYSIS)/final

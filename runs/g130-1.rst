@@ -72,8 +72,8 @@ from X on the synthesized and final netlists, full load 30.153 mW, idle 10.25%, 
 views read back and the abstract equal to 1.3's pin by pin (views-g130-1).
 
 SRAM inputs and crosstalk. No stage of the grade raised the router's crosstalk warning on
-SRAM inputs (``RSZ-9973``), which flagged 13 inputs of 1.3. At placement the design repair
-found 205 nets into or over the macros that needed sharper edges (``RSZ-9972``) and repaired
+SRAM inputs (``tools/README.rst``), which flagged 13 inputs of 1.3. At placement the design repair
+found 205 nets into or over the macros that needed sharper edges and repaired
 them, and after routing the worst slew at any of the 2,258 macro inputs is 0.326 ns at slow
 (``u_coef1.u_macro/A_DIN[1]``), under the repair's aim of 0.357 ns and the macros' limit of
 0.595 ns; 1.3 has 15 inputs over the aim, worst 0.468 ns (``make g130-paths``, ``make

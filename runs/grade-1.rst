@@ -114,7 +114,7 @@ What the grade needs, and where the risk lies
   architecture, so sizing and placement must keep it.
 * Coefficient and sample broadcast: 3.6 to 4.0 ns to spare. No risk.
 * SRAM reads: they meet only with the SRAM clock lead (0.4 to 0.9 ns at the capture
-  registers), since the read itself takes 6.77 ns. The lead must stay, and it also sets the
+  registers), since the read itself takes 6.77 ns. The SRAM clock lead must stay, and it also sets the
   macros' input hold at fast, so the grade keeps the 1.3 tap chains.
 * Root gate enables: 5 ns to spare. The inferred gates of the track unit had only 15 ps in
   1.3, because a gate's clock pin sits 0.8 ns above its registers.
