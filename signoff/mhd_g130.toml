@@ -2,6 +2,8 @@
 # standard-cell Liberty 0.1.4, judged against the same locked limits
 include = "signoff/mhd.limits.toml"
 name = "mhd-g130"
+# The 1.1 bench (eco/design.json) with the core clock at 7.69 ns, so that the bench, the
+# gate-level runs and the workload power run at the grade's clock
 design = "flow/g130/design.json"
 patience = 3
 
