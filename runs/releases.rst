@@ -41,7 +41,8 @@ of the standard-cell Liberty, revision 0.1.3; releases 1.3 and 1.4 on the kit's 
      - commit 7e4bbde (sign-off figures recorded at af99f9a)
      - eco3-1, the timing ECO on the 1.2 database on Liberty 0.1.4 (``make eco3``)
      - signoff-6 (``make signoff`` from a clean checkout): eco3-c, own-checks-eco3-2;
-       eco3-b (the working checkout's ``--record``); release-5 (``--release``, SIGNOFF PASS, 31 checks, nothing open)
+       eco3-b (the working checkout's ``--record``); release-5 (``--release``, SIGNOFF PASS, 31 checks, nothing open);
+       signoff-7 (``make signoff`` of 33d95c8 from a clean checkout): eco3-d, own-checks-eco3-3
      - current at 117.5 MHz
    * - 1.4
      - commit 33d95c8 (build inputs of 56f0a2c, sign-off figures recorded at 6502bdc)

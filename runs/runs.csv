@@ -82,3 +82,9 @@ mtbf-1,2026-12-24,d1e168f,analysis,,,,,,,,"flow/mtbf/metastability.py (make mtbf
 ci-g130-1,2026-12-24,b065b56,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it: 16 passed, 0 failed (g130_design, g130_constraints and its bad input, g130_flow, g130_early, compare_lef_bad_input among them), 10 min 4 s with a sign-off run beside it"
 branches-1,2026-12-24,6ed88e6,analysis,,,,,,,,"make eco3-clock-branches on the 1.3 database with sign-off's parasitics: branch means against the mean of 6945 core_clk registers at slow free -0.037 bank -0.069 integ +0.038 track +0.061 coef +0.002, port registers +0.064 to +0.116; all registers -0.28 to +0.14 ns of the mean at slow (doc/physical.rst, section 130 MHz grade)"
 release-6,2026-12-24,6502bdc (build inputs of 56f0a2c),signoff,0.658,0.0,0.080,0,0,852739,,"signoff run signoff/mhd_g130.toml --release on the working checkout's build of g130-2 (the DEF and GDS that g130-a judged): SIGNOFF PASS, 31 checks, lock, frozen, goals and record pass, nothing open, 48 min with signoff-7 beside it (runs/release-6.rst); the release of 1.4, the 130 MHz grade"
+ci-g130-2,2026-12-24,3c0a4d9,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it: 16 passed, 0 failed, 9 min 9 s with signoff-7 beside it"
+signoff-7,2026-12-24,33d95c8,signoff,0.658,0.0,0.080,0,0,852739,42492,"make signoff THREADS=6 from a clean checkout: 1.0 to 1.3 built in 6 min 48 s (1.1, 1.2 and 1.3 final DEFs equal to signoff-6's), the grade in 2 min 40 s (final DEF equal to g130-2's); eco3-d and g130-c SIGNOFF PASS, own-checks-eco3-3 and own-checks-g130-3 pass; 1 h 51 min 27 s in all, exit 0 (runs/signoff-7.rst)"
+eco3-d,2026-12-24,33d95c8,signoff,0.485,0.0,0.057,0,0,840631,43554,"whole sign-off run of signoff/mhd_eco3.toml --record on the rebuilt 1.3 database inside signoff-7: SIGNOFF PASS, 30 checks, 51 min 55 s; every figure equal to eco3-c's but the RTL simulation's time; no change to the mhd-eco3 rows"
+own-checks-eco3-3,2026-12-24,33d95c8,signoff,,,,,,,,"make eco3-own inside signoff-7: every figure as own-checks-eco3-2 (scan, reset from X, 10.00% and 55.25%, insertion 2.624, SRAM input hold +0.110 fast, views read back)"
+g130-c,2026-12-24,33d95c8,signoff,0.658,0.0,0.080,0,0,852739,42492,"whole sign-off run of signoff/mhd_g130.toml --record on the grade's clean-checkout build inside signoff-7: SIGNOFF PASS, 30 checks, 35 min 31 s; every figure equal to g130-a's but the RTL simulation's time; no change to the mhd-g130 rows"
+own-checks-g130-3,2026-12-24,33d95c8,signoff,,,,,,,,"make g130-own inside signoff-7 (6 min): every figure as own-checks-g130-2: scan 8 chains pass; reset from X pass; full 30.153 mW, idle 10.25%, partial 55.38%; insertion 2.470; SRAM input hold +0.245 fast; views read back (hold +0.080 fast); abstract equal to 1.3's"

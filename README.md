@@ -22,39 +22,39 @@ commit that made it, with its history and notes.
 
 ## Targets and results
 
-1.3's sign-off figures come from eco3-c inside `make signoff` on a clean
-checkout of commit 7e4bbde (run signoff-6), the grade's from g130-a
-(`signoff run signoff/mhd_g130.toml --record` on the build of run g130-2,
-`runs/g130-1.rst`). Own figures come from own-checks-eco3-2 and
-own-checks-g130-2.
+The figures come from `make signoff` on a clean checkout of commit 33d95c8
+(run signoff-7, `runs/signoff-7.rst`): the sign-off runs eco3-d for 1.3 and
+g130-c for the grade, and the own checks own-checks-eco3-3 and
+own-checks-g130-3. Every figure equals that of the earlier runs eco3-c and
+g130-a. The run column names any other run.
 
 | target | limit | 1.3 at 117.5 MHz | grade at 130 MHz | runs |
 |---|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, Liberty 0.1.4 | 8.51 ns (1.3), 7.69 ns (grade) | setup +0.485 ns | setup +0.658 ns | eco3-c, g130-a |
-| setup, every mode and corner | not negative | func typ +2.526, fast +3.020; shift +26.78 | func typ +1.858, fast +2.319; shift +27.93 | eco3-c, g130-a |
-| hold, slow, typical and fast, both modes | 0 after 50 ps uncertainty; bar +0.05 at fast | +0.057 fast, +0.106 typ, +0.152 slow | +0.080 fast, +0.158 typ, +0.249 slow | eco3-c, g130-a |
-| SRAM input hold | positive at fast and slow | +0.110 fast, +0.321 slow | +0.245 fast, +0.779 slow | own-checks-eco3-2, own-checks-g130-2 |
-| APB clock, asynchronous | 20 ns; APB to core bounded to one core period | met | met | eco3-c, g130-a |
-| port budgets: samples, track port, APB | 3.4, 4.3, 9 ns outside the block | met | met | eco3-c, g130-a |
-| clock insertion delay, slow with derate | at most 2.7 ns | 2.624 ns | 2.470 ns | own-checks-eco3-2, own-checks-g130-2 |
-| clock slew at typical; port skew | 150 ps; sign-off's bar | 130.63 ps; 0.138 ns | 61.71 ps; 0.155 ns | eco3-c, g130-a |
-| skew over all registers, slow | no limit | 0.410 ns | 0.255 ns | eco3-c, g130-a |
-| full scan, shift at 25 MHz | every flop on a chain | 7,036 flops on 8 chains, 128 bits through each | the same | own-checks-eco3-2, own-checks-g130-2 |
+| core clock, slow corner 1.08 V 125 C, Liberty 0.1.4 | 8.51 ns (1.3), 7.69 ns (grade) | setup +0.485 ns | setup +0.658 ns | eco3-d, g130-c |
+| setup, every mode and corner | not negative | func typ +2.526, fast +3.020; shift +26.78 | func typ +1.858, fast +2.319; shift +27.93 | eco3-d, g130-c |
+| hold, slow, typical and fast, both modes | 0 after 50 ps uncertainty; bar +0.05 at fast | +0.057 fast, +0.106 typ, +0.152 slow | +0.080 fast, +0.158 typ, +0.249 slow | eco3-d, g130-c |
+| SRAM input hold | positive at fast and slow | +0.110 fast, +0.321 slow | +0.245 fast, +0.779 slow | own-checks-eco3-3, own-checks-g130-3 |
+| APB clock, asynchronous | 20 ns; APB to core bounded to one core period | met | met | eco3-d, g130-c |
+| port budgets: samples, track port, APB | 3.4, 4.3, 9 ns outside the block | met | met | eco3-d, g130-c |
+| clock insertion delay, slow with derate | at most 2.7 ns | 2.624 ns | 2.470 ns | own-checks-eco3-3, own-checks-g130-3 |
+| clock slew at typical; port skew | 150 ps; sign-off's bar | 130.63 ps; 0.138 ns | 61.71 ps; 0.155 ns | eco3-d, g130-c |
+| skew over all registers, slow | no limit | 0.410 ns | 0.255 ns | eco3-d, g130-c |
+| full scan, shift at 25 MHz | every flop on a chain | 7,036 flops on 8 chains, 128 bits through each | the same | own-checks-eco3-3, own-checks-g130-3 |
 | clock gating | root and fine-grained gates | 4 root gates, 1,203 inferred | the same | power-3, power-g130-1 |
-| reset from X | no unknown control output | pass | pass | own-checks-eco3-2, own-checks-g130-2 |
-| full-load standard-cell power | 25.59 mW (1.3), 31.0 mW (grade) | 25.540 mW | 30.153 mW | own-checks-eco3-2, own-checks-g130-2 |
-| idle / full load | at most 15% (rebuild margin 14.0%) | 10.00% | 10.25% | own-checks-eco3-2, own-checks-g130-2 |
-| partial / full load | at most 60% (rebuild margin 59.0%) | 55.25% | 55.38% | own-checks-eco3-2, own-checks-g130-2 |
-| workload power at typical, macros included | goal 33.06 mW (1.3), 39.4 mW (grade) | 33.011 mW | 38.546 mW | eco3-c, g130-a |
-| pulse processing time | at most 23,500 cycles | 16,407 cycles | 16,407 cycles | eco3-c, g130-a |
-| static IR drop, worse rail | at most 3% | 0.035% | 0.043% | eco3-c, g130-a |
-| outline, pins, pin order | 1.3's for the grade | die 2,072.64 x 1,602.72 um, 195 signal pins | equal to 1.3's | eco3-c, g130-a (frozen) |
-| utilization after routing | started at 54% | 55.05% | 55.42% | eco3-c, g130-a |
-| routing layers | signals Metal2 to Metal5, grid to TopMetal1 | 0 router violations | 0 router violations | eco3-c, g130-a |
-| DRC, LVS | clean | clean | clean | eco3-c, g130-a |
-| size | planned 32,000 cells | 31,478 logic cells, 43,554 placed | 31,733 logic cells, 42,492 placed | eco3-c, g130-a |
-| testbench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | 12 runs; 99.1% and 97.9%; 28 of 30 and 19 of 20 | the same at 7.69 ns | eco3-c, g130-a |
-| gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | eco3-c, g130-a |
+| reset from X | no unknown control output | pass | pass | own-checks-eco3-3, own-checks-g130-3 |
+| full-load standard-cell power | 25.59 mW (1.3), 31.0 mW (grade) | 25.540 mW | 30.153 mW | own-checks-eco3-3, own-checks-g130-3 |
+| idle / full load | at most 15% (rebuild margin 14.0%) | 10.00% | 10.25% | own-checks-eco3-3, own-checks-g130-3 |
+| partial / full load | at most 60% (rebuild margin 59.0%) | 55.25% | 55.38% | own-checks-eco3-3, own-checks-g130-3 |
+| workload power at typical, macros included | goal 33.06 mW (1.3), 39.4 mW (grade) | 33.011 mW | 38.546 mW | eco3-d, g130-c |
+| pulse processing time | at most 23,500 cycles | 16,407 cycles | 16,407 cycles | eco3-d, g130-c |
+| static IR drop, worse rail | at most 3% | 0.035% | 0.043% | eco3-d, g130-c |
+| outline, pins, pin order | 1.3's for the grade | die 2,072.64 x 1,602.72 um, 195 signal pins | equal to 1.3's | eco3-d, g130-c (frozen) |
+| utilization after routing | started at 54% | 55.05% | 55.42% | eco3-d, g130-c |
+| routing layers | signals Metal2 to Metal5, grid to TopMetal1 | 0 router violations | 0 router violations | eco3-d, g130-c |
+| DRC, LVS | clean | clean | clean | eco3-d, g130-c |
+| size | planned 32,000 cells | 31,478 logic cells, 43,554 placed | 31,733 logic cells, 42,492 placed | eco3-d, g130-c |
+| testbench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | 12 runs; 99.1% and 97.9%; 28 of 30 and 19 of 20 | the same at 7.69 ns | eco3-d, g130-c |
+| gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | eco3-d, g130-c |
 | synchronizer MTBF at slow | no limit | 1.9e23 s (request) | 3.5e20 s (request) | mtbf-1 |
 
 The own power figures use the flow's final SPEF and activity from gate-level
