@@ -80,9 +80,11 @@ cycles, so at 130 MHz its workload is 10.6% denser in time (`doc/testbench.rst`)
 - The release DRC runs without the extra rules and density, as for 1.3.
 - 1.0 and 1.1 were never timed on 0.1.4; `make signoff-1.0`, `signoff-1.1` and
   `signoff-1.2` were not run in this release.
-- Open from earlier releases: the rtl check rests 518 of 23,468 compare points on random
-  cycles, three mutant survivors, design review rows 34 and 41 have no covering run,
-  extraction is nominal only. `runs/releases.rst` keeps the full list of 1.0 to 1.3.
+- The rtl check rests 518 of 23,468 compare points (the lanes' multiplier stages) on random
+  cycles for 1.3, and 298 to 519 for the grade, depending on the run (g130-c, release-6).
+- Open from earlier releases: three mutant survivors, design review rows 34 and 41 have no
+  covering run, extraction is nominal only. `runs/releases.rst` keeps the full list of 1.0
+  to 1.3.
 - `signoff/pending` is empty.
 
 ## Building and testing
