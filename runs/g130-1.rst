@@ -25,6 +25,11 @@ own-checks-g130-2      ``make g130-own`` on g130-2
 views-g130-1           ``make g130-views-compare`` on g130-2
 g130-a                 ``signoff run signoff/mhd_g130.toml --record`` on g130-2, working
                        checkout
+power-g130-1           ``make g130-power-split`` on own-checks-g130-2's database
+release-6              ``--release`` on g130-2 (``runs/release-6.rst``)
+g130-c,                the same sign-off run and own checks inside ``make signoff`` on a
+own-checks-g130-3      clean checkout of 33d95c8 (run signoff-7, ``runs/signoff-7.rst``),
+                       every figure equal
 =====================  ===================================================================
 
 First build (g130-1)

@@ -77,7 +77,8 @@ cycles, so at 130 MHz its workload is 10.6% denser in time (`doc/testbench.rst`)
   register leaves, because the router gives no `is_macro` property; the branch report does
   not.
 - A chip on Liberty 0.1.3 around either grade's 0.1.4 views was not timed.
-- The release DRC runs without the extra rules and density, as for 1.3.
+- The release runs skip the kit's extra DRC rules, which the `--record` runs ran, and no
+  run checked density, as for 1.3.
 - 1.0 and 1.1 were never timed on 0.1.4; `make signoff-1.0`, `signoff-1.1` and
   `signoff-1.2` were not run in this release.
 - The rtl check rests 518 of 23,468 compare points (the lanes' multiplier stages) on random
@@ -108,7 +109,7 @@ their known bad inputs. It ends with a line `N passed, N failed`.
 | `make eco3`, `eco3-own` | release 1.3 and its own checks |
 | `make bench` | every testbench run on the RTL, with the operand isolation assertions bound in |
 | `make ci-flow`, `ci-flow-g130` | synthesis to global placement with checks and equivalence, for 1.0 and for the grade |
-| `make picture`, `eco3-picture`, `g130-picture` | the layout pictures above |
+| `make eco3-picture`, `g130-picture` | the layout pictures above, from the final DEFs |
 
 `runs/releases.rst` lists the targets of the earlier releases and their
 analyses.
