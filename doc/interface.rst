@@ -391,12 +391,11 @@ a(i) and decided in cycle d(i):
 
 For the first detection of a map, or one after an idle gap, d(i-1) is in the
 past and a(i) = t(i) + 1, but never earlier than the cycle after the sweep of
-an earlier map ends. A track-table read that the unit lets in delays the
-next decision, or the start of the next track in a sweep, by one cycle. A
-read gets in whenever the unit has no decision to make, also while a sweep
-waits for room in the report queue, so a held track port never holds the APB.
-The cycle in which a read arrives depends on the APB crossing, so the drops
-of a burst during which the track table is read are not exactly predictable. So the unit takes one detection every 2 cycles
+an earlier map ends. A track-window read that the unit lets in delays the
+next decision, or the start of the next track in a sweep, by one cycle (see
+Track-window and status reads). The cycle in which a read arrives depends on
+the APB crossing, so the drops of a burst during which the track table is read
+are not exactly predictable. So the unit takes one detection every 2 cycles
 while detections join tracks that have no hit yet, and one every 4 cycles
 while they open tracks or meet a track's earlier hit. With ``CODE_LEN`` below
 28, a gate lasts fewer cycles than seven such detections take, so an echo
@@ -420,6 +419,51 @@ the start of that cycle, so a report queued in cycle u moves in u + 1 at the
 earliest and the next valid track starts in u + 2 at the earliest. With
 ``t_ready`` held low, two reports wait (port and queue), and the sweep stops
 at the next valid track until the host takes one.
+
+Track-window and status reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host can read the track window and ``STATUS`` at any time, also while the
+unit is taking detections, sweeping, or stopped with ``t_ready`` held low. A
+host that reads the table to decide whether to take a report therefore never
+waits on that report.
+
+The unit works in steps. A decision that opens a track or meets a track's
+earlier hit occupies the memory for the 3 cycles after the cycle in which it is
+made, and a valid track's sweep step occupies it for the 6 cycles after its
+first.
+A track-window read is let in in the first cycle, from the cycle in which the
+request reaches the unit, that lies outside those steps. It has priority over a
+decision that is due in that cycle and over the start of the next track, each
+of which then comes one cycle later. Between steps, before a sweep starts,
+while a sweep waits for room in the report queue, while four maps wait and in
+idle, the read is let in at once. The unit therefore lets a read in at most 6
+cycles after it arrives, in every state, whatever ``t_ready`` does. A read
+that takes a cycle in which a decision or a track's step was due delays that
+work, and everything after it, by one cycle; a read in a cycle with nothing due
+delays nothing. A word read while a step updates it gives its value before or
+after that update; either is allowed.
+
+A ``STATUS`` read never waits for the track unit. Its bits show the state of the
+cycle in which the core carries out the read (see APB, Crossing timing).
+``STATUS.TRACK_BUSY`` is 1 in every cycle in which any of these holds, and 0
+in every cycle in which none of them has held for that cycle and the 2 before it:
+
+* a detection is stored in the FIFO (from the cycle after it leaves the
+  detector) or is being decided (until its decision has finished, see the
+  sweep rule above);
+* a map is waiting (section Held track port), which covers its sweep;
+* a report is in the queue or on the port (``t_valid`` high).
+
+Within 2 cycles after the last of these ends, either value is allowed.
+
+The sweep of a map that ends while the unit is idle (no detection stored or
+in hand, no decision unfinished, no read let in, no earlier map waiting)
+starts in the cycle after the map ends, S + 256 n L + 28 in the terms of
+Track unit timing. With tracks 0 to j - 1 taking one cycle each if not valid
+and 7 if valid, a report that track j queues comes with ``t_valid`` high from
+cycle s + 8, where s is the first cycle of track j's step, provided the port
+and the queue are empty.
 
 Track report
 ~~~~~~~~~~~~
@@ -477,6 +521,36 @@ The slave follows APB3: a setup cycle with ``apb_psel`` high and
 carried out in the core domain, which takes about 8 ``pclk`` cycles for a
 register and longer for a window access that waits for its memory.
 ``apb_prdata`` is 0 in writes and in reads that end with ``apb_pslverr``.
+
+Crossing timing
+~~~~~~~~~~~~~~~
+
+Let E0 be the rising ``pclk`` edge that samples the setup cycle of an access,
+and E2 the edge two cycles later. When no earlier access is still in the core
+and the core is out of reset, the core carries out a register access (it reads
+or writes the register, or passes a window request to its memory) in the
+``core_clk`` cycle that begins on the third or the fourth rising ``core_clk``
+edge after E2. Which of the two depends on where the request's synchronizer
+resolves. A track-window request reaches the track unit one cycle later.
+
+With ``pclk`` at 50 MHz and ``core_clk`` at 117.5 MHz or faster, counting the
+access cycles in which ``apb_pready`` is still low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - access cycles with ``apb_pready`` low, at most
+   * - register read or write, also ``STATUS``
+     - 8
+   * - coefficient window
+     - 10
+   * - track window, in every state of the track unit
+     - 14
+
+These bounds do not depend on ``t_ready``, the detection FIFO or the report
+queue. They do not hold for an access that meets a reset, or that follows an
+access cut by ``presetn`` (section Resets).
 
 An access ends with ``apb_pslverr`` high, and changes nothing, when:
 
@@ -543,12 +617,13 @@ are ignored on writes.
    * - 0x024
      - ``COUNTS``
      - RO
-     - [15:0] pulses processed; [31:16] maps completed
+     - [15:0] pulses processed; [31:16] maps completed; both wrap at 16
+       bits (65,535 is followed by 0)
    * - 0x028
      - ``DROPS``
      - RO
      - [15:0] ``PULSES`` dropped; [31:16] ``DETECTIONS`` dropped; both wrap
-       at 16 bits
+       at 16 bits (65,535 is followed by 0)
    * - 0x02C
      - ``NOISE_FLOOR``
      - RO
@@ -556,12 +631,14 @@ are ignored on writes.
    * - 0x030
      - ``DETECT_COUNT``
      - RO
-     - [15:0] detections in the last complete map
+     - [15:0] detections in the last complete map; at most 3,584 (every
+       cell of a map), so it never wraps
    * - 0x034
      - ``PULSE_CYCLES``
      - RO
      - [15:0] cycles of the last processed pulse; [31:16] the largest since
-       reset (both saturate at 65,535)
+       reset; both saturate, so a pulse that takes 65,535 cycles or more
+       reads 65,535 in both fields
    * - 0x038, 0x03C
      - ``TRACK_VALID``
      - RO
@@ -585,7 +662,8 @@ are ignored on writes.
      - RO
      - bits [10:3] the word (track = [10:5]), bit 2 the half
 
-All counters wrap at 16 bits and are cleared by a core reset.
+The counters of ``COUNTS`` and ``DROPS`` wrap at 16 bits, the fields of
+``PULSE_CYCLES`` saturate, and all of them are cleared by a core reset.
 ``PULSE_CYCLES`` counts the core cycles from the cycle in which a pulse's
 last sample is written to the echo history to the cycle of the integrator's
 last write or output for that pulse. With ``CODE_LEN`` = 32, both passes and
