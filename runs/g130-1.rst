@@ -129,10 +129,12 @@ The arrival of each root-gated branch against the mean is in ``doc/physical.rst`
 130 MHz grade, for both. The grade meets a period 0.82 ns shorter with more setup slack than 1.3 has at its own
 period. Its tree has half the cells and half the clock slew of 1.3's, and about 0.15 ns less
 skew, at the cost of 2 mW more clock power than 1.3 scaled to 130 MHz, because 1.2's power
-recovery had taken 1.3's clock cells down one or two sizes. The 7.69 ns synthesis is no
-larger than 1.0's at 8.51 ns. The views' model gives the grade's own minimum period as 7.054 ns
+recovery had taken 1.3's clock cells down one or two sizes. The 7.69 ns synthesis has
+33,190 cells, 101 more (0.3%) than the 1.1 synthesis at 8.51 ns (33,089), by run grade-1. The views' model gives the grade's own minimum period as 7.054 ns
 at slow (views-g130-1), so about 142 MHz at the slow corner for the block's internal paths,
 before the port budgets.
 
-Not checked: the grade at any period but 7.69 ns, the views of the grade in a chip, and the
-grade's flow with another thread count (all runs at 8 threads).
+Not checked: the grade at any period but 7.69 ns, and the views of the grade in a chip.
+Runs g130-1 and g130-2 built the grade at 8 threads. The clean-checkout run signoff-7 built it
+again at 6 threads and wrote the same final DEF (md5 228b1d32…), so the build repeats at those
+two thread counts. No other thread count was run.
