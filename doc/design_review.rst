@@ -16,7 +16,12 @@ breaks in the 1.2 layout and what the timing ECO of release 1.3 could break
 in turn; their fix column says what that stage or its records do. Rows 68 on come from a
 seventh, in which a reader with only the requirements and the plan of the 130 MHz grade
 looked for what the shorter period breaks; their fix column says what the grade's flow,
-constraints or records do. The last column names
+constraints or records do. Rows 84 on come from an eighth, in which a reader
+with only the specification and the testbench (its runs, cases and generator)
+worked each reset test that the requirements ask for, and each row of Requests
+that meet, through the scenes, and looked for readings of the Resets section and
+of those rows that give two behaviours. Where no run covers one of their cases,
+the last column says why. The last column names
 the testbench run (``+test=NAME``) or the layout run that covers the row. The
 testbench runs are listed in ``doc/testbench.rst``.
 
@@ -822,3 +827,208 @@ testbench runs are listed in ``doc/testbench.rst``.
        same floorplan. Utilization is 55% after routing, as in 1.3, with no overflow and no
        router violation.
      - g130-2; g130-a (placement, routing)
+   * - 84
+     - high
+     - ``core_rst_n`` alone and both resets together meet only register writes:
+       ``resets`` arms them at ``pclk`` edges 0 to 11 of an ``NF_INIT`` write
+       (step 6) and a ``THRESH`` write (step 9). No run asserts
+       ``core_rst_n``, alone or with ``presetn``, in a coefficient-window
+       access or a track-window read, and no reset falls in every cycle of a
+       register read (``presetn`` meets one ``THRESH`` read, at edge 3, in step
+       3). Testbench cases, section Cases, says that each reset and both
+       together fall in every ``pclk`` cycle of all three kinds of access. For
+       example, ``core_rst_n`` held 160 ns from 3 ns after edge 5 of a write of
+       memory 1, word 63, is never run, nor the same during a read of that
+       word or of a track-window word, so a window request that the core
+       carries out after the reset, or a read that never ends, would pass.
+     - Add to ``resets``: ``core_rst_n`` alone and with ``presetn``, both at
+       their minimum length, from two offsets in each of edges 0 to 15 of a
+       coefficient-window write and read and of a track-window read, and in
+       each of edges 0 to 11 of a register read (``NF_INIT`` read with flag 2,
+       so the old value or an error with 0). Each is followed by an access in
+       the first cycle after the reset, a read of another location of the same
+       window (its own data), and a read of the word, which gives the old or
+       the new value as row 86 specifies. Testbench cases keeps its claim only
+       once these run.
+     - none: the core resets of steps 6 and 9 arm only register writes
+   * - 85
+     - high
+     - A track-window read meets the track unit's work (Requests that meet,
+       track memory). The generator stops with "track-table read while the
+       track unit works" and refuses a read of ``STATUS``, ``DROPS`` or the
+       flag registers whose value could change during the access, so every
+       such read of every run falls in an idle unit. A read that is never let
+       in while a sweep waits for room, or one whose half-word mixes the old
+       and the new value of a step that updates it, passes every run.
+     - A run with track-window reads of the words 4t to 4t + 3 of track t
+       arriving in each of the 7 cycles of t's sweep step, during a burst of
+       decisions at ``CODE_LEN`` 8 (the ``fifo`` scene's echo), while the sweep
+       waits with ``t_ready`` low and two reports waiting (``fifo_held``, step
+       1), and while four maps wait (``backlog``). Each read is checked with
+       read2 against the word before and after the step, and against the 14
+       access cycles of Crossing timing.
+     - none: the generator refuses a track-window read while the unit works
+   * - 86
+     - medium
+     - A core reset meets a coefficient-window write. Memory contents survive
+       the reset, and an access that ends with ``apb_pslverr`` "changes
+       nothing" (APB). Word 63 of memory 1 holds B and the host writes A.
+       ``core_rst_n`` falls after the core has passed the write to the memory
+       and before ``apb_pready`` rises, so the slave ends the access with
+       ``apb_pslverr`` and the memory keeps A. One reader allows A after the
+       error. Another requires B, which a design cannot give once the memory
+       has been written. The bench's flag 16 expects B after an error, so the
+       run of row 84 would fail a design of the first kind.
+     - Specification (Resets and APB): a window write that meets a core reset
+       may take effect whether or not it ends with ``apb_pslverr``, and the
+       word then reads the old or the new value. The error rule's "changes
+       nothing" leaves this case out. The run of row 84 reads the word with
+       read2 on both values.
+     - none: no core reset meets a window access
+   * - 87
+     - medium
+     - A write to a shadowed field carried out in the cycle in which a first
+       pulse starts processing (4 cycles after its last sample at the port)
+       must leave the pair on the old value. The generator keeps every access
+       120 cycles away from a processing start, and no bench command places
+       an access's core cycle, so a design whose copy takes the register's new
+       value in that cycle passes every run.
+     - A bench command that starts an access so that its E2 lies a given
+       number of ``core_clk`` edges before a named core cycle (the bench knows
+       both clocks), so that the core carries out the write in W or W + 1. A
+       scene in ``masks`` with three pairs whose ``THRESH_SCALE`` change alters
+       the detection count: W = S - 2 expects the new value, W = S the old one,
+       and W = S - 1 either (read2 on ``DETECT_COUNT`` and ``TRACK_VALID``),
+       with ``CONFIRM_HITS`` 15 so that no report depends on the outcome.
+     - none: no access is placed within 120 cycles of a copy
+   * - 88
+     - medium
+     - The two mid-traffic core resets of ``resets`` (steps 1 and 5) find no
+       report on the port or in the queue, so ``t_valid`` is never high when
+       ``core_rst_n`` falls, and no run shows that a waiting report is
+       withdrawn and never sent after the reset. The model keeps a report from
+       the cycle in which it is queued, so a scene cannot yet expect it lost.
+     - The model drops the reports on the port and in the queue at a core
+       reset. ``resets`` adds the ``fifo_held`` hold of step 1 (``t_ready``
+       low, two confirm reports waiting and the sweep stopped), followed by
+       ``core_rst_n`` at its minimum length. The bench's monitor then sees
+       ``t_valid`` low in every cycle of the reset, and the run ends with no
+       further report.
+     - none: no core reset meets a report
+   * - 89
+     - medium
+     - A pulse that is complete and waits for the bank is lost at a core reset
+       (Resets), but the mid-traffic resets of ``resets`` find one pulse being
+       received and one processing, never a waiting one. With ``limits``' step
+       1 stimulus (spacing 4, ``CODE_LEN`` 8), pulse 1 completes at cycle 2,548
+       while pulse 0 holds the bank until about 5,450. A design that keeps
+       the waiting half through a reset drops the first pulse after it as an
+       overrun.
+     - Add to ``resets``: that pair with ``core_rst_n`` at its minimum length
+       near cycle 3,500, then enable and two pairs, with ``COUNTS`` and
+       ``DROPS`` read 0 before them and every report checked. Row 41 covers
+       the held pulse of release 1.1.
+     - none: no core reset meets a waiting pulse
+   * - 90
+     - medium
+     - ``STATUS.OVERFLOW`` and a write of 1 in one cycle. The model never sets
+       the bit, and the only scene that breaks the 4-cycle spacing
+       (``function``, step 8) reads ``STATUS`` with bit 1 masked out, so no run
+       checks that the bit is set at all. The specification says only that an
+       overflow needs a spacing below 4 cycles. It gives no pattern that must
+       overflow and no cycle, relative to the port, in which the bit is set, so
+       a testbench can place neither the overflow nor the meeting.
+     - Specification (Sample stream): a sample pattern that always overflows
+       while a pulse is processed, and the cycle of the set relative to the
+       sample at the port. Then a run with that pattern, a ``STATUS`` write of
+       2 placed on the set's cycle with the command of row 87 (bit read 1),
+       and one placed after the last overflow (bit read 0).
+     - none: the bit's set is printed, not checked
+   * - 91
+     - medium
+     - Counters and a core reset. ``PULSE_CYCLES`` is never read with checked
+       bits after a core reset: the model gives it none, and the cycles command
+       runs only in ``workload``, whose start is all zeros. ``DROPS`` is seen
+       cleared only from the random start; no core reset meets a drop.
+       ``COUNTS`` is read 0 after resets that meet a processed pulse (steps 1
+       and 5).
+     - The model gives ``PULSE_CYCLES`` 0 in both fields until a pulse ends
+       after the reset. ``resets`` adds a pair, then a train of single-sample
+       pulses that each begin a pulse (a drop every 4 cycles, as in
+       ``drops_wrap``, step 1) during which ``core_rst_n`` falls for its
+       minimum length, then reads of ``DROPS``, ``COUNTS`` and
+       ``PULSE_CYCLES``, all 0.
+     - ``resets`` (``COUNTS``, steps 1 and 5); none for ``DROPS`` and
+       ``PULSE_CYCLES``
+   * - 92
+     - medium
+     - Echo history, sample write and bank read: no sample may be lost at the
+       4-cycle spacing for any ``CODE_LEN``. Samples exactly 4 cycles apart meet
+       processing at ``CODE_LEN`` 8 (``limits``, steps 1 and 2; ``fifo``;
+       ``backlog``) and, for the first 87 samples of each pulse, at 16
+       (``fifo``). At ``CODE_LEN`` 32 they meet it only 16 cycles apart
+       (``tracks``), and never at an odd length. A bank with two free cycles a
+       gate, evenly spaced, keeps up at 8 and loses samples at 32.
+     - A scene at ``CODE_LEN`` 32, and one at 9, in which every sample of the
+       second pulse comes 4 cycles after the one before, inside the first
+       pulse's processing, with ``STATUS`` read (``OVERFLOW`` 0) and every
+       report checked.
+     - ``limits`` (steps 1 and 2), ``codes`` (``fifo``) for 8 and 16; none
+       above 16
+   * - 93
+     - low
+     - A read of ``DROPS`` in the cycle of a drop. The generator refuses a
+       ``DROPS`` read whose value could change during the access, and read2
+       allows two values, not the range that a burst gives, so a read that
+       returns neither the old nor the new count passes.
+     - A read command that checks a range, and ``DROPS`` reads in the middle
+       of a ``fifo`` burst at ``CODE_LEN`` 8 between the counts before and
+       after the access.
+     - none: every ``DROPS`` read falls where the count is stable
+   * - 94
+     - low
+     - Both resets, with the first access after ``presetn`` while
+       ``core_rst_n`` is still low. That access must end with ``apb_pslverr``,
+       also if ``presetn`` cleared the slave's view of the core reset. The
+       skewed pairs of step 9 end ``presetn`` first, but the bench waits for
+       the core's release before the next access, and the 2 us core reset of
+       step 1 has no ``presetn`` in it.
+     - Add to ``resets``: ``core_rst_n`` low for 2 us, ``presetn`` for 80 ns in
+       the middle, an access in the first cycle after ``presetn`` (error
+       expected) and one after the core's release (its own data).
+     - none
+   * - 95
+     - low
+     - "The first sample that can begin a pulse is the one on the third edge"
+       describes nothing that a port can show. ``CTRL.ENABLE`` is 0 after every
+       core reset, and a start while it is 0 is ignored, so no sample can begin
+       a pulse before a ``CTRL`` write has been carried out, 3 or 4 ``core_clk``
+       edges after the E2 of its access (Crossing timing). Step 5 of
+       ``resets`` sends that sample and can only see it ignored.
+     - Specification (Resets): every sample is ignored after a core reset
+       until ``CTRL.ENABLE`` is set, and the first sample that can begin a
+       pulse is given relative to the core cycle of that write.
+     - ``resets`` (step 5: the sample on the third edge is ignored)
+   * - 96
+     - low
+     - "An access whose setup cycle falls within 3 ``pclk`` cycles after
+       ``core_rst_n`` rises" can be counted two ways. With the rise 0.5 ns
+       after a ``pclk`` edge and a first access that ends with an error at the
+       second edge, the next setup cycle runs from 59.5 to 79.5 ns. It begins
+       within 60 ns of the rise, but is sampled by the fourth edge. The bench
+       requires it to be carried out (the reads that follow the first access
+       in steps 1 and 5), which one reading allows to fail.
+     - Specification (Resets): count edges. An access whose setup cycle is
+       sampled by one of the first three rising ``pclk`` edges after
+       ``core_rst_n`` rises may end either way, and one sampled by a later edge
+       is carried out.
+     - ``resets`` (steps 1, 5, 6 and 9)
+   * - 97
+     - low
+     - The minimum ``presetn`` length, "4 ``pclk`` periods and 4 ``core_clk``
+       periods", reads as their sum (114 ns) or the longer of the two (80 ns).
+       Only the ``core_rst_n`` row gives a figure that settles it. The bench
+       holds ``presetn`` for 80 ns, which a design built on the sum may fail.
+     - Specification (Resets): the longer of the two, 80 ns at the nominal
+       clocks, and the same wording for ``core_rst_n``.
+     - ``resets`` (steps 4, 7 and 8 at 80 ns)
