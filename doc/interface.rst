@@ -728,14 +728,26 @@ synchronizer in its own domain. Memory contents survive both resets.
 ``core_rst_n`` returns every core register to its reset value: configuration,
 counters, pairing, pipelines, ingest, the noise floor (the next map uses
 ``NF_INIT``) and the track flags. A pulse being received, waiting, held or processed is
-lost, and none is counted. Samples are ignored until the core leaves reset, two ``core_clk``
-rising edges after ``core_rst_n`` rises; the first sample that can begin a
-pulse is the one on the third edge. While the core is in reset,
+lost, and none is counted. A report on the port or in the queue is lost too,
+and ``t_valid`` falls with the reset.
+
+The core leaves reset two ``core_clk`` rising edges after ``core_rst_n``
+rises. Because ``CTRL.ENABLE`` is then 0, samples are ignored until the host
+sets it. A write of ``CTRL`` is carried out in the core before ``apb_pready``
+rises, so a sample with ``s_start`` in the cycle after the one in which the
+bus sees ``apb_pready`` high begins a pulse. While the core is in reset,
 ``t_valid`` is low and every APB access ends with ``apb_pslverr`` high, as
-soon as the APB side has seen the reset (two ``pclk`` edges). An access whose
-setup cycle falls within 3 ``pclk`` cycles after ``core_rst_n`` rises may
-either end with ``apb_pslverr`` or be carried out, depending on where the
-synchronizers resolve; later ones are carried out.
+soon as the APB side has seen the reset (two ``pclk`` edges). Counting the
+rising ``pclk`` edges after ``core_rst_n`` rises, an access whose setup cycle
+is sampled by edge 1, 2 or 3 may either end with ``apb_pslverr`` or be
+carried out, depending on where the synchronizers resolve. An access whose
+setup cycle is sampled by edge 4 or later is carried out.
+
+A core reset that meets a window write (coefficient memory) may let the write
+take effect whether the access ends with ``apb_pslverr`` or not, because the
+memory keeps its contents through the reset. The word then reads either its
+old or its new value. The rule that an access ending with ``apb_pslverr``
+changes nothing does not cover this case.
 
 ``presetn`` resets the APB slave. An access in progress ends with no
 response, and ``apb_pready`` is low while ``presetn`` is low. An access that
@@ -751,12 +763,13 @@ core until the core has finished the old one; a new access then waits with
      - minimum low time
      - what the length covers
    * - ``core_rst_n``
-     - 8 ``pclk`` periods and 4 ``core_clk`` periods (160 ns at the nominal
-       clocks)
+     - the longer of 8 ``pclk`` periods and 4 ``core_clk`` periods (160 ns
+       at the nominal clocks)
      - the APB side sees the reset and withdraws its request before the core
        can accept it again
    * - ``presetn``
-     - 4 ``pclk`` periods and 4 ``core_clk`` periods
+     - the longer of 4 ``pclk`` periods and 4 ``core_clk`` periods (80 ns
+       at the nominal clocks)
      - both stages of the APB reset synchronizer, and the request seen low
        by the core
 
