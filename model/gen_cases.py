@@ -2,6 +2,7 @@
 """Writes the testbench's cases to tests/cases/NAME/ from the reference model.
 
 Usage: model/gen_cases.py [--release 1.0|1.1] [--out FOLDER] [RUN ...]   (every run when none is named)
+       model/gen_cases.py --core-period-ns NS [RUN ...]   (idle, partial and workload timed for NS)
 
 A run plays one scene or several in turn (RUNS). Release 1.1 writes only the
 runs whose cases differ from release 1.0, and only to another folder."""
@@ -147,28 +148,30 @@ def summary(case):
 
 # Sustained load and the power runs
 
-def steady_train(name, passes, pulses, scene_seed, release):
+def steady_train(name, passes, pulses, scene_seed, release, period, spacing):
     case = Case(name, watchdog_us=2500, release=release)
     scene = Scene(32, 60, 3, scene_seed)
     scene.target(40.0, 3.0, 70, rate=1.0)
     scene.target(150.5, 9.0, 50, rate=-1.0)
     scene.target(220.0, 13.2, 90, rate=0.5)
     power_on(case)
-    setup(case, scene, passes=(3 if passes == 2 else 1), tracking=track_cfg(2, 1, 2, 3))
+    setup(case, scene, passes=(3 if passes == 2 else 1), tracking=track_cfg(2, 1, 2, 3),
+          pair_gap=round(1600 * period / PERIOD_200US))
     case.timebase()
     start = 400
     actions = []
     lower = processing_cycles(scene, passes)
     for k in range(pulses):
-        pulse = case.pulse(scene.pulse(k), start + k * PERIOD_200US, SPACING_2MSPS)
+        pulse = case.pulse(scene.pulse(k), start + k * period, spacing)
         actions.append((pulse.last_sample + lower - 60, 'poll', k))
-    actions.append((start + 2 * PERIOD_200US - 100, 'figure', 0))
-    actions.append((start + 4 * PERIOD_200US - 100, 'figure', 1))
+    actions.append((start + 2 * period - 100, 'figure', 0))
+    actions.append((start + 4 * period - 100, 'figure', 1))
     return case, scene, lower, sorted(actions)
 
 
-def workload_case(name='workload', passes=2, pulses=6, release='1.0'):
-    case, scene, lower, actions = steady_train(name, passes, pulses, 11, release)
+def workload_case(name='workload', passes=2, pulses=6, release='1.0', period=PERIOD_200US,
+                  spacing=SPACING_2MSPS):
+    case, scene, lower, actions = steady_train(name, passes, pulses, 11, release, period, spacing)
     for time, kind, value in actions:
         case.at(time)
         if kind == 'figure':
@@ -183,13 +186,13 @@ def workload_case(name='workload', passes=2, pulses=6, release='1.0'):
     return case
 
 
-def idle_case(release='1.0'):
-    case, scene, lower, actions = steady_train('idle', 2, 0, 11, release)
+def idle_case(release='1.0', period=PERIOD_200US, spacing=SPACING_2MSPS):
+    case, scene, lower, actions = steady_train('idle', 2, 0, 11, release, period, spacing)
     for k in range(6):
-        last = 400 + k * PERIOD_200US + int(287 * SPACING_2MSPS)
+        last = 400 + k * period + int(287 * spacing)
         actions.append((last + lower - 60, 'read', k))
     for time, kind, value in sorted(actions):
-        if time > 4 * PERIOD_200US + 400:
+        if time > 4 * period + 400:
             continue
         case.at(time)
         if kind == 'figure':
@@ -197,6 +200,18 @@ def idle_case(release='1.0'):
         else:
             case.read(COUNTS)
     case.check_registers()
+    return case
+
+
+def timed_power_run(name, period_ns, release):
+    """A power run with the 200 us period and the 2 MSPS sample spacing
+    counted in cycles of another core clock, named for it (idle_130 at
+    7.69 ns). The spacing is rounded to the pulse command's quarter cycles."""
+    period = round(200_000 / period_ns)
+    spacing = round(2_000 / period_ns) / 4
+    case = SCENES[name](release, period=period, spacing=spacing)
+    print(summary(case))
+    case.name = f'{name}_{round(1000 / period_ns)}'
     return case
 
 
@@ -1259,8 +1274,9 @@ def slot_copy_case(release='1.0'):
 
 
 SCENES = {
-    'workload': lambda release: workload_case(release=release),
-    'partial': lambda release: workload_case('partial', passes=1, pulses=4, release=release),
+    'workload': lambda release, **timing: workload_case(release=release, **timing),
+    'partial': lambda release, **timing: workload_case('partial', passes=1, pulses=4, release=release,
+                                                       **timing),
     'idle': idle_case,
     'windows': windows_case,
     'errors': errors_case,
@@ -1321,9 +1337,15 @@ def main():
         description='Writes the bench cases of one release from the reference model.')
     parser.add_argument('--release', choices=sorted(RUNS), default='1.0')
     parser.add_argument('--out', default=ROOT)
+    parser.add_argument('--core-period-ns', type=float,
+                        help='the power runs timed in microseconds for this core period')
     parser.add_argument('runs', nargs='*', metavar='RUN')
     arguments = parser.parse_args()
     runs = RUNS[arguments.release]
+    options = ''
+    if arguments.core_period_ns:
+        runs = {name: (name,) for name in ('workload', 'partial', 'idle')}
+        options = f'--core-period-ns {arguments.core_period_ns:g}'
     unknown = sorted(set(arguments.runs) - set(runs))
     if unknown:
         parser.error(f'no run {", ".join(unknown)} in release {arguments.release}; '
@@ -1331,9 +1353,12 @@ def main():
     if arguments.release != '1.0' and os.path.abspath(arguments.out) == os.path.abspath(ROOT):
         parser.error(f'the cases of release {arguments.release} go elsewhere with --out')
     for name in arguments.runs or runs:
-        run = build_run(name, runs[name], arguments.release)
-        run.write_files(arguments.out)
-        print(f'{name}: {len(run.commands)} commands, {len(run.samples)} samples written')
+        if options:
+            run = timed_power_run(name, arguments.core_period_ns, arguments.release)
+        else:
+            run = build_run(name, runs[name], arguments.release)
+        run.write_files(arguments.out, options)
+        print(f'{run.name}: {len(run.commands)} commands, {len(run.samples)} samples written')
 
 
 if __name__ == '__main__':

@@ -617,13 +617,13 @@ class Case:
 
     # output
 
-    def write_files(self, root):
+    def write_files(self, root, options=''):
         self.emit(OP_END)
         write_case(root, self.name, self.watchdog_us, self.commands, self.samples,
-                   self.model.reports, self.release)
+                   self.model.reports, self.release, options)
 
 
-def write_case(root, name, watchdog_us, commands, samples, reports, release='1.0'):
+def write_case(root, name, watchdog_us, commands, samples, reports, release='1.0', options=''):
     for what, count, room in (('commands', len(commands) + 1, BENCH_COMMANDS),
                               ('samples', len(samples), BENCH_SAMPLES),
                               ('reports', len(reports), BENCH_REPORTS)):
@@ -631,9 +631,9 @@ def write_case(root, name, watchdog_us, commands, samples, reports, release='1.0
             raise SceneError(f'{name}: {count} {what}, the testbench holds {room}')
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
-    header_line = HEADER_LINE
     if release != '1.0':
-        header_line = HEADER_LINE.replace('gen_cases.py', f'gen_cases.py --release {release}')
+        options = f'--release {release} {options}'.strip()
+    header_line = HEADER_LINE.replace('gen_cases.py', f'gen_cases.py {options}'.strip())
     header = f'{OP_HEADER:02x}{0:06x}{len(reports):08x}{watchdog_us:08x}{len(samples):08x}'
     with open(os.path.join(folder, 'commands.hex'), 'w') as f:
         f.write(header_line)
@@ -707,7 +707,7 @@ class Joined:
         self.watchdog_us += case.watchdog_us
         self.scenes.append(case)
 
-    def write_files(self, root):
+    def write_files(self, root, options=''):
         self.emit(OP_END)
         write_case(root, self.name, self.watchdog_us, self.commands, self.samples, self.reports,
-                   self.release)
+                   self.release, options)
