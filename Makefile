@@ -206,6 +206,7 @@ BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", "
 cases:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_cases.py --release 1.1 --out eco/cases
+	$(PYTHON) model/gen_cases.py --core-period-ns 7.69
 
 # The operand isolation checks look inside the design, which the sign-off bench may not, so
 # they are bound in only here.

@@ -156,9 +156,18 @@ g130-clock-branches: $(G130)/parasitics/slow.spef
 eco3-clock-branches: $(ECO3)/parasitics/slow.spef
 	$(call clock_branches,$(ECO3_RESULTS)/6_final.odb,$(MHD_ROOT)/constraints/func.sdc,$(ECO3)/parasitics,$(ECO3)/reports)
 
+# The power ratios play the runs timed for 7.69 ns (200 us period, 2 MSPS). The sign-off bench
+# keeps the 1.1 cycle counts, and g130-power-cycle-counts gives the ratios on those.
+G130_OWN_SETTINGS = OWN_STAGES=$(G130_RESULTS) OWN_BUILD=$(G130_OWN_BUILD) OWN_PERIOD_NS=7.69 \
+	OWN_FUNC_SDC=$(MHD_ROOT)/$(G130_SDC)
+G130_POWER_SUFFIX := _130
 g130-own-scripts: $(G130)/final.done
-	$(MAKE) --no-print-directory check-scan-shift check-reset-x check-power-ratios \
-		OWN_STAGES=$(G130_RESULTS) OWN_BUILD=$(G130_OWN_BUILD) OWN_PERIOD_NS=7.69 OWN_FUNC_SDC=$(MHD_ROOT)/$(G130_SDC)
+	$(MAKE) --no-print-directory check-scan-shift check-reset-x check-power-ratios $(G130_OWN_SETTINGS) \
+		OWN_POWER_SUFFIX=$(G130_POWER_SUFFIX)
+
+.PHONY: g130-power-cycle-counts
+g130-power-cycle-counts: $(G130)/final.done
+	$(MAKE) --no-print-directory check-power-ratios $(G130_OWN_SETTINGS)
 
 g130-views: $(G130)/final.done $(G130)/parasitics/slow.spef
 	$(MAKE) --no-print-directory views views-check views-check-fails RESULTS=$(G130_RESULTS) VIEWS=$(G130)/views \
@@ -254,6 +263,7 @@ mtbf:
 .PHONY: g130-power-split
 g130-power-split:
 	$(MAKE) --no-print-directory power-split POWER_SPLIT_BUILD=$(G130_OWN_BUILD) POWER_SPLIT_SDC=$(MHD_ROOT)/$(G130_SDC) \
+		POWER_SPLIT_SAIF=$(G130_OWN_BUILD)/power/workload$(G130_POWER_SUFFIX).saif \
 		POWER_SPLIT_LIBS_slow="$(KIT_SLOW_LIBS)" POWER_SPLIT_LIBS_fast="$(KIT_FAST_LIBS)"
 
 # Two GDS files shape by shape (GDS_A, GDS_B), for a rebuilt release against the one judged

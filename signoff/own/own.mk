@@ -106,7 +106,9 @@ check-reset-x-fails:
 # Each bench run goes once in full on the netlist, which must pass and print its window,
 # and once more with activity recorded over that window alone.
 OWN_POWER := $(OWN_BUILD)/power
-OWN_POWER_RUNS := idle partial workload
+# A suffix picks the runs timed for another core clock (_130 plays idle_130 and so on)
+OWN_POWER_SUFFIX ?=
+OWN_POWER_RUNS := $(addsuffix $(OWN_POWER_SUFFIX),idle partial workload)
 .PRECIOUS: $(OWN_POWER)/%.log $(OWN_POWER)/%.window $(OWN_POWER)/%.nets.saif $(OWN_POWER)/%.saif
 
 $(OWN_POWER)/%.log: $(OWN_NETLIST) tb/mhd_tb.sv tests/cases/%/commands.hex
@@ -141,9 +143,9 @@ $(OWN_POWER)/%.power: $(OWN_POWER)/%.saif $(OWN_DB) signoff/own/power.tcl
 	@mv $@.new $@
 
 check-power-ratios: $(foreach run,$(OWN_POWER_RUNS),$(OWN_POWER)/$(run).power)
-	$(OWN_PYTHON) signoff/own/power_ratios.py ratios --idle $(OWN_POWER)/idle.power \
-		--partial $(OWN_POWER)/partial.power --full $(OWN_POWER)/workload.power \
-		--stage "$$(cat $(OWN_BUILD)/$(OWN_STAGE)/stage.txt)" --out $(OWN_POWER)/ratios.txt
+	$(OWN_PYTHON) signoff/own/power_ratios.py ratios --idle $(OWN_POWER)/idle$(OWN_POWER_SUFFIX).power \
+		--partial $(OWN_POWER)/partial$(OWN_POWER_SUFFIX).power --full $(OWN_POWER)/workload$(OWN_POWER_SUFFIX).power \
+		--stage "$$(cat $(OWN_BUILD)/$(OWN_STAGE)/stage.txt)" --out $(OWN_POWER)/ratios$(OWN_POWER_SUFFIX).txt
 
 check-power-ratios-fails:
 	@mkdir -p $(OWN_BUILD)/power_fails
