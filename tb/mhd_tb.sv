@@ -253,6 +253,27 @@ module mhd_tb;
   event setup_edge;
   logic last_write_ok;
 
+  // Wait bounds of the crossing. An access that meets a reset (one asserted
+  // since the last access ended, or during this one) or follows an access cut
+  // by presetn is exempt.
+  localparam int WAIT_BOUND [3] = '{8, 10, 14};
+  int   longest_wait [3] = '{0, 0, 0};
+  logic reset_met = 1'b1;
+  logic last_cut = 1'b0;
+
+  always @(negedge core_rst_n or negedge presetn)
+    reset_met = 1'b1;
+
+  task automatic check_wait(input logic [11:0] address, input int waits);
+    int kind;
+    kind = address[11] ? 2 : address[10] ? 1 : 0;
+    if (waits > longest_wait[kind])
+      longest_wait[kind] = waits;
+    if (waits > WAIT_BOUND[kind])
+      fail($sformatf("access to %h waited %0d access cycles, bound %0d", address, waits,
+                     WAIT_BOUND[kind]));
+  endtask
+
   always @(negedge pclk) begin
     if (!presetn && apb_pready && $realtime > apb_reset_fall)
       fail("apb_pready high while presetn is low");
@@ -263,6 +284,8 @@ module mhd_tb;
                             output logic [31:0] read_data, output logic error,
                             output logic cut);
     int waits;
+    logic exempt;
+    exempt = last_cut || !core_rst_n || !presetn;
     read_data = '0;
     error = 1'b0;
     cut = 1'b0;
@@ -308,6 +331,10 @@ module mhd_tb;
     apb_pwrite = 1'($urandom);
     apb_paddr = 12'($urandom);
     apb_pwdata = $urandom;
+    if (!cut && !(exempt || reset_met))
+      check_wait(address, waits);
+    reset_met = 1'b0;
+    last_cut = cut;
   endtask
 
   // Between transfers the address, write data and direction carry noise,
@@ -379,6 +406,53 @@ module mhd_tb;
       fail($sformatf("%s gave %h, expected %h under mask %h", what, read_data, expected, mask));
     end
   endtask
+
+  // A read whose value must match one of count values, each under its own
+  // mask, from the value lines that follow the command.
+  task automatic set_read(input logic [11:0] address, input int first, input int count,
+                          input logic [31:0] flags);
+    logic [31:0] value;
+    logic [127:0] line;
+    logic error;
+    logic cut;
+    logic match;
+    apb_access(1'b0, address, '0, flags[3], value, error, cut);
+    accesses++;
+    if (flags[5])
+      $display("read %h gave %h", address, value);
+    if (error || cut) begin
+      fail($sformatf("read %h ended with an error or was cut", address));
+      return;
+    end
+    match = 1'b0;
+    for (int k = first; k < first + count; k++) begin
+      line = commands[k];
+      if (line[127:120] != 8'h12)
+        fail($sformatf("read %h has %0d values, line %0d is not one", address, count, k));
+      else if ((value & line[63:32]) == (line[95:64] & line[63:32]))
+        match = 1'b1;
+    end
+    if (!match) begin
+      fail($sformatf("read %h gave %h, none of its %0d allowed values", address, value, count));
+      for (int k = first; k < first + count && k < first + 8; k++)
+        $display("  allowed %h under mask %h", commands[k][95:64], commands[k][63:32]);
+    end
+  endtask
+
+  // Cycle of the next rise of t_valid, seen at the falling edge in the middle
+  // of cycle cycle + 1
+  longint rise_due = -1;
+  logic   rise_last = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (t_valid && !rise_last && rise_due >= 0) begin
+      if (cycle + 1 != rise_due)
+        fail($sformatf("t_valid rose in cycle %0d, expected in cycle %0d", cycle + 1 - timebase,
+                       rise_due - timebase));
+      rise_due = -1;
+    end
+    rise_last = t_valid;
+  end
 
   task automatic plain_read(input logic [11:0] address, output logic [31:0] value);
     logic error;
@@ -678,6 +752,15 @@ module mhd_tb;
           after_reset(arm_which, a[3], a[4], core_release_time, apb_release_time);
         end
         8'hFF: return;
+        8'h11: begin
+          set_read(a[11:0], index + 1, int'(b), d);
+          index += int'(b);
+        end
+        8'h13: begin
+          if (rise_due >= 0)
+            fail("report_at while an earlier one waits");
+          rise_due = timebase + b;
+        end
         default: begin
           fail($sformatf("unknown command %h at %0d", command, index));
           return;
@@ -720,6 +803,10 @@ module mhd_tb;
       fail("sample streams still running at the end");
     if (received != report_total)
       fail($sformatf("%0d reports received, expected %0d", received, report_total));
+    if (rise_due >= 0)
+      fail("t_valid never rose for the last report_at");
+    $display("largest wait: %0d register, %0d coefficient window, %0d track window",
+             longest_wait[0], longest_wait[1], longest_wait[2]);
     $display("%0d accesses and %0d reports checked in %0d core cycles", accesses, received, cycle);
     if (cut_accesses > 0 || refused_accesses > 0)
       $display("%0d accesses cut by presetn, %0d refused around a reset", cut_accesses,
