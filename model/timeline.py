@@ -504,10 +504,12 @@ class Case:
     # resets
 
     def reset(self, which, core_ps=CORE_RESET_MIN_PS, apb_ps=APB_RESET_MIN_PS, apb_first=False,
-              skew_ps=0, first_access=False, timebase=False, sensitive=True):
+              skew_ps=0, first_access=False, timebase=False, sensitive=True, setup_edge=0):
+        """setup_edge k > 0 places the next access, started at once, on the
+        k-th pclk edge after the last reset rises."""
         longest = max(core_ps if which & CORE else 0, apb_ps if which & APB else 0) + skew_ps
         self.access('reset', (longest // 9000 + 2, longest // 8000 + 60), sensitive)
-        flags = which | apb_first << 2 | first_access << 3 | timebase << 4
+        flags = which | apb_first << 2 | first_access << 3 | timebase << 4 | setup_edge << 8
         self.emit(OP_RESET, a=flags, b=core_ps, c=apb_ps, d=skew_ps)
         if which & CORE:
             self.core_reset_model()
@@ -537,9 +539,9 @@ class Case:
         longest = max(core_ps if which & CORE else 0, apb_ns * 1000 if which & APB else 0)
         self.armed = (edge * 20_000 + offset_ps + longest) // 8510
 
-    def released(self, first_access=True, timebase=False):
-        """Waits for the armed reset to end."""
-        self.emit(OP_RELEASED, a=first_access << 3 | timebase << 4)
+    def released(self, first_access=True, timebase=False, setup_edge=0):
+        """Waits for the armed reset to end; setup_edge as for reset."""
+        self.emit(OP_RELEASED, a=first_access << 3 | timebase << 4 | setup_edge << 8)
         self.lo += 2
         self.hi += self.armed + 60
         if timebase:

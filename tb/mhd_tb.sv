@@ -396,6 +396,7 @@ module mhd_tb;
   longint     arm_core_ps;
   longint     arm_apb_ps;
   logic       arm_done;
+  realtime    resets_end;
 
   task automatic pulse_resets(input logic [1:0] which, input longint core_ps,
                               input longint apb_ps, input logic apb_first,
@@ -417,20 +418,30 @@ module mhd_tb;
         presetn = 1'b1;
       end
     join
+    resets_end = $realtime;
   endtask
 
   // Places the caller just before the first cycle after the reset that
   // ended last: after the second core_clk edge for the core, or after the
   // first pclk edge for presetn, so that the next access's setup phase is
-  // sampled on the third edge.
+  // sampled on the third edge. A setup edge k > 0 instead places the setup
+  // phase of an access started at once on the k-th pclk edge after that
+  // reset rose.
   task automatic after_reset(input logic [1:0] which, input logic first_access,
-                             input logic set_timebase, input realtime core_release,
-                             input realtime apb_release);
+                             input logic set_timebase, input int setup_edge,
+                             input realtime core_release, input realtime apb_release);
     logic core_last;
     if (set_timebase)
       timebase = core_release_cycle;
     core_last = which[0] && (!which[1] || core_release >= apb_release);
-    if (first_access) begin
+    if (setup_edge > 0) begin
+      if ($realtime > resets_end)
+        fail("access after a reset placed late: the reset ended before its command");
+      if (setup_edge > 1) begin
+        repeat (setup_edge - 1) @(posedge pclk);
+        #1;
+      end
+    end else if (first_access) begin
       if (core_last) begin
         @(posedge core_clk);
         @(posedge core_clk);
@@ -645,7 +656,7 @@ module mhd_tb;
         end
         8'h0A: begin
           pulse_resets(a[1:0], b, c, a[2], d);
-          after_reset(a[1:0], a[3], a[4], core_release_time, apb_release_time);
+          after_reset(a[1:0], a[3], a[4], int'(a[11:8]), core_release_time, apb_release_time);
         end
         8'h0B: begin
           arm_which = a[1:0];
@@ -675,7 +686,7 @@ module mhd_tb;
           if (armed)
             fail("armed reset never fired");
           wait (arm_done);
-          after_reset(arm_which, a[3], a[4], core_release_time, apb_release_time);
+          after_reset(arm_which, a[3], a[4], int'(a[11:8]), core_release_time, apb_release_time);
         end
         8'hFF: return;
         default: begin
