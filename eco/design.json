@@ -66,7 +66,7 @@
       "+test=windows +seed=2",
       "+test=errors +seed=3",
       "+test=../../eco/cases/stall +seed=4",
-      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=../../eco/cases/resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=masks +seed=6",
       "+test=function +seed=7",
       "+test=codes +seed=8",

@@ -1258,6 +1258,8 @@ def slot_copy_case(release='1.0'):
     return case
 
 
+import scenes_resets  # noqa: E402, its scenes use the helpers above
+
 SCENES = {
     'workload': lambda release: workload_case(release=release),
     'partial': lambda release: workload_case('partial', passes=1, pulses=4, release=release),
@@ -1277,6 +1279,9 @@ SCENES = {
     'slot_copy': slot_copy_case,
     'backlog': backlog_case,
     'backlog_meet': backlog_meet_case,
+    'reset_traffic': lambda release: scenes_resets.reset_traffic_case(release),
+    'held_reset': lambda release: scenes_resets.held_reset_case(release),
+    'cycles_held': lambda release: scenes_resets.cycles_held_case(release),
 }
 
 # The bench runs of each release and the scenes that each plays in turn. The
@@ -1289,7 +1294,7 @@ RUNS = {
         'windows': ('windows',),
         'errors': ('errors',),
         'stall': ('stall', 'fifo_held'),
-        'resets': ('resets',),
+        'resets': ('resets', 'reset_traffic'),
         'masks': ('masks',),
         'function': ('function',),
         'codes': ('codes', 'fifo'),
@@ -1299,6 +1304,7 @@ RUNS = {
     '1.1': {
         'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet'),
         'tracks': ('tracks', 'slot_copy'),
+        'resets': ('resets', 'reset_traffic', 'held_reset', 'cycles_held'),
     },
 }
 

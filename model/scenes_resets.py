@@ -1,0 +1,253 @@
+"""Reset and counter scenes of the testbench; model/gen_cases.py registers them."""
+
+import numpy as np
+
+from gen_cases import (BACKLOG_TRACKING, Scene, backlog_scene, ctrl, power_on, setup,
+                       track_cfg)
+from mhd_model import (COEF_WINDOW, COUNTS, CTRL, DETECT_COUNT, DROPS, NF_INIT, NOISE_FLOOR,
+                       PAIR_GAP, PULSE_CYCLES, RESET_VALUES, STATUS, THRESH, TRACK_CONF,
+                       TRACK_VALID)
+from timeline import (ACCESS, APB, APB_RESET_MIN_PS, BOTH, BY_LAST_WRITE, CORE,
+                      CORE_RESET_MIN_PS, LENIENT, MAY_BE_CUT, OP_READ, START_NOW, WINDOW_ACCESS,
+                      Case, SceneError)
+
+# pclk edges after the rise of core_rst_n: the setup phase of an access on
+# edge 1 to 3 may meet the core still in reset, from edge 4 on it may not
+EITHER_EDGE = 1
+SERVED_EDGE = 4
+
+STATUS_BITS = 0x1F
+BUSY, PENDING, TRACK_BUSY, BACKLOG = 0x1, 0x4, 0x8, 0x10
+
+# one pass at CODE_LEN 8 takes 2,048 cycles, so a pulse every 2,600 cycles
+# finds the bank free
+PERIOD = 2600
+
+
+def read_value(case, address, value, mask=0xFFFFFFFF, flags=0, sensitive=True):
+    """A read checked against a value that the model does not keep."""
+    window = address >= COEF_WINDOW
+    case.access(f'read {address:#05x}', WINDOW_ACCESS if window else ACCESS, sensitive)
+    case.emit(OP_READ, a=address, b=value & mask, c=mask, d=flags)
+
+
+def reset_reads(case, sensitive=True):
+    """Every register that a core reset clears, STATUS included."""
+    for address in (COUNTS, DROPS, DETECT_COUNT, PULSE_CYCLES, STATUS):
+        read_value(case, address, 0, sensitive=sensitive)
+    for address in (TRACK_VALID, TRACK_VALID + 4, TRACK_CONF, TRACK_CONF + 4, NOISE_FLOOR):
+        case.read(address, sensitive=sensitive)
+    for address in RESET_VALUES:
+        case.read(address, sensitive=sensitive)
+
+
+def fresh_pair(case, scene, first_pulse, tracking, **settings):
+    """A pair after a core reset: its first pulse must find no pulse to pair
+    with, and the map is map 0 with tracks opened anew."""
+    setup(case, scene, passes=1, tracking=tracking, load=False, **settings)
+    case.timebase()
+    first = case.pulse(scene.pulse(first_pulse), 200, 4)
+    case.at(first.last_sample + 2600)
+    case.read(COUNTS)
+    case.read(STATUS, mask=BUSY | PENDING)
+    case.pulse(scene.pulse(first_pulse + 1), first.last_sample + 3000, 4)
+    case.settle()
+    case.check_registers()
+    case.check_track_memory()
+
+
+def held_train(case, scene, pulses, first_pulse=0):
+    """Pulses every PERIOD cycles with the track port held from the start."""
+    case.tready(1)
+    case.timebase()
+    return [case.pulse(scene.pulse(first_pulse + k), 200 + k * PERIOD, 4, shared=True)
+            for k in range(pulses)]
+
+
+# Release 1.1: a core reset while a second pulse is held
+
+def held_reset_case(release='1.1'):
+    """Four maps wait behind the held port, the fifth pair's second pulse is
+    held and the next pulse waits behind it as a first pulse. A core reset
+    at its minimum length loses both, and the two reports on the port; the
+    first access is placed on the first pclk edge after the reset and a
+    sample on the third core_clk edge."""
+    case = Case('held_reset', watchdog_us=1500, release=release)
+    scene = backlog_scene(64)
+    power_on(case)
+    nf_init = int(2 * scene.noise_power)
+    setup(case, scene, passes=1, tracking=BACKLOG_TRACKING[0], thresh=64, nf_init=nf_init)
+
+    case.note(1)
+    taken = len(case.model.reports)
+    train = held_train(case, scene, 11)
+    case.at(train[-1].last_sample + 300)
+    model = case.model
+    if model.pending_first is not train[-1] or model.unit.waiting(model.unit.now) < 4:
+        raise SceneError('held_reset: no held second pulse with a first pulse behind it')
+    read_value(case, STATUS, BUSY | PENDING | TRACK_BUSY | BACKLOG, STATUS_BITS)
+    case.read(COUNTS)
+    case.read(DROPS)
+
+    # The reset loses the reports on the port and in the queue, which the
+    # model had already listed.
+    case.note(2)
+    case.reset(CORE, timebase=True, setup_edge=EITHER_EDGE, sensitive=False)
+    del model.reports[taken:]
+    case.pulse([(0, 0)], 3, 1, count=1)
+    read_value(case, STATUS, 0, flags=LENIENT | START_NOW, sensitive=False)
+    reset_reads(case, sensitive=False)
+
+    # port open for longer than the held pulse would take: no report comes
+    # and nothing is processed
+    case.note(3)
+    case.tready(0)
+    case.at(20_000)
+    read_value(case, STATUS, 0)
+    case.read(COUNTS)
+    case.read(DROPS)
+    case.read(TRACK_VALID)
+
+    case.note(4)
+    fresh_pair(case, scene, 20, track_cfg(2, 1, 1, 3), thresh=64, nf_init=nf_init)
+    return case
+
+
+# Release 1.1: PULSE_CYCLES past 65,535
+
+def cycles_held_case(release='1.1'):
+    """The fifth pair's second pulse is held for more than 65,535 cycles, so
+    both PULSE_CYCLES fields saturate; a later pulse sets the last field
+    back and the largest keeps 65,535."""
+    case = Case('cycles_held', watchdog_us=2500, release=release)
+    scene = backlog_scene(65)
+    power_on(case)
+    setup(case, scene, passes=1, tracking=BACKLOG_TRACKING[0], thresh=64,
+          nf_init=int(2 * scene.noise_power))
+
+    case.note(1)
+    train = held_train(case, scene, 10)
+    held = train[-1]
+    case.at(held.last_sample + 66_000)
+    read_value(case, STATUS, BACKLOG, BACKLOG)
+    case.at(held.last_sample + 66_200)
+    case.tready(0)
+    case.settle()
+    case.check_registers()
+    read_value(case, PULSE_CYCLES, 0xFFFFFFFF)
+
+    # a first pulse on a free bank takes about 2,100 cycles
+    case.note(2)
+    case.timebase()
+    short = case.pulse(scene.pulse(10), 200, 4)
+    case.at(short.last_sample + 2600)
+    read_value(case, PULSE_CYCLES, 0xFFFF0800, 0xFFFFF800)
+    case.pulse(scene.pulse(11), short.last_sample + 3000, 4)
+    case.settle()
+    case.check_registers()
+    read_value(case, PULSE_CYCLES, 0xFFFF0800, 0xFFFFF800)
+    return case
+
+
+# Both releases: resets at their minimum length in traffic and in every
+# cycle of a read
+
+def reset_traffic_case(release='1.0'):
+    case = Case('reset_traffic', watchdog_us=2500, release=release)
+    scene = Scene(8, 30, 1, 74)
+    scene.target(60.0, 2.0, 45)
+    scene.target(150.0, 10.0, 45)
+    scene.target(220.0, 5.0, 45)
+    rng = np.random.default_rng(75)
+    power_on(case)
+    tracking = track_cfg(2, 1, 1, 3)
+    setup(case, scene, passes=1, tracking=tracking)
+
+    # Core reset at its minimum length with the port held: two reports wait,
+    # map 1 waits for its sweep, and the second pulse of the next pair is
+    # being received. The first access after it comes on the first pclk edge
+    # that must carry it out.
+    case.note(1)
+    taken = len(case.model.reports)
+    train = held_train(case, scene, 6)
+    case.at(train[-1].start + 600)
+    model = case.model
+    if model.receiving is not train[-1] or len(model.reports) - taken != 2:
+        raise SceneError(f'reset_traffic: the core reset finds {len(model.reports) - taken} '
+                         f'reports waiting')
+    case.reset(CORE, setup_edge=SERVED_EDGE, sensitive=False)
+    del model.reports[taken:]
+    case.write(THRESH, 300, flags=START_NOW, sensitive=False)
+    case.read(THRESH, sensitive=False)
+    case.tready(0)
+    reset_reads(case, sensitive=False)
+    case.abandon()
+    read_value(case, STATUS, 0)
+    case.read(COUNTS)
+    fresh_pair(case, scene, 6, tracking)
+
+    # presetn at its minimum length while a pair is processed and an access
+    # is on the bus; the first access after it is carried out
+    case.note(2)
+    case.timebase()
+    first = case.pulse(scene.pulse(8), 200, 4)
+    case.pulse(scene.pulse(9), first.last_sample + 700, 4)
+    case.at(first.last_sample + 300)
+    case.arm(APB, 2, int(rng.integers(500, 19_500)), apb_ns=APB_RESET_MIN_PS // 1000)
+    case.read(THRESH, flags=MAY_BE_CUT, sensitive=False)
+    case.released(setup_edge=1)
+    case.read(THRESH, flags=START_NOW, sensitive=False)
+    case.read(CTRL, sensitive=False)
+    case.settle()
+    case.check_registers()
+    case.check_track_memory()
+
+    # both at their minimum length while a pair is processed
+    case.note(3)
+    case.timebase()
+    first = case.pulse(scene.pulse(10), 200, 4)
+    case.pulse(scene.pulse(11), first.last_sample + 700, 4)
+    case.at(first.last_sample + 1200)
+    case.arm(BOTH, 3, int(rng.integers(500, 19_500)))
+    case.write(THRESH, 200, flags=LENIENT | MAY_BE_CUT, sensitive=False)
+    case.core_reset_model()
+    case.released(setup_edge=EITHER_EDGE)
+    value = int(rng.integers(1, 1 << 16))
+    case.write(PAIR_GAP, value, flags=LENIENT | START_NOW, sensitive=False)
+    case.read_either(PAIR_GAP, value, 1600, flags=BY_LAST_WRITE)
+    case.abandon()
+    case.check_registers()
+    fresh_pair(case, scene, 12, tracking)
+
+    # Core reset, alone and with presetn, at its minimum length in every pclk
+    # cycle of a register read and of a coefficient-window read. A read is
+    # either refused or gives the value from before the reset.
+    case.note(4)
+    case.write(CTRL, ctrl(0))
+    targets = [(THRESH, lambda: int(rng.integers(32, 4096)), CORE),
+               (THRESH, lambda: int(rng.integers(32, 4096)), BOTH),
+               (COEF_WINDOW | 1 << 9 | 61 << 3 | 1 << 2, lambda: int(rng.integers(0, 1 << 32)),
+                CORE)]
+    for address, draw, which in targets:
+        for edge in range(16 if address >= COEF_WINDOW else 14):
+            for setup_edge in (EITHER_EDGE, SERVED_EDGE):
+                if which == BOTH and setup_edge == SERVED_EDGE:
+                    continue
+                case.write(address, draw())
+                case.arm(which, edge, int(rng.integers(500, 19_500)))
+                case.read(address, flags=LENIENT | (MAY_BE_CUT if which & APB else 0))
+                case.core_reset_model()
+                case.released(setup_edge=setup_edge)
+                value = int(rng.integers(1, 1 << 16))
+                if setup_edge == SERVED_EDGE:
+                    case.write(PAIR_GAP, value, flags=START_NOW)
+                    case.read(PAIR_GAP)
+                else:
+                    case.write(PAIR_GAP, value, flags=LENIENT | START_NOW)
+                    case.read_either(PAIR_GAP, value, 1600, flags=BY_LAST_WRITE)
+                case.read(THRESH)
+
+    # still working after the last one
+    case.note(5)
+    fresh_pair(case, scene, 14, tracking)
+    return case
