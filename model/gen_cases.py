@@ -1282,6 +1282,7 @@ SCENES = {
     'reset_traffic': lambda release: scenes_resets.reset_traffic_case(release),
     'held_reset': lambda release: scenes_resets.held_reset_case(release),
     'cycles_held': lambda release: scenes_resets.cycles_held_case(release),
+    'counts': lambda release: scenes_resets.counts_case(release),
 }
 
 # The bench runs of each release and the scenes that each plays in turn. The
@@ -1300,6 +1301,8 @@ RUNS = {
         'codes': ('codes', 'fifo'),
         'tracks': ('tracks', 'slot_copy'),
         'limits': ('limits', 'drops_wrap'),
+        # only in the project's bench, which preloads COUNTS (tb/counts.mk)
+        'counts': ('counts',),
     },
     '1.1': {
         'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet'),

@@ -1,5 +1,7 @@
 """Reset and counter scenes of the testbench; model/gen_cases.py registers them."""
 
+import os
+
 import numpy as np
 
 from gen_cases import (BACKLOG_TRACKING, Scene, backlog_scene, ctrl, power_on, setup,
@@ -8,8 +10,8 @@ from mhd_model import (COEF_WINDOW, COUNTS, CTRL, DETECT_COUNT, DROPS, NF_INIT, 
                        PAIR_GAP, PULSE_CYCLES, RESET_VALUES, STATUS, THRESH, TRACK_CONF,
                        TRACK_VALID)
 from timeline import (ACCESS, APB, APB_RESET_MIN_PS, BOTH, BY_LAST_WRITE, CORE,
-                      CORE_RESET_MIN_PS, LENIENT, MAY_BE_CUT, OP_READ, START_NOW, WINDOW_ACCESS,
-                      Case, SceneError)
+                      CORE_RESET_MIN_PS, HEADER_LINE, LENIENT, MAY_BE_CUT, OP_READ, START_NOW,
+                      WINDOW_ACCESS, Case, SceneError)
 
 # pclk edges after the rise of core_rst_n: the setup phase of an access on
 # edge 1 to 3 may meet the core still in reset, from edge 4 on it may not
@@ -250,4 +252,41 @@ def reset_traffic_case(release='1.0'):
     # still working after the last one
     case.note(5)
     fresh_pair(case, scene, 14, tracking)
+    return case
+
+
+# COUNTS past its wrap, in the project's bench alone
+
+COUNTS_PRELOAD = 65530
+
+
+class PreloadCase(Case):
+    """A case whose bench preloads both COUNTS counters; the value goes to
+    preload.hex beside the case's other files."""
+
+    def write_files(self, root):
+        super().write_files(root)
+        with open(os.path.join(root, self.name, 'preload.hex'), 'w') as f:
+            f.write(HEADER_LINE)
+            f.write(f'{COUNTS_PRELOAD << 16 | COUNTS_PRELOAD:08x}\n')
+
+
+def counts_case(release='1.0'):
+    """Both COUNTS fields past 65,535 from the preload: a pulse every 6,000
+    cycles with no detection, and COUNTS read after each."""
+    case = PreloadCase('counts', watchdog_us=1500, release=release)
+    power_on(case)
+    case.model.pulses_processed = case.model.maps = COUNTS_PRELOAD
+    case.read(COUNTS)
+    quiet = Scene(8, 30, 1, 77)
+    setup(case, quiet, passes=1, thresh=4095)
+    case.timebase()
+    for k in range(14):
+        pulse = case.pulse(quiet.pulse(k % 2), 200 + 6000 * k, 4, shared=True)
+        case.at(pulse.last_sample + 4700)
+        case.read(COUNTS)
+    case.settle()
+    case.check_registers()
+    if case.model.reports or case.model.pulses_processed != COUNTS_PRELOAD + 14:
+        raise SceneError('counts: the pulses must give no report and all be processed')
     return case

@@ -1,5 +1,5 @@
 #!/bin/bash
-# The landing checks: the testbench and mutants on the RTL, the bench of the 1.1 ECO's patched
+# The landing checks: the testbench and mutants on the RTL, the COUNTS wrap run, the bench of the 1.1 ECO's patched
 # RTL, the lock and design checks of the 1.2, 1.3 and 130 MHz configurations, the flow of 1.0 and
 # of the grade through global placement with their checks and equivalence proofs, their early
 # sign-off runs on the placed designs, and the checks that must fail on their known bad inputs.
@@ -74,6 +74,8 @@ step compare_lef_bad_input make compare-lef-fails
 step floorplan_bad_input make check-floorplan-fails
 step own_checks_bad_inputs make own-checks-fail
 step isolation_bad_rtl make isolation-fails THREADS="$threads"
+step counts make counts THREADS="$threads"
+step counts_bad_input make counts-fails THREADS="$threads"
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
