@@ -1,8 +1,9 @@
 #!/bin/bash
-# The landing checks: the testbench and mutants on the RTL, the COUNTS wrap run, the bench of the 1.1 ECO's patched
-# RTL, the lock and design checks of the 1.2, 1.3 and 130 MHz configurations, the flow of 1.0 and
-# of the grade through global placement with their checks and equivalence proofs, their early
-# sign-off runs on the placed designs, and the checks that must fail on their known bad inputs.
+# The landing checks: the testbench and mutants on the RTL, the COUNTS wrap run, the bench of the
+# 1.1 ECO's patched RTL, the lock and design checks of the 1.2, 1.3 and 130 MHz configurations, the
+# flow of 1.0 and of the grade through global placement with their checks and equivalence proofs,
+# their early sign-off runs on the placed designs, and the checks that must fail on their known bad
+# inputs.
 # Ends with one line of totals.
 set -u
 cd "$(dirname "$0")/.."
