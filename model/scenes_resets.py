@@ -8,7 +8,7 @@ from gen_cases import (BACKLOG_TRACKING, Scene, backlog_scene, ctrl, power_on, s
                        track_cfg)
 from mhd_model import (COEF_WINDOW, COUNTS, CTRL, DETECT_COUNT, DROPS, NF_INIT, NOISE_FLOOR,
                        PAIR_GAP, PULSE_CYCLES, RESET_VALUES, STATUS, THRESH, TRACK_CONF,
-                       TRACK_VALID)
+                       TRACK_VALID, TRACK_WINDOW)
 from timeline import (ACCESS, APB, APB_RESET_MIN_PS, BOTH, BY_LAST_WRITE, CORE,
                       CORE_RESET_MIN_PS, HEADER_LINE, LENIENT, MAY_BE_CUT, OP_READ, START_NOW,
                       WINDOW_ACCESS, Case, SceneError)
@@ -222,20 +222,24 @@ def reset_traffic_case(release='1.0'):
     fresh_pair(case, scene, 12, tracking)
 
     # Core reset, alone and with presetn, at its minimum length in every pclk
-    # cycle of a register read and of a coefficient-window read. A read is
-    # either refused or gives the value from before the reset.
+    # cycle of a register read, a coefficient-window read and a track-window
+    # read. A read is either refused or gives the value from before the
+    # reset. Only the first track-window read finds its track valid.
     case.note(4)
     case.write(CTRL, ctrl(0))
-    targets = [(THRESH, lambda: int(rng.integers(32, 4096)), CORE),
+    track = next(n for n, t in enumerate(case.model.tracker.tracks) if t.valid)
+    targets = [(TRACK_WINDOW | track << 5 | 3 << 3 | 1 << 2, None, CORE),
+               (THRESH, lambda: int(rng.integers(32, 4096)), CORE),
                (THRESH, lambda: int(rng.integers(32, 4096)), BOTH),
                (COEF_WINDOW | 1 << 9 | 61 << 3 | 1 << 2, lambda: int(rng.integers(0, 1 << 32)),
                 CORE)]
     for address, draw, which in targets:
-        for edge in range(16 if address >= COEF_WINDOW else 14):
+        for edge in range(14 if address == THRESH else 16):
             for setup_edge in (EITHER_EDGE, SERVED_EDGE):
                 if which == BOTH and setup_edge == SERVED_EDGE:
                     continue
-                case.write(address, draw())
+                if draw is not None:
+                    case.write(address, draw())
                 case.arm(which, edge, int(rng.integers(500, 19_500)))
                 case.read(address, flags=LENIENT | (MAY_BE_CUT if which & APB else 0))
                 case.core_reset_model()
