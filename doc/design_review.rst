@@ -426,7 +426,8 @@ testbench runs are listed in ``doc/testbench.rst``.
        does, so whether they are processed after the reset is not stated.
      - Specification: a core reset loses every pulse that is being received,
        waiting (held or queued) or processed.
-     - none: no run resets the core while a pulse is held
+     - ``resets`` of release 1.1 (core reset at minimum length with a second
+       pulse held and a first pulse behind it, then a fresh pair)
    * - 42
      - high
      - In the functional mode ``scan_en`` is held at 0, which turns off the

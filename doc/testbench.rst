@@ -4,7 +4,7 @@ Testbench runs
 The testbench (``tb/mhd_tb.sv``) plays one generated case a run against the
 reference model's expected reports and register values. Several scenes share
 a run behind a core reset, since the sign-off command allows twelve runs.
-Release 1.1's bench (``eco/design.json``) takes ``stall`` and ``tracks`` from
+Release 1.1's bench (``eco/design.json``) takes ``stall``, ``tracks`` and ``resets`` from
 ``eco/cases`` and the rest from ``tests/cases``. The last column names the rows of ``doc/design_review.rst`` that a run covers.
 
 .. list-table::
@@ -33,8 +33,8 @@ Release 1.1's bench (``eco/design.json``) takes ``stall`` and ``tracks`` from
      - ``t_ready`` low across a pair and over four maps, then random; the FIFO full behind a held port and released at six points of a burst; in release 1.1 also the port held for 3, 4 and 5 further pairs and a sweep that frees a slot in the cycle a second pulse could start, at offsets -3 to +3
      - 1, 18, 20, 24, 27, 30 to 33, 37, 38
    * - ``resets``
-     - both resets at minimum length from a random start, alone in mid-traffic, in every ``pclk`` cycle of a transfer, and an access right after each
-     - 2, 9, 17
+     - both resets at minimum length from a random start, alone and together in mid-traffic, in every ``pclk`` cycle of a transfer, and an access on the first ``pclk`` edge after each; in release 1.1 also a core reset with a second pulse held and a first pulse behind it, and a second pulse held past 65,535 cycles
+     - 2, 9, 17, 41
    * - ``masks``
      - lane, pass and threshold fields changed between pairs; one pass; lane mask 0xFB
      - 3, 4, 8, 28
@@ -54,3 +54,115 @@ Release 1.1's bench (``eco/design.json``) takes ``stall`` and ``tracks`` from
 The 130 MHz grade runs the same twelve runs at 7.69 ns (``flow/g130/design.json``). The bench
 counts cycles, so at that clock its samples come 10.6% faster and its pulses 10.6% closer
 in time than at 117.5 MHz.
+
+Resets
+------
+
+The requirements ask for each reset alone in mid-traffic, an access in the first cycle after
+each reset ends, both resets at their minimum length alone and together from a random start
+state, and resets in each cycle of a transfer between the clocks. The table gives the run and
+scene that cover each. Step n of the scene at position k of a run prints as step 100k + n, so
+``reset_traffic`` step 4 is step 104 of the ``resets`` run, ``held_reset`` step 2 is step 202
+of release 1.1's. The minimum lengths are the specification's (160 ns for ``core_rst_n``,
+80 ns for ``presetn``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - test
+     - run ``resets``: scene, step and what the reset meets
+   * - ``core_rst_n`` alone in mid-traffic
+     - ``resets`` 1 (2 us, a second pulse received while the first is processed) and 5
+       (300 ns, a second pulse processed); ``reset_traffic`` 1 (minimum length, two reports on
+       the held track port, a map waiting for its sweep, a second pulse being received);
+       release 1.1 ``held_reset`` 2 (minimum length, four maps waiting, a second pulse held and
+       a first pulse behind it)
+   * - ``presetn`` alone in mid-traffic
+     - ``resets`` 3 (260 ns, a pair in flight and a read on the bus); ``reset_traffic`` 2
+       (minimum length, a pair processed with reports flowing, a read cut)
+   * - access right after ``core_rst_n``
+     - ``resets`` 1, 5, 6 and 9 place the setup phase on the first ``pclk`` edge after the core
+       has left reset (edge 1 or 2 after the rise) and allow either outcome;
+       ``reset_traffic`` 3 and 4 and ``held_reset`` 2 place it on edge 1 (either outcome),
+       ``reset_traffic`` 1 and 4 on edge 4, where it must be carried out. ``resets`` 5 and
+       ``held_reset`` 2 put a sample with ``s_start`` on the third ``core_clk`` edge, which
+       can only be seen to begin nothing, because the reset has cleared ``CTRL.ENABLE``
+   * - access right after ``presetn``
+     - ``resets`` 3, 4, 7 and 8 on edge 2 after the rise, ``reset_traffic`` 2 on edge 1; each
+       must be carried out with its own data
+   * - both at minimum length from a random start
+     - the power-on reset of ``resets``, from a random initial state (``+verilator+rand+reset+2``
+       here, three random starts and all ones in gate-level simulation)
+   * - each alone at minimum length
+     - ``core_rst_n``: ``resets`` 6 (idle core), ``reset_traffic`` 1 and 4, ``held_reset`` 2;
+       ``presetn``: ``resets`` 4, 7 and 8 (idle core), ``reset_traffic`` 2
+   * - both together at minimum length
+     - ``resets`` 9 (every ``pclk`` cycle of a write, and skewed in either order);
+       ``reset_traffic`` 3 (a pair processed) and 4 (every ``pclk`` cycle of a register read)
+   * - in each cycle of a transfer
+     - ``presetn``: ``resets`` 4 (track-window read, edges 0 to 13), 7 (register write, edges 0
+       to 11, and around the core's accept) and 8 (coefficient-window write, edges 0 to 15).
+       ``core_rst_n``: ``resets`` 6 (register write, edges 0 to 11), ``reset_traffic`` 4
+       (register read, edges 0 to 13; coefficient-window and track-window read, edges 0 to 15).
+       Both: ``resets`` 9 (register write), ``reset_traffic`` 4 (register read)
+
+A read that meets a core reset must end with ``apb_pslverr`` or give the value from before the
+reset, never the reset value, because the minimum length lets the APB side withdraw its request
+before the core can accept it again. After every core reset the scenes read the cleared
+registers and then process a fresh pair, whose first pulse must not pair with a pulse from before
+the reset and whose map is map 0.
+
+Not covered: a reset alone from the power-up random state, since both resets are asserted from
+time zero and a domain whose reset is never asserted has no defined state; the setup phase on
+edge 2 or 3 after ``core_rst_n`` rises other than by the clock phase; ``core_rst_n`` in every
+cycle of a coefficient-window write, and both resets in every cycle of a window access.
+
+Counter limits
+--------------
+
+Each field of ``COUNTS``, ``DROPS``, ``DETECT_COUNT`` and ``PULSE_CYCLES`` is read at its limit
+as the register map gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 40 20
+
+   * - field
+     - limit
+     - driven by
+     - run, scene
+   * - ``COUNTS`` pulses processed and maps completed
+     - wrap
+     - preload of both to 65,530 after the power-on reset, then 14 pulses (7 pairs), with
+       ``COUNTS`` read after each
+     - ``counts`` (project bench)
+   * - ``DROPS.PULSES``
+     - wrap
+     - events: 65,550 samples that each begin a pulse
+     - ``limits``, ``drops_wrap``
+   * - ``DROPS.DETECTIONS``
+     - wrap
+     - events: 30 maps of loud noise that drop thousands of detections each
+     - ``limits``, ``drops_wrap``
+   * - ``DETECT_COUNT``
+     - 3,584
+     - events: maps in which every cell is detected, read after maps 2, 5, 8, 11 and 14
+     - ``limits``, ``drops_wrap``
+   * - ``PULSE_CYCLES`` last and largest
+     - saturate
+     - events: a second pulse held 66,000 cycles behind the track port reads 65,535 in both;
+       a later first pulse of about 2,100 cycles sets the last field back (read between 2,048
+       and 4,095) and the largest stays 65,535
+     - release 1.1 ``resets``, ``cycles_held``
+
+``COUNTS`` would need 65,536 processed pulses, over 130 million cycles, which no sign-off run can
+hold. ``make counts`` therefore builds the bench with ``tb/mhd_preload.sv`` bound into the design,
+which loads both counters from ``tests/cases/counts/preload.hex`` (65,530 each) on the first
+``core_clk`` edge after the power-on reset, when no pulse can be in flight. The ``counts`` case
+then sees the pulse field go from 65,535 to 0 after the sixth pulse and the map field after the
+sixth pair. The pulses give no detection, so no report shows a map number, which the preload
+does not set. Because the run reaches inside the design it is not a run of the sign-off
+bench and does not run in gate-level simulation, so only the RTL's wrap is checked.
+``make counts-fails`` runs the same case with the preload of ``tests/cases/counts_preload/bad.hex``
+(65,529) and passes only when the ``COUNTS`` reads fail. Both are landing checks.
