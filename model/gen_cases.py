@@ -1273,6 +1273,8 @@ def slot_copy_case(release='1.0'):
     return case
 
 
+import scenes_resets  # noqa: E402, its scenes use the helpers above
+
 SCENES = {
     'workload': lambda release, **timing: workload_case(release=release, **timing),
     'partial': lambda release, **timing: workload_case('partial', passes=1, pulses=4, release=release,
@@ -1293,6 +1295,10 @@ SCENES = {
     'slot_copy': slot_copy_case,
     'backlog': backlog_case,
     'backlog_meet': backlog_meet_case,
+    'reset_traffic': lambda release: scenes_resets.reset_traffic_case(release),
+    'held_reset': lambda release: scenes_resets.held_reset_case(release),
+    'cycles_held': lambda release: scenes_resets.cycles_held_case(release),
+    'counts': lambda release: scenes_resets.counts_case(release),
 }
 
 # The bench runs of each release and the scenes that each plays in turn. The
@@ -1305,16 +1311,19 @@ RUNS = {
         'windows': ('windows',),
         'errors': ('errors',),
         'stall': ('stall', 'fifo_held'),
-        'resets': ('resets',),
+        'resets': ('resets', 'reset_traffic'),
         'masks': ('masks',),
         'function': ('function',),
         'codes': ('codes', 'fifo'),
         'tracks': ('tracks', 'slot_copy'),
         'limits': ('limits', 'drops_wrap'),
+        # only in the project's bench, which preloads COUNTS (tb/counts.mk)
+        'counts': ('counts',),
     },
     '1.1': {
         'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet'),
         'tracks': ('tracks', 'slot_copy'),
+        'resets': ('resets', 'reset_traffic', 'held_reset', 'cycles_held'),
     },
 }
 
