@@ -268,8 +268,8 @@ class PreloadCase(Case):
     """A case whose bench preloads both COUNTS counters; the value goes to
     preload.hex beside the case's other files."""
 
-    def write_files(self, root):
-        super().write_files(root)
+    def write_files(self, root, options=''):
+        super().write_files(root, options)
         with open(os.path.join(root, self.name, 'preload.hex'), 'w') as f:
             f.write(HEADER_LINE)
             f.write(f'{COUNTS_PRELOAD << 16 | COUNTS_PRELOAD:08x}\n')
