@@ -114,9 +114,10 @@ registers and then process a fresh pair, whose first pulse must not pair with a 
 the reset and whose map is map 0.
 
 Not covered: a reset alone from the power-up random state, since both resets are asserted from
-time zero and a domain whose reset is never asserted has no defined state; the setup phase on
-edge 2 or 3 after ``core_rst_n`` rises other than by the clock phase; ``core_rst_n`` in every
-cycle of a coefficient-window write, and both resets in every cycle of a window access.
+time zero and a domain whose reset is never asserted has no defined state; an access placed on
+edge 2 or 3 after ``core_rst_n`` rises, which only the clock phase gives in ``resets`` 1, 5, 6
+and 9; ``core_rst_n`` in every cycle of a coefficient-window write, and both resets in every
+cycle of a window access.
 
 Counter limits
 --------------
