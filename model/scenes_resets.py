@@ -6,11 +6,11 @@ import numpy as np
 
 from gen_cases import (BACKLOG_TRACKING, Scene, backlog_scene, ctrl, power_on, setup,
                        track_cfg)
-from mhd_model import (COEF_WINDOW, COUNTS, CTRL, DETECT_COUNT, DROPS, NF_INIT, NOISE_FLOOR,
-                       PAIR_GAP, PULSE_CYCLES, RESET_VALUES, STATUS, THRESH, TRACK_CONF,
+from mhd_model import (COEF_WINDOW, COUNTS, CTRL, DETECT_COUNT, DROPS, NOISE_FLOOR, PAIR_GAP,
+                       PULSE_CYCLES, RESET_VALUES, STATUS, THRESH, TRACK_CONF,
                        TRACK_VALID, TRACK_WINDOW)
 from timeline import (ACCESS, APB, APB_RESET_MIN_PS, BOTH, BY_LAST_WRITE, CORE,
-                      CORE_RESET_MIN_PS, HEADER_LINE, LENIENT, MAY_BE_CUT, OP_READ, START_NOW,
+                      HEADER_LINE, LENIENT, MAY_BE_CUT, OP_READ, START_NOW,
                       WINDOW_ACCESS, Case, SceneError)
 
 # pclk edges after the rise of core_rst_n: the setup phase of an access on
