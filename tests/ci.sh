@@ -49,10 +49,10 @@ eco3_design_step() {
   make eco1-rtl && signoff run signoff/mhd_eco3.toml -j "$threads" --only lock,design --out build/ci/signoff_eco3_design
 }
 
-# The 130 MHz grade: the same checks of its configuration, its flow through global placement with
+# The 130 MHz grade: the same checks of its configuration with its bench at 7.69 ns, its flow through global placement with
 # the checks and equivalence proof, and its early sign-off run
 g130_design_step() {
-  make eco1-rtl && signoff run signoff/mhd_g130.toml -j "$threads" --only lock,design --out build/ci/signoff_g130_design
+  make eco1-rtl && signoff run signoff/mhd_g130.toml -j "$threads" --only lock,design,bench --out build/ci/signoff_g130_design
 }
 
 g130_early_step() {
