@@ -17,6 +17,7 @@ from mhd_model import (BINS, LANES, LANE_BITS, COEF_WINDOW, COUNTS, CTRL, DETECT
                        enabled_bins, pulse_sums, rotate, sat16)
 from scene import (BARKER_7, DOPPLER_CODE_8, Target, coefficient_words, low_sidelobe_code,
                    phasor_values, pulse_samples)
+from scenes_reads import reads_backlog_case, reads_case
 from timeline import (APB, APB_RESET_MIN_PS, BOTH, BY_LAST_WRITE, CORE, CORE_RESET_MIN_PS,
                       EXPECT_ERROR, LENIENT, MAP_TAIL, MAY_BE_CUT, SHOW, START_NOW, Case, Joined,
                       SceneError)
@@ -1277,6 +1278,8 @@ SCENES = {
     'slot_copy': slot_copy_case,
     'backlog': backlog_case,
     'backlog_meet': backlog_meet_case,
+    'reads': reads_case,
+    'reads_backlog': reads_backlog_case,
 }
 
 # The bench runs of each release and the scenes that each plays in turn. The
@@ -1286,7 +1289,7 @@ RUNS = {
         'workload': ('workload',),
         'partial': ('partial',),
         'idle': ('idle',),
-        'windows': ('windows',),
+        'windows': ('windows', 'reads'),
         'errors': ('errors',),
         'stall': ('stall', 'fifo_held'),
         'resets': ('resets',),
@@ -1297,7 +1300,7 @@ RUNS = {
         'limits': ('limits', 'drops_wrap'),
     },
     '1.1': {
-        'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet'),
+        'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet', 'reads_backlog'),
         'tracks': ('tracks', 'slot_copy'),
     },
 }

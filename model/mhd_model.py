@@ -178,6 +178,7 @@ class Tracker:
     def __init__(self):
         self.tracks = [Track() for _ in range(TRACKS)]
         self.dropped = 0
+        self.kind = None
 
     def associate(self, det, gate_win, bin_win):
         """Joins or opens a track; returns the cycles that the decision holds
@@ -189,9 +190,11 @@ class Tracker:
             if abs(gate - (track.pos + track.rate)) <= gate_win and abs(bin_ - track.bin) <= bin_win:
                 if track.hit is None:
                     track.hit = det
+                    self.kind = 'first'
                     return 2
                 if power > track.hit[2]:
                     track.hit = det
+                self.kind = 'repeat'
                 return 4
         for track in self.tracks:
             if not track.valid:
@@ -204,8 +207,10 @@ class Tracker:
                 track.misses = 0
                 track.hit = det
                 track.first = det
+                self.kind = 'open'
                 return 4
         self.dropped += 1
+        self.kind = 'full'
         return 2
 
     def sweep_track(self, number, map_no, confirm_hits, drop_misses):
@@ -248,6 +253,30 @@ class Tracker:
         for gate, bin_, power, map_no in (track.first, track.last):
             words.append(gate | bin_ << 8 | (map_no & 0xFFF) << 16 | power << 32)
         return words
+
+    def window_values(self, address):
+        """(value, mask) pairs that a track-window read may give while the unit
+        works. Before a track's first sweep the map of its last hit is not yet
+        written, and word 3 may hold the hit of the current map or the last
+        swept one, because the specification names only the last hit map."""
+        track = self.tracks[address >> 5 & 0x3F]
+        word, high = address >> 3 & 3, address >> 2 & 1
+        if not track.valid:
+            return {(0, 0)}
+        full = (1 << 64) - 1
+        if word == 0:
+            pairs = {(track.hits | track.misses << 8 | (track.last_hit_map & 0xFFF) << 16,
+                      full if track.hits else 0xF000FFFF)}
+        elif word == 1:
+            pairs = {((track.pos & 0x3FF) | track.bin << 16 | (track.rate & 0xFF) << 24, full)}
+        else:
+            hits = [track.first] if word == 2 else [h for h in (track.hit, track.last) if h]
+            if word == 3 and not track.hits:
+                hits = []
+            pairs = {(gate | bin_ << 8 | (map_no & 0xFFF) << 16 | power << 32, full)
+                     for gate, bin_, power, map_no in hits} or {(0, 0)}
+        return {(value >> 32 * high & 0xFFFFFFFF, mask >> 32 * high & 0xFFFFFFFF)
+                for value, mask in pairs}
 
     def flags(self):
         valid = sum(1 << n for n, t in enumerate(self.tracks) if t.valid)
@@ -309,6 +338,10 @@ class TrackUnit:
         self.port = None
         self.fifo_drops = 0
         self.reports = reports
+        self.requests = deque()
+        self.admitted = []
+        self.rises = []
+        self.log = []
 
     # maps
 
@@ -338,6 +371,19 @@ class TrackUnit:
                 count += 1
         return count
 
+    def working(self, cycle):
+        """STATUS.TRACK_BUSY's condition in this cycle, from the state at its start."""
+        settle = 2 if self.last_hold == 2 else 5
+        return bool(self.fifo or self.hand or cycle < self.last_decision + settle or self.queue
+                    or self.port or self.waiting(cycle))
+
+    def occupied(self, cycle):
+        """The memory is held by a decision with b = 4 or a valid track's step."""
+        if self.last_hold == 4 and self.last_decision < cycle <= self.last_decision + 3:
+            return True
+        return (self.sweep is not None and self.sweep[2] is not None
+                and self.sweep[2] - 6 < cycle <= self.sweep[2])
+
     def busy(self):
         return bool(self.arrivals or self.maps or self.fifo or self.hand or self.sweep
                     or self.queue or self.port)
@@ -353,6 +399,8 @@ class TrackUnit:
                     skip = min(skip, self.arrivals[0][0])
                 if self.maps:
                     skip = min(skip, max(self.maps[0].end + 1, cycle))
+                if self.requests:
+                    skip = min(skip, max(self.requests[0][0], cycle))
                 if skip > cycle:
                     self.now = skip
                     continue
@@ -372,11 +420,24 @@ class TrackUnit:
             _, work, det = self.arrivals.popleft()
             if len(self.fifo) < FIFO_DEPTH:
                 self.fifo.append((cycle, work, det))
+                self.log.append((cycle, 'store'))
                 work.stored += 1
                 work.untaken += 1
             else:
                 self.fifo_drops += 1
+                self.log.append((cycle, 'lost'))
                 work.lost += 1
+
+        # A track-window read is let in outside the steps, ahead of a decision
+        # or a track that is due in the same cycle, which then comes a cycle
+        # later.
+        reading = False
+        if self.requests and self.requests[0][0] <= cycle and not self.occupied(cycle):
+            arrival, address = self.requests.popleft()
+            self.admitted.append((arrival, cycle, self.tracker.window_values(address)))
+            reading = True
+        if reading and self.hand is not None and self.hand[0] == cycle:
+            self.hand = (cycle + 1,) + self.hand[1:]
 
         # decision
         if self.hand is not None and self.hand[0] == cycle:
@@ -384,6 +445,7 @@ class TrackUnit:
             gate_win, bin_win = work.parameters[:2]
             self.last_hold = self.tracker.associate(det, gate_win, bin_win)
             self.last_decision = cycle
+            self.log.append((cycle, self.tracker.kind))
             self.hand = None
 
         # Sweep start. The sweep begins in the cycle after the one in which
@@ -392,7 +454,7 @@ class TrackUnit:
         # and release 1.0 takes it so.
         current = self.maps[0] if self.maps else None
         settled = cycle >= self.last_decision + (2 if self.last_hold == 2 else 5)
-        if (self.sweep is None and self.hand is None and current is not None
+        if (self.sweep is None and self.hand is None and current is not None and not reading
                 and cycle > current.end and current.untaken == 0 and settled
                 and cycle > self.sweep_end + 1):
             if current.begun is None:
@@ -414,10 +476,14 @@ class TrackUnit:
         queued = None
         if self.sweep is not None:
             work, number, track_end = self.sweep
-            if track_end is None:
+            if track_end is None and reading:
+                pass
+            elif track_end is None:
                 if not self.tracker.tracks[number].valid:
+                    self.log.append((cycle, 'skip'))
                     self.next_track(cycle)
                 elif self.queue is None:
+                    self.log.append((cycle, 'step'))
                     self.sweep[2] = cycle + SWEEP_VALID - 1
             if self.sweep is not None and self.sweep[2] == cycle:
                 confirm_hits, drop_misses = work.parameters[2:]
@@ -428,6 +494,8 @@ class TrackUnit:
         # report queue and port
         ready = self.ready(cycle)
         moving = self.queue is not None and (self.port is None or ready)
+        if moving and self.port is None:
+            self.rises.append((cycle + 1, self.queue))
         if self.port is not None and ready:
             self.port = None
         if moving:
