@@ -289,6 +289,7 @@ sram-hold: $(B)/final.done
 # Hand-off views and the mutant check of the operand isolation assertion
 include flow/views.mk
 include tb/isolation.mk
+include tb/reads.mk
 
 # Release 1.1: the functional ECO on the 1.0 database
 include eco/eco1.mk

@@ -251,3 +251,48 @@ def reads_backlog_case(release='1.1'):
     case.settle()
     case.check_registers()
     return case
+
+
+def wrong_values(case):
+    """The reads case with wrong expected values: every allowed value of the
+    first STATUS and track-window reads taken while the unit works inverted
+    under its mask, and the timed rise of t_valid three cycles late."""
+    from timeline import OP_READSET, OP_REPORT_AT, OP_VALUE
+    commands = list(case.commands)
+    spoilt = set()
+    for index, command in enumerate(commands):
+        op, address = int(command[:2], 16), int(command[2:8], 16)
+        if op == OP_READSET and int(command[24:], 16) == 0 and len(spoilt) < 2:
+            count = int(command[8:16], 16)
+            values = [(int(line[8:16], 16), int(line[16:24], 16))
+                      for line in commands[index + 1:index + 1 + count]]
+            kind = address >= TRACK_WINDOW
+            if kind in spoilt or (not kind and values != [(0x8, 0x18)]):
+                continue
+            spoilt.add(kind)
+            for k, (value, mask) in enumerate(values):
+                commands[index + 1 + k] = f'{OP_VALUE:02x}{0:06x}{value ^ mask:08x}{mask:08x}{0:08x}'
+        elif op == OP_REPORT_AT:
+            commands[index] = f'{op:02x}{0:06x}{int(command[8:16], 16) + 3:08x}{0:016x}'
+    return commands
+
+
+if __name__ == '__main__':
+    import os
+    import sys
+
+    from timeline import HEADER_LINE, OP_END, write_case
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
+    case = reads_case()
+    case.emit(OP_END)
+    write_case(folder, 'reads_fails', case.watchdog_us, wrong_values(case), case.samples,
+               case.model.reports)
+    for name in ('commands', 'samples', 'reports'):
+        path = os.path.join(folder, 'reads_fails', f'{name}.hex')
+        text = open(path).read()
+        with open(path, 'w') as f:
+            f.write(HEADER_LINE.replace('model/gen_cases.py from the reference model',
+                                        'model/scenes_reads.py, the reads scene with wrong '
+                                        'expected values'))
+            f.write(text[len(HEADER_LINE):])
+    sys.exit(0)

@@ -1,0 +1,35 @@
+# Checks of the reads while the track unit works, and of the wait bounds, against bad inputs
+
+READS_BUILD ?= $(MHD_ROOT)/build/reads-fails
+READS_PATCH := tests/cases/reads_fails/slow_sync.patch
+
+# The reads case with wrong expected values must fail its STATUS, track-window and t_valid
+# checks, which the true case passes but for the rise of t_valid. With four-stage longer
+# synchronizers the errors run must fail its wait bounds, which it meets on the true RTL.
+.PHONY: reads-fails
+reads-fails:
+	$(MAKE) --no-print-directory $(BENCH_BUILD)/obj/Vmhd_tb
+	mkdir -p $(READS_BUILD)
+	$(BENCH_BUILD)/obj/Vmhd_tb +test=windows +seed=2 +period_ns=8.51 > $(READS_BUILD)/true_case.log 2>&1 || true
+	@if grep -q 'allowed values\|waited' $(READS_BUILD)/true_case.log; then \
+		echo "the true case fails a read or a wait bound, see $(READS_BUILD)/true_case.log"; false; fi
+	$(BENCH_BUILD)/obj/Vmhd_tb +test=reads_fails +seed=2 +period_ns=8.51 > $(READS_BUILD)/wrong_case.log 2>&1 || true
+	@for pattern in 'read 020 gave .* none of its' 'read 8.. gave .* none of its' \
+			't_valid rose in cycle [0-9]*, expected in cycle 6885'; do \
+		grep -m1 "$$pattern" $(READS_BUILD)/wrong_case.log \
+			|| { echo "no failure '$$pattern' on the wrong values, see $(READS_BUILD)/wrong_case.log"; exit 1; }; \
+	done
+
+	$(BENCH_BUILD)/obj/Vmhd_tb +test=errors +seed=3 +period_ns=8.51 > $(READS_BUILD)/true_rtl.log 2>&1 || true
+	@grep -q '^BENCH PASS' $(READS_BUILD)/true_rtl.log \
+		|| { echo "the errors run fails on the true RTL, see $(READS_BUILD)/true_rtl.log"; false; }
+	rm -rf $(READS_BUILD)/rtl
+	mkdir -p $(READS_BUILD)/rtl
+	cp $(RTL_FILES) $(READS_BUILD)/rtl/
+	patch -p1 -d $(READS_BUILD) < $(READS_PATCH)
+	$(MAKE) --no-print-directory $(READS_BUILD)/obj/Vmhd_tb BENCH_BUILD=$(READS_BUILD) \
+		RTL_FILES="$(addprefix $(READS_BUILD)/,$(RTL_FILES))"
+	$(READS_BUILD)/obj/Vmhd_tb +test=errors +seed=3 +period_ns=8.51 > $(READS_BUILD)/slow_sync.log 2>&1 || true
+	@if grep -m1 'waited [0-9]* access cycles, bound' $(READS_BUILD)/slow_sync.log; then \
+		echo "the wait bounds failed the longer synchronizers, as they must"; \
+	else echo "the wait bounds passed the longer synchronizers, see $(READS_BUILD)/slow_sync.log"; false; fi
