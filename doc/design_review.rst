@@ -339,9 +339,12 @@ testbench runs are listed in ``doc/testbench.rst``.
      - Specification: the cycles in which a read is let in, with a bound on
        its wait in every state of the unit (a sweep that waits for room
        included), and the delay that a read adds to a sweep step.
-     - none: the model refuses a track-table read while the unit works, so
-       no run reads the table during a stopped sweep (``runs/releases.rst``,
-       Known weaknesses of 1.0 to 1.3)
+     - ``windows`` (scene ``reads``: track-window and ``STATUS`` reads in
+       every state of the unit, a stopped sweep included, checked against
+       every value the crossing allows; the wait bounds in every run);
+       ``stall`` in release 1.1 (reads while four maps wait). The sweep
+       of a map that ends with the unit idle reports one cycle later than
+       the specification gives, so ``windows`` fails on that check
    * - 35
      - low
      - ``CODE_LEN`` 8 and an echo in all seven bins over 15 gates, where the
