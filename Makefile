@@ -291,6 +291,7 @@ sram-hold: $(B)/final.done
 include flow/views.mk
 include tb/isolation.mk
 include tb/counts.mk
+include tb/reads.mk
 
 # Release 1.1: the functional ECO on the 1.0 database
 include eco/eco1.mk

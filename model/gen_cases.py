@@ -18,6 +18,7 @@ from mhd_model import (BINS, LANES, LANE_BITS, COEF_WINDOW, COUNTS, CTRL, DETECT
                        enabled_bins, pulse_sums, rotate, sat16)
 from scene import (BARKER_7, DOPPLER_CODE_8, Target, coefficient_words, low_sidelobe_code,
                    phasor_values, pulse_samples)
+from scenes_reads import reads_backlog_case, reads_case
 from timeline import (APB, APB_RESET_MIN_PS, BOTH, BY_LAST_WRITE, CORE, CORE_RESET_MIN_PS,
                       EXPECT_ERROR, LENIENT, MAP_TAIL, MAY_BE_CUT, SHOW, START_NOW, Case, Joined,
                       SceneError)
@@ -1299,6 +1300,8 @@ SCENES = {
     'held_reset': lambda release: scenes_resets.held_reset_case(release),
     'cycles_held': lambda release: scenes_resets.cycles_held_case(release),
     'counts': lambda release: scenes_resets.counts_case(release),
+    'reads': reads_case,
+    'reads_backlog': reads_backlog_case,
 }
 
 # The bench runs of each release and the scenes that each plays in turn. The
@@ -1308,7 +1311,7 @@ RUNS = {
         'workload': ('workload',),
         'partial': ('partial',),
         'idle': ('idle',),
-        'windows': ('windows',),
+        'windows': ('windows', 'reads'),
         'errors': ('errors',),
         'stall': ('stall', 'fifo_held'),
         'resets': ('resets', 'reset_traffic'),
@@ -1321,7 +1324,7 @@ RUNS = {
         'counts': ('counts',),
     },
     '1.1': {
-        'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet'),
+        'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet', 'reads_backlog'),
         'tracks': ('tracks', 'slot_copy'),
         'resets': ('resets', 'reset_traffic', 'held_reset', 'cycles_held'),
     },
