@@ -1276,6 +1276,25 @@ def slot_copy_case(release='1.0'):
 
 import scenes_resets  # noqa: E402, its scenes use the helpers above
 
+def sweep_start_case(release='1.0'):
+    """The smallest case of the windows run's one miss: one echo, one pair at
+    CODE_LEN 8 and one pass, CONFIRM_HITS 1, and the cycle in which t_valid
+    rises after the map ends with the track unit idle."""
+    case = Case('sweep_start', watchdog_us=400, release=release)
+    scene = Scene(8, 30, 1, 95)
+    scene.target(60.0, 3.0, 50)
+    power_on(case)
+    setup(case, scene, passes=1, tracking=track_cfg(2, 1, 1, 2), thresh=96,
+          nf_init=int(2 * scene.noise_power))
+    case.timebase()
+    case.pulse(scene.pulse(0), 200, 4)
+    case.pulse(scene.pulse(1), 3600, 4)
+    case.at(3600 + 287 * 4 + 200)
+    case.report_at()
+    case.settle()
+    return case
+
+
 SCENES = {
     'workload': lambda release, **timing: workload_case(release=release, **timing),
     'partial': lambda release, **timing: workload_case('partial', passes=1, pulses=4, release=release,
@@ -1300,6 +1319,7 @@ SCENES = {
     'held_reset': lambda release: scenes_resets.held_reset_case(release),
     'cycles_held': lambda release: scenes_resets.cycles_held_case(release),
     'counts': lambda release: scenes_resets.counts_case(release),
+    'sweep_start': sweep_start_case,
     'reads': reads_case,
     'reads_backlog': reads_backlog_case,
 }
@@ -1322,6 +1342,8 @@ RUNS = {
         'limits': ('limits', 'drops_wrap'),
         # only in the project's bench, which preloads COUNTS (tb/counts.mk)
         'counts': ('counts',),
+        # the smallest case of the windows run's miss, outside the twelve runs
+        'sweep_start': ('sweep_start',),
     },
     '1.1': {
         'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet', 'reads_backlog'),

@@ -33,3 +33,15 @@ reads-fails:
 	@if grep -m1 'waited [0-9]* access cycles, bound' $(READS_BUILD)/slow_sync.log; then \
 		echo "the wait bounds failed the longer synchronizers, as they must"; \
 	else echo "the wait bounds passed the longer synchronizers, see $(READS_BUILD)/slow_sync.log"; false; fi
+
+# The windows run's one miss on its own: t_valid after a map that ends with the track unit idle
+# rises one cycle later than the specification gives. This target fails until the design meets
+# that cycle, and it is not a landing check.
+.PHONY: sweep-start
+sweep-start:
+	$(MAKE) --no-print-directory $(BENCH_BUILD)/obj/Vmhd_tb
+	mkdir -p $(READS_BUILD)
+	@for period in 8.51 7.69; do \
+		$(BENCH_BUILD)/obj/Vmhd_tb +test=sweep_start +seed=2 +period_ns=$$period > $(READS_BUILD)/sweep_start_$$period.log 2>&1; \
+		grep -m1 'ERROR\|BENCH' $(READS_BUILD)/sweep_start_$$period.log; \
+	done; grep -q '^BENCH PASS' $(READS_BUILD)/sweep_start_8.51.log && grep -q '^BENCH PASS' $(READS_BUILD)/sweep_start_7.69.log
