@@ -167,6 +167,7 @@ does not set. Because the run reaches inside the design it is not a run of the s
 bench and does not run in gate-level simulation, so only the RTL's wrap is checked.
 ``make counts-fails`` runs the same case with the preload of ``tests/cases/counts_preload/bad.hex``
 (65,529) and passes only when the ``COUNTS`` reads fail. Both are landing checks.
+
 Every run also holds each APB access to the specification's wait bound (8 access cycles with
 ``apb_pready`` low for a register, 10 for the coefficient window, 14 for the track window),
 except an access that meets a reset or follows one cut by ``presetn``, and prints the largest
@@ -215,5 +216,13 @@ RTL raises ``t_valid`` one cycle later (runs so-reads-eco3-1 and so-reads-g130-1
    ERROR at 632625000 ps, cycle 74339: t_valid rose in cycle 6883, expected in cycle 6882
 
 The smallest case is one echo in one pair at ``CODE_LEN`` 8, one pass and ``CONFIRM_HITS`` 1
-(S = 4752, track 0 swept from 6828, ``t_valid`` due from 6836, seen from 6837). Every read of
-the ``reads`` scene passes.
+(S = 4752, track 0 swept from 6828, ``t_valid`` due from 6836, seen from 6837). It is the case
+``tests/cases/sweep_start``, outside the twelve runs, and ``make sweep-start`` plays it at 8.51 and
+7.69 ns and fails while the miss stands. Every read of the ``reads`` scene passes.
+
+The miss stays in the ``windows`` run and in ``signoff/pending``. Because the sign-off command's
+coverage and mutant checks need every run to pass, neither can judge a bench with this miss, so
+both stand in ``signoff/pending`` too, with the last figures measured with every run passing
+(run bench-15-1, before the ``reads`` scene joined the ``windows`` run). The fix is the next
+functional ECO's: either the design starts the sweep one cycle earlier, or the specification
+moves the cycle, with a review row for the change.
