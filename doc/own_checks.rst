@@ -266,7 +266,17 @@ figures above hold for the database named here only.
 The grade runs the same three scripts on its own final database, at its own period and
 constraints (``make g130-own-scripts``: ``OWN_PERIOD_NS=7.69`` and
 ``OWN_FUNC_SDC=constraints/g130/func.sdc``, into ``build/own-g130``), and three reports and
-comparisons of its own:
+comparisons of its own.
+
+Its power ratios play the runs timed for 7.69 ns (``OWN_POWER_SUFFIX=_130``: ``idle_130``,
+``partial_130`` and ``workload_130``, with a pulse every 26,008 cycles and a sample every 65
+cycles), so that full load is the specification's 2 MSPS and 200 us at the grade's clock. The
+runs of the 1.1 cycle counts would make it 10.6% denser in time. ``make
+g130-power-cycle-counts`` still gives the ratios on those runs. The grade's sign-off bench
+stays on the 1.1 cycle counts, because it plays the same twelve runs as 1.3 and its
+``power_mw`` goal of 39.4 mW was set on them.
+
+The grade's reports and comparisons:
 
 * ``make g130-clock-branches`` (``flow/clock_branches.tcl``) gives, at slow and at fast on
   sign-off's parasitics, the mean clock arrival of each root-gated branch, of the free clock
@@ -282,7 +292,8 @@ comparisons of its own:
   the core period and the APB to core bound; ``make g130-constraints-fails`` changes the track
   output budget in a copy and checks that the comparison fails.
 
-Results of the grade's final database (run own-checks-g130-2, database of run g130-2):
+Results of the grade's final database (run own-checks-g130-2, database of run g130-2; the
+timed power runs from run power-g130-2 on the same database, sha1 ``17b68af60167``):
 
 .. list-table::
    :header-rows: 1
@@ -298,11 +309,17 @@ Results of the grade's final database (run own-checks-g130-2, database of run g1
      - no X on ``t_valid``, ``apb_pready`` or ``apb_pslverr``; 0 of 6,256 flops with a reset X;
        780 flops without a reset
      - pass
-   * - power at 7.69 ns
-     - idle 3.090 mW, partial 16.699 mW, full load 30.153 mW of standard cells (macros 5.358 mW)
+   * - power at 7.69 ns, timed runs (power-g130-2)
+     - idle 3.090 mW, partial 15.395 mW, full load 27.552 mW of standard cells (macros 4.159 mW),
+       400.003 us window
      - full load under 31.0 mW
-   * - idle / full, partial / full
-     - 10.25% (limit 15%, margin 14.0%), 55.38% (limit 60%, margin 59.0%)
+   * - idle / full, partial / full, timed runs (power-g130-2)
+     - 11.21% (limit 15%, margin 14.0%), 55.88% (limit 60%, margin 59.0%); ``PULSE_CYCLES``
+       16,407 (23,500)
+     - pass
+   * - power at 7.69 ns, 1.1 cycle counts
+     - idle 3.090 mW, partial 16.699 mW, full load 30.153 mW (macros 5.358 mW), 361.430 us
+       window; idle/full 10.25%, partial/full 55.38%
      - pass
    * - clock insertion
      - latest 2.470 ns at slow with the derate, limit 2.7 ns

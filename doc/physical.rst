@@ -648,21 +648,27 @@ the synchronizers far from any concern. The ``pclk`` synchronizers have 19 ns to
 Power at 130 MHz
 ~~~~~~~~~~~~~~~~
 
-The own power check runs the bench at 7.69 ns on the grade's final netlist with the flow's
-SPEF (run own-checks-g130-2, ``make g130-own-scripts``): full load 30.153 mW of standard
-cells against the grade's 31.0 mW, idle 3.090 mW (10.25%) and partial load 16.699 mW
-(55.38%). 1.3's 25.540 mW would be 28.26 mW at 130 MHz. The grade spends 1.9 mW more, most
+The bench's power runs count cycles made for 117.5 MHz, so at 7.69 ns their samples arrive
+at 2.21 MSPS and their pulses 180.7 us apart. On the grade's final netlist with the flow's
+SPEF they give full load 30.153 mW of standard cells, idle 3.090 mW (10.25%) and partial load
+16.699 mW (55.38%) (run own-checks-g130-2). 1.3's 25.540 mW would be 28.26 mW at 130 MHz. The grade spends 1.9 mW more, most
 of it in the clock tree, 7.40 mW against 5.98 mW scaled (``make g130-power-split``, run
 power-g130-1): its tree was built with a tighter skew bound and never had 1.2's power
 recovery, which took 1,619 of 1,776 clock cells one or two sizes down. Flops take 14.58 mW,
 clock gates 2.06 mW, logic 4.34 mW and repair buffers 1.68 mW, each about 1.3's times 1.106.
 
-The bench counts cycles, so at 7.69 ns its samples arrive at 2.2 MSPS and its pulses 180.7 us
-apart, and every part of the power scales with the clock alike; the ratios are then nearly
-1.3's. A workload defined in time (2 MSPS, 200 us) does the same work in the same number of
-cycles per pulse, so only the free-running part of the clock, which is about the idle power,
-grows with the frequency. As an estimate from the figures above, full load would then be
-27.26 + 0.106 x 2.794 = 27.56 mW at 130 MHz (the bench's figures divided by 1.106, plus 10.6%
-of the idle power) and partial load 15.39 mW, so idle would be 11.2% and partial 55.8% of
-full load, inside the 14.0% and 59.0% margins. No run measured such a workload, because the
-bench is shared with 1.3 and counts cycles.
+Run at a faster clock, a workload in cycles scales every part of the power alike, and the
+ratios stay nearly 1.3's. A workload defined in time (2 MSPS, 200 us) does the same work in
+the same number of cycles per pulse, so only the free-running part of the clock, which is
+about the idle power, grows with the frequency. From the figures above, full load would then
+be 27.26 + 0.106 x 2.794 = 27.56 mW at 130 MHz (the bench's figures divided by 1.106, plus
+10.6% of the idle power) and partial load 15.39 mW, so idle would be 11.2% and partial 55.8%
+of full load.
+
+The grade's own power check therefore plays the same scenes timed for 7.69 ns, with a pulse
+every 26,008 cycles and a sample every 65 cycles (run power-g130-2, ``make
+g130-own-scripts``). On the same database it measures full load 27.552 mW, idle 3.090 mW
+(11.21%) and partial load 15.395 mW (55.88%), as estimated, and inside the 31.0 mW, 14.0% and
+59.0% that a rebuild must meet. The largest ``PULSE_CYCLES`` is 16,407, as on the cycle
+counts. The grade's sign-off bench stays on the 1.1 cycle counts, because it plays the same
+twelve runs as 1.3 and its ``power_mw`` goal of 39.4 mW was set on them.
