@@ -155,6 +155,7 @@ def steady_train(name, passes, pulses, scene_seed, release, period, spacing):
     scene.target(150.5, 9.0, 50, rate=-1.0)
     scene.target(220.0, 13.2, 90, rate=0.5)
     power_on(case)
+    # PAIR_GAP keeps its share of the period, or a period of more cycles would pair no pulses
     setup(case, scene, passes=(3 if passes == 2 else 1), tracking=track_cfg(2, 1, 2, 3),
           pair_gap=round(1600 * period / PERIOD_200US))
     case.timebase()
