@@ -854,7 +854,12 @@ testbench runs are listed in ``doc/testbench.rst``.
        window (its own data), and a read of the word, which gives the old or
        the new value as row 86 specifies. Testbench cases keeps its claim only
        once these run.
-     - none: the core resets of steps 6 and 9 arm only register writes
+     - ``resets`` (``reset_traffic`` step 4: ``core_rst_n`` alone and with
+       ``presetn`` in every ``pclk`` cycle of a register read, and alone in
+       every cycle of a coefficient-window read and a track-window read, each
+       followed by an access on edge 1 or 4). Still none for a core reset in
+       every cycle of a coefficient-window write, and for both resets together
+       in a window access
    * - 85
      - high
      - A track-window read meets the track unit's work (Requests that meet,
@@ -871,7 +876,11 @@ testbench runs are listed in ``doc/testbench.rst``.
        1), and while four maps wait (``backlog``). Each read is checked with
        read2 against the word before and after the step, and against the 14
        access cycles of Crossing timing.
-     - none: the generator refuses a track-window read while the unit works
+     - ``windows`` (scene ``reads``) and release 1.1 ``stall`` (scene
+       ``reads_backlog``): track-window words and ``STATUS`` read in every
+       state of the unit, each checked against the values that the
+       specification allows over the read's window and against the wait
+       bounds of Crossing timing
    * - 86
      - medium
      - A core reset meets a coefficient-window write. Memory contents survive
@@ -888,7 +897,8 @@ testbench runs are listed in ``doc/testbench.rst``.
        word then reads the old or the new value. The error rule's "changes
        nothing" leaves this case out. The run of row 84 reads the word with
        read2 on both values.
-     - none: no core reset meets a window access
+     - Specification changed (Resets). Still none: no core reset meets a
+       coefficient-window write
    * - 87
      - medium
      - A write to a shadowed field carried out in the cycle in which a first
@@ -918,7 +928,10 @@ testbench runs are listed in ``doc/testbench.rst``.
        ``core_rst_n`` at its minimum length. The bench's monitor then sees
        ``t_valid`` low in every cycle of the reset, and the run ends with no
        further report.
-     - none: no core reset meets a report
+     - ``resets`` (``reset_traffic`` step 1: a core reset at minimum length
+       with two reports waiting on the held port; ``held_reset`` step 2 in
+       release 1.1), with no report afterwards. ``t_valid`` low through the
+       reset is checked by the bench's monitor in every run
    * - 89
      - medium
      - A pulse that is complete and waits for the bank is lost at a core reset
@@ -962,8 +975,10 @@ testbench runs are listed in ``doc/testbench.rst``.
        ``drops_wrap``, step 1) during which ``core_rst_n`` falls for its
        minimum length, then reads of ``DROPS``, ``COUNTS`` and
        ``PULSE_CYCLES``, all 0.
-     - ``resets`` (``COUNTS``, steps 1 and 5); none for ``DROPS`` and
-       ``PULSE_CYCLES``
+     - ``resets`` (``COUNTS``, steps 1 and 5; release 1.1 ``held_reset``
+       step 2 reads ``COUNTS``, ``DROPS``, ``DETECT_COUNT`` and
+       ``PULSE_CYCLES`` as 0 after a held pulse of over 20,000 cycles); none
+       for a reset that meets a drop
    * - 92
      - medium
      - Echo history, sample write and bank read: no sample may be lost at the
@@ -1012,7 +1027,10 @@ testbench runs are listed in ``doc/testbench.rst``.
      - Specification (Resets): every sample is ignored after a core reset
        until ``CTRL.ENABLE`` is set, and the first sample that can begin a
        pulse is given relative to the core cycle of that write.
-     - ``resets`` (step 5: the sample on the third edge is ignored)
+     - Specification changed (Resets: a sample after the ``CTRL`` write
+       completes begins a pulse). ``resets`` step 5 and ``held_reset`` step 2
+       see the sample on the third edge ignored; no run places the first
+       pulse right after the ``CTRL`` write
    * - 96
      - low
      - "An access whose setup cycle falls within 3 ``pclk`` cycles after
@@ -1026,7 +1044,8 @@ testbench runs are listed in ``doc/testbench.rst``.
        sampled by one of the first three rising ``pclk`` edges after
        ``core_rst_n`` rises may end either way, and one sampled by a later edge
        is carried out.
-     - ``resets`` (steps 1, 5, 6 and 9)
+     - Specification changed (Resets, edges counted). ``resets`` (steps 1, 5,
+       6 and 9) and ``reset_traffic`` (accesses on edges 1 and 4)
    * - 97
      - low
      - The minimum ``presetn`` length, "4 ``pclk`` periods and 4 ``core_clk``
@@ -1035,4 +1054,4 @@ testbench runs are listed in ``doc/testbench.rst``.
        holds ``presetn`` for 80 ns, which a design built on the sum may fail.
      - Specification (Resets): the longer of the two, 80 ns at the nominal
        clocks, and the same wording for ``core_rst_n``.
-     - ``resets`` (steps 4, 7 and 8 at 80 ns)
+     - Specification changed (Resets). ``resets`` (steps 4, 7 and 8 at 80 ns)
