@@ -1055,3 +1055,19 @@ testbench runs are listed in ``doc/testbench.rst``.
      - Specification (Resets): the longer of the two, 80 ns at the nominal
        clocks, and the same wording for ``core_rst_n``.
      - Specification changed (Resets). ``resets`` (steps 4, 7 and 8 at 80 ns)
+   * - 98
+     - low
+     - Found by a run, not by a reader. A map ends in cycle S + 256 n L + 27
+       with the track unit idle, so by Track-window and status reads its
+       sweep starts in the next cycle and a report that track j queues comes
+       with ``t_valid`` from cycle s + 8 of track j's step. The design raises
+       ``t_valid`` one cycle later, in releases 1.0 and 1.1 at 8.51 and
+       7.69 ns (case ``tests/cases/sweep_start``: due from 6836, seen from
+       6837). A host that times its ``t_ready`` from the specification loses
+       nothing, since the report waits for it, but the cycles of a later
+       map's sweep and drops move by one.
+     - None in this release, whose RTL stays as it is. The next functional
+       ECO either starts the sweep one cycle earlier or moves the cycle in
+       the specification, with a review of the change.
+     - ``windows`` (scene ``reads``) fails on this check; ``make
+       sweep-start``; listed in ``signoff/pending``
