@@ -1064,8 +1064,7 @@ testbench runs are listed in ``doc/testbench.rst``.
        ``t_valid`` one cycle later, in releases 1.0 and 1.1 at 8.51 and
        7.69 ns (case ``tests/cases/sweep_start``: due from 6836, seen from
        6837). A host that times its ``t_ready`` from the specification loses
-       nothing, since the report waits for it, but the cycles of a later
-       map's sweep and drops move by one.
+       nothing, since the report waits for it.
      - None in this release, whose RTL stays as it is. The next functional
        ECO either starts the sweep one cycle earlier or moves the cycle in
        the specification, with a review of the change.
