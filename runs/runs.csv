@@ -90,3 +90,7 @@ g130-c,2026-12-24,33d95c8,signoff,0.658,0.0,0.080,0,0,852739,42492,"whole sign-o
 own-checks-g130-3,2026-12-24,33d95c8,signoff,,,,,,,,"make g130-own inside signoff-7 (6 min): every figure as own-checks-g130-2: scan 8 chains pass; reset from X pass; full 30.153 mW, idle 10.25%, partial 55.38%; insertion 2.470; SRAM input hold +0.245 fast; views read back (hold +0.080 fast); abstract equal to 1.3's"
 ci-g130-3,2026-12-24,125e399,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it, machine otherwise idle: 16 passed, 0 failed, 7 min 47 s; later commits change only documents and run records"
 power-g130-2,2026-12-24,029b3b8,signoff,,,,,,,,"make check-power-ratios with OWN_STAGES at the grade's results and OWN_BUILD=build/own-g130, OWN_POWER_SUFFIX=_130 (the power runs timed for 7.69 ns: 26008-cycle period, 65-cycle samples), on g130-2's database (17b68af60167): full 27.552 mW, idle 3.090 mW 11.21%, partial 15.395 mW 55.88%, window 400.003 us, PULSE_CYCLES 16407; the 1.1 cycle counts again 30.153 mW, 10.25%, 55.38% (runs/power-g130-2.rst)"
+bench-15-1,2026-12-24,b757432,bench,,,,,,,,"signoff run signoff/mhd_eco3.toml --only lock,design,bench,coverage,mutants -j 6 with the reset and counter scenes: every check passes; bench 20.9 s; lines 99.1%, branches 97.9%; mutants 28 of 30 and 19 of 20; 4 min 4 s"
+bench-15-2,2026-12-24,1103c0f,bench,,,,,,,,"signoff run signoff/mhd.toml --only lock,design,bench,coverage,mutants (1.0 RTL) with the reads scene: windows run fails its report_at check (t_valid one cycle late), so bench, coverage and mutants are open on signoff/pending rows"
+bench-15-3,2026-12-24,1103c0f,bench,,,,,,,,"signoff run signoff/mhd_eco3.toml --only lock,design,bench: 15 of 16 items, windows open, 13.8 s"
+bench-15-4,2026-12-24,1103c0f,bench,,,,,,,,"signoff run signoff/mhd_g130.toml --only lock,design,bench (7.69 ns): 15 of 16 items, windows open, 13.6 s"
