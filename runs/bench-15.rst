@@ -38,8 +38,7 @@ Runs
      - ``signoff run signoff/mhd_g130.toml --only lock,design,bench -j 4`` (grade, 7.69 ns)
      - PARTIAL: bench 15 of 16 items in 13.6 s, ``windows`` open
 
-Each run's working copies were scratch checkouts of the same commits (runs so-reads-* and
-so-resets-* before them gave the same verdicts on each branch alone). The bench check took 21 s
+Each run used a scratch worktree at the commit given. The bench check took 21 s
 before the change (g130-a) and 14 to 21 s after, on a machine shared with other runs, so the
 added scenes stay inside the sign-off command's 40 s.
 
