@@ -26,7 +26,9 @@ The figures come from `make signoff` on a clean checkout of commit 33d95c8
 (run signoff-7, `runs/signoff-7.rst`): the sign-off runs eco3-d for 1.3 and
 g130-c for the grade, and the own checks own-checks-eco3-3 and
 own-checks-g130-3. Every figure equals that of the earlier runs eco3-c and
-g130-a. The run column names any other run.
+g130-a. The run column names any other run. The testbench rows come from the
+extended bench of this release's verification work (`runs/bench-15.rst`), which
+ran on the RTL of both grades; the layouts did not change.
 
 | target | limit | 1.3 at 117.5 MHz | grade at 130 MHz | runs |
 |---|---|---|---|---|
@@ -42,9 +44,9 @@ g130-a. The run column names any other run.
 | full scan, shift at 25 MHz | every flop on a chain | 7,036 flops on 8 chains, 128 bits through each | the same | own-checks-eco3-3, own-checks-g130-3 |
 | clock gating | root and fine-grained gates | 4 root gates, 1,203 inferred | the same | power-3, power-g130-1 |
 | reset from X | no unknown control output | pass | pass | own-checks-eco3-3, own-checks-g130-3 |
-| full-load standard-cell power | 25.59 mW (1.3), 31.0 mW (grade) | 25.540 mW | 30.153 mW | own-checks-eco3-3, own-checks-g130-3 |
-| idle / full load | at most 15% (rebuild margin 14.0%) | 10.00% | 10.25% | own-checks-eco3-3, own-checks-g130-3 |
-| partial / full load | at most 60% (rebuild margin 59.0%) | 55.25% | 55.38% | own-checks-eco3-3, own-checks-g130-3 |
+| full-load standard-cell power | 25.59 mW (1.3), 31.0 mW (grade) | 25.540 mW | 27.552 mW | own-checks-eco3-3, power-g130-2 |
+| idle / full load | at most 15% (rebuild margin 14.0%) | 10.00% | 11.21% | own-checks-eco3-3, power-g130-2 |
+| partial / full load | at most 60% (rebuild margin 59.0%) | 55.25% | 55.88% | own-checks-eco3-3, power-g130-2 |
 | workload power at typical, macros included | goal 33.06 mW (1.3), 39.4 mW (grade) | 33.011 mW | 38.546 mW | eco3-d, g130-c |
 | pulse processing time | at most 23,500 cycles | 16,407 cycles | 16,407 cycles | eco3-d, g130-c |
 | static IR drop, worse rail | at most 3% | 0.035% | 0.043% | eco3-d, g130-c |
@@ -53,22 +55,35 @@ g130-a. The run column names any other run.
 | routing layers | signals Metal2 to Metal5, grid to TopMetal1 | 0 router violations | 0 router violations | eco3-d, g130-c |
 | DRC, LVS | clean | clean | clean | eco3-d, g130-c |
 | size | planned 32,000 cells | 31,478 logic cells, 43,554 placed | 31,733 logic cells, 42,492 placed | eco3-d, g130-c |
-| testbench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | 12 runs; 99.1% and 97.9%; 28 of 30 and 19 of 20 | the same at 7.69 ns | eco3-d, g130-c |
-| gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | eco3-d, g130-c |
+| testbench | every run passes | 11 of 12 runs; `windows` misses one cycle (listed in `signoff/pending`) | the same at 7.69 ns | bench-15-3, bench-15-4 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.1% and 97.9%; 28 of 30 and 19 of 20, with every run passing before the `windows` reads joined | the same RTL | bench-15-1 |
+| gate-level simulation | every run on both netlists | 24 of 24, on the bench before this release's runs | 24 of 24, the same | eco3-d, g130-c |
 | synchronizer MTBF at slow | no limit | 1.9e23 s (request) | 3.5e20 s (request) | mtbf-1 |
 
 The own power figures use the flow's final SPEF and activity from gate-level
-runs without cell delays, so glitch power is left out; the bench counts
-cycles, so at 130 MHz its workload is 10.6% denser in time (`doc/testbench.rst`).
+runs without cell delays, so glitch power is left out. The grade's ratios come
+from idle, partial and workload runs timed for 7.69 ns (2 MSPS, a 200 us
+period of 26,008 cycles); on the bench's 1.1 cycle counts they are 10.25% and
+55.38% of 30.153 mW (`runs/power-g130-2.rst`). The grade's sign-off bench
+stays on those cycle counts.
 
 ## What is open
 
 - Hold at fast has 7 ps of margin over the +0.05 ns bar in 1.3 and 30 ps in the grade.
 - The grade's worst setup end is an inferred clock gate of the track unit behind a weak
   `sweep_index` driver (+0.658 ns at slow); nothing was sized beyond what the repairs did.
-- The bench counts cycles and is shared with 1.3, so the grade's power ratios are measured
-  on a workload that is 10.6% denser in time; for a workload defined in time the idle ratio
-  is estimated at 11.2%, not measured (`doc/physical.rst`, section 130 MHz grade).
+- The `windows` run fails on the RTL of both releases: after a map that ends with the track
+  unit idle, `t_valid` rises one cycle after the specification's cycle (design review row 98,
+  case `tests/cases/sweep_start`, `make sweep-start`). It stays in, failing, and is listed in
+  `signoff/pending` with its gate-level runs and the coverage and mutant checks, which refuse a
+  bench with a failing run. The fix is the next functional ECO's.
+- The extended bench has not run in gate-level simulation, and no whole or `--release` sign-off
+  run and no clean-checkout `make signoff` was made of it; the layouts and their figures are
+  those of signoff-7.
+- `COUNTS` passes 65,535 only in the project's own bench, from a preload (`make counts`); no
+  sign-off run can hold the 65,536 pulses that events would need.
+- Design review rows 87, 89, 90, 92, 93 and 94, and parts of 84, 86 and 91, have no covering run
+  (`doc/design_review.rst`).
 - The grade's views carry no mark of their grade; the two are told apart by their folder
   and by the comparison in `doc/integration.rst`.
 - The SRAM datasheets' cycle time beyond the Liberty files was not read; the Liberty files
@@ -83,10 +98,8 @@ cycles, so at 130 MHz its workload is 10.6% denser in time (`doc/testbench.rst`)
   `signoff-1.2` were not run in this release.
 - The rtl check rests 518 of 23,468 compare points (the lanes' multiplier stages) on random
   cycles for 1.3, and 298 to 519 for the grade, depending on the run (g130-c, release-6).
-- Open from earlier releases: three mutant survivors, design review rows 34 and 41 have no
-  covering run, extraction is nominal only. `runs/releases.rst` keeps the full list of 1.0
-  to 1.3.
-- `signoff/pending` is empty.
+- Open from earlier releases: three mutant survivors (`runs/mutants-3.rst`), extraction is
+  nominal only. `runs/releases.rst` keeps the full list of 1.0 to 1.3.
 
 ## Building and testing
 
