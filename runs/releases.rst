@@ -53,6 +53,16 @@ of the standard-cell Liberty, revision 0.1.3; releases 1.3 and 1.4 on the kit's 
        PASS, 31 checks, nothing open)
      - current at 130 MHz
 
+Verification work after 1.4
+---------------------------
+
+The bench, the model and the specification were extended on both grades with the layouts and the
+RTL unchanged (runs bench-15-1 to bench-15-4, ``runs/bench-15.rst``; power-g130-2). It is not a
+release yet. Its ``windows`` run fails one check on the RTL of every release (design review row
+98), no gate-level, whole, ``--release`` or clean-checkout sign-off run was made of it, and the
+three mutant survivors are still open. The items of the list below that it closes are marked
+there.
+
 Release notes
 -------------
 
@@ -175,12 +185,17 @@ list is in the README.
   than model them: a track-table read while the unit works (it delays one
   decision by a cycle that depends on the APB crossing) and a read of
   ``STATUS.TRACK_BUSY`` while the unit works. No run observes the cycle in which
-  a map that ends with the unit idle is swept.
+  a map that ends with the unit idle is swept. Since the work after 1.4, the ``windows``
+  and 1.1 ``stall`` runs read both in every state of the unit, and the sweep cycle is
+  observed and found one cycle late (row 98).
 - ``DROPS.PULSES`` and ``DROPS.DETECTIONS`` are each seen to wrap (run ``limits``),
-  but the other 16-bit counters are not driven past 65,535.
+  but the other 16-bit counters are not driven past 65,535. Since the work after 1.4,
+  ``PULSE_CYCLES`` saturates in release 1.1's ``resets`` run, ``DETECT_COUNT`` is read at
+  its largest value, 3,584, and ``COUNTS`` wraps from a preload in ``make counts``.
 - Design review rows 34 and 41 have no covering run: no run reads the track
   table while a sweep waits on a held port, and none resets the core while a
-  pulse is held.
+  pulse is held. Both are covered since the work after 1.4 (``windows``,
+  ``stall`` and ``resets``, ``runs/bench-15.rst``).
 - The rtl check rests 518 of 23,468 compare points (the lanes' multiplier
   stages) on 20,000 random cycles instead of a proof (eco3-c).
 - The static drop is computed with the block fed at all of its TopMetal1
