@@ -94,3 +94,4 @@ bench-15-1,2026-12-24,b757432,bench,,,,,,,,"signoff run signoff/mhd_eco3.toml --
 bench-15-2,2026-12-24,1103c0f,bench,,,,,,,,"signoff run signoff/mhd.toml --only lock,design,bench,coverage,mutants (1.0 RTL) with the reads scene: windows run fails its report_at check (t_valid one cycle late), so bench, coverage and mutants are open on signoff/pending rows"
 bench-15-3,2026-12-24,1103c0f,bench,,,,,,,,"signoff run signoff/mhd_eco3.toml --only lock,design,bench: 15 of 16 items, windows open, 13.8 s"
 bench-15-4,2026-12-24,1103c0f,bench,,,,,,,,"signoff run signoff/mhd_g130.toml --only lock,design,bench (7.69 ns): 15 of 16 items, windows open, 13.6 s"
+ci-15-1,2026-12-24,66c5f87,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it: 18 passed, 0 failed, 6 min 24 s; the bench step ends OPEN (windows miss, coverage and mutants on signoff/pending rows); later commits change only documents and run records"
