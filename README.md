@@ -105,8 +105,10 @@ stays on those cycle counts.
 
 The flow's tools and their versions are in `tools/README.rst`. The sign-off
 command (`signoff`) and the kit (`$PDK_ROOT/ihp-sg13g2`) must be installed.
-The test command is `make ci`: the testbench, coverage and mutants on the RTL,
-the 1.1 bench, lock and design of the 1.2, 1.3 and grade configurations, the
+The test command is `make ci`: the testbench, coverage and mutants on the RTL
+(coverage and mutants stay open while the `windows` miss stands, see above),
+the 1.1 bench, lock and design of the 1.2, 1.3 and grade configurations with the
+grade's bench at 7.69 ns, the `COUNTS` preload run, the
 flows of 1.0 and of the grade through global placement with their checks,
 equivalence proofs and early sign-off runs, and the checks that must fail on
 their known bad inputs. It ends with a line `N passed, N failed`.
@@ -121,6 +123,8 @@ their known bad inputs. It ends with a line `N passed, N failed`.
 | `make g130-analysis`, `g130-paths` | the speed analysis of `runs/grade-1.rst`: 1.3 at 7.69 ns, the grade placed and final, paths by class and cause |
 | `make eco3`, `eco3-own` | release 1.3 and its own checks |
 | `make bench` | every testbench run on the RTL, with the operand isolation assertions bound in |
+| `make counts`, `counts-fails` | `COUNTS` past 65,535 from a preload, in the project's own bench, and its bad input |
+| `make reads-fails`, `sweep-start` | the read checks and wait bounds failing on bad inputs; the `windows` miss on its own (fails while it stands) |
 | `make ci-flow`, `ci-flow-g130` | synthesis to global placement with checks and equivalence, for 1.0 and for the grade |
 | `make eco3-picture`, `g130-picture` | the layout pictures above, from the final DEFs |
 
