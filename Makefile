@@ -301,3 +301,6 @@ include eco/eco3.mk
 
 # The 130 MHz grade, laid out anew on the 1.3 floorplan
 include flow/g130.mk
+
+# Proofs and checks for the mutants that the sign-off benches leave
+include tests/formal/mutants.mk
