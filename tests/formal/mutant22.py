@@ -19,6 +19,7 @@ parser.add_argument("--patch", required=True, help="patch for the copy, paths rt
 parser.add_argument("--work", required=True)
 parser.add_argument("--depth", type=int, default=12, help="induction depth in half cycles")
 parser.add_argument("--timeout", type=int, default=1500, help="seconds")
+parser.add_argument("--engine", default="smtbmc yices")
 parser.add_argument("--expect", choices=["pass", "fail"], default="pass")
 args = parser.parse_args()
 
@@ -170,7 +171,7 @@ multiclock on
 timeout {args.timeout}
 
 [engines]
-smtbmc yices
+{args.engine}
 
 [script]
 read_verilog track_true.v track_variant.v
