@@ -20,8 +20,9 @@ Mutant 22, the window copy loaded every cycle
 
 The equivalence tool was tried first (runs eq22-track and eq22-mhd, excerpts in
 ``tools/equiv_mutant22.txt``). With the track unit alone and free inputs it finds a difference in
-frame 18, which needs a slot change while a map is open and so cannot happen in the block. With
-the whole design it gave no answer within its budget. ``make mutant22-proof``
+frame 18. Its inputs are free, so the trace may break the held-port rule that keeps an open
+map's slot constant; it was not checked against that rule. With the whole design it gave no
+answer within its budget. ``make mutant22-proof``
 (``tests/formal/mutant22.py``) builds a miter of the true and the mutated track unit with open
 tools and tries a bounded check and induction; only a proved pass counts. Its bad input, a copy
 of ``CONFIRM_HITS`` in place of ``BIN_WIN`` (``make mutant22-proof-fails``), is found at step 7

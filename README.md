@@ -98,7 +98,9 @@ stays on those cycle counts.
   `signoff-1.2` were not run in this release.
 - The rtl check rests 518 of 23,468 compare points (the lanes' multiplier stages) on random
   cycles for 1.3, and 298 to 519 for the grade, depending on the run (g130-c, release-6).
-- Open from earlier releases: three mutant survivors (`runs/mutants-3.rst`), extraction is
+- Open from earlier releases: three mutant survivors. Mutant 27 has an exhaustive check
+  (`make mutant27-check`); mutant 22's proof has not ended with a pass; mutant 103 changes
+  nothing at the ports and no sign-off bench can see it (`runs/mutants-4.rst`). Extraction is
   nominal only. `runs/releases.rst` keeps the full list of 1.0 to 1.3.
 
 ## Building and testing
