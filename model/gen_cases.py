@@ -1275,7 +1275,7 @@ def slot_copy_case(release='1.0'):
     return case
 
 
-import scenes_resets  # noqa: E402, its scenes use the helpers above
+import scenes_resets  # noqa: E402, its scenes use the functions above
 
 def sweep_start_case(release='1.0'):
     """The smallest case of the windows run's one miss: one echo, one pair at
