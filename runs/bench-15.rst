@@ -66,9 +66,20 @@ coefficient window and 11 for the track window, against bounds of 8, 10 and 14. 
 reads-fails`` shows the bounds failing on RTL with synchronizers four stages longer (16 cycles
 for a register access).
 
+Gate-level runs, not finished
+-----------------------------
+
+``signoff run signoff/mhd_eco3.toml --only gatesim -j 6`` and the same for
+``signoff/mhd_g130.toml`` (runs gs-15-eco3 and gs-15-g130, commit b46500b's bench, the
+databases of signoff-7) were still running when the work stopped. By then each had finished 84
+of its 96 runs (12 runs, two netlists, three random starts and all ones): 76 passed, and the 8
+``windows`` runs failed on the same check as on the RTL, ``t_valid rose in cycle 6883, expected
+in cycle 6882``. The final netlist's ``codes``, ``tracks`` and ``limits`` runs had not finished,
+so the check has no verdict.
+
 Not run
 -------
 
-Gate-level simulation of the extended bench on either grade's netlists, the whole sign-off of
-either configuration, and ``--release`` runs. The mutant check was last run with every run
+A finished gate-level simulation of the extended bench, the whole sign-off of either
+configuration, and ``--release`` runs. The mutant check was last run with every run
 passing (bench-15-1), so its figure does not include the ``reads`` scene.

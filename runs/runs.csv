@@ -96,3 +96,5 @@ bench-15-3,2026-12-24,1103c0f,bench,,,,,,,,"signoff run signoff/mhd_eco3.toml --
 bench-15-4,2026-12-24,1103c0f,bench,,,,,,,,"signoff run signoff/mhd_g130.toml --only lock,design,bench (7.69 ns): 15 of 16 items, windows open, 13.6 s"
 ci-15-1,2026-12-24,66c5f87,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it: 18 passed, 0 failed, 6 min 24 s; the bench step ends OPEN (windows miss, coverage and mutants on signoff/pending rows); later commits change only documents and run records"
 ci-15-2,2026-12-24,eeb66dd,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it, with the mutant 22 and 27 scripts merged: 18 passed, 0 failed, 7 min 12 s; the bench step ends OPEN on the signoff/pending rows; later commits change documents, run records, a comment and the project's own pending rows"
+gs-15-eco3,2026-12-24,b46500b,gatesim,,,,,,,,"signoff run signoff/mhd_eco3.toml --only gatesim -j 6 on signoff-7's databases with the extended bench: stopped unfinished at 84 of 96 runs, 76 passed, the 8 windows runs fail as on the RTL"
+gs-15-g130,2026-12-24,b46500b,gatesim,,,,,,,,"signoff run signoff/mhd_g130.toml --only gatesim -j 6: stopped unfinished at 84 of 96 runs, 76 passed, the 8 windows runs fail as on the RTL"
