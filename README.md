@@ -77,9 +77,10 @@ stays on those cycle counts.
   case `tests/cases/sweep_start`, `make sweep-start`). It stays in, failing, and is listed in
   `signoff/pending` with its gate-level runs and the coverage and mutant checks, which refuse a
   bench with a failing run. The fix is the next functional ECO's.
-- The extended bench has not run in gate-level simulation, and no whole or `--release` sign-off
-  run and no clean-checkout `make signoff` was made of it; the layouts and their figures are
-  those of signoff-7.
+- The extended bench's gate-level runs stopped unfinished at 84 of 96 runs a grade, with only
+  the `windows` miss (gs-15-eco3, gs-15-g130). No whole or `--release` sign-off run and no
+  clean-checkout `make signoff` was made of it; the layouts and their figures are those of
+  signoff-7.
 - `COUNTS` passes 65,535 only in the project's own bench, from a preload (`make counts`); no
   sign-off run can hold the 65,536 pulses that events would need.
 - Design review rows 87, 89, 90, 92, 93 and 94, and parts of 84, 86 and 91, have no covering run
