@@ -54,3 +54,34 @@ Release 1.1's bench (``eco/design.json``) takes ``stall`` and ``tracks`` from
 The 130 MHz grade runs the same twelve runs at 7.69 ns (``flow/g130/design.json``). The bench
 counts cycles, so at that clock its samples come 10.6% faster and its pulses 10.6% closer
 in time than at 117.5 MHz.
+
+Mutants that no run catches
+---------------------------
+
+Three mutants of the sign-off draw on the 1.1 RTL change no port in any run, and each is
+answered outside the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - change
+     - answer
+   * - 22
+     - ``bin_window`` reloaded from the parameter slot in every cycle but the one in which the
+       map begins
+     - ``make mutant22-proof`` compares the true track unit with the patched copy under the
+       parameter-slot rule, and is still undecided within its time limit (record mutants-4);
+       ``mutant22-proof-fails`` shows it finding a wrong copy
+   * - 27
+     - bit 4 of the sum inverted in the integrator's saturation compare
+     - ``make mutant27-check`` tries every 17-bit sum; ``mutant27-check-fails`` inverts bit 15
+       and must fail
+   * - 103
+     - a disabled lane's coefficient slot loaded in every cycle
+     - the operand isolation assertions of ``make bench`` and ``make isolation-fails``
+
+The isolation assertions cannot join the sign-off mutant check as an extra bench, because that
+check builds every bench on a flat netlist of the design, in which the names that the
+assertions bind to no longer exist.

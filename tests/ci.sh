@@ -2,7 +2,8 @@
 # The landing checks: the testbench and mutants on the RTL, the bench of the 1.1 ECO's patched
 # RTL, the lock and design checks of the 1.2, 1.3 and 130 MHz configurations, the flow of 1.0 and
 # of the grade through global placement with their checks and equivalence proofs, their early
-# sign-off runs on the placed designs, and the checks that must fail on their known bad inputs.
+# sign-off runs on the placed designs, the compare check of mutant 27, and the checks that must fail on
+# their known bad inputs.
 # Ends with one line of totals.
 set -u
 cd "$(dirname "$0")/.."
@@ -74,6 +75,9 @@ step compare_lef_bad_input make compare-lef-fails
 step floorplan_bad_input make check-floorplan-fails
 step own_checks_bad_inputs make own-checks-fail
 step isolation_bad_rtl make isolation-fails THREADS="$threads"
+step mutant22_bad_input make mutant22-proof-fails
+step mutant27_compare make mutant27-check
+step mutant27_bad_input make mutant27-check-fails
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
