@@ -80,6 +80,11 @@ copies of ``bin_window`` must agree in every later cycle of the open map.
      - 4
      - pass
      - time-out at 900 s
+   * - m22-d2
+     - ``bin_window_load.patch``
+     - 2
+     - pass
+     - time-out at 600 s
    * - m22-pdr
      - ``bin_window_load.patch``
      - (PDR)
@@ -88,7 +93,8 @@ copies of ``bin_window`` must agree in every later cycle of the open map.
 
 m22-d4 is ``make mutant22-proof MUTANT22_TIMEOUT=900``, which ended on ``proof status TIMEOUT,
 expected PASS`` and failed, as an undecided proof must. A run at depth 6 was stopped after six
-minutes in the induction. m22-bad is ``make mutant22-proof-fails``: the wrong copy broke the
+minutes in the induction. Even the one-step induction of m22-d2 timed out, so the cost lies in
+the two full copies of the unit in every step rather than in the depth. m22-bad is ``make mutant22-proof-fails``: the wrong copy broke the
 ``bin_window`` assertion at step 7 and the target passed. The proof of mutant 22 is therefore
 not made. The base case shows no difference within six cycles of a reset, which says little.
 

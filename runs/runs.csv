@@ -91,5 +91,5 @@ own-checks-g130-3,2026-12-24,33d95c8,signoff,,,,,,,,"make g130-own inside signof
 ci-g130-3,2026-12-24,125e399,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it, machine otherwise idle: 16 passed, 0 failed, 7 min 47 s; later commits change only documents and run records"
 so-mut-1,2026-12-24,52ce1ba with the isolation assertions as a local [[extra_bench]],signoff,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench,mutants: lock, design and bench pass; mutants ERROR, the extra bench does not build on the flat mutated netlist ('g_lane' not found), configuration left unchanged (runs/mutants-4.rst)"
 eq22,2026-12-24,93ed8b0,equiv,,,,,,,,"equivalence tool on mutant 22: the track unit alone differs at track_valid[1] in frame 18 (inputs free), the whole design ends with no answer after 17 min 33 s (runs/mutants-4.rst)"
-m22,2026-12-24,dd341c7,formal,,,,,,,,"make mutant22-proof: base case passes, induction times out at 900 s (depth 4), 1500 s (depth 12) and 900 s with PDR, so the target fails; mutant22-proof-fails finds the wrong copy at step 7 in 9 s (runs/mutants-4.rst)"
+m22,2026-12-24,dd341c7,formal,,,,,,,,"make mutant22-proof: base case passes, induction times out at 600 s (depth 2), 900 s (depth 4), 1500 s (depth 12) and 900 s with PDR, so the target fails; mutant22-proof-fails finds the wrong copy at step 7 in 9 s (runs/mutants-4.rst)"
 m27,2026-12-24,93ed8b0,formal,,,,,,,,"make mutant27-check: 0 of 131072 sums differ with bit 4 inverted; mutant27-check-fails: 65536 differ with bit 15 (runs/mutants-4.rst)"
