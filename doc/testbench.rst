@@ -226,3 +226,34 @@ both stand in ``signoff/pending`` too, with the last figures measured with every
 (run bench-15-1, before the ``reads`` scene joined the ``windows`` run). The fix is the next
 functional ECO's: either the design starts the sweep one cycle earlier, or the specification
 moves the cycle, with a review row for the change.
+
+Mutants that no run catches
+---------------------------
+
+Three mutants of the sign-off draw on the 1.1 RTL change no port in any run, and each is
+answered outside the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - change
+     - answer
+   * - 22
+     - ``bin_window`` reloaded from the parameter slot in every cycle but the one in which the
+       map begins
+     - ``make mutant22-proof`` compares the true track unit with the patched copy under the
+       parameter-slot rule, and is still undecided within its time limit (record mutants-4);
+       ``mutant22-proof-fails`` shows it finding a wrong copy
+   * - 27
+     - bit 4 of the sum inverted in the integrator's saturation compare
+     - ``make mutant27-check`` tries every 17-bit sum; ``mutant27-check-fails`` inverts bit 15
+       and must fail
+   * - 103
+     - a disabled lane's coefficient slot loaded in every cycle
+     - the operand isolation assertions of ``make bench`` and ``make isolation-fails``
+
+The isolation assertions cannot join the sign-off mutant check as an extra bench, because that
+check builds every bench on a flat netlist of the design, in which the names that the
+assertions bind to no longer exist.

@@ -98,3 +98,7 @@ ci-15-1,2026-12-24,66c5f87,ci,,,,,,,,".ci/run on a clean clone with an empty HOM
 ci-15-2,2026-12-24,eeb66dd,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it, with the mutant 22 and 27 scripts merged: 18 passed, 0 failed, 7 min 12 s; the bench step ends OPEN on the signoff/pending rows; later commits change documents, run records, a comment and the project's own pending rows"
 gs-15-eco3,2026-12-24,b46500b,gatesim,,,,,,,,"signoff run signoff/mhd_eco3.toml --only gatesim -j 6 on signoff-7's databases with the extended bench: stopped unfinished at 84 of 96 runs, 76 passed, the 8 windows runs fail as on the RTL"
 gs-15-g130,2026-12-24,b46500b,gatesim,,,,,,,,"signoff run signoff/mhd_g130.toml --only gatesim -j 6: stopped unfinished at 84 of 96 runs, 76 passed, the 8 windows runs fail as on the RTL"
+so-mut-1,2026-12-24,52ce1ba with the isolation assertions as a local [[extra_bench]],signoff,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench,mutants: lock, design and bench pass; mutants ERROR, the extra bench does not build on the flat mutated netlist ('g_lane' not found), configuration left unchanged (runs/mutants-4.rst)"
+eq22,2026-12-24,93ed8b0,equiv,,,,,,,,"equivalence tool on mutant 22: the track unit alone differs at track_valid[1] in frame 18 (inputs free), the whole design ends with no answer after 17 min 33 s (runs/mutants-4.rst)"
+m22,2026-12-24,dd341c7,formal,,,,,,,,"make mutant22-proof: base case passes, induction times out at 600 s (depth 2), 900 s (depth 4), 1500 s (depth 12) and 900 s with PDR, so the target fails; mutant22-proof-fails finds the wrong copy at step 7 in 9 s (runs/mutants-4.rst)"
+m27,2026-12-24,93ed8b0,formal,,,,,,,,"make mutant27-check: 0 of 131072 sums differ with bit 4 inverted; mutant27-check-fails: 65536 differ with bit 15 (runs/mutants-4.rst)"
