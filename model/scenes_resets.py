@@ -10,7 +10,7 @@ from mhd_model import (COEF_WINDOW, COUNTS, CTRL, DETECT_COUNT, DROPS, NOISE_FLO
                        PULSE_CYCLES, RESET_VALUES, STATUS, THRESH, TRACK_CONF,
                        TRACK_VALID, TRACK_WINDOW)
 from timeline import (ACCESS, APB, APB_RESET_MIN_PS, BOTH, BY_LAST_WRITE, CORE,
-                      HEADER_LINE, LENIENT, MAY_BE_CUT, OP_READ, START_NOW,
+                      EXPECT_ERROR, HEADER_LINE, LENIENT, MAY_BE_CUT, OP_READ, START_NOW,
                       WINDOW_ACCESS, Case, SceneError)
 
 # pclk edges after the rise of core_rst_n: the setup phase of an access on
@@ -243,20 +243,115 @@ def reset_traffic_case(release='1.0'):
                 case.arm(which, edge, int(rng.integers(500, 19_500)))
                 case.read(address, flags=LENIENT | (MAY_BE_CUT if which & APB else 0))
                 case.core_reset_model()
-                case.released(setup_edge=setup_edge)
-                value = int(rng.integers(1, 1 << 16))
-                if setup_edge == SERVED_EDGE:
-                    case.write(PAIR_GAP, value, flags=START_NOW)
-                    case.read(PAIR_GAP)
-                else:
-                    case.write(PAIR_GAP, value, flags=LENIENT | START_NOW)
-                    case.read_either(PAIR_GAP, value, 1600, flags=BY_LAST_WRITE)
+                first_access(case, rng, setup_edge)
                 case.read(THRESH)
 
-    # still working after the last one
+    # Core reset alone in every pclk cycle of a coefficient-window write, then
+    # both resets in every cycle of a coefficient-window write and read and of
+    # a track-window read. A write that meets a core reset may take effect
+    # whether it ends with an error or not, so the word reads old or new.
     case.note(5)
+    word = COEF_WINDOW | 1 << 9 | 63 << 3
+    neighbour = COEF_WINDOW | 1 << 9 | 62 << 3 | 1 << 2
+    case.write(neighbour, int(rng.integers(0, 1 << 32)))
+    for edge in range(16):
+        for setup_edge in (EITHER_EDGE, SERVED_EDGE):
+            reset_in_write(case, rng, word, CORE, edge, setup_edge, neighbour)
+    for edge in range(16):
+        reset_in_write(case, rng, word, BOTH, edge, EITHER_EDGE, neighbour)
+    for edge in range(16):
+        case.write(neighbour, int(rng.integers(0, 1 << 32)))
+        case.arm(BOTH, edge, int(rng.integers(500, 19_500)))
+        case.read(neighbour, flags=LENIENT | MAY_BE_CUT)
+        case.core_reset_model()
+        first_access(case, rng, EITHER_EDGE)
+        case.read(neighbour)
+    other_track = TRACK_WINDOW | (track + 1) % 64 << 5 | 1 << 3
+    for edge in range(16):
+        address = TRACK_WINDOW | track << 5 | (edge % 4) << 3 | (edge & 1) << 2
+        case.arm(BOTH, edge, int(rng.integers(500, 19_500)))
+        case.read(address, flags=LENIENT | MAY_BE_CUT)
+        case.core_reset_model()
+        first_access(case, rng, EITHER_EDGE)
+        case.read(other_track)
+        case.read(THRESH)
+
+    # Core reset at its minimum length while a complete second pulse waits for
+    # the bank, which the first pulse holds with both passes. A design that
+    # kept the waiting pulse would process it while disabled, or find its half
+    # taken when the next pair's second pulse arrives and drop that pulse.
+    case.note(6)
+    setup(case, scene, tracking=tracking, load=False)
+    case.timebase()
+    first = case.pulse(scene.pulse(16), 200, 4)
+    second = case.pulse(scene.pulse(17), 1400, 4)
+    case.at(3500)
+    model = case.model
+    if (case.bank_next is not second or second.fate != 'received'
+            or model.halves[second.half] is not second or not hasattr(first, 'processing')
+            or hasattr(second, 'processing')):
+        raise SceneError('reset_traffic: the core reset finds no complete pulse waiting '
+                         'for the bank')
+    case.reset(CORE, setup_edge=SERVED_EDGE, sensitive=False)
+    case.read(COUNTS, flags=START_NOW, sensitive=False)
+    reset_reads(case, sensitive=False)
+    case.abandon()
+    case.wait(6000)
+    read_value(case, STATUS, 0)
+    case.read(COUNTS)
+    case.read(DROPS)
+    setup(case, scene, tracking=tracking, load=False)
+    case.timebase()
+    case.pulse(scene.pulse(18), 200, 4)
+    case.pulse(scene.pulse(19), 1400, 4)
+    case.pulse(scene.pulse(20), 5660, 4)
+    case.pulse(scene.pulse(21), 9770, 4)
+    case.settle()
+    case.check_registers()
+    case.check_track_memory()
+
+    # core_rst_n held 2 us with presetn at its minimum length in the middle:
+    # the first access after presetn still finds the core in reset and must
+    # change nothing
+    case.note(7)
+    case.write(THRESH, int(rng.integers(32, 4096)))
+    case.apb_reset_inside(2_000_000, 960_000, setup_edge=1, sensitive=False)
+    case.read(THRESH, flags=EXPECT_ERROR | START_NOW, sensitive=False)
+    case.write(THRESH, int(rng.integers(32, 4096)), flags=EXPECT_ERROR, sensitive=False)
+    first_access(case, rng, SERVED_EDGE)
+    case.read(THRESH)
+    reset_reads(case)
+
+    # still working after the last one
+    case.note(8)
     fresh_pair(case, scene, 14, tracking)
     return case
+
+
+def first_access(case, rng, setup_edge):
+    """Waits for the armed reset to end and writes PAIR_GAP on the given pclk
+    edge after the core's release, then reads it back."""
+    case.released(setup_edge=setup_edge)
+    value = int(rng.integers(1, 1 << 16))
+    if setup_edge == SERVED_EDGE:
+        case.write(PAIR_GAP, value, flags=START_NOW)
+        case.read(PAIR_GAP)
+    else:
+        case.write(PAIR_GAP, value, flags=LENIENT | START_NOW)
+        case.read_either(PAIR_GAP, value, 1600, flags=BY_LAST_WRITE)
+
+
+def reset_in_write(case, rng, word, which, edge, setup_edge, neighbour):
+    """A reset in pclk cycle edge of a coefficient-window write."""
+    before, after = (int(v) for v in rng.integers(0, 1 << 32, 2))
+    case.write(word, before)
+    case.arm(which, edge, int(rng.integers(500, 19_500)))
+    case.write(word, after, flags=LENIENT | (MAY_BE_CUT if which & APB else 0))
+    case.core_reset_model()
+    first_access(case, rng, setup_edge)
+    case.read(neighbour)
+    case.read_either(word, before, after)
+    case.model.coef[word >> 9 & 1][word >> 3 & 0x3F] = None
 
 
 # COUNTS past its wrap, in the project's bench alone

@@ -560,6 +560,21 @@ class Case:
             self.anchored = True
             self.stream_end = self.bank_free = -10 ** 9
 
+    def apb_reset_inside(self, core_ps, apb_delay_ps, apb_ps=APB_RESET_MIN_PS, setup_edge=1,
+                         sensitive=True):
+        """core_rst_n low for core_ps with presetn low for apb_ps from apb_delay_ps
+        after it falls. The bench goes on once presetn has risen and places the
+        next access, started at once, on pclk edge setup_edge after that rise;
+        released() then waits for the core's release."""
+        apb_end = apb_delay_ps + apb_ps
+        if apb_end + 200_000 > core_ps:
+            raise SceneError(f'{self.name}: presetn ends too close to the core reset\'s end')
+        self.access('reset', (apb_end // 9000 + 2, apb_end // 8000 + 60), sensitive)
+        self.emit(OP_RESET, a=BOTH | 1 << 5 | setup_edge << 8, b=core_ps, c=apb_ps,
+                  d=apb_delay_ps)
+        self.core_reset_model()
+        self.armed = (core_ps - apb_end) // 7690 + 1
+
     def core_reset_model(self):
         kept = [(t, s, e) for t, s, e in self.events if e.kind in ('stream start', 'pulse complete')]
         self.events = kept

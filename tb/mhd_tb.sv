@@ -729,8 +729,26 @@ module mhd_tb;
           endcase
         end
         8'h0A: begin
-          pulse_resets(a[1:0], b, c, a[2], d);
-          after_reset(a[1:0], a[3], a[4], int'(a[11:8]), core_release_time, apb_release_time);
+          if (a[5]) begin
+            // presetn inside a longer core reset: go on once presetn has risen and leave
+            // the rest of the core reset to RELEASED
+            arm_which = a[1:0];
+            arm_done = 1'b0;
+            fork
+              begin
+                pulse_resets(a[1:0], b, c, a[2], d);
+                arm_done = 1'b1;
+              end
+            join_none
+            @(posedge presetn);
+            resets_end = $realtime;
+            after_reset(2'b10, 1'b0, 1'b0, int'(a[11:8]), core_release_time, apb_release_time);
+            if (core_rst_n)
+              fail("core_rst_n rose before the access placed inside it");
+          end else begin
+            pulse_resets(a[1:0], b, c, a[2], d);
+            after_reset(a[1:0], a[3], a[4], int'(a[11:8]), core_release_time, apb_release_time);
+          end
         end
         8'h0B: begin
           arm_which = a[1:0];
