@@ -10,8 +10,9 @@ from mhd_model import (COEF_WINDOW, COUNTS, CTRL, DETECT_COUNT, DROPS, NOISE_FLO
                        PULSE_CYCLES, RESET_VALUES, STATUS, THRESH, TRACK_CONF,
                        TRACK_VALID, TRACK_WINDOW)
 from timeline import (ACCESS, APB, APB_RESET_MIN_PS, BOTH, BY_LAST_WRITE, CORE,
-                      EXPECT_ERROR, HEADER_LINE, LENIENT, MAY_BE_CUT, OP_READ, START_NOW,
-                      WINDOW_ACCESS, Case, SceneError)
+                      EXPECT_ERROR, HEADER_LINE, LENIENT, MAY_BE_CUT, OP_ARM, OP_NOTE, OP_READ,
+                      OP_READ2, OP_RESET, OP_WAIT, OP_WRITE, START_NOW, WINDOW_ACCESS, Case,
+                      SceneError)
 
 # pclk edges after the rise of core_rst_n: the setup phase of an access on
 # edge 1 to 3 may meet the core still in reset, from edge 4 on it may not
@@ -389,3 +390,83 @@ def counts_case(release='1.0'):
     if case.model.reports or case.model.pulses_processed != COUNTS_PRELOAD + 14:
         raise SceneError('counts: the pulses must give no report and all be processed')
     return case
+
+
+# Bad input of the checks of reset_traffic steps 5 to 7
+
+def wrong_values(case):
+    """reset_traffic with one wrong expectation for each kind of check that
+    steps 5 to 7 add: the word after a core reset and after both resets meet
+    its write (neither old nor new), the own data after both resets meet a
+    coefficient-window read, the first access after both resets meet a
+    track-window read, COUNTS and DROPS after the reset that meets a waiting
+    pulse, the access after presetn inside the core reset (no error
+    expected), and THRESH after the core's release (the value of the refused
+    write)."""
+    commands = list(case.commands)
+    step, arms, after_reset, refused = 0, -1, False, None
+    spoilt = set()
+
+    def fields(command):
+        return (int(command[:2], 16), int(command[2:8], 16),
+                *(int(command[start:start + 8], 16) for start in (8, 16, 24)))
+
+    def spoil(index, key, a=None, b=None, c=None, d=None):
+        if key in spoilt:
+            return
+        spoilt.add(key)
+        op, *old = fields(commands[index])
+        new = [old[k] if value is None else value for k, value in enumerate((a, b, c, d))]
+        commands[index] = f'{op:02x}{new[0]:06x}{new[1]:08x}{new[2]:08x}{new[3]:08x}'
+
+    word = COEF_WINDOW | 1 << 9 | 63 << 3
+    neighbour = COEF_WINDOW | 1 << 9 | 62 << 3 | 1 << 2
+    for index, command in enumerate(commands):
+        op, a, b, c, d = fields(command)
+        if op == OP_NOTE:
+            step = b
+        elif step == 5 and op == OP_ARM:
+            arms += 1
+        elif step == 5 and op == OP_READ2 and a == word and arms in (0, 32):
+            spoil(index, arms, b=b ^ 1, c=c ^ 1)
+        elif step == 5 and op == OP_READ and a == neighbour and arms == 48 and not d:
+            spoil(index, 'neighbour', b=b ^ 1)
+        elif step == 5 and op == OP_READ2 and a == PAIR_GAP and arms == 64:
+            spoil(index, 'first access', b=c, c=b)
+        elif step == 6 and op == OP_RESET:
+            after_reset = True
+        elif step == 6 and op == OP_READ and a == COUNTS and after_reset:
+            spoil(index, 'counts', b=1)
+        elif step == 6 and op == OP_WAIT:
+            after_reset = 'waited'
+        elif step == 6 and op == OP_READ and a == DROPS and after_reset == 'waited':
+            spoil(index, 'drops', b=1)
+        elif step == 7 and op == OP_READ and a == THRESH and d & EXPECT_ERROR:
+            spoil(index, 'inside', d=d & ~EXPECT_ERROR)
+        elif step == 7 and op == OP_WRITE and a == THRESH and d & EXPECT_ERROR:
+            refused = b
+        elif step == 7 and op == OP_READ and a == THRESH and refused is not None:
+            spoil(index, 'released', b=refused)
+    if len(spoilt) != 8:
+        raise SceneError(f'resets_fails: {len(spoilt)} of 8 expectations spoilt')
+    return commands
+
+
+if __name__ == '__main__':
+    import sys
+
+    from timeline import OP_END, write_case
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
+    case = reset_traffic_case()
+    case.emit(OP_END)
+    write_case(folder, 'resets_fails', case.watchdog_us, wrong_values(case), case.samples,
+               case.model.reports)
+    for name in ('commands', 'samples', 'reports'):
+        path = os.path.join(folder, 'resets_fails', f'{name}.hex')
+        text = open(path).read()
+        with open(path, 'w') as f:
+            f.write(HEADER_LINE.replace('model/gen_cases.py from the reference model',
+                                        'model/scenes_resets.py, the reset_traffic scene with '
+                                        'wrong expected values'))
+            f.write(text[len(HEADER_LINE):])
+    sys.exit(0)
