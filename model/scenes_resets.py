@@ -6,8 +6,8 @@ import numpy as np
 
 from gen_cases import (BACKLOG_TRACKING, Scene, backlog_scene, ctrl, power_on, setup,
                        track_cfg)
-from mhd_model import (COEF_WINDOW, COUNTS, CTRL, DETECT_COUNT, DROPS, NOISE_FLOOR, PAIR_GAP,
-                       PULSE_CYCLES, RESET_VALUES, STATUS, THRESH, TRACK_CONF,
+from mhd_model import (COEF_WINDOW, COUNTS, CTRL, DETECT_COUNT, DROPS, NF_INIT, NOISE_FLOOR,
+                       PAIR_GAP, PULSE_CYCLES, RESET_VALUES, STATUS, THRESH, TRACK_CONF,
                        TRACK_VALID, TRACK_WINDOW)
 from timeline import (ACCESS, APB, APB_RESET_MIN_PS, BOTH, BY_LAST_WRITE, CORE,
                       EXPECT_ERROR, HEADER_LINE, LENIENT, MAY_BE_CUT, OP_ARM, OP_NOTE, OP_READ,
@@ -276,6 +276,18 @@ def reset_traffic_case(release='1.0'):
         first_access(case, rng, EITHER_EDGE)
         case.read(other_track)
         case.read(THRESH)
+
+    # presetn alone in every pclk cycle of a register read and a
+    # coefficient-window read
+    case.write(word, int(rng.integers(0, 1 << 32)))
+    for address, other, edges in ((THRESH, NF_INIT, 14), (neighbour, word, 16)):
+        for edge in range(edges):
+            case.arm(APB, edge, int(rng.integers(500, 19_500)),
+                     apb_ns=APB_RESET_MIN_PS // 1000)
+            case.read(address, flags=MAY_BE_CUT)
+            case.released(setup_edge=1)
+            case.read(other, flags=START_NOW)
+            case.read(address)
 
     # Core reset at its minimum length while a complete second pulse waits for
     # the bank, which the first pulse holds with both passes. A design that
