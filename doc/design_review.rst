@@ -856,10 +856,15 @@ testbench runs are listed in ``doc/testbench.rst``.
        once these run.
      - ``resets`` (``reset_traffic`` step 4: ``core_rst_n`` alone and with
        ``presetn`` in every ``pclk`` cycle of a register read, and alone in
-       every cycle of a coefficient-window read and a track-window read, each
-       followed by an access on edge 1 or 4). Still none for a core reset in
-       every cycle of a coefficient-window write, and for both resets together
-       in a window access
+       every cycle of a coefficient-window read and a track-window read;
+       step 5: ``core_rst_n`` alone in every cycle of a coefficient-window
+       write, ``presetn`` alone in every cycle of a register read and a
+       coefficient-window read, both together in every cycle of a
+       coefficient-window write and read and of a track-window read; each
+       followed by an access on edge 1 or 4). Still none with two offsets in
+       a cycle (one random offset each), and a track-window read that meets a
+       core reset after the first finds its track invalid, so only its
+       completion is checked
    * - 85
      - high
      - A track-window read meets the track unit's work (Requests that meet,
@@ -897,8 +902,10 @@ testbench runs are listed in ``doc/testbench.rst``.
        word then reads the old or the new value. The error rule's "changes
        nothing" leaves this case out. The run of row 84 reads the word with
        read2 on both values.
-     - Specification changed (Resets). Still none: no core reset meets a
-       coefficient-window write
+     - Specification changed (Resets). ``resets`` (``reset_traffic`` step 5:
+       ``core_rst_n`` alone and with ``presetn`` in every ``pclk`` cycle of a
+       write of memory 1, word 63, read back with read2 on the old and the
+       new value)
    * - 87
      - medium
      - A write to a shadowed field carried out in the cycle in which a first
@@ -945,7 +952,11 @@ testbench runs are listed in ``doc/testbench.rst``.
        near cycle 3,500, then enable and two pairs, with ``COUNTS`` and
        ``DROPS`` read 0 before them and every report checked. Row 41 covers
        the held pulse of release 1.1.
-     - none: no core reset meets a waiting pulse
+     - ``resets`` (``reset_traffic`` step 6: ``core_rst_n`` at its minimum
+       length at cycle 3,500 with pulse 1 waiting, the generator refusing the
+       scene unless the model has it waiting; ``COUNTS``, ``DROPS`` and
+       ``STATUS`` read 0 after it and 6,000 cycles later, then enable and two
+       pairs with every report checked)
    * - 90
      - medium
      - ``STATUS.OVERFLOW`` and a write of 1 in one cycle. The model never sets
@@ -1015,7 +1026,11 @@ testbench runs are listed in ``doc/testbench.rst``.
      - Add to ``resets``: ``core_rst_n`` low for 2 us, ``presetn`` for 80 ns in
        the middle, an access in the first cycle after ``presetn`` (error
        expected) and one after the core's release (its own data).
-     - none
+     - ``resets`` (``reset_traffic`` step 7: ``presetn`` from 960 ns to
+       1,040 ns of a 2 us ``core_rst_n``; a read on the first ``pclk`` edge
+       after ``presetn`` rises and a write after it end with ``apb_pslverr``,
+       a write and read on edge 4 after the core's release give their own
+       data, and the refused write has changed nothing)
    * - 95
      - low
      - "The first sample that can begin a pulse is the one on the third edge"

@@ -33,8 +33,8 @@ Release 1.1's bench (``eco/design.json``) takes ``stall``, ``tracks`` and ``rese
      - ``t_ready`` low across a pair and over four maps, then random; the FIFO full behind a held port and released at six points of a burst; in release 1.1 also the port held for 3, 4 and 5 further pairs, a sweep that frees a slot in the cycle a second pulse could start, at offsets -3 to +3, and ``STATUS`` and the track window read while four maps wait
      - 1, 18, 20, 24, 27, 30 to 34, 37, 38
    * - ``resets``
-     - both resets at minimum length from a random start, alone and together in mid-traffic, in every ``pclk`` cycle of a transfer, and an access on the first ``pclk`` edge after each; in release 1.1 also a core reset with a second pulse held and a first pulse behind it, and a second pulse held past 65,535 cycles
-     - 2, 9, 17, 41
+     - both resets at minimum length from a random start, alone and together in mid-traffic, in every ``pclk`` cycle of a transfer, and an access on the first ``pclk`` edge after each; a core reset while a complete pulse waits for the bank; ``presetn`` inside a 2 us core reset; in release 1.1 also a core reset with a second pulse held and a first pulse behind it, and a second pulse held past 65,535 cycles
+     - 2, 9, 17, 41, 84, 86, 89, 94
    * - ``masks``
      - lane, pass and threshold fields changed between pairs; one pass; lane mask 0xFB
      - 3, 4, 8, 28
@@ -76,6 +76,8 @@ of release 1.1's. The minimum lengths are the specification's (160 ns for ``core
      - ``resets`` 1 (2 us, a second pulse received while the first is processed) and 5
        (300 ns, a second pulse processed); ``reset_traffic`` 1 (minimum length, two reports on
        the held track port, a map waiting for its sweep, a second pulse being received);
+       ``reset_traffic`` 6 (minimum length at cycle 3,500, a complete second pulse waiting for
+       the bank that its first pulse holds with both passes at ``CODE_LEN`` 8);
        release 1.1 ``held_reset`` 2 (minimum length, four maps waiting, a second pulse held and
        a first pulse behind it)
    * - ``presetn`` alone in mid-traffic
@@ -84,40 +86,59 @@ of release 1.1's. The minimum lengths are the specification's (160 ns for ``core
    * - access right after ``core_rst_n``
      - ``resets`` 1, 5, 6 and 9 place the setup phase on the first ``pclk`` edge after the core
        has left reset (edge 1 or 2 after the rise) and allow either outcome;
-       ``reset_traffic`` 3 and 4 and ``held_reset`` 2 place it on edge 1 (either outcome),
-       ``reset_traffic`` 1 and 4 on edge 4, where it must be carried out. ``resets`` 5 and
-       ``held_reset`` 2 put a sample with ``s_start`` on the third ``core_clk`` edge, which
+       ``reset_traffic`` 3, 4 and 5 and ``held_reset`` 2 place it on edge 1 (either outcome),
+       ``reset_traffic`` 1, 4, 5, 6 and 7 on edge 4, where it must be carried out. ``resets`` 5
+       and ``held_reset`` 2 put a sample with ``s_start`` on the third ``core_clk`` edge, which
        can only be seen to begin nothing, because the reset has cleared ``CTRL.ENABLE``
    * - access right after ``presetn``
-     - ``resets`` 3, 4, 7 and 8 on edge 2 after the rise, ``reset_traffic`` 2 on edge 1; each
-       must be carried out with its own data
+     - ``resets`` 3, 4, 7 and 8 on edge 2 after the rise, ``reset_traffic`` 2 and 5 on edge 1;
+       each must be carried out with its own data
+   * - access right after ``presetn`` while ``core_rst_n`` is low
+     - ``reset_traffic`` 7: ``core_rst_n`` held 2 us, ``presetn`` at its minimum length from
+       960 ns after it falls. A read on edge 1 after ``presetn`` rises and the write after it
+       must end with ``apb_pslverr``. A write and read on edge 4 after the core's release give
+       their own data, and the refused write has changed nothing
    * - both at minimum length from a random start
      - the power-on reset of ``resets``, from a random initial state (``+verilator+rand+reset+2``
        here, three random starts and all ones in gate-level simulation)
    * - each alone at minimum length
-     - ``core_rst_n``: ``resets`` 6 (idle core), ``reset_traffic`` 1 and 4, ``held_reset`` 2;
-       ``presetn``: ``resets`` 4, 7 and 8 (idle core), ``reset_traffic`` 2
+     - ``core_rst_n``: ``resets`` 6 (idle core), ``reset_traffic`` 1, 4, 5 and 6,
+       ``held_reset`` 2; ``presetn``: ``resets`` 4, 7 and 8 (idle core), ``reset_traffic`` 2
+       and 5
    * - both together at minimum length
      - ``resets`` 9 (every ``pclk`` cycle of a write, and skewed in either order);
-       ``reset_traffic`` 3 (a pair processed) and 4 (every ``pclk`` cycle of a register read)
+       ``reset_traffic`` 3 (a pair processed), 4 (every ``pclk`` cycle of a register read) and 5
+       (every cycle of a coefficient-window write and read and of a track-window read)
    * - in each cycle of a transfer
      - ``presetn``: ``resets`` 4 (track-window read, edges 0 to 13), 7 (register write, edges 0
-       to 11, and around the core's accept) and 8 (coefficient-window write, edges 0 to 15).
-       ``core_rst_n``: ``resets`` 6 (register write, edges 0 to 11), ``reset_traffic`` 4
-       (register read, edges 0 to 13; coefficient-window and track-window read, edges 0 to 15).
-       Both: ``resets`` 9 (register write), ``reset_traffic`` 4 (register read)
+       to 11, and around the core's accept) and 8 (coefficient-window write, edges 0 to 15),
+       ``reset_traffic`` 5 (register read, edges 0 to 13; coefficient-window read, edges 0 to
+       15). ``core_rst_n``: ``resets`` 6 (register write, edges 0 to 11), ``reset_traffic`` 4
+       (register read, edges 0 to 13; coefficient-window and track-window read, edges 0 to 15)
+       and 5 (coefficient-window write, edges 0 to 15). Both: ``resets`` 9 (register write),
+       ``reset_traffic`` 4 (register read) and 5 (coefficient-window write and read,
+       track-window read, edges 0 to 15)
 
 A read that meets a core reset must end with ``apb_pslverr`` or give the value from before the
 reset, never the reset value, because the minimum length lets the APB side withdraw its request
-before the core can accept it again. After every core reset the scenes read the cleared
+before the core can accept it again. A coefficient-window write that meets a core reset may take
+effect whether or not it ends with ``apb_pslverr`` (the specification's Resets section), so
+``reset_traffic`` 5 reads the word back as either its old or its new value, and a neighbouring
+word of the same memory for its own data. In ``reset_traffic`` 4 and 5 the reset falls at one
+random offset within each ``pclk`` cycle. After every core reset the scenes read the cleared
 registers and then process a fresh pair, whose first pulse must not pair with a pulse from before
 the reset and whose map is map 0.
 
 Not covered: a reset alone from the power-up random state, since both resets are asserted from
 time zero and a domain whose reset is never asserted has no defined state; an access placed on
 edge 2 or 3 after ``core_rst_n`` rises, which only the clock phase gives in ``resets`` 1, 5, 6
-and 9; ``core_rst_n`` in every cycle of a coefficient-window write, and both resets in every
-cycle of a window access.
+and 9. Every track-window read that meets a core reset in ``reset_traffic`` 4 and 5, apart
+from the first, finds its track invalid, so only its completion is checked, not its value.
+
+``make resets-fails`` plays ``tests/cases/resets_fails``, the ``reset_traffic`` scene with one
+wrong expectation for each kind of check of steps 5 to 7 (written by ``python3
+model/scenes_resets.py``), and passes only when all eight fail, after the true ``resets`` run
+has passed.
 
 Counter limits
 --------------
