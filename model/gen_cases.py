@@ -1275,7 +1275,8 @@ def slot_copy_case(release='1.0'):
     return case
 
 
-import scenes_resets  # noqa: E402, its scenes use the functions above
+import scenes_codes  # noqa: E402, its scenes use the functions above
+import scenes_resets  # noqa: E402
 
 def sweep_start_case(release='1.0'):
     """The smallest case of the windows run's one miss: one echo, one pair at
@@ -1320,6 +1321,8 @@ SCENES = {
     'held_reset': lambda release: scenes_resets.held_reset_case(release),
     'cycles_held': lambda release: scenes_resets.cycles_held_case(release),
     'counts': lambda release: scenes_resets.counts_case(release),
+    'spacing_32': lambda release: scenes_codes.spacing_case(32, release),
+    'spacing_9': lambda release: scenes_codes.spacing_case(9, release),
     'sweep_start': sweep_start_case,
     'reads': reads_case,
     'reads_backlog': reads_backlog_case,
@@ -1338,7 +1341,7 @@ RUNS = {
         'resets': ('resets', 'reset_traffic'),
         'masks': ('masks',),
         'function': ('function',),
-        'codes': ('codes', 'fifo'),
+        'codes': ('codes', 'fifo', 'spacing_32', 'spacing_9'),
         'tracks': ('tracks', 'slot_copy'),
         'limits': ('limits', 'drops_wrap'),
         # only in the project's bench, which preloads COUNTS (tb/counts.mk)

@@ -1,0 +1,77 @@
+"""Sample-spacing scenes of the testbench; model/gen_cases.py registers them."""
+
+from gen_cases import Scene, power_on, processing_cycles, setup, track_cfg
+from mhd_model import DETECT_COUNT, NOISE_FLOOR, STATUS
+from timeline import START_DELAY, Case, SceneError
+
+SPACING = 4
+
+# a pulse at the shortest spacing lasts 1,148 cycles
+STREAM = 287 * SPACING
+
+# cycles kept between a stream and the start or end of the processing around it
+CLEAR = 200
+
+# STATUS bits checked while a pulse is processed: BUSY, OVERFLOW, PAIR_PENDING
+STATUS_LOW = 0x7
+
+SETTINGS = {
+    32: dict(sigma=60, shift=3, seed=121, pairs=4),
+    9: dict(sigma=30, shift=1, seed=122, pairs=3),
+}
+
+
+def spacing_case(code_len, release='1.0'):
+    """Pulses at the 4-cycle spacing, each received while the pulse before it
+    is processed. A second pulse straddles the first pulse's change of pass,
+    and a first pulse comes soon after the bank has released its half. At
+    CODE_LEN 32 a pulse's samples keep one phase against the 32-cycle gate,
+    so each pulse starts one cycle later against the chip schedule than the
+    one before, and the seven pulses take seven of the eight phases of a
+    sample pair."""
+    settings = SETTINGS[code_len]
+    case = Case(f'spacing_{code_len}', watchdog_us=2000, release=release)
+    scene = Scene(code_len, settings['sigma'], settings['shift'], settings['seed'])
+    scene.target(40.0, 2.0, 50)
+    scene.target(141.0, 9.0, 50, rate=1.0)
+    scene.target(250.0, 13.0, 50)
+    power_on(case)
+    setup(case, scene, tracking=track_cfg(2, 1, 1, 2))
+    case.timebase()
+
+    length = processing_cycles(scene)
+    half_way = length // 2
+    pulses = [case.pulse(scene.pulse(0), 200, SPACING)]
+    begin = pulses[0].last_sample + START_DELAY
+    for k in range(1, 2 * settings['pairs']):
+        offset = half_way - STREAM // 2 if k % 2 else CLEAR
+        pulse = case.pulse(scene.pulse(k), begin + offset + k - 1, SPACING)
+        pulses.append(pulse)
+
+        # the pulse has completed and the one before it is still processed
+        if k % 2:
+            case.at(pulse.last_sample + 40)
+            case.read(STATUS, mask=STATUS_LOW)
+            case.read(NOISE_FLOOR)
+            case.read(DETECT_COUNT)
+        begin += length + 4
+
+    case.settle()
+    case.check_registers()
+    case.check_track_memory()
+
+    phases = set()
+    for index, (before, pulse) in enumerate(zip(pulses, pulses[1:]), 1):
+        start, cycles = before.processing
+        if not (start + CLEAR <= pulse.start and pulse.last_sample + CLEAR <= start + cycles):
+            raise SceneError(f'{case.name}: the pulse at {pulse.start} is not received within '
+                             f'the processing of {start} to {start + cycles}')
+        if pulse.role != ('second' if index % 2 else 'first'):
+            raise SceneError(f'{case.name}: the pulse at {pulse.start} is a {pulse.role} pulse')
+        phases.add((pulse.start - start) % (2 * SPACING))
+    if len(phases) != len(pulses) - 1:
+        raise SceneError(f'{case.name}: pulses share a phase against the chip schedule')
+    if len(case.model.map_log) != settings['pairs'] or not case.model.reports:
+        raise SceneError(f'{case.name}: {len(case.model.map_log)} maps, '
+                         f'{len(case.model.reports)} reports')
+    return case
