@@ -1348,6 +1348,9 @@ RUNS = {
         'counts': ('counts',),
         # the smallest case of the windows run's miss, outside the twelve runs
         'sweep_start': ('sweep_start',),
+        # the codes run's spacing scenes alone, outside the twelve runs (tb/spacing.mk)
+        'spacing_32': ('spacing_32',),
+        'spacing_9': ('spacing_9',),
     },
     '1.1': {
         'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet', 'reads_backlog'),

@@ -75,3 +75,49 @@ def spacing_case(code_len, release='1.0'):
         raise SceneError(f'{case.name}: {len(case.model.map_log)} maps, '
                          f'{len(case.model.reports)} reports')
     return case
+
+
+def wrong_values(case):
+    """The scene with wrong expected values in the reads after its first
+    second pulse: OVERFLOW set in STATUS, and NOISE_FLOOR and DETECT_COUNT
+    one higher."""
+    from timeline import OP_READ
+    commands = list(case.commands)
+    spoilt = [STATUS, NOISE_FLOOR, DETECT_COUNT]
+    for index, command in enumerate(commands):
+        op, address = int(command[:2], 16), int(command[2:8], 16)
+        expected, mask = int(command[8:16], 16), int(command[16:24], 16)
+        if op != OP_READ or address != spoilt[0]:
+            continue
+        if address == STATUS:
+            if mask != STATUS_LOW:
+                continue
+            expected ^= 0x2
+        else:
+            expected += 1
+        commands[index] = f'{op:02x}{address:06x}{expected:08x}{command[16:]}'
+        spoilt.pop(0)
+        if not spoilt:
+            return commands
+    raise SceneError(f'{case.name}: no reads to spoil')
+
+
+if __name__ == '__main__':
+    import os
+    import sys
+
+    from timeline import HEADER_LINE, OP_END, write_case
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
+    case = spacing_case(32)
+    case.emit(OP_END)
+    write_case(folder, 'spacing_fails', case.watchdog_us, wrong_values(case), case.samples,
+               case.model.reports)
+    for name in ('commands', 'samples', 'reports'):
+        path = os.path.join(folder, 'spacing_fails', f'{name}.hex')
+        text = open(path).read()
+        with open(path, 'w') as f:
+            f.write(HEADER_LINE.replace('model/gen_cases.py from the reference model',
+                                        'model/scenes_codes.py, the spacing_32 scene with wrong '
+                                        'expected values'))
+            f.write(text[len(HEADER_LINE):])
+    sys.exit(0)

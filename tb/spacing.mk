@@ -1,0 +1,37 @@
+# Checks of the codes run's spacing scenes against bad inputs
+
+SPACING_BUILD ?= $(MHD_ROOT)/build/spacing-fails
+SPACING_PATCH := tests/cases/spacing_fails/slow_bank.patch
+
+# The spacing_32 case with wrong expected values must fail its STATUS, NOISE_FLOOR and
+# DETECT_COUNT reads after the first second pulse. On a bank that lets a sample write in only
+# 2 cycles of every 16 while it reads, both spacing scenes must fail on STATUS.OVERFLOW, and
+# on the true RTL both pass.
+.PHONY: spacing-fails
+spacing-fails:
+	$(MAKE) --no-print-directory $(BENCH_BUILD)/obj/Vmhd_tb
+	mkdir -p $(SPACING_BUILD)
+	@for test in spacing_32 spacing_9; do \
+		$(BENCH_BUILD)/obj/Vmhd_tb +test=$$test +seed=8 +period_ns=8.51 > $(SPACING_BUILD)/true_$$test.log 2>&1; \
+		grep -q '^BENCH PASS' $(SPACING_BUILD)/true_$$test.log \
+			|| { echo "$$test fails on the true RTL, see $(SPACING_BUILD)/true_$$test.log"; exit 1; }; \
+	done
+	$(BENCH_BUILD)/obj/Vmhd_tb +test=spacing_fails +seed=8 +period_ns=8.51 > $(SPACING_BUILD)/wrong_case.log 2>&1 || true
+	@for pattern in 'read 020 gave 00000001, expected 00000003 under mask 00000007' \
+			'read 02c gave .*, expected' 'read 030 gave .*, expected'; do \
+		grep -m1 "$$pattern" $(SPACING_BUILD)/wrong_case.log \
+			|| { echo "no failure '$$pattern' on the wrong values, see $(SPACING_BUILD)/wrong_case.log"; exit 1; }; \
+	done
+
+	rm -rf $(SPACING_BUILD)/rtl
+	mkdir -p $(SPACING_BUILD)/rtl
+	cp $(RTL_FILES) $(SPACING_BUILD)/rtl/
+	patch -p1 -d $(SPACING_BUILD) < $(SPACING_PATCH)
+	$(MAKE) --no-print-directory $(SPACING_BUILD)/obj/Vmhd_tb BENCH_BUILD=$(SPACING_BUILD) \
+		RTL_FILES="$(addprefix $(SPACING_BUILD)/,$(RTL_FILES))"
+	@for test in spacing_32 spacing_9; do \
+		$(SPACING_BUILD)/obj/Vmhd_tb +test=$$test +seed=8 +period_ns=8.51 > $(SPACING_BUILD)/slow_bank_$$test.log 2>&1; \
+		grep -m1 'read 020 gave 0000000[37], expected 00000001 under mask 00000007' $(SPACING_BUILD)/slow_bank_$$test.log \
+			|| { echo "$$test passed STATUS on the slow bank, see $(SPACING_BUILD)/slow_bank_$$test.log"; exit 1; }; \
+	done
+	@echo "the spacing checks failed the wrong values and the slow bank, as they must"
