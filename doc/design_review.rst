@@ -992,8 +992,11 @@ testbench runs are listed in ``doc/testbench.rst``.
        second pulse comes 4 cycles after the one before, inside the first
        pulse's processing, with ``STATUS`` read (``OVERFLOW`` 0) and every
        report checked.
-     - ``limits`` (steps 1 and 2), ``codes`` (``fifo``) for 8 and 16; none
-       above 16
+     - ``codes`` (scenes ``spacing_32`` and ``spacing_9``: every pulse at
+       the 4-cycle spacing inside the processing of the pulse before,
+       ``STATUS`` read with ``OVERFLOW`` 0 after each second pulse, every
+       report checked); ``limits`` (steps 1 and 2) and ``codes`` (``fifo``)
+       for 8 and 16
    * - 93
      - low
      - A read of ``DROPS`` in the cycle of a drop. The generator refuses a

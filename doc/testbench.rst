@@ -42,8 +42,8 @@ Release 1.1's bench (``eco/design.json``) takes ``stall``, ``tracks`` and ``rese
      - straddling, strong and weak echoes, a track that ends, a blank pair, pairs at and past ``PAIR_GAP``, short and overrun pulses, enable cleared mid-pulse, saturation
      - 4, 5, 14, 19, 20
    * - ``codes``
-     - ``CODE_LEN`` 8, 9 and 32; the FIFO filled by an echo in every bin at ``CODE_LEN`` 8 and 16, drops, detection counts and reports as the timed model gives them
-     - 7, 35, 39
+     - ``CODE_LEN`` 8, 9 and 32; the FIFO filled by an echo in every bin at ``CODE_LEN`` 8 and 16, drops, detection counts and reports as the timed model gives them; samples 4 cycles apart inside the processing of the pulse before at ``CODE_LEN`` 32 and 9, with ``STATUS`` read after each second pulse (scenes ``spacing_32`` and ``spacing_9``)
+     - 7, 35, 39, 92
    * - ``tracks``
      - 59 valid tracks, a strong echo over a pass with no detection lost, then a full table; a map that has begun when the map four later rewrites its parameter slot (in 1.1 that pulse is held)
      - 15, 20, 22, 25, 27, 36
@@ -204,6 +204,27 @@ one ``STATUS`` and one track-window read inverted under its mask and the timed r
 ``t_valid`` three cycles late, and the bench must report all three. The same target rebuilds
 the RTL with synchronizers four stages longer, on which the ``errors`` run must fail its wait
 bounds.
+
+Sample spacing
+--------------
+
+The scenes ``spacing_32`` and ``spacing_9`` of the ``codes`` run send every pulse at the
+shortest spacing, 4 cycles, while the pulse before it is processed, so each sample write meets
+the bank's reads. A second pulse arrives around the middle of its first pulse's processing, where
+the pass changes, and a first pulse arrives 200 cycles after the bank has left its half. At
+``CODE_LEN`` 32 the samples of a pulse keep one phase against the 32-cycle gate, so the scene
+has four pairs and starts each pulse one cycle later against the chip schedule than the one
+before. At ``CODE_LEN`` 9 the phase moves from gate to gate, and three pairs are played. After
+each second pulse the scene reads ``STATUS`` (``BUSY`` 1, ``OVERFLOW`` 0, ``PAIR_PENDING`` 0),
+``NOISE_FLOOR`` and ``DETECT_COUNT``. Every report, the final registers and the track table are
+checked as in the other scenes, so a lost sample also shows as a wrong power.
+
+``make spacing-fails`` shows the checks failing. The case ``tests/cases/spacing_fails`` is
+``spacing_32`` with ``OVERFLOW`` expected set in the first of those ``STATUS`` reads and the
+``NOISE_FLOOR`` and ``DETECT_COUNT`` that follow expected one higher, and the bench must report
+all three. The target then patches a copy of the RTL so that the bank lets a sample write in only
+2 cycles of every 16 while it reads, and both scenes, played alone as the cases ``spacing_32`` and
+``spacing_9``, must fail on ``OVERFLOW``. Both pass on the true RTL.
 
 Known miss
 ----------
