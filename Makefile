@@ -292,7 +292,7 @@ include flow/views.mk
 include tb/isolation.mk
 include tb/counts.mk
 include tb/reads.mk
-include tb/spacing.mk
+include tb/codes.mk
 
 # Release 1.1: the functional ECO on the 1.0 database
 include eco/eco1.mk

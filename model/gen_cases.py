@@ -1323,6 +1323,7 @@ SCENES = {
     'counts': lambda release: scenes_resets.counts_case(release),
     'spacing_32': lambda release: scenes_codes.spacing_case(32, release),
     'spacing_9': lambda release: scenes_codes.spacing_case(9, release),
+    'drops_burst': lambda release: scenes_codes.drops_burst_case(release),
     'sweep_start': sweep_start_case,
     'reads': reads_case,
     'reads_backlog': reads_backlog_case,
@@ -1341,7 +1342,7 @@ RUNS = {
         'resets': ('resets', 'reset_traffic'),
         'masks': ('masks',),
         'function': ('function',),
-        'codes': ('codes', 'fifo', 'spacing_32', 'spacing_9'),
+        'codes': ('codes', 'fifo', 'spacing_32', 'spacing_9', 'drops_burst'),
         'tracks': ('tracks', 'slot_copy'),
         'limits': ('limits', 'drops_wrap'),
         # only in the project's bench, which preloads COUNTS (tb/counts.mk)
@@ -1351,6 +1352,8 @@ RUNS = {
         # the codes run's spacing scenes alone, outside the twelve runs (tb/spacing.mk)
         'spacing_32': ('spacing_32',),
         'spacing_9': ('spacing_9',),
+        # the smallest case of the codes run's miss, outside the twelve runs
+        'drops_burst': ('drops_burst',),
     },
     '1.1': {
         'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet', 'reads_backlog'),

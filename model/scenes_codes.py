@@ -1,6 +1,6 @@
 """Sample-spacing scenes of the testbench; model/gen_cases.py registers them."""
 
-from gen_cases import Scene, power_on, processing_cycles, setup, track_cfg
+from gen_cases import Scene, burst_pulse, power_on, processing_cycles, setup, track_cfg
 from mhd_model import DETECT_COUNT, NOISE_FLOOR, STATUS
 from timeline import START_DELAY, Case, SceneError
 
@@ -77,6 +77,38 @@ def spacing_case(code_len, release='1.0'):
     return case
 
 
+def drops_burst_case(release='1.0'):
+    """DROPS read six times while loud noise over gates 60 to 199 of a map
+    at CODE_LEN 8 overflows the detection FIFO. Each read must give a count
+    of dropped detections between those before and after the cycles in which
+    the core can carry it out."""
+    case = Case('drops_burst', watchdog_us=500, release=release)
+    scene = Scene(8, 30, 1, 123)
+    scene.target(20.0, 4.0, 60)
+    power_on(case)
+    setup(case, scene, tracking=track_cfg(2, 1, 2, 2), thresh=32,
+          nf_init=int(4 * scene.noise_power))
+    case.timebase()
+    case.pulse(burst_pulse(scene, 0, 60, 200, 360), 200, SPACING)
+    second = case.pulse(burst_pulse(scene, 1, 60, 200, 360), 5000, SPACING)
+
+    # pass 0's drops run from about 600 to 1,650 cycles after the map starts
+    begin = second.last_sample + START_DELAY
+    ranges = []
+    for offset in range(700, 1451, 150):
+        case.at(begin + offset)
+        ranges.append(case.drops_range())
+        if ranges[-1][0] == ranges[-1][1] or (len(ranges) > 1 and ranges[-2][1] >= ranges[-1][0]):
+            raise SceneError(f'drops_burst: the read at {begin + offset} sees no drop change: '
+                             f'{ranges}')
+    case.settle()
+    case.check_registers()
+    case.check_track_memory()
+    if case.model.map_log[0]['work'].start != begin:
+        raise SceneError(f'drops_burst: the map starts at {case.model.map_log[0]["work"].start}')
+    return case
+
+
 def wrong_values(case):
     """The scene with wrong expected values in the reads after its first
     second pulse: OVERFLOW set in STATUS, and NOISE_FLOOR and DETECT_COUNT
@@ -102,22 +134,38 @@ def wrong_values(case):
     raise SceneError(f'{case.name}: no reads to spoil')
 
 
+def wrong_range(case):
+    """The drops_burst scene with the first DROPS range moved above the count
+    that the read can give."""
+    from timeline import OP_READRANGE
+    commands = list(case.commands)
+    for index, command in enumerate(commands):
+        if int(command[:2], 16) == OP_READRANGE:
+            low, high = int(command[8:16], 16), int(command[16:24], 16)
+            low, high = high + (1 << 16), high + (8 << 16)
+            commands[index] = f'{command[:8]}{low:08x}{high:08x}{command[24:]}'
+            return commands
+    raise SceneError(f'{case.name}: no range read to spoil')
+
+
 if __name__ == '__main__':
     import os
     import sys
 
     from timeline import HEADER_LINE, OP_END, write_case
     folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
-    case = spacing_case(32)
-    case.emit(OP_END)
-    write_case(folder, 'spacing_fails', case.watchdog_us, wrong_values(case), case.samples,
-               case.model.reports)
-    for name in ('commands', 'samples', 'reports'):
-        path = os.path.join(folder, 'spacing_fails', f'{name}.hex')
-        text = open(path).read()
-        with open(path, 'w') as f:
-            f.write(HEADER_LINE.replace('model/gen_cases.py from the reference model',
-                                        'model/scenes_codes.py, the spacing_32 scene with wrong '
-                                        'expected values'))
-            f.write(text[len(HEADER_LINE):])
+    for name, build, spoil, what in (
+            ('spacing_fails', lambda: spacing_case(32), wrong_values, 'the spacing_32 scene'),
+            ('drops_fails', drops_burst_case, wrong_range, 'the drops_burst scene')):
+        case = build()
+        case.emit(OP_END)
+        write_case(folder, name, case.watchdog_us, spoil(case), case.samples, case.model.reports)
+        for part in ('commands', 'samples', 'reports'):
+            path = os.path.join(folder, name, f'{part}.hex')
+            text = open(path).read()
+            with open(path, 'w') as f:
+                f.write(HEADER_LINE.replace('model/gen_cases.py from the reference model',
+                                            f'model/scenes_codes.py, {what} with wrong '
+                                            f'expected values'))
+                f.write(text[len(HEADER_LINE):])
     sys.exit(0)

@@ -40,6 +40,7 @@ OP_RELEASED = 0x10
 OP_READSET = 0x11
 OP_VALUE = 0x12
 OP_REPORT_AT = 0x13
+OP_READRANGE = 0x14
 OP_END = 0xFF
 
 # access flags
@@ -694,6 +695,35 @@ class Case:
         for value, mask in sorted(values):
             self.emit(OP_VALUE, b=value & mask, c=mask)
         return values
+
+    def drops_range(self, flags=0):
+        """A DROPS read right after an AT, in a burst of detection drops. The
+        core carries it out in one of the crossing's cycles, so DETECTIONS lies
+        between the count before the first of them and the count after the
+        last, and PULSES must not change."""
+        if not (self.anchored and self.exact_start and self.lo == self.hi):
+            raise SceneError(f'{self.name}: DROPS range read without an AT')
+        start = self.lo
+        self.access('read DROPS', ACCESS)
+        self.exact_start = False
+        first = start + ACCESS_WINDOW[0] - len(self.window_reads)
+        last = start + ACCESS_WINDOW[1]
+        # a full-FIFO drop and a no-free-track drop in one cycle: the second
+        # counts one cycle later
+        counts = []
+        for unit in self.units():
+            probe = self.probe(unit)
+            for cycle in (first - 1, last):
+                probe.run(cycle)
+                before = probe.fifo_drops, probe.tracker.dropped
+                probe.run(cycle + 1)
+                both = probe.fifo_drops > before[0] and probe.tracker.dropped > before[1]
+                counts.append(probe.dropped() - both)
+        low, high = min(counts), max(counts)
+        pulses = self.model.dropped_pulses & 0xFFFF
+        self.emit(OP_READRANGE, a=DROPS, b=pulses | (low & 0xFFFF) << 16,
+                  c=pulses | (high & 0xFFFF) << 16, d=flags | 16 << 8 | 16 << 16)
+        return low, high
 
     def window_values(self, address, first, last):
         """Values of a track-window read that reaches the unit in cycles first to

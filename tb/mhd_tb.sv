@@ -439,6 +439,31 @@ module mhd_tb;
     end
   endtask
 
+  // A read whose field of width bits from bit shift lies from low's field to
+  // high's, counted upwards across a wrap, while its other bits equal low's.
+  task automatic range_read(input logic [11:0] address, input logic [31:0] low,
+                            input logic [31:0] high, input logic [31:0] d);
+    logic [31:0] value;
+    logic [31:0] field;
+    logic error;
+    logic cut;
+    int shift;
+    shift = int'(d[15:8]);
+    field = ((32'd1 << d[23:16]) - 32'd1) << shift;
+    apb_access(1'b0, address, '0, d[3], value, error, cut);
+    accesses++;
+    if (d[5])
+      $display("read %h gave %h", address, value);
+    if (error || cut) begin
+      fail($sformatf("read %h ended with an error or was cut", address));
+      return;
+    end
+    if ((value & ~field) !== (low & ~field)
+        || ((((value & field) - (low & field)) & field) > (((high & field) - (low & field)) & field)))
+      fail($sformatf("read %h gave %h, outside %h to %h in bits %0d to %0d", address, value,
+                     low, high, shift + int'(d[23:16]) - 1, shift));
+  endtask
+
   // Cycle of the next rise of t_valid, seen at the falling edge in the middle
   // of cycle cycle + 1
   longint rise_due = -1;
@@ -767,6 +792,7 @@ module mhd_tb;
           set_read(a[11:0], index + 1, int'(b), d);
           index += int'(b);
         end
+        8'h14: range_read(a[11:0], b, c, d);
         8'h13: begin
           if (rise_due >= 0)
             fail("report_at while an earlier one waits");

@@ -1,4 +1,4 @@
-# Checks of the codes run's spacing scenes against bad inputs
+# Checks of the codes run's spacing and DROPS range scenes against bad inputs, and the run's miss
 
 SPACING_BUILD ?= $(MHD_ROOT)/build/spacing-fails
 SPACING_PATCH := tests/cases/spacing_fails/slow_bank.patch
@@ -35,3 +35,30 @@ spacing-fails:
 			|| { echo "$$test passed STATUS on the slow bank, see $(SPACING_BUILD)/slow_bank_$$test.log"; exit 1; }; \
 	done
 	@echo "the spacing checks failed the wrong values and the slow bank, as they must"
+
+# The drops_burst case with the first DROPS range moved above the count must fail that read,
+# which the true case passes.
+.PHONY: drops-fails
+drops-fails:
+	$(MAKE) --no-print-directory $(BENCH_BUILD)/obj/Vmhd_tb
+	mkdir -p $(SPACING_BUILD)
+	$(BENCH_BUILD)/obj/Vmhd_tb +test=drops_burst +seed=8 +period_ns=8.51 > $(SPACING_BUILD)/drops_true.log 2>&1 || true
+	$(BENCH_BUILD)/obj/Vmhd_tb +test=drops_fails +seed=8 +period_ns=8.51 > $(SPACING_BUILD)/drops_wrong.log 2>&1 || true
+	@first=$$(grep -m1 '^14' tests/cases/drops_burst/commands.hex | cut -c9-24 | sed 's/.\{8\}/& to /'); \
+	wrong=$$(grep -m1 '^14' tests/cases/drops_fails/commands.hex | cut -c9-24 | sed 's/.\{8\}/& to /'); \
+	if grep -q "outside $$first" $(SPACING_BUILD)/drops_true.log; then \
+		echo "the true case fails its first DROPS range, see $(SPACING_BUILD)/drops_true.log"; exit 1; fi; \
+	grep -m1 "outside $$wrong" $(SPACING_BUILD)/drops_wrong.log \
+		|| { echo "no failure of the wrong DROPS range, see $(SPACING_BUILD)/drops_wrong.log"; exit 1; }
+
+# The codes run's miss on its own: DROPS.DETECTIONS shows a drop from the second cycle after
+# it, where the specification lets only a read in the drop's own cycle miss it. This target
+# fails until the design counts the drop a cycle earlier, and it is not a landing check.
+.PHONY: drops-range
+drops-range:
+	$(MAKE) --no-print-directory $(BENCH_BUILD)/obj/Vmhd_tb
+	mkdir -p $(SPACING_BUILD)
+	@for period in 8.51 7.69; do \
+		$(BENCH_BUILD)/obj/Vmhd_tb +test=drops_burst +seed=8 +period_ns=$$period > $(SPACING_BUILD)/drops_burst_$$period.log 2>&1; \
+		grep -m1 'ERROR\|BENCH' $(SPACING_BUILD)/drops_burst_$$period.log; \
+	done; grep -q '^BENCH PASS' $(SPACING_BUILD)/drops_burst_8.51.log && grep -q '^BENCH PASS' $(SPACING_BUILD)/drops_burst_7.69.log
