@@ -1006,7 +1006,10 @@ testbench runs are listed in ``doc/testbench.rst``.
      - A read command that checks a range, and ``DROPS`` reads in the middle
        of a ``fifo`` burst at ``CODE_LEN`` 8 between the counts before and
        after the access.
-     - none: every ``DROPS`` read falls where the count is stable
+     - ``codes`` (scene ``drops_burst``: six ``DROPS`` reads in a burst of
+       FIFO drops at ``CODE_LEN`` 8, each between the counts before and
+       after the cycles in which the core can carry it out). The run fails
+       on row 99
    * - 94
      - low
      - Both resets, with the first access after ``presetn`` while
@@ -1073,3 +1076,18 @@ testbench runs are listed in ``doc/testbench.rst``.
        the specification, with a review of the change.
      - ``windows`` (scene ``reads``) fails on this check; ``make
        sweep-start``; listed in ``signoff/pending``
+   * - 99
+     - low
+     - Found by a run, not by a reader. A FIFO drop in cycle t shows in
+       ``DROPS.DETECTIONS`` from cycle t + 2, because the design registers
+       the drop as an event before the counter adds it. By Requests that
+       meet only a read in cycle t may miss it, so a read carried out in
+       cycle t + 1 gives one count less than the specification allows, in
+       releases 1.0 and 1.1 (runs so-c0-2, so-c1-2 at 8.51 ns, so-c2 at
+       7.69 ns; case ``tests/cases/drops_burst`` at 8.51 ns). A host only
+       sees the count one cycle late.
+     - None in this release. Either the design counts the drop a cycle
+       earlier, or the specification allows a read in the next cycle to
+       miss it, with a review of the change.
+     - ``codes`` (scene ``drops_burst``) fails on this check; ``make
+       drops-range``; listed in ``signoff/pending``

@@ -42,8 +42,8 @@ Release 1.1's bench (``eco/design.json``) takes ``stall``, ``tracks`` and ``rese
      - straddling, strong and weak echoes, a track that ends, a blank pair, pairs at and past ``PAIR_GAP``, short and overrun pulses, enable cleared mid-pulse, saturation
      - 4, 5, 14, 19, 20
    * - ``codes``
-     - ``CODE_LEN`` 8, 9 and 32; the FIFO filled by an echo in every bin at ``CODE_LEN`` 8 and 16, drops, detection counts and reports as the timed model gives them; samples 4 cycles apart inside the processing of the pulse before at ``CODE_LEN`` 32 and 9, with ``STATUS`` read after each second pulse (scenes ``spacing_32`` and ``spacing_9``)
-     - 7, 35, 39, 92
+     - ``CODE_LEN`` 8, 9 and 32; the FIFO filled by an echo in every bin at ``CODE_LEN`` 8 and 16, drops, detection counts and reports as the timed model gives them; samples 4 cycles apart inside the processing of the pulse before at ``CODE_LEN`` 32 and 9, with ``STATUS`` read after each second pulse (scenes ``spacing_32`` and ``spacing_9``); ``DROPS`` read against a range in a burst of drops (scene ``drops_burst``)
+     - 7, 35, 39, 92, 93
    * - ``tracks``
      - 59 valid tracks, a strong echo over a pass with no detection lost, then a full table; a map that has begun when the map four later rewrites its parameter slot (in 1.1 that pulse is held)
      - 15, 20, 22, 25, 27, 36
@@ -226,8 +226,24 @@ all three. The target then patches a copy of the RTL so that the bank lets a sam
 2 cycles of every 16 while it reads, and both scenes, played alone as the cases ``spacing_32`` and
 ``spacing_9``, must fail on ``OVERFLOW``. Both pass on the true RTL.
 
-Known miss
-----------
+DROPS in a burst of drops
+-------------------------
+
+The scene ``drops_burst`` of the ``codes`` run fills the detection FIFO with loud noise over
+gates 60 to 199 of one map at ``CODE_LEN`` 8, and reads ``DROPS`` six times, 150 cycles apart,
+while the FIFO drops detections in almost every cycle. Each read follows an ``at b`` command,
+so the core carries it out in one of the cycles that Reads while the track unit works gives
+(b + 11 to b + 15 over both clocks). A read sees every drop of the cycles before its own and may miss one in its
+own cycle, so ``DETECTIONS`` must lie between the count of drops before cycle b + 11 and the
+count through cycle b + 15. Where a full-FIFO drop and a no-free-track drop meet at either end,
+the second counts a cycle later. ``PULSES`` must equal its value exactly. The bench's
+``readrange`` command checks the field between the two counts, across a wrap.
+
+``make drops-fails`` plays ``tests/cases/drops_fails``, the scene with its first range moved above
+the count, which must fail that read while the true case passes it.
+
+Known misses
+------------
 
 The ``windows`` run fails on the RTL of both releases, at both clocks, on one check. A map that
 ends with the unit idle is swept from cycle S + 256 n L + 28 by Track-window and status reads,
@@ -247,6 +263,22 @@ both stand in ``signoff/pending`` too, with the last figures measured with every
 (run bench-15-1, before the ``reads`` scene joined the ``windows`` run). The fix is the next
 functional ECO's: either the design starts the sweep one cycle earlier, or the specification
 moves the cycle, with a review row for the change.
+
+The ``codes`` run fails on the RTL of both releases on the ``DROPS`` reads of ``drops_burst``
+that the core carries out in the first cycle of their window, right after a drop (runs so-c0-2,
+so-c1-2 at 8.51 ns and so-c2 at 7.69 ns)::
+
+   ERROR at 3925372000 ps, cycle 461266: read 028 gave 02000000, outside 02010000 to 02050000 in bits 31 to 16
+   ERROR at 3926652000 ps, cycle 461416: read 028 gave 02760000, outside 02770000 to 027c0000 in bits 31 to 16
+
+Each read is one count low. The design registers the drop as an event before the counter adds
+it, so a drop in cycle t shows in ``DROPS`` from cycle t + 2, while Requests that meet lets only a
+read in cycle t miss it. The smallest case is the scene alone, ``tests/cases/drops_burst``, outside
+the twelve runs, and ``make drops-range`` plays it at 8.51 and 7.69 ns and fails while the miss
+stands. At 8.51 ns two of its reads fail. At 7.69 ns its reads fall in later cycles of their window
+and pass, which is allowed, so the check there fails only in the ``codes`` run. The miss stays in
+the ``codes`` run and in ``signoff/pending``. Either the design counts the drop a cycle earlier,
+or the specification allows the later cycle, with a review row for the change.
 
 Mutants that no run catches
 ---------------------------
