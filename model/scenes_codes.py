@@ -12,6 +12,11 @@ STREAM = 287 * SPACING
 # cycles kept between a stream and the start or end of the processing around it
 CLEAR = 200
 
+# A pulse that waits for the bank starts 9 cycles after the last chip cycle of
+# the pulse before. The timeline starts it 5 cycles earlier, so the phases are
+# placed from this figure and not from the model's starts.
+BANK_WAIT = 9
+
 # STATUS bits checked while a pulse is processed: BUSY, OVERFLOW, PAIR_PENDING
 STATUS_LOW = 0x7
 
@@ -42,10 +47,10 @@ def spacing_case(code_len, release='1.0'):
     length = processing_cycles(scene)
     half_way = length // 2
     pulses = [case.pulse(scene.pulse(0), 200, SPACING)]
-    begin = pulses[0].last_sample + START_DELAY
+    begins = [pulses[0].last_sample + START_DELAY]
     for k in range(1, 2 * settings['pairs']):
         offset = half_way - STREAM // 2 if k % 2 else CLEAR
-        pulse = case.pulse(scene.pulse(k), begin + offset + k - 1, SPACING)
+        pulse = case.pulse(scene.pulse(k), begins[-1] + offset + k - 1, SPACING)
         pulses.append(pulse)
 
         # the pulse has completed and the one before it is still processed
@@ -54,7 +59,7 @@ def spacing_case(code_len, release='1.0'):
             case.read(STATUS, mask=STATUS_LOW)
             case.read(NOISE_FLOOR)
             case.read(DETECT_COUNT)
-        begin += length + 4
+        begins.append(begins[-1] + length + BANK_WAIT)
 
     case.settle()
     case.check_registers()
@@ -62,13 +67,13 @@ def spacing_case(code_len, release='1.0'):
 
     phases = set()
     for index, (before, pulse) in enumerate(zip(pulses, pulses[1:]), 1):
-        start, cycles = before.processing
-        if not (start + CLEAR <= pulse.start and pulse.last_sample + CLEAR <= start + cycles):
-            raise SceneError(f'{case.name}: the pulse at {pulse.start} is not received within '
-                             f'the processing of {start} to {start + cycles}')
+        for start in (before.processing[0], begins[index - 1]):
+            if not (start + CLEAR <= pulse.start and pulse.last_sample + CLEAR <= start + length):
+                raise SceneError(f'{case.name}: the pulse at {pulse.start} is not received '
+                                 f'within the processing of {start} to {start + length}')
         if pulse.role != ('second' if index % 2 else 'first'):
             raise SceneError(f'{case.name}: the pulse at {pulse.start} is a {pulse.role} pulse')
-        phases.add((pulse.start - start) % (2 * SPACING))
+        phases.add((pulse.start - begins[index - 1]) % (2 * SPACING))
     if len(phases) != len(pulses) - 1:
         raise SceneError(f'{case.name}: pulses share a phase against the chip schedule')
     if len(case.model.map_log) != settings['pairs'] or not case.model.reports:
