@@ -1083,9 +1083,10 @@ testbench runs are listed in ``doc/testbench.rst``.
        the drop as an event before the counter adds it. By Requests that
        meet only a read in cycle t may miss it, so a read carried out in
        cycle t + 1 gives one count less than the specification allows, in
-       releases 1.0 and 1.1 (runs so-c0-2, so-c1-2 at 8.51 ns, so-c2 at
-       7.69 ns; case ``tests/cases/drops_burst`` at 8.51 ns). A host only
-       sees the count one cycle late.
+       releases 1.0 and 1.1 (runs so-c0-4 and so-c1-4 at 8.51 ns; case
+       ``tests/cases/drops_burst``). At 7.69 ns the reads seldom fall in
+       that cycle and the run passes (so-c2-4). A host only sees the count
+       one cycle late.
      - None in this release. Either the design counts the drop a cycle
        earlier, or the specification allows a read in the next cycle to
        miss it, with a review of the change.

@@ -83,10 +83,10 @@ stays on those cycle counts.
   signoff-7.
 - `COUNTS` passes 65,535 only in the project's own bench, from a preload (`make counts`); no
   sign-off run can hold the 65,536 pulses that events would need.
-- The `codes` run fails on the RTL of both releases: a FIFO drop shows in `DROPS` one cycle
-  later than the specification allows, so a read in the cycle after a drop is one count low
-  (design review row 99, case `tests/cases/drops_burst`, `make drops-range`). It stays in,
-  failing, and is listed in `signoff/pending`.
+- The `codes` run fails on the RTL of both releases at 8.51 ns: a FIFO drop shows in `DROPS`
+  one cycle later than the specification allows, so a read in the cycle after a drop is one
+  count low (design review row 99, case `tests/cases/drops_burst`, `make drops-range`). It
+  stays in, failing, and is listed in `signoff/pending`.
 - Design review rows 87, 89, 90 and 94, and parts of 84, 86 and 91, have no covering run
   (`doc/design_review.rst`).
 - The grade's views carry no mark of their grade; the two are told apart by their folder
