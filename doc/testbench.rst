@@ -211,7 +211,8 @@ Sample spacing
 The scenes ``spacing_32`` and ``spacing_9`` of the ``codes`` run send every pulse at the
 shortest spacing, 4 cycles, while the pulse before it is processed, so each sample write meets
 the bank's reads. A second pulse arrives around the middle of its first pulse's processing, where
-the pass changes, and a first pulse arrives 200 cycles after the bank has left its half. At
+the pass changes, and a first pulse arrives about 200 cycles after the pulse before it has
+started, which frees the half that it takes. At
 ``CODE_LEN`` 32 the samples of a pulse keep one phase against the 32-cycle gate, so the scene
 has four pairs and starts each pulse one cycle later against the chip schedule than the one
 before. At ``CODE_LEN`` 9 the phase moves from gate to gate, and three pairs are played. After
