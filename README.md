@@ -132,6 +132,7 @@ their known bad inputs. It ends with a line `N passed, N failed`.
 | `make bench` | every testbench run on the RTL, with the operand isolation assertions bound in |
 | `make counts`, `counts-fails` | `COUNTS` past 65,535 from a preload, in the project's own bench, and its bad input |
 | `make reads-fails`, `sweep-start` | the read checks and wait bounds failing on bad inputs; the `windows` miss on its own (fails while it stands) |
+| `make spacing-fails`, `drops-fails`, `drops-range` | the sample-spacing and `DROPS` range checks failing on bad inputs; the `codes` miss on its own (fails while it stands) |
 | `make ci-flow`, `ci-flow-g130` | synthesis to global placement with checks and equivalence, for 1.0 and for the grade |
 | `make eco3-picture`, `g130-picture` | the layout pictures above, from the final DEFs |
 
