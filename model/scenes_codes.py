@@ -1,4 +1,4 @@
-"""Sample-spacing scenes of the testbench; model/gen_cases.py registers them."""
+"""Sample-spacing and DROPS range scenes of the codes run; model/gen_cases.py registers them."""
 
 from gen_cases import Scene, burst_pulse, power_on, processing_cycles, setup, track_cfg
 from mhd_model import DETECT_COUNT, NOISE_FLOOR, STATUS
