@@ -1003,8 +1003,11 @@ testbench runs are listed in ``doc/testbench.rst``.
        second pulse comes 4 cycles after the one before, inside the first
        pulse's processing, with ``STATUS`` read (``OVERFLOW`` 0) and every
        report checked.
-     - ``limits`` (steps 1 and 2), ``codes`` (``fifo``) for 8 and 16; none
-       above 16
+     - ``codes`` (scenes ``spacing_32`` and ``spacing_9``: every pulse at
+       the 4-cycle spacing inside the processing of the pulse before,
+       ``STATUS`` read with ``OVERFLOW`` 0 after each second pulse, every
+       report checked); ``limits`` (steps 1 and 2) and ``codes`` (``fifo``)
+       for 8 and 16
    * - 93
      - low
      - A read of ``DROPS`` in the cycle of a drop. The generator refuses a
@@ -1014,7 +1017,10 @@ testbench runs are listed in ``doc/testbench.rst``.
      - A read command that checks a range, and ``DROPS`` reads in the middle
        of a ``fifo`` burst at ``CODE_LEN`` 8 between the counts before and
        after the access.
-     - none: every ``DROPS`` read falls where the count is stable
+     - ``codes`` (scene ``drops_burst``: six ``DROPS`` reads in a burst of
+       FIFO drops at ``CODE_LEN`` 8, each between the counts before and
+       after the cycles in which the core can carry it out). The run fails
+       on row 99
    * - 94
      - low
      - Both resets, with the first access after ``presetn`` while
@@ -1085,3 +1091,19 @@ testbench runs are listed in ``doc/testbench.rst``.
        the specification, with a review of the change.
      - ``windows`` (scene ``reads``) fails on this check; ``make
        sweep-start``; listed in ``signoff/pending``
+   * - 99
+     - low
+     - Found by a run, not by a reader. A FIFO drop in cycle t shows in
+       ``DROPS.DETECTIONS`` from cycle t + 2, because the design registers
+       the drop as an event before the counter adds it. By Requests that
+       meet only a read in cycle t may miss it, so a read carried out in
+       cycle t + 1 gives one count less than the specification allows, in
+       releases 1.0 and 1.1 (runs so-c0-4 and so-c1-4 at 8.51 ns; case
+       ``tests/cases/drops_burst``). At 7.69 ns the reads seldom fall in
+       that cycle and the run passes (so-c2-4). A host only sees the count
+       one cycle late.
+     - None in this release. Either the design counts the drop a cycle
+       earlier, or the specification allows a read in the next cycle to
+       miss it, with a review of the change.
+     - ``codes`` (scene ``drops_burst``) fails on this check; ``make
+       drops-range``; listed in ``signoff/pending``

@@ -1275,7 +1275,8 @@ def slot_copy_case(release='1.0'):
     return case
 
 
-import scenes_resets  # noqa: E402, its scenes use the functions above
+import scenes_codes  # noqa: E402, its scenes use the functions above
+import scenes_resets  # noqa: E402
 
 def sweep_start_case(release='1.0'):
     """The smallest case of the windows run's one miss: one echo, one pair at
@@ -1320,6 +1321,9 @@ SCENES = {
     'held_reset': lambda release: scenes_resets.held_reset_case(release),
     'cycles_held': lambda release: scenes_resets.cycles_held_case(release),
     'counts': lambda release: scenes_resets.counts_case(release),
+    'spacing_32': lambda release: scenes_codes.spacing_case(32, release),
+    'spacing_9': lambda release: scenes_codes.spacing_case(9, release),
+    'drops_burst': lambda release: scenes_codes.drops_burst_case(release),
     'sweep_start': sweep_start_case,
     'reads': reads_case,
     'reads_backlog': reads_backlog_case,
@@ -1338,13 +1342,18 @@ RUNS = {
         'resets': ('resets', 'reset_traffic'),
         'masks': ('masks',),
         'function': ('function',),
-        'codes': ('codes', 'fifo'),
+        'codes': ('codes', 'fifo', 'spacing_32', 'spacing_9', 'drops_burst'),
         'tracks': ('tracks', 'slot_copy'),
         'limits': ('limits', 'drops_wrap'),
         # only in the project's bench, which preloads COUNTS (tb/counts.mk)
         'counts': ('counts',),
         # the smallest case of the windows run's miss, outside the twelve runs
         'sweep_start': ('sweep_start',),
+        # the codes run's spacing scenes alone, outside the twelve runs (tb/spacing.mk)
+        'spacing_32': ('spacing_32',),
+        'spacing_9': ('spacing_9',),
+        # the smallest case of the codes run's miss, outside the twelve runs
+        'drops_burst': ('drops_burst',),
     },
     '1.1': {
         'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet', 'reads_backlog'),

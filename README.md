@@ -83,7 +83,11 @@ stays on those cycle counts.
   signoff-7.
 - `COUNTS` passes 65,535 only in the project's own bench, from a preload (`make counts`); no
   sign-off run can hold the 65,536 pulses that events would need.
-- Design review rows 87, 89, 90, 92, 93 and 94, and parts of 84, 86 and 91, have no covering run
+- The `codes` run fails on the RTL of both releases at 8.51 ns: a FIFO drop shows in `DROPS`
+  one cycle later than the specification allows, so a read in the cycle after a drop is one
+  count low (design review row 99, case `tests/cases/drops_burst`, `make drops-range`). It
+  stays in, failing, and is listed in `signoff/pending`.
+- Design review rows 87, 89, 90 and 94, and parts of 84, 86 and 91, have no covering run
   (`doc/design_review.rst`).
 - The grade's views carry no mark of their grade; the two are told apart by their folder
   and by the comparison in `doc/integration.rst`.
@@ -129,6 +133,7 @@ their known bad inputs. It ends with a line `N passed, N failed`.
 | `make counts`, `counts-fails` | `COUNTS` past 65,535 from a preload, in the project's own bench, and its bad input |
 | `make reads-fails`, `sweep-start` | the read checks and wait bounds failing on bad inputs; the `windows` miss on its own (fails while it stands) |
 | `make resets-fails` | the checks of the resets run's later reset steps failing on wrong expected values |
+| `make spacing-fails`, `drops-fails`, `drops-range` | the sample-spacing and `DROPS` range checks failing on bad inputs; the `codes` miss on its own (fails while it stands) |
 | `make ci-flow`, `ci-flow-g130` | synthesis to global placement with checks and equivalence, for 1.0 and for the grade |
 | `make eco3-picture`, `g130-picture` | the layout pictures above, from the final DEFs |
 
