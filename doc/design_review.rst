@@ -1107,3 +1107,18 @@ testbench runs are listed in ``doc/testbench.rst``.
        miss it, with a review of the change.
      - ``codes`` (scene ``drops_burst``) fails on this check; ``make
        drops-range``; listed in ``signoff/pending``
+   * - 100
+     - medium
+     - Found by a probe, not by a reader. The ``resets`` run's power-on reset
+       from a random start passes with the simulator's seed 5 and fails with 9
+       of the seeds 1 to 30 (run rst-seeds-1): a random start of 0 on a reset
+       synchronizer's output gives its flops no falling edge, and a flop behind
+       a clock gate that starts closed keeps its random value. With one forced
+       falling edge on both synchronized resets every seed passes, so the
+       design is not at fault, but the bench's random start tests only the
+       starts in which the simulator puts those nets at 1.
+     - A bench that can give the synchronized resets an edge without reaching
+       into the design, or a four-state simulation of the ``resets`` run's
+       power-on steps. Neither is in this release.
+     - The own four-state reset check (reset from X) on each final netlist;
+       the ``resets`` run keeps seed 5

@@ -100,7 +100,8 @@ of release 1.1's. The minimum lengths are the specification's (160 ns for ``core
        their own data, and the refused write has changed nothing
    * - both at minimum length from a random start
      - the power-on reset of ``resets``, from a random initial state (``+verilator+rand+reset+2``
-       here, three random starts and all ones in gate-level simulation)
+       with the simulator's seed 5 here, three random starts and all ones in gate-level
+       simulation); only some seeds serve, see below
    * - each alone at minimum length
      - ``core_rst_n``: ``resets`` 6 (idle core), ``reset_traffic`` 1, 4, 5 and 6,
        ``held_reset`` 2; ``presetn``: ``resets`` 4, 7 and 8 (idle core), ``reset_traffic`` 2
@@ -118,6 +119,16 @@ of release 1.1's. The minimum lengths are the specification's (160 ns for ``core
        and 5 (coefficient-window write, edges 0 to 15). Both: ``resets`` 9 (register write),
        ``reset_traffic`` 4 (register read) and 5 (coefficient-window write and read,
        track-window read, edges 0 to 15)
+
+A random start in the simulator is two-state, and an asynchronous reset acts there only on a
+falling edge. When the simulator starts the output of a reset synchronizer at 0, that net never
+falls, and a flop that no clock edge reaches during the reset (behind a clock gate that starts
+closed, for example) keeps its random value through the whole power-on reset. Silicon holds such a flop by the level. Of the simulator seeds 1 to 30, 9
+fail the ``resets`` run on main's bench this way (``NOISE_FLOOR`` read at a random value, or
+``t_valid`` high in reset), and all 30 pass when a probe outside the repository forces one
+falling edge on both synchronized resets (run rst-seeds-1). So the run's seed 5 is one that
+starts those nets at 1, and the claim of a random start rests on it and on the own four-state
+reset check, which starts every flop at X (design review row 100).
 
 A read that meets a core reset must end with ``apb_pslverr`` or give the value from before the
 reset, never the reset value, because the minimum length lets the APB side withdraw its request
