@@ -102,3 +102,16 @@ so-mut-1,2026-12-24,52ce1ba with the isolation assertions as a local [[extra_ben
 eq22,2026-12-24,93ed8b0,equiv,,,,,,,,"equivalence tool on mutant 22: the track unit alone differs at track_valid[1] in frame 18 (inputs free), the whole design ends with no answer after 17 min 33 s (runs/mutants-4.rst)"
 m22,2026-12-24,dd341c7,formal,,,,,,,,"make mutant22-proof: base case passes, induction times out at 600 s (depth 2), 900 s (depth 4), 1500 s (depth 12) and 900 s with PDR, so the target fails; mutant22-proof-fails finds the wrong copy at step 7 in 9 s (runs/mutants-4.rst)"
 m27,2026-12-24,93ed8b0,formal,,,,,,,,"make mutant27-check: 0 of 131072 sums differ with bit 4 inverted; mutant27-check-fails: 65536 differ with bit 15 (runs/mutants-4.rst)"
+so-r0-2,2026-12-24,df7b7a7,bench,,,,,,,,"signoff/mhd.toml --only lock,design,bench -j 4 with reset_traffic steps 5 to 7: 15 of 16 bench items, windows open, 14 s (runs/bench-16.rst)"
+so-r1-2,2026-12-24,df7b7a7,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench -j 4 with reset_traffic steps 5 to 7: 15 of 16 bench items, windows open, 14 s"
+so-r2-2,2026-12-24,df7b7a7,bench,,,,,,,,"signoff/mhd_g130.toml --only lock,design,bench -j 4 with reset_traffic steps 5 to 7: 15 of 16 bench items, windows open, 15 s"
+resets-fails-2,2026-12-24,df7b7a7,bench,,,,,,,,"make resets-fails: the true resets run passes and each of the 8 wrong expectations fails"
+seeds-r-1,2026-12-24,df7b7a7,bench,,,,,,,,"resets run with +seed 50 to 69 in both releases at 8.51 and 7.69 ns: 80 of 80 pass"
+so-c0-5,2026-12-24,5d100b2,bench,,,,,,,,"signoff/mhd.toml --only lock,design,bench -j 4 with the spacing and drops_burst scenes: windows and codes open (DROPS one count low at 8.51 ns)"
+so-c1-5,2026-12-24,5d100b2,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench -j 4 with the spacing and drops_burst scenes: windows and codes open"
+so-c2-5,2026-12-24,5d100b2,bench,,,,,,,,"signoff/mhd_g130.toml --only lock,design,bench -j 4 with the spacing and drops_burst scenes: windows open, codes passes at 7.69 ns"
+so16-mhd,2026-12-24,5806fe2,bench,,,,,,,,"signoff/mhd.toml --only lock,design,bench -j 3 after the merge: 14 of 16 bench items, windows and codes open, 15 s"
+so16-eco3,2026-12-24,5806fe2,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench -j 3 after the merge: 14 of 16 bench items, windows and codes open, 16 s"
+so16-g130,2026-12-24,5806fe2,bench,,,,,,,,"signoff/mhd_g130.toml --only lock,design,bench -j 3 after the merge: 15 of 16 bench items, windows open, 16 s"
+rst-seeds-1,2026-12-24,5806fe2,bench,,,,,,,,"resets run with the simulator's seeds 1 to 30: 21 of 30 pass on the bench, 30 of 30 with a forced falling edge on both synchronized resets (a probe outside the repository); review row 100"
+diag-16,2026-12-24,803a400 scratch copy,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench,coverage,mutants -j 4 with the windows report_at cycle and the six DROPS ranges moved to the RTL's values and their pending rows taken out, not committed: all pass; lines 99.29%, branches 98.09%; mutants 28 of 30 and 19 of 20 (survivors 22, 27, 103)"
