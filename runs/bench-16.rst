@@ -86,7 +86,7 @@ Runs
        forces one falling edge on both synchronized resets at 2 ps
      - 21 of 30 pass on the bench, 30 of 30 on the copy
    * - diag-16
-     - 803a400, scratch copy
+     - 5806fe2, scratch copy
      - ``signoff run signoff/mhd_eco3.toml --only lock,design,bench,coverage,mutants -j 4`` on a
        copy in which the two failing expectations take the RTL's values (below)
      - all five pass; lines 99.29%, branches 98.09%; mutants 28 of 30 and 19 of 20
@@ -117,7 +117,7 @@ Coverage and mutants of the extended bench
 
 The sign-off coverage and mutant checks refuse a bench with a failing run, so they stay in
 ``signoff/pending``. To see what the extended bench covers, diag-16 ran them on a scratch copy
-of 803a400 in which the ``windows`` run's ``report_at`` cycle was moved to the RTL's (6883) and
+of 5806fe2 in which the ``windows`` run's ``report_at`` cycle was moved to the RTL's (6883) and
 each of the six ``DROPS`` ranges was widened down by one count, with the four pending rows of
 these runs taken out. Nothing of the copy was committed, and its figures are not sign-off
 figures::

@@ -114,4 +114,4 @@ so16-mhd,2026-12-24,5806fe2,bench,,,,,,,,"signoff/mhd.toml --only lock,design,be
 so16-eco3,2026-12-24,5806fe2,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench -j 3 after the merge: 14 of 16 bench items, windows and codes open, 16 s"
 so16-g130,2026-12-24,5806fe2,bench,,,,,,,,"signoff/mhd_g130.toml --only lock,design,bench -j 3 after the merge: 15 of 16 bench items, windows open, 16 s"
 rst-seeds-1,2026-12-24,5806fe2,bench,,,,,,,,"resets run with the simulator's seeds 1 to 30: 21 of 30 pass on the bench, 30 of 30 with a forced falling edge on both synchronized resets (a probe outside the repository); review row 100"
-diag-16,2026-12-24,803a400 scratch copy,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench,coverage,mutants -j 4 with the windows report_at cycle and the six DROPS ranges moved to the RTL's values and their pending rows taken out, not committed: all pass; lines 99.29%, branches 98.09%; mutants 28 of 30 and 19 of 20 (survivors 22, 27, 103)"
+diag-16,2026-12-24,5806fe2 scratch copy,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench,coverage,mutants -j 4 with the windows report_at cycle and the six DROPS ranges moved to the RTL's values and their pending rows taken out, not committed: all pass; lines 99.29%, branches 98.09%; mutants 28 of 30 and 19 of 20 (survivors 22, 27, 103)"
