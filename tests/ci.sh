@@ -78,6 +78,8 @@ step isolation_bad_rtl make isolation-fails THREADS="$threads"
 step counts make counts THREADS="$threads"
 step counts_bad_input make counts-fails THREADS="$threads"
 step spacing_bad_input make spacing-fails THREADS="$threads"
+step resets_bad_input make resets-fails THREADS="$threads"
+step reads_bad_input make reads-fails THREADS="$threads"
 step drops_bad_input make drops-fails THREADS="$threads"
 step mutant22_bad_input make mutant22-proof-fails
 step mutant27_compare make mutant27-check

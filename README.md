@@ -87,8 +87,13 @@ stays on those cycle counts.
   one cycle later than the specification allows, so a read in the cycle after a drop is one
   count low (design review row 99, case `tests/cases/drops_burst`, `make drops-range`). It
   stays in, failing, and is listed in `signoff/pending`.
-- Design review rows 87, 89, 90 and 94, and parts of 84, 86 and 91, have no covering run
-  (`doc/design_review.rst`).
+- Design review rows 87 (a write in the cycle of the shadow copy) and 90 (`STATUS.OVERFLOW`),
+  the core reset that meets a drop of row 91 and the first pulse right after a `CTRL` write of
+  row 95 have no covering run (`doc/design_review.rst`).
+- The `resets` run's random start serves only for simulator seeds that start the synchronized
+  resets at 1: 9 of the seeds 1 to 30 fail, and all pass with one forced falling edge on those
+  nets (rst-seeds-1, design review row 100). The own four-state reset check stands for a
+  start from X.
 - The grade's views carry no mark of their grade; the two are told apart by their folder
   and by the comparison in `doc/integration.rst`.
 - The SRAM datasheets' cycle time beyond the Liberty files was not read; the Liberty files
