@@ -1,5 +1,5 @@
 bench-16: the review rows' scenes, a second miss, and the random start
-=====================================================================
+======================================================================
 
 The bench of bench-15 gained runs for design review rows 84 (the rest), 89, 92, 93 and 94. The
 ``resets`` run has three more steps in ``reset_traffic``, and the ``codes`` run has three more

@@ -115,3 +115,10 @@ so16-eco3,2026-12-24,5806fe2,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,des
 so16-g130,2026-12-24,5806fe2,bench,,,,,,,,"signoff/mhd_g130.toml --only lock,design,bench -j 3 after the merge: 15 of 16 bench items, windows open, 16 s"
 rst-seeds-1,2026-12-24,5806fe2,bench,,,,,,,,"resets run with the simulator's seeds 1 to 30: 21 of 30 pass on the bench, 30 of 30 with a forced falling edge on both synchronized resets (a probe outside the repository); review row 100"
 diag-16,2026-12-24,5806fe2 scratch copy,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench,coverage,mutants -j 4 with the windows report_at cycle and the six DROPS ranges moved to the RTL's values and their pending rows taken out, not committed: all pass; lines 99.29%, branches 98.09%; mutants 28 of 30 and 19 of 20 (survivors 22, 27, 103)"
+rel15a,2026-12-24,1ce3bb2,signoff,,,,,,,,"make signoff THREADS=6 SIGNOFF_ARGS='--release --record' on a clean clone: final DEFs of 1.1, 1.2, 1.3 and the grade equal to signoff-7's; both sign-off runs stopped at once (--release and --record cannot be combined), own checks ran; judged nothing (runs/release-7.rst)"
+eco3-r15,2026-12-24,5806fe2,signoff,0.485,0.0,0.057,0,0,840631,43554,"signoff run signoff/mhd_eco3.toml --release inside release-7: SIGNOFF FAIL, 27 passed; failed only on signoff/pending rows: bench 14 of 16 (windows, codes), gatesim 20 of 24 (the same two runs on both netlists), coverage and mutants refuse a failing bench; figures equal eco3-d's; 37 min 52 s"
+own-checks-eco3-4,2026-12-24,5806fe2,signoff,,,,,,,,"make eco3-own inside release-7 (8 min 43 s): every figure as own-checks-eco3-3 (power 25.540 mW, idle 10.00%, partial 55.25%, insertion 2.624 ns, SRAM input hold +0.110 fast, scan and reset from X pass, views read back)"
+g130-r15,2026-12-24,5806fe2,signoff,0.658,0.0,0.080,0,0,852739,42492,"signoff run signoff/mhd_g130.toml --release inside release-7: SIGNOFF FAIL, 27 passed; failed only on signoff/pending rows: bench 15 of 16 (windows), gatesim 22 of 24 (windows on both netlists), coverage and mutants refuse a failing bench; codes passes at 7.69 ns on the RTL and both netlists; figures equal g130-c's; 36 min 54 s"
+own-checks-g130-4,2026-12-24,5806fe2,signoff,,,,,,,,"make g130-own inside release-7 (7 min 52 s): every figure as power-g130-2 and own-checks-g130-3 (27.552 mW, idle 11.21%, partial 55.88% time-defined; insertion 2.470 ns; SRAM input hold +0.245 fast; scan and reset from X pass; views read back, abstract equal to 1.3's)"
+release-7,2026-12-24,5806fe2,signoff,,,,,,,,"make signoff THREADS=6 SIGNOFF_ARGS=--release on a clean clone: 1 h 37 min 36 s, exit 2 from the two sign-off FAIL verdicts; final DEFs 1.1 b065880d, 1.2 bbb19cd5, 1.3 beb7d7ef, grade 228b1d32 (signoff-7's); runs eco3-r15, own-checks-eco3-4, g130-r15, own-checks-g130-4 (runs/release-7.rst)"
+ci-16a,2026-12-24,803a400,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it, with the release-7 build beside it: 23 passed, 0 failed, 8 min 27 s"
