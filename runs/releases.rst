@@ -7,7 +7,9 @@ made which release. Every release stays buildable:
 ``make signoff`` rebuilds the 1.0 database from ``rtl/`` and the flow scripts, builds the 1.1
 ECO, the 1.2 power recovery and the 1.3 timing ECO on it, builds the 130 MHz grade (1.4) from
 synthesis, and judges 1.3 and 1.4; ``make signoff-1.0``, ``make signoff-1.1`` and ``make
-signoff-1.2`` judge the earlier ones by their own configurations. Releases 1.0 to 1.2 were timed and signed off on the flow platform's copy
+signoff-1.2`` judge the earlier ones by their own configurations. Releases 1.0 to 1.2 stay
+judged as they were released, with the bench of their time; the extended bench of 1.5 judges
+only 1.3 and the grade. Releases 1.0 to 1.2 were timed and signed off on the flow platform's copy
 of the standard-cell Liberty, revision 0.1.3; releases 1.3 and 1.4 on the kit's revision 0.1.4.
 1.3 and 1.4 are two speed grades of the same function and outline, both current.
 
@@ -52,16 +54,30 @@ of the standard-cell Liberty, revision 0.1.3; releases 1.3 and 1.4 on the kit's 
        from a clean checkout): g130-c, own-checks-g130-3; release-6 (``--release``, SIGNOFF
        PASS, 31 checks, nothing open)
      - current at 130 MHz
+   * - 1.5
+     - commit 5806fe2 (specification, model, bench and cases; records landed after it)
+     - the databases of 1.3 and 1.4, rebuilt unchanged (final DEF md5 sums equal to signoff-7's)
+     - bench-15-1 to bench-15-4, bench-16 runs, diag-16; release-7 (``make signoff`` with
+       ``--release`` from a clean checkout, 1 h 37 min): eco3-r15 and g130-r15, SIGNOFF FAIL
+       on the pending rows only; own-checks-eco3-4 and own-checks-g130-4 pass
+     - the verification release of both grades, with their layouts unchanged; not signed off
+       at the release bars while two listed misses of the RTL stand
 
-Verification work after 1.4
----------------------------
+Release 1.5
+-----------
 
-The bench, the model and the specification were extended on both grades with the layouts and the
-RTL unchanged (runs bench-15-1 to bench-15-4, ``runs/bench-15.rst``; power-g130-2). It is not a
-release yet. Its ``windows`` run fails one check on the RTL of every release (design review row
-98), no gate-level, whole, ``--release`` or clean-checkout sign-off run was made of it, and the
-three mutant survivors are still open. The items of the list below that it closes are marked
-there.
+Release 1.5 changes no layout and no RTL. It extends the specification (track-window and
+``STATUS`` reads, Crossing timing, counter wrap and saturation, resets), the model and the bench
+of both grades, measures the grade's power ratios on a workload defined in time (power-g130-2),
+and adds design review rows 84 to 100 (``runs/bench-15.rst``, ``runs/bench-16.rst``,
+``runs/mutants-4.rst``, ``runs/release-7.rst``). The extended bench found two places where the
+unchanged RTL is one cycle behind the specification: ``t_valid`` after a map that ends with the
+track unit idle (row 98, the ``windows`` run, both clocks) and ``DROPS.DETECTIONS`` after a FIFO
+drop (row 99, the ``codes`` run, seen at 8.51 ns). Both stay in, failing and listed in
+``signoff/pending``, for the next functional ECO. The sign-off coverage and mutant checks refuse
+a bench with a failing run; on a scratch copy with the two expectations moved they give 99.29%
+of lines, 98.09% of branches and 28 of 30 and 19 of 20 mutants (diag-16). Every other check of
+the release bars passes on both grades, with the figures of 1.3 and 1.4.
 
 Release notes
 -------------
@@ -185,16 +201,16 @@ list is in the README.
   than model them: a track-table read while the unit works (it delays one
   decision by a cycle that depends on the APB crossing) and a read of
   ``STATUS.TRACK_BUSY`` while the unit works. No run observes the cycle in which
-  a map that ends with the unit idle is swept. Since the work after 1.4, the ``windows``
+  a map that ends with the unit idle is swept. Since release 1.5, the ``windows``
   and 1.1 ``stall`` runs read both in every state of the unit, and the sweep cycle is
   observed and found one cycle late (row 98).
 - ``DROPS.PULSES`` and ``DROPS.DETECTIONS`` are each seen to wrap (run ``limits``),
-  but the other 16-bit counters are not driven past 65,535. Since the work after 1.4,
+  but the other 16-bit counters are not driven past 65,535. Since release 1.5,
   ``PULSE_CYCLES`` saturates in release 1.1's ``resets`` run, ``DETECT_COUNT`` is read at
   its largest value, 3,584, and ``COUNTS`` wraps from a preload in ``make counts``.
 - Design review rows 34 and 41 have no covering run: no run reads the track
   table while a sweep waits on a held port, and none resets the core while a
-  pulse is held. Both are covered since the work after 1.4 (``windows``,
+  pulse is held. Both are covered since release 1.5 (``windows``,
   ``stall`` and ``resets``, ``runs/bench-15.rst``).
 - The rtl check rests 518 of 23,468 compare points (the lanes' multiplier
   stages) on 20,000 random cycles instead of a proof (eco3-c).

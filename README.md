@@ -12,7 +12,8 @@ The block comes in two speed grades with the same function, outline and pins.
 Release 1.3 runs at 117.5 MHz. Release 1.4 is the 130 MHz grade, laid out anew
 from synthesis inside the 1.3 outline so that a chip that needs more than
 117.5 MHz can drop it in (`doc/physical.rst`, section 130 MHz grade;
-`doc/integration.rst`, section 130 MHz grade). Both are signed off on the kit's
+`doc/integration.rst`, section 130 MHz grade). Release 1.5 extends the verification of
+both grades with their layouts and RTL unchanged. Both are signed off on the kit's
 standard-cell Liberty 0.1.4. `runs/releases.rst` lists every release by the
 commit that made it, with its history and notes.
 
@@ -25,10 +26,13 @@ commit that made it, with its history and notes.
 The figures come from `make signoff` on a clean checkout of commit 33d95c8
 (run signoff-7, `runs/signoff-7.rst`): the sign-off runs eco3-d for 1.3 and
 g130-c for the grade, and the own checks own-checks-eco3-3 and
-own-checks-g130-3. Every figure equals that of the earlier runs eco3-c and
-g130-a. The run column names any other run. The testbench rows come from the
-extended bench of this release's verification work (`runs/bench-15.rst`), which
-ran on the RTL of both grades; the layouts did not change.
+own-checks-g130-3. Release 1.5 added only verification, with the RTL and the
+layouts unchanged: `make signoff` with the release bars on a clean checkout of
+5806fe2 (run release-7, `runs/release-7.rst`) rebuilt the same four final DEFs
+and repeated every figure (eco3-r15, g130-r15), with the extended bench of
+`runs/bench-15.rst` and `runs/bench-16.rst`. Neither grade passes the release
+bars, since that bench fails two checks on the RTL (see What is open). The run
+column names any other run.
 
 | target | limit | 1.3 at 117.5 MHz | grade at 130 MHz | runs |
 |---|---|---|---|---|
@@ -55,9 +59,9 @@ ran on the RTL of both grades; the layouts did not change.
 | routing layers | signals Metal2 to Metal5, grid to TopMetal1 | 0 router violations | 0 router violations | eco3-d, g130-c |
 | DRC, LVS | clean | clean | clean | eco3-d, g130-c |
 | size | planned 32,000 cells | 31,478 logic cells, 43,554 placed | 31,733 logic cells, 42,492 placed | eco3-d, g130-c |
-| testbench | every run passes | 11 of 12 runs; `windows` misses one cycle (listed in `signoff/pending`) | the same at 7.69 ns | bench-15-3, bench-15-4 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 99.1% and 97.9%; 28 of 30 and 19 of 20, with every run passing before the `windows` reads joined | the same RTL | bench-15-1 |
-| gate-level simulation | every run on both netlists | 24 of 24, on the bench before this release's runs | 24 of 24, the same | eco3-d, g130-c |
+| testbench | every run passes | 10 of 12 runs; `windows` and `codes` each miss one cycle (listed in `signoff/pending`) | 11 of 12; `windows` misses, `codes` passes at 7.69 ns | eco3-r15, g130-r15 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | refused while a run fails; 99.29% and 98.09%, 28 of 30 and 19 of 20 on a scratch copy with the two misses' expectations moved | the same RTL | diag-16 (bench-15-1 before the new scenes: 99.1%, 97.9%) |
+| gate-level simulation | every run on both netlists | 20 of 24; `windows` and `codes` fail as on the RTL | 22 of 24; `windows` fails as on the RTL | eco3-r15, g130-r15 |
 | synchronizer MTBF at slow | no limit | 1.9e23 s (request) | 3.5e20 s (request) | mtbf-1 |
 
 The own power figures use the flow's final SPEF and activity from gate-level
@@ -77,10 +81,9 @@ stays on those cycle counts.
   case `tests/cases/sweep_start`, `make sweep-start`). It stays in, failing, and is listed in
   `signoff/pending` with its gate-level runs and the coverage and mutant checks, which refuse a
   bench with a failing run. The fix is the next functional ECO's.
-- The extended bench's gate-level runs stopped unfinished at 84 of 96 runs a grade, with only
-  the `windows` miss (gs-15-eco3, gs-15-g130). No whole or `--release` sign-off run and no
-  clean-checkout `make signoff` was made of it; the layouts and their figures are those of
-  signoff-7.
+- Neither grade passes `signoff run --release` (eco3-r15, g130-r15): only the rows of
+  `signoff/pending` fail, that is the `windows` and `codes` misses on the RTL and both netlists,
+  and the coverage and mutant checks, which refuse a bench with a failing run.
 - `COUNTS` passes 65,535 only in the project's own bench, from a preload (`make counts`); no
   sign-off run can hold the 65,536 pulses that events would need.
 - The `codes` run fails on the RTL of both releases at 8.51 ns: a FIFO drop shows in `DROPS`
