@@ -121,7 +121,7 @@ stays on those cycle counts.
 The flow's tools and their versions are in `tools/README.rst`. The sign-off
 command (`signoff`) and the kit (`$PDK_ROOT/ihp-sg13g2`) must be installed.
 The test command is `make ci`: the testbench, coverage and mutants on the RTL
-(coverage and mutants stay open while the `windows` miss stands, see above),
+(coverage and mutants stay open while the `windows` and `codes` misses stand, see above),
 the 1.1 bench, lock and design of the 1.2, 1.3 and grade configurations with the
 grade's bench at 7.69 ns, the `COUNTS` preload run, the
 flows of 1.0 and of the grade through global placement with their checks,
