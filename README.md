@@ -77,7 +77,8 @@ stays on those cycle counts.
 - The grade's worst setup end is an inferred clock gate of the track unit behind a weak
   `sweep_index` driver (+0.658 ns at slow); nothing was sized beyond what the repairs did.
 - The `windows` run fails on the RTL of both releases: after a map that ends with the track
-  unit idle, `t_valid` rises one cycle after the specification's cycle (design review row 98,
+  unit idle, `t_valid` rises one cycle after the specification's cycle, 6883 against 6882
+  (runs bench-15-3, eco3-r15, g130-r15; design review row 98,
   case `tests/cases/sweep_start`, `make sweep-start`). It stays in, failing, and is listed in
   `signoff/pending` with its gate-level runs and the coverage and mutant checks, which refuse a
   bench with a failing run. The fix is the next functional ECO's.
@@ -88,7 +89,8 @@ stays on those cycle counts.
   sign-off run can hold the 65,536 pulses that events would need.
 - The `codes` run fails on the RTL of both releases at 8.51 ns: a FIFO drop shows in `DROPS`
   one cycle later than the specification allows, so a read in the cycle after a drop is one
-  count low (design review row 99, case `tests/cases/drops_burst`, `make drops-range`). It
+  count low, `read 028 gave 01250000, outside 01260000 to 01290000` (runs so16-eco3,
+  eco3-r15; design review row 99, case `tests/cases/drops_burst`, `make drops-range`). It
   stays in, failing, and is listed in `signoff/pending`.
 - Design review rows 87 (a write in the cycle of the shadow copy) and 90 (`STATUS.OVERFLOW`),
   the core reset that meets a drop of row 91 and the first pulse right after a `CTRL` write of
