@@ -123,3 +123,4 @@ own-checks-g130-4,2026-12-24,5806fe2,signoff,,,,,,,,"make g130-own inside releas
 release-7,2026-12-24,5806fe2,signoff,,,,,,,,"make signoff THREADS=6 SIGNOFF_ARGS=--release on a clean clone: 1 h 37 min 36 s, exit 2 from the two sign-off FAIL verdicts; final DEFs 1.1 b065880d, 1.2 bbb19cd5, 1.3 beb7d7ef, grade 228b1d32 (signoff-7's); runs eco3-r15, own-checks-eco3-4, g130-r15, own-checks-g130-4 (runs/release-7.rst)"
 ci-16a,2026-12-24,803a400,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it, with the release-7 build beside it: 23 passed, 0 failed, 8 min 27 s"
 ci-16b,2026-12-24,69f3307,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it, machine otherwise idle: 25 passed, 0 failed, 7 min 17 s; the later commit adds only this row"
+so16-pend,2026-12-24,852fa09,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench -j 4 with the three new own rows in signoff/pending: 14 of 16 bench items, windows and codes open, 17 s"
