@@ -124,3 +124,4 @@ release-7,2026-12-24,5806fe2,signoff,,,,,,,,"make signoff THREADS=6 SIGNOFF_ARGS
 ci-16a,2026-12-24,803a400,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it, with the release-7 build beside it: 23 passed, 0 failed, 8 min 27 s"
 ci-16b,2026-12-24,69f3307,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it, machine otherwise idle: 25 passed, 0 failed, 7 min 17 s; the later commit adds only this row"
 so16-pend,2026-12-24,852fa09,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench -j 4 with the three new own rows in signoff/pending: 14 of 16 bench items, windows and codes open, 17 s"
+ci-16c,2026-12-24,2a44fc3,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it, machine otherwise idle: 25 passed, 0 failed, 7 min 55 s; the later commit adds only this row"
