@@ -21,7 +21,10 @@ with only the specification and the testbench (its runs, cases and generator)
 worked each reset test that the requirements ask for, and each row of Requests
 that meet, through the scenes, and looked for readings of the Resets section and
 of those rows that give two behaviours. Where no run covers one of their cases,
-the last column says why. The last column names
+the last column says why. Rows 101 on come from a ninth round, in which a reader
+with only the specification and the planned change of release 1.6 (the second
+functional patch, for rows 98 and 99) worked cases around the map end and the
+drops through it; their fix column says what the patch does. The last column names
 the testbench run (``+test=NAME``) or the layout run that covers the row. The
 testbench runs are listed in ``doc/testbench.rst``.
 
@@ -1086,9 +1089,9 @@ testbench runs are listed in ``doc/testbench.rst``.
        7.69 ns (case ``tests/cases/sweep_start``: due from 6836, seen from
        6837). A host that times its ``t_ready`` from the specification loses
        nothing, since the report waits for it.
-     - None in this release, whose RTL stays as it is. The next functional
-       ECO either starts the sweep one cycle earlier or moves the cycle in
-       the specification, with a review of the change.
+     - Release 1.6: the track unit wakes a cycle before the map ends and
+       starts the sweep in the cycle after it (second functional patch,
+       ``runs/cause-1.rst``). Releases 1.0 to 1.3 keep the miss.
      - ``windows`` (scene ``reads``) fails on this check; ``make
        sweep-start``; listed in ``signoff/pending``
    * - 99
@@ -1102,9 +1105,10 @@ testbench runs are listed in ``doc/testbench.rst``.
        ``tests/cases/drops_burst``). At 7.69 ns the reads seldom fall in
        that cycle and the run passes (so-c2-4). A host only sees the count
        one cycle late.
-     - None in this release. Either the design counts the drop a cycle
-       earlier, or the specification allows a read in the next cycle to
-       miss it, with a review of the change.
+     - Release 1.6: ``DROPS.DETECTIONS`` adds the drops of a cycle at the end
+       of that cycle, for a full-FIFO drop and for a no-free-track drop,
+       which the same rule made two cycles late (second functional patch,
+       ``runs/cause-1.rst``). Releases 1.0 to 1.3 keep the miss.
      - ``codes`` (scene ``drops_burst``) fails on this check; ``make
        drops-range``; listed in ``signoff/pending``
    * - 100
@@ -1122,3 +1126,214 @@ testbench runs are listed in ``doc/testbench.rst``.
        power-on steps. Neither is in this release.
      - The own four-state reset check (reset from X) on each final netlist;
        the ``resets`` run keeps seed 5
+   * - 101
+     - high
+     - The FIFO head rule in E can pass a detection of the ending map. Case: the unit is idle,
+       the FIFO is empty, and the map's last detection is at gate 255 of the last enabled pass
+       in drain slot 6 (bin 8p + 0). It leaves in E - 1 = 6826 and is stored from 6827. By the
+       specification it is taken in 6827 and decided in 6829, and the sweep starts in 6831
+       (b = 2) or 6834 (b = 4). In 6827 the ended-map count still equals the map to sweep, and
+       the new term supplies "a map waiting". The planned change says that the FIFO head rule still
+       uses the ended-map count. If the rule decides "the head belongs to a later map" by
+       comparing the head's map number with the ended-map count, then in 6827 the head looks
+       like a detection of the map in progress. The condition is true, and track 0's step
+       begins in 6828, ahead of the map's last detection. That detection is then taken after W
+       and marked as a hit of the next map. Until E + 1 the old condition hid this, because
+       "a map waiting" was false in E.
+     - No change to the head rule is needed. In E the ended-map count still equals the map to
+       sweep, so the patched condition treats any detection at the head as one of the ending
+       map and holds the sweep until it is taken, as the specification requires.
+     - sweep_last_slot: unit idle, one detection at gate 255 of the last pass, in slot 6, then
+       slot 5 (bin 8p + 4, in hand in E) and then slot 4 (bin 8p + 1, decided in E), each once
+       with b = 2 and once with b = 4, at CODE_LEN 8 and 32. Expected sweep start d + 2 or
+       d + 5, and t_valid at s + 8.
+   * - 102
+     - medium
+     - A read let in in E may delay the sweep, although nothing is due in E. Case: the unit is
+       idle and a track-window read reaches it in 6827. It is let in at once. The next cycle,
+       6828, lets in no read, so by the specification the sweep starts in 6828. A valid
+       track 0 with a hit then gives t_valid from 6836. The plan lists "no track-table read
+       let in" among the terms of the condition, and the condition is evaluated in 6827. If
+       the term means a read let in during the condition's own cycle, track 0's step begins in
+       6829 and t_valid rises in 6837, which is row 98's symptom again. The same thing happens
+       when a busy unit has settled. For example, a b = 4 decision in E - 4 (a slot 0 detection
+       at gate 255 that opens a track) holds the memory from E - 3 to E - 1. A read that
+       arrives in E - 2 is let in in E. The specification gives E + 1, and the plan gives E + 2.
+     - The patch drops the read term from the sweep-start condition. A read let in in the
+       step's first cycle still holds that step back, because the scan state gives every
+       track's step up to a read.
+     - sweep_read_E: the unit's request is placed so that it arrives in each cycle from E - 2
+       to E + 2, once with the unit idle and once with the b = 4 case. Each case reads the
+       arrival cycle from the unit's request input. Expected track 0 start E + 1, E + 1,
+       E + 1, E + 2, and for E + 2 the start of the next track one cycle later.
+   * - 103
+     - none
+     - A read in E - 1 or in E + 1 works as planned. A read that arrives in 6826 is let in in
+       6826 and leaves the condition in 6827 free, so the sweep starts in 6828. A read that
+       arrives in 6828 has priority over track 0's start, so track 0's step is in 6829 and
+       t_valid comes in 6837. Both values agree with the specification.
+     - No change needed.
+     - sweep_read_E (cases E - 1 and E + 1).
+   * - 104
+     - none
+     - STATUS.TRACK_BUSY around E. The unit is idle, the map has no detections and no track is
+       valid. Track steps run from 6828 to 6891, so W = 6891. Reads carried out in 6826 and
+       6827 must give 0, reads from 6828 to 6891 must give 1, and from 6894 the value must be
+       0 again. Because the plan keeps the count-based waiting term, the bit is 1 from 6828. If
+       the bit were taken from the new wake condition (map ending, high in 6826), reads in 6826
+       and 6827 would give 1 and break the rule.
+     - No change needed. Keep TRACK_BUSY off the wake condition.
+     - status_around_E: STATUS reads carried out in every cycle from E - 2 to E + 2 and from
+       W - 1 to W + 3.
+   * - 105
+     - none
+     - The map ends with t_ready held and the port and queue full. The specification's idle
+       list does not include reports, so the sweep starts in 6828. Invalid tracks take one
+       cycle each, and the first valid track waits for room. Window reads are let in at once,
+       and TRACK_BUSY stays 1 because of the reports. The planned condition has no term for
+       the queue, so it agrees.
+     - No change needed.
+     - held_port_map_end: two reports waiting, map end, the host takes a report 50 cycles later,
+       and a track-window read during the wait.
+   * - 106
+     - none
+     - A backlog of maps. While four maps wait, no second pulse is processed, so no map can end
+       and the new term never meets four waiting maps. With three waiting and a map ending in
+       E, the engine is sweeping or stopped, the new term is redundant, and STATUS.BACKLOG
+       follows the count from E + 1. The parameter-slot row is not met either: the next
+       second pulse starts at least 256 n L cycles after E, so slot m mod 4 is stable when the
+       unit reads it in E.
+     - No change needed.
+     - backlog_four, run again on 1.6 with the held second pulse, the slot write after W and
+       the BACKLOG bit checked.
+   * - 107
+     - none
+     - The W + 2 rule against the new term. If the earlier sweep ends in W = 6826, the engine
+       is idle in 6827, the map to sweep has moved on to the ending map, and track 0's step
+       begins in 6828 = W + 2. If it ends in W = 6827 = E, the engine is still scanning in E,
+       and the count gives the start in 6829 = W + 2. Both values agree with the
+       specification.
+     - No change needed.
+     - backlog_drain_edge: the host's last report take is timed so that W = E - 1, then
+       W = E.
+   * - 108
+     - none
+     - A core reset asserted in 6826, 6827 or 6828 (the last one after the engine has entered
+       the sweep). Every register clears asynchronously, so t_valid is low, no report
+       follows, and after release TRACK_VALID, TRACK_BUSY and DROPS read 0. The next map is
+       map 0 and is swept from its own E + 1.
+     - No change needed.
+     - reset_at_E at three offsets, with a report pending in the third.
+   * - 109
+     - none
+     - A busy unit that has settled now starts in E + 1. Take a slot 0 detection at gate 255
+       (t = 6820, a = 6821) that opens a track (d = 6823, b = 4). The sweep starts in
+       6828 = d + 5, where 1.1 gave 6829. A slot 3 detection (t = 6823, d = 6826, b = 2) also
+       starts the sweep in 6828. A slot 1 detection with b = 4 (d = 6824) starts it in 6829.
+       In all three cases the condition's "decision unfinished" term must be false in
+       d + 4 (b = 4) or d + 1 (b = 2), as the plan says is already so.
+     - No change needed.
+     - sweep_settled: these three cases, with t_valid checked at s + 8.
+   * - 110
+     - none
+     - A full-FIFO drop in t is counted at the end of t. A DROPS read carried out in t may or
+       may not see it, and reads in t + 1 and t + 2 see it. In the drops_burst case (drop in
+       7311 or 7312, read in 7313) this fixes row 99.
+     - No change needed.
+     - drops_burst, with DROPS reads carried out in t, t + 1 and t + 2.
+   * - 111
+     - none
+     - A no-free-track drop decided in d is counted at the end of d and shows from d + 1, where
+       1.1 showed it from d + 3. A read that arrives in the cycle the decision is due takes
+       that cycle, the decision fires in d + 1, and the count shows from d + 2. The
+       decision-fire term covers this case.
+     - No change needed.
+     - drops_table: all 64 tracks valid, reads carried out in d, d + 1 and d + 2, once with a
+       track-window read in the due cycle.
+   * - 112
+     - medium
+     - When a double drop is followed by drops in the next cycles, the backlog keeps the count
+       one low for more than one cycle. Case: t_ready was held, so map m's last detection sits
+       ahead of detections of map m + 1, with all 64 tracks valid, CODE_LEN 8 and every lane
+       enabled. The host takes reports. Map m's last detection is taken in c - 2 and dropped
+       for want of a free track in c. The detection leaving in c - 1 refills the FIFO, and the
+       ones leaving in c, c + 1, c + 2 and c + 3 are dropped because the FIFO is full (no
+       detection of map m + 1 is taken before the sweep of map m ends). That is two drops in c
+       and one in each of c + 1 to c + 3. At one count a cycle, the counter rises by one at the
+       end of each of c to c + 4, so reads in c + 2, c + 3 and c + 4 give 2, 3 and 4 above the
+       start. The specification requires 3, 4 and 5, because the second drop of c counts in
+       c + 1 and only a drop in the read's own cycle is free.
+     - The patch adds the number of drops of the cycle (0, 1 or 2) to the counter and removes
+       the backlog register. A read in c + 1 then sees both drops, which the Requests-that-meet
+       row allows. Releases 1.0 to 1.3 keep the backlog and the fault.
+     - drops_double_burst: the case above, with DROPS reads carried out in every cycle from c
+       to c + 5.
+   * - 113
+     - low
+     - There is a risk of counting a drop twice. A single no-free-track drop in d must add
+       exactly one. If the old event register still feeds the counter next to the new
+       combinational input, the count rises at the end of d and again at the end of d + 2.
+     - No change needed. The patch removes the event register, and the registered flag keeps
+       only its wake and ``STATUS.TRACK_BUSY`` loads.
+     - drops_single: one drop, with DROPS read in d + 5 (exact total).
+   * - 114
+     - low
+     - A core reset can meet the backlog. There are two drops in c, so the backlog is 1, and
+       core_rst_n falls in c + 1. After release, DROPS.DETECTIONS must read 0 until the next
+       drop. A backlog register without the core reset would make it read 1 from the second
+       cycle after release.
+     - No change needed. The fix of row 112 removes the backlog register.
+     - reset_drop: the reset asserted in c, c + 1 and c + 2 after a double drop.
+   * - 115
+     - none
+     - The 16-bit wrap. From 65,535, one drop gives 0. A double drop gives 0 and then 1 with
+       the backlog, or 1 in one step with the add of row 112. From 65,534 the add gives 0.
+       Every one of these values is within the specification.
+     - No change needed.
+     - drops_wrap: a long held-port run of about 20 maps with every cell detected (about
+       65,536 detection drops), ending with a double drop across the wrap.
+   * - 116
+     - medium
+     - Timing of the table-drop count at 7.69 ns. Decision-fire (with the read arbitration,
+       whose request comes from u_regs) AND NOT (any of the 64 match bits) AND NOT (free
+       track) goes into the 3-input count and then to the DROPS.DETECTIONS counter enable in
+       u_regs. The path starts in the track unit (band D east and spine) and ends in the north
+       spine, 700 to 1,800 um away. If the counter's enable becomes an inferred gate, the end
+       also loses the gate's early clock (about 0.64 ns on the track unit's gates). In 1.3 at
+       7.69 ns the u_regs to track unit class alone missed by 0.335 ns over 17 stages, so this
+       round trip could plausibly become worse than today's +0.658 ns. The path is exercised
+       in every drop decision (cycle d of row 111).
+     - The layout ECO must time this path first. If it is short, take the read arbitration out
+       of the counted term, because a drop postponed by a read still happens one cycle later,
+       or OR the 64 bits from the priority encoder's existing "any match" output.
+     - ECO timing report at slow on sign-off parasitics: every path into the DROPS.DETECTIONS
+       counter and its gate, with launch points and wire.
+   * - 117
+     - low
+     - Timing of the sweep-start term. The detector's map-end flag (band D west, integration
+       branch) ORs into "a map waiting". From there it feeds the engine state, the sweep index
+       reset and the parameter capture, whose inferred gates are today's worst class
+       (+0.658 ns). The flag is a register whose net already reaches the ended-map count, so
+       it arrives ahead of the 12-bit compares. The OR adds about one gate level to the
+       waiting-term path and is not on the sweep_index to gate path. The plan expects no new
+       worst path, but the ECO copies the whole cone again, the weak sweep_index driver
+       included.
+     - No change needed. The ECO should check that end again.
+     - ECO timing report on the track unit's gates, the sweep_index register and the
+       parameter registers, with the path from the map-end flag listed.
+   * - 118
+     - low
+     - The change adds a backlog flop, and the old drop event register loses its only
+       functional load. The 1.1 functional ECO added no flop and relied on that for its scan
+       chains and clock tree.
+     - The patch adds no flop. The event and backlog registers lose their loads, and the
+       layout ECO must keep the scan chains whole around them.
+     - ECO frozen check and scan chain check listing the flops added and removed.
+   * - 119
+     - low
+     - The specification does not say in which cycle a no-free-track drop happens. The DROPS
+       row of Requests that meet needs that cycle, now that the count shows the drop from
+       d + 1.
+     - Specification changed (Tracks: the cycle of each kind of drop, and that ``DROPS``
+       counts a drop at the end of its cycle).
+     - drops_table (row 111) checks it.
