@@ -285,6 +285,11 @@ order and compares it with every valid track at once:
 * a detection that joins no track when all 64 are valid is dropped and
   counted in ``DROPS.DETECTIONS``.
 
+A detection that finds the FIFO full is dropped in the cycle in which it
+leaves the detector, and one that finds no free track in the cycle of its
+decision (d(i) in Track unit timing). ``DROPS`` counts a drop at the end of
+its cycle (see Requests that meet).
+
 After the last detection of a map has been taken, and before any detection
 of a later map, the unit sweeps every valid track in order 0 to 63, once per
 map, whatever happens at the track port. For a track with a hit (gate gh,
