@@ -86,6 +86,17 @@ and keeps the backlog register for a second drop in the same cycle, which the co
 the next cycle as Requests that meet allows. The registered ``table_drop`` stays, because the
 track clock's wake and ``STATUS.TRACK_BUSY`` read it in the cycle after the decision.
 
+After review
+------------
+
+The review of the planned change (design review rows 101 to 119) changed two things before the
+patch was written. The sweep-start condition lost its read term, because a read let in in the
+cycle before the sweep's first step would have held the start a cycle, the same symptom as row
+98 (row 102). The counter now adds the drops of a cycle, 0, 1 or 2, at the end of that cycle,
+and the backlog register is gone, because with drops in the cycles after a double drop the
+backlog kept the count one low for as long as they lasted (row 112). The patch in
+``eco/mhd_eco4.patch`` is this version, and run cause-4 is on it.
+
 Runs
 ----
 
@@ -101,10 +112,14 @@ Runs
      - ``t_valid rose in cycle 6837, expected in cycle 6836``; two ``DROPS`` reads one count
        low (cycles 9656 and 9806 of the bench's clock)
    * - cause-2
-     - the probe on the patched RTL, the same cases, and all twelve runs of the 1.1 bench at
-       8.51 and 7.69 ns
+     - the probe on the planned change before review, the same cases, and all twelve runs of
+       the 1.1 bench at 8.51 and 7.69 ns
      - every run passes
    * - cause-3
      - the patch without its no-free-track half, ``codes`` and ``drops_burst`` at 8.51 and
        7.69 ns
      - every run passes, so no 1.5 run sees that half
+   * - cause-4
+     - the final patch (``eco/mhd_eco4.patch``): all twelve runs of the 1.1 bench at 8.51 and
+       7.69 ns, and ``sweep_start`` and ``drops_burst`` at both
+     - every run passes

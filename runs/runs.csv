@@ -128,3 +128,4 @@ ci-16c,2026-12-24,2a44fc3,ci,,,,,,,,".ci/run on a clean clone with an empty HOME
 cause-1,2026-12-24,a498e29,bench,,,,,,,,"a one-off probe bound into the bench on the 1.1 RTL, sweep_start and drops_burst at 8.51 ns: t_valid from 6837 against 6836 (track clock gate's registered enable and the ended-map count), DROPS read one count low (event register) (runs/cause-1.rst)"
 cause-2,2026-12-24,a498e29,bench,,,,,,,,"the same probe on the 1.1 RTL with the second functional patch, and all twelve runs of the 1.1 bench at 8.51 and 7.69 ns: every run passes, t_valid from 6836 (runs/cause-1.rst)"
 cause-3,2026-12-24,a498e29,bench,,,,,,,,"the second functional patch without its no-free-track half, codes and drops_burst at 8.51 and 7.69 ns: every run passes, so no release-1.5 run reads DROPS right after a no-free-track drop (runs/cause-1.rst)"
+cause-4,2026-12-24,9f7b046,bench,,,,,,,,"the 1.1 RTL with eco/mhd_eco4.patch (after review rows 102 and 112), all twelve runs of the 1.1 bench at 8.51 and 7.69 ns plus sweep_start and drops_burst at both: every run passes (runs/cause-1.rst)"
