@@ -222,9 +222,10 @@ def main():
             return driver[0]
         return None
 
+    # Gates below a root gate are numbered by synthesis, so only registers count.
     def gated_set(netlist, gate):
         net = netlist.cells[gate]['pins']['GCLK']
-        return sorted(netlist.register(load) for load, _ in netlist.loads[net])
+        return sorted(netlist.register(load) for load, _ in netlist.loads[net] if netlist.kind(load) == 'flop')
 
     old_flops = flops_by_register(old)
     new_flops = flops_by_register(new)
@@ -234,9 +235,35 @@ def main():
         if name:
             registers.append(re.sub(r'\$_[A-Z0-9_]+_$', '', name))
 
+    # Registers that the new synthesis does not have leave the chains and the database, and
+    # every register that reads one, or whose clock gate does, takes its new cone.
+    removed = sorted(old_flops[register] for register in set(old_flops) - set(new_flops))
     problems = []
+    seen = set()
+    work = [net for name in removed for pin, net in old.cells[name]['pins'].items()
+            if pin in old.cells[name]['outputs']]
+    while work:
+        net = work.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in old.outputs:
+            problems.append(f'{net}: an output port reads a removed register')
+        for load, pin in old.loads[net]:
+            kind = old.kind(load)
+            if kind == 'logic':
+                work.extend(old.cells[load]['pins'][out] for out in old.cells[load]['outputs'])
+            elif kind == 'flop' and old.register(load) in new_flops:
+                registers.append(old.register(load))
+            elif kind == 'gate':
+                registers.extend(gated_set(old, load))
+            elif kind == 'macro':
+                problems.append(f'{load}/{pin}: a macro reads a removed register')
+    registers = [register for register in dict.fromkeys(registers) if register in new_flops or register not in old_flops]
+
     changed = []
     gates_done = set()
+    held = {}
     for register in registers:
         if register not in old_flops or register not in new_flops:
             problems.append(f'{register}: not a register of both netlists')
@@ -244,8 +271,13 @@ def main():
         changed.append(('flop', register, 'D'))
         old_gate = clock_gate(old, old_flops[register])
         new_gate = clock_gate(new, new_flops[register])
-        if (old_gate is None) != (new_gate is None):
-            problems.append(f'{register}: clock gate {old_gate} before, {new_gate} after')
+        if old_gate is not None and new_gate is None:
+            problems.append(f'{register}: clock gate {old_gate} before, none after')
+            continue
+        # A register that only the new synthesis gates stays on its clock, and a multiplexer in
+        # front of D holds its value while the new gate's enable is low.
+        if old_gate is None and new_gate is not None:
+            held[register] = new_gate
             continue
         if old_gate is None or old_gate in gates_done:
             continue
@@ -256,9 +288,14 @@ def main():
         changed.append(('gate', old_gate, 'GATE', new_gate))
 
     new_ends = {}
+    enables = {}
     for key in changed:
         if key[0] == 'flop':
             new_ends[key] = new.cells[new_flops[key[1]]]['pins']['D']
+            if key[1] in held:
+                enables[key] = new.cells[held[key[1]]]['pins']['GATE']
+                if 'Q' not in new.cells[new_flops[key[1]]]['pins']:
+                    problems.append(f'{key[1]}: held, but its Q is not used in the new synthesis')
         else:
             new_ends[key] = new.cells[key[3]]['pins']['GATE']
 
@@ -266,9 +303,13 @@ def main():
         report.write(f'registers {len(registers)}, endpoints {len(changed)}, problems {len(problems)}\n')
         for key in changed:
             report.write(f'endpoint {key[0]} {key[1]} {key[2]}\n')
+        for register, gate in held.items():
+            report.write(f'held register {register} (gated by {gate} in the new synthesis)\n')
+        for name in removed:
+            report.write(f'removed register {name}\n')
         for problem in problems:
             report.write(f'problem {problem}\n')
-    if problems or not changed:
+    if problems or not (changed or removed):
         print(f'eco cones: {len(problems)} problems, {len(changed)} endpoints, see {args.report}')
         return 1
 
@@ -276,6 +317,8 @@ def main():
     copy = {}
     for key in changed:
         new.cone(new_ends[key], copy)
+        if key in enables:
+            new.cone(enables[key], copy)
 
     # Database names of the endpoints and leaves: a register by its flop's old instance name,
     # a clock gate by the old gate behind the same registers, a macro or port by its name.
@@ -328,13 +371,27 @@ def main():
             connections.append(f'{pin} {net_for(cell["pins"][pin])}')
         lines.append(f'eco_cell {instance} {cell["master"]} [list {" ".join(connections)}]')
 
+    held_count = 0
     for key in changed:
         kind, name, pin = key[:3]
-        lines.append(f'eco_endpoint {database_pin(kind, name, pin)} {net_for(new_ends[key])}')
+        end = net_for(new_ends[key])
+        if key in enables:
+            held_count += 1
+            count += 1
+            lines.append(f'set n{count} [eco_net {args.prefix}_net_{count}]')
+            output = f'$n{count}'
+            own = net_for(new.cells[new_flops[name]]['pins']['Q'])
+            lines.append(f'eco_cell {args.prefix}_hold_{held_count} sg13g2_mux2_1 '
+                         f'[list A0 {own} A1 {end} S {net_for(enables[key])} X {output}]')
+            end = output
+        lines.append(f'eco_endpoint {database_pin(kind, name, pin)} {end}')
+    for name in removed:
+        lines.append(f'eco_remove_register {tcl_word(name)}')
 
     with open(args.tcl, 'w') as out:
         out.write('\n'.join(lines) + '\n')
-    print(f'eco cones: {len(changed)} endpoints changed, {len(copy)} cells to copy, see {args.report}')
+    print(f'eco cones: {len(changed)} endpoints changed, {len(copy)} cells to copy, {len(held)} registers held, '
+          f'{len(removed)} registers removed, see {args.report}')
     return 0
 
 

@@ -13,6 +13,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set report [open $::env(ECO_DIR)/changes.txt w]
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
 
 # Start state: every cell but fill, with its master
 set before_insts {}
@@ -67,7 +68,7 @@ proc eco_leaf {kind name pin} {
   set iterm [[eco_instance $name] findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "eco1_leaf_[string map {. _ [ _ ] _ $ _} $name]_$pin"]
+    set net [odb::dbNet_create $block "$::prefix\_leaf_[string map {. _ [ _ ] _ $ _} $name]_$pin"]
     $iterm connect $net
   }
   return $net
@@ -98,11 +99,18 @@ proc eco_endpoint {kind name pin net} {
   puts $report "endpoint $name/$pin: [expr {$old eq "NULL" ? "-" : [$old getName]}] -> [$net getName]"
 }
 
+set remove_registers {}
+proc eco_remove_register {name} {
+  global remove_registers
+  eco_instance $name
+  lappend remove_registers $name
+}
+
 source $::env(ECO_PATCH)
 
 # Dead gates
 # A net left without loads takes its driver with it, and so on back through the old cone.
-# Registers, clock gates and macros stay.
+# Registers and macros stay, and so does a clock gate that still clocks anything.
 proc eco_loads {net} {
   set count [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -113,39 +121,100 @@ proc eco_loads {net} {
   return $count
 }
 
-set removed 0
-set work $freed_nets
-while {[llength $work] > 0} {
-  set net [$block findNet [lindex $work 0]]
-  set work [lrange $work 1 end]
-  if {$net eq "NULL" || [eco_loads $net] > 0} {
-    continue
-  }
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    }
-  }
-  foreach inst $drivers {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match *dfrbp* $master] || [string match *slgcp* $master]} {
+proc eco_sweep {work} {
+  global block report removed
+  while {[llength $work] > 0} {
+    set net [$block findNet [lindex $work 0]]
+    set work [lrange $work 1 end]
+    if {$net eq "NULL" || [eco_loads $net] > 0} {
       continue
     }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      set input_net [$iterm getNet]
-      if {$input_net ne "NULL" && ![$iterm isOutputSignal] && [$input_net getSigType] eq "SIGNAL"} {
-        lappend inputs [$input_net getName]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
       }
     }
-    puts $report "removed [$inst getName] $master"
-    odb::dbInst_destroy $inst
-    incr removed
-    lappend work {*}$inputs
+    foreach inst $drivers {
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [string match *dfrbp* $master]} {
+        continue
+      }
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        set input_net [$iterm getNet]
+        if {$input_net ne "NULL" && ![$iterm isOutputSignal] && [$input_net getSigType] in {SIGNAL CLOCK}} {
+          lappend inputs [$input_net getName]
+        }
+      }
+      puts $report "removed [$inst getName] $master"
+      odb::dbInst_destroy $inst
+      incr removed
+      lappend work {*}$inputs
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
   }
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
+}
+
+set removed 0
+eco_sweep $freed_nets
+
+# Removed registers
+# Their inputs go first, so that the cones which fed only removed registers are swept. A removed
+# register's output may then feed only the next scan input, a hold cell in front of it or a scan
+# port, which take the register's own scan input instead, so the chain stays whole.
+set inputs {}
+foreach name $remove_registers {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      $iterm disconnect
+      lappend inputs [$net getName]
+    }
+  }
+}
+lappend freed_nets {*}$inputs
+eco_sweep $inputs
+
+foreach name $remove_registers {
+  set inst [$block findInst $name]
+  set scan_net [[$inst findITerm SCD] getNet]
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    lappend outputs $net
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set pin [[$load getMTerm] getName]
+      set master [[[$load getInst] getMaster] getName]
+      if {$pin ne "SCD" && ![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+        error "eco: $name still drives [[$load getInst] getName]/$pin"
+      }
+      $load disconnect
+      $load connect $scan_net
+      puts $report "scan [[$load getInst] getName]/$pin: [$net getName] -> [$scan_net getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $scan_net
+      puts $report "scan port [$bterm getName]: [$net getName] -> [$scan_net getName]"
+    }
+  }
+  lappend freed_nets [$scan_net getName]
+  puts $report "removed $name [[$inst getMaster] getName]"
+  odb::dbInst_destroy $inst
+  incr removed
+  foreach net $outputs {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
   }
 }
 
