@@ -303,9 +303,11 @@ include eco/eco2.mk
 
 # Release 1.3: timing ECO on the 1.2 database for the kit's current library
 include eco/eco3.mk
+include eco/eco4.mk
 
 # The 130 MHz grade, laid out anew on the 1.3 floorplan
 include flow/g130.mk
+include flow/g130_eco1.mk
 
 # Proofs and checks for the mutants that the sign-off benches leave
 include tests/formal/mutants.mk
