@@ -129,3 +129,10 @@ cause-1,2026-12-24,a498e29,bench,,,,,,,,"a one-off probe bound into the bench on
 cause-2,2026-12-24,a498e29,bench,,,,,,,,"the same probe on the 1.1 RTL with the second functional patch, and all twelve runs of the 1.1 bench at 8.51 and 7.69 ns: every run passes, t_valid from 6836 (runs/cause-1.rst)"
 cause-3,2026-12-24,a498e29,bench,,,,,,,,"the second functional patch without its no-free-track half, codes and drops_burst at 8.51 and 7.69 ns: every run passes, so no release-1.5 run reads DROPS right after a no-free-track drop (runs/cause-1.rst)"
 cause-4,2026-12-24,9f7b046,bench,,,,,,,,"the 1.1 RTL with eco/mhd_eco4.patch (after review rows 102 and 112), all twelve runs of the 1.1 bench at 8.51 and 7.69 ns plus sweep_start and drops_burst at both: every run passes (runs/cause-1.rst)"
+eco4-1,2026-12-24,working checkout before 3b57d18,eco,-0.838,,0.060,,,,,"release 1.6 ECO on the 1.3 database, synthesis as 1.1: equal after 4 rounds, setup missed on the drop count's ripple carry (stage timer) (runs/eco4-1.rst)"
+so-eco4-t1,2026-12-24,working checkout before 3b57d18,signoff,-0.719,-5.208,,,,,,"slack,clocks,electrical on eco4-1: 12 ends miss, u_track_unit.match[41] to detection_drop_count[14] (runs/eco4-1.rst)"
+eco4-2,2026-12-24,8862f39 (working checkout),eco,0.084,,0.060,,,,,"with constraints/eco4_synth.sdc: equal after 4 rounds, 804 cells added, 153 removed, 5 resized, 0 moved (stage timer) (runs/eco4-1.rst)"
+so-eco4-t2,2026-12-24,8862f39 (working checkout),signoff,0.166,,0.058,,,,,"slack,clocks,electrical on eco4-2 pass; worst end clockgate$_428 enable from u_track_unit.match[1]; clock slew 136.93 ps (runs/eco4-1.rst)"
+g130eco1-1,2026-12-24,working checkout before 3b57d18,eco,-1.358,,0.080,,,,,"release 1.6 of the grade, synthesis as the grade: equal after 4 rounds, setup missed on the drop count (stage timer) (runs/g130eco1-1.rst)"
+g130eco1-2,2026-12-24,10a5a78 (working checkout),eco,-0.018,,0.080,,,,,"with constraints/eco4_synth.sdc: equal after 4 rounds, 764 cells added, 140 removed (stage timer) (runs/g130eco1-1.rst)"
+so-g130eco1-t2,2026-12-24,10a5a78 (working checkout),signoff,0.059,,0.080,,,,,"slack,clocks,electrical on g130eco1-2 pass; worst end clockgate$_298 enable from u_track_unit.match[1] (runs/g130eco1-1.rst)"

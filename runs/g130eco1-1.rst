@@ -1,0 +1,67 @@
+g130eco1-1 and g130eco1-2: release 1.6 of the 130 MHz grade
+===========================================================
+
+Inputs: the grade's final database as ``make g130 THREADS=4`` rebuilt it in this build folder
+(final DEF md5 ``228b1d32a648bf1ebd5aa4de2e7a1560``, the release-7 sum), and the patched copy of
+``make eco4``. Command: ``make g130eco1 THREADS=4``, in the working checkout beside eco4-1 and
+eco4-2 (``runs/eco4-1.rst``), with the same scripts.
+
+=====================  ===================================================================
+run                    what
+=====================  ===================================================================
+g130eco1-1             ``make g130eco1``, synthesis at 7.69 ns with the grade's constraints
+g130eco1-2             the same with ``constraints/eco4_synth.sdc`` in the synthesis
+so-g130eco1-t2         ``signoff run signoff/mhd_g130_eco1.toml -j 4 --only
+                       slack,clocks,electrical --out build/so-g130eco1-t2`` on g130eco1-2
+=====================  ===================================================================
+
+The rounds run as for 1.3, on the grade's own names (its 7.69 ns synthesis). g130eco1-2::
+
+   round 1: 16 endpoints,   80 cells added,  63 removed, 126 nets rewired; 16 registers differ
+   round 2: 37 endpoints,  724 cells added, 109 removed, 586 nets rewired; 10 registers differ
+   round 3: 49 endpoints,  756 cells added, 135 removed, 625 nets rewired;  1 register differs
+   round 4: 50 endpoints,  760 cells added, 140 removed, 629 nets rewired; EQUIVALENT (exit 0)
+
+The endpoints are those of 1.3. g130eco1-1 ended with setup -1.358 ns at slow by the stage's
+timer, on the drop count's ripple carry, as eco4-1 did; the synthesis budget of
+``constraints/eco4_synth.sdc`` took that path away. In g130eco1-2 the stage found setup
+-0.016 ns, hold +0.080 ns at fast and nothing to pad, added 4 cells for the limits and left
+setup at -0.018 ns, since its sizing found no gain on the worst end.
+
+Sign-off (so-g130eco1-t2) passes slack, clocks and electrical with setup +0.059 ns at slow. The
+worst end is the enable of ``clockgate$_298`` from ``u_track_unit.match[1]``, then
+``clockgate$_428`` (+0.369 ns) and ``u_seq.cg_track_en`` from ``engine_state[0]`` (+0.380 ns):
+the new sweep start cone of the track engine, all copied cells. The grade had +0.658 ns on a
+``sweep_index`` fan-out of the same unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grade (g130-c)
+     - grade 1.6 (g130eco1-2)
+     - runs
+   * - setup, func, slow / typical / fast
+     - +0.658 / +1.858 / +2.319 ns
+     - +0.059 / +1.859 / +2.320 ns
+     - so-g130eco1-t2
+   * - setup, shift, slow
+     - +27.929 ns
+     - +27.932 ns
+     - so-g130eco1-t2
+   * - hold, both modes, slow / typical / fast
+     - +0.249 / +0.158 / +0.080 ns
+     - +0.249 / +0.158 / +0.080 ns
+     - so-g130eco1-t2
+   * - clock slew at typical, port skew
+     - 61.71 ps, 0.155 ns
+     - 61.71 ps, 0.155 ns
+     - so-g130eco1-t2
+   * - cells added, removed, resized, moved
+     - (none)
+     - 764, 140, 0, 0
+     - g130eco1-2
+
+Not yet run: the frozen list, goals, power, IR drop, DRC, LVS, the testbench groups and the own
+checks (``make g130eco1-own``). The setup margin of +0.059 ns is 0.6 ns below the grade's, and
+its cause, the depth of the copied sweep start cone, is not yet repaired.
