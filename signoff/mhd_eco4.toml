@@ -37,6 +37,32 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 start = "$build/eco3/final/mhd.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
+  "_32729_", "_31470_", "_32730_", "_32731_", "_32734_", "_32737_", "_32739_", "hold_lib13905",
+  "rebuffer11596", "hold_lib14251", "hold_lib13902", "hold_lib13918", "_33488_", "_31727_",
+  "_33491_", "_33492_", "_33744_", "hold_lib13960", "hold_lib14250", "hold_lib14242",
+  "hold_lib14239", "hold_lib14218", "hold13547", "hold_lib14230", "hold_lib14225",
+  "hold_lib14247", "hold_lib14228", "hold_lib14232", "hold_lib14227", "rebuffer8707", "_32210_",
+  "_32213_", "_32217_", "_32221_", "_32225_", "_32229_", "_32233_", "_32237_", "_32240_",
+  "_32238_", "_32234_", "_32230_", "_32226_", "_32222_", "_32218_", "_32214_", "_31468_",
+  "_31469_", "_32733_", "_32736_", "_32738_", "hold13546", "_31476_", "hold_lib14029", "_33481_",
+  "_33484_", "_33486_", "_33487_", "_31726_", "_33489_", "_33490_", "_30844_", "fanout10230",
+  "hold_lib14062", "hold_lib14166", "hold_lib14114", "hold_lib14024", "hold_lib14070",
+  "hold_lib14010", "_33766_", "_32239_", "_32236_", "_31465_", "_32735_", "_33475_", "hold13548",
+  "_33479_", "_33480_", "_33482_", "_33483_", "_31946_", "_31725_", "rebuffer8482", "_30843_",
+  "hold13549", "hold13550", "hold13553", "_54349_", "_33764_", "_33765_", "_32235_", "_32732_",
+  "_33473_", "_33474_", "_33478_", "_31945_", "_31347_", "_54343_", "_54346_", "_54347_",
+  "_54348_", "_32232_", "_33476_", "_33477_", "_54341_", "_54342_", "_54345_", "_54344_",
+  "_32231_", "_32228_", "_32227_", "_32224_", "_32223_", "_32220_", "_32219_", "_32216_",
+  "_32215_", "_32212_", "_32211_", "clkbuf_leaf_0__00710_", "_33501_", "_33503_", "_33505_",
+  "_33506_", "_33552_", "clkbuf_0__00710_", "_33500_", "_33502_", "_33504_", "clockgate$_194",
+  "_30830_", "_30829_", "_30827_", "_30828_", "_30824_", "_30826_", "_30825_", "_30820_",
+  "_30823_", "_30819_", "_30821_", "_30822_", "_30818_", "_30817_", "_30816_", "_30815_",
+  "_30807_", "u_track_unit.u_fifo.drop_backlog[0]$_DFFE_PP0P_",
+  "u_track_unit.u_fifo.drop_backlog[1]$_DFFE_PP0P_",
+  "u_track_unit.u_fifo.drop_backlog[2]$_DFFE_PP0P_",
+  "u_track_unit.u_fifo.drop_backlog[3]$_DFFE_PP0P_",
+  "u_track_unit.u_fifo.drop_backlog[4]$_DFFE_PP0P_",
+  "u_track_unit.u_fifo.ev_det_dropped$_DFFE_PP0P_"
 ]
 reason = "1.3 gates of the changed registers' cones, left without loads once the new cones drive those registers, and removed"
 

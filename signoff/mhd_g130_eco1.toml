@@ -38,6 +38,29 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 start = "$build/g130/final/mhd.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
+  "_32632_", "_31567_", "_32633_", "_32634_", "_32636_", "_32638_", "_32640_", "hold13178",
+  "hold13179", "hold13174", "hold13194", "_33275_", "_31833_", "_33277_", "_33279_", "_33530_",
+  "hold13193", "_31610_", "hold13177", "hold13240", "hold13195", "hold13190", "hold13259",
+  "hold13237", "hold13258", "hold13189", "hold13180", "hold13261", "hold13187", "_33553_",
+  "_32310_", "_32313_", "_32317_", "_32321_", "_32325_", "_32329_", "_32333_", "_32337_",
+  "_32340_", "_32338_", "_32334_", "_32330_", "_32326_", "_32322_", "_32318_", "_32314_",
+  "_31566_", "_32635_", "_32637_", "_32639_", "_33263_", "_33266_", "_33269_", "_33271_",
+  "_33272_", "_33274_", "_31832_", "_31499_", "_31831_", "_33276_", "_33278_", "hold13182",
+  "hold13170", "_54567_", "hold13184", "_54571_", "load_slew13000", "load_slew12981", "_32339_",
+  "_32336_", "_31560_", "rebuffer4263", "_33261_", "_33262_", "_33264_", "_33265_", "_33267_",
+  "_33268_", "_33270_", "_32511_", "_33273_", "_31500_", "_31463_", "_54565_", "_54566_",
+  "hold12735", "_54570_", "_35096_", "remap12228", "_33552_", "_32335_", "_31470_", "_54569_",
+  "_32332_", "_31469_", "_54568_", "_35078_", "_32331_", "_32328_", "_32327_", "_32324_",
+  "_32323_", "_32320_", "_32319_", "_32316_", "_32315_", "_32312_", "_32311_",
+  "clkbuf_0__00710_", "_33288_", "_33289_", "_33291_", "_33292_", "clockgate$_194", "_33287_",
+  "_32028_", "_33290_", "_30774_", "_30773_", "_30771_", "_30772_", "_30765_", "_30770_",
+  "_30764_", "_30768_", "_30769_", "_30763_", "_30766_", "_30767_", "_30762_", "_30761_",
+  "_30752_", "_30760_", "_30751_", "u_track_unit.u_fifo.drop_backlog[0]$_DFFE_PP0P_",
+  "u_track_unit.u_fifo.drop_backlog[1]$_DFFE_PP0P_",
+  "u_track_unit.u_fifo.drop_backlog[2]$_DFFE_PP0P_",
+  "u_track_unit.u_fifo.drop_backlog[3]$_DFFE_PP0P_",
+  "u_track_unit.u_fifo.drop_backlog[4]$_DFFE_PP0P_",
+  "u_track_unit.u_fifo.ev_det_dropped$_DFFE_PP0P_"
 ]
 reason = "grade gates of the changed registers' cones, left without loads once the new cones drive those registers, and removed"
 
