@@ -333,6 +333,61 @@ net whose wires differ). The own checks put the latest clock sink at 2.624 ns an
 SRAM input hold at +0.110 ns at fast (own-checks-eco3-1). ``runs/eco3-1.rst`` sets every
 figure beside 1.2's on both revisions.
 
+Functional ECO of release 1.6
+-----------------------------
+
+Release 1.6 fixes design review rows 98 and 99 on both routed databases: the track unit starts
+the sweep of an idle map one cycle after the map ends, and ``DROPS.DETECTIONS`` counts a drop
+at the end of its own cycle. ``eco/mhd_eco4.patch`` is applied after the 1.1 patch to a copy of
+the RTL in ``build/eco4``. ``make eco4`` (``eco/eco4.mk``) puts the change into the 1.3 final
+database and ``make g130eco1`` (``flow/g130_eco1.mk``) into the grade's, with the scripts of
+the 1.1 ECO and the 1.3 timing stage. Outline, pins, macros, grid and the place of every cell
+that stays are kept.
+
+Synthesis. The copy is synthesized as 1.1 was, at 8.51 ns, and as the grade was, at 7.69 ns,
+with one addition (``constraints/eco4_synth.sdc``). The drop count now adds the drops of the
+cycle, which come from the track unit's decision, so the count's adder ends a path that starts
+at the track unit's match registers. Synthesis built the add as a 16-bit ripple, which its
+estimate accepted, but the copied cells lie between the track unit and the register file, and
+sign-off read -0.719 ns at slow on the first build (run so-eco4-t1). With a 4.5 ns budget on
+the count's D pins, synthesis builds the carries as a tree, 12 or 13 cell levels to every bit
+against 23 to the top bit before.
+
+Rounds. The patched synthesis drops six registers (``drop_backlog`` and ``ev_det_dropped``)
+and adds none. The equivalence tool cannot pair the registers of two netlists while one has a
+register that the other lacks, so the rounds start from the database instead of the two
+syntheses. The first round copies the cones of every register that reads a dropped register
+(the 16 bits of the count), removes the dropped registers and closes each scan chain over the
+gap, so that the register's scan input drives what its output drove. The cells that fed only
+the dropped registers are swept with the old cones, and so is a clock gate left without loads.
+Each later round adds the registers that the last proof named (16 at most a run). A register
+that only the new synthesis gates keeps its clock and gets a multiplexer that holds it while
+the new gate's enable is low; the first build needed that for the count, the final synthesis
+does not gate it. Both databases were proved equal after four rounds, with 50 endpoints: the
+track engine's state, ``sweep_index``, ``map_open``, the map parameter captures, the
+sequencer's ``cg_track_en``, the 16 count bits and seven clock gate enables of the track unit.
+
+==========================  ====================  ====================
+figure                      1.3 to 1.6 (eco4-2)   grade (g130eco1-2)
+==========================  ====================  ====================
+cells copied, removed       752, 153              760, 140
+timing stage cells added    52 (24 hold)          4
+cells resized, moved        5, 0                  0, 0
+setup at slow (sign-off)    +0.166 ns             +0.059 ns
+hold at fast (sign-off)     +0.058 ns             +0.080 ns
+SRAM input hold at fast     +0.110 ns             +0.245 ns
+latest clock sink           2.621 ns              2.471 ns
+full load, idle, partial    25.542 mW, 9.99%,     27.551 mW, 11.20%,
+                            55.25%                55.87%
+==========================  ====================  ====================
+
+The sign-off figures are from runs so-eco4-t2 and so-g130eco1-t2, the others from the own
+checks (own-checks-eco4-1, own-checks-g130eco1-1), which also found every flop on the eight
+chains and the abstracts equal to those of 1.3 and of the grade pin by pin. In both layouts the worst
+setup end is now a clock gate enable of the track engine, from ``u_track_unit.match[1]``
+through 26 levels of the copied sweep start cone, which is where the margin of 1.3 (+0.485 ns)
+and of the grade (+0.658 ns) went.
+
 Supply grid
 -----------
 

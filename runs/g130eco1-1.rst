@@ -62,6 +62,16 @@ the new sweep start cone of the track engine, all copied cells. The grade had +0
      - 764, 140, 0, 0
      - g130eco1-2
 
-Not yet run: the frozen list, goals, power, IR drop, DRC, LVS, the testbench groups and the own
-checks (``make g130eco1-own``). The setup margin of +0.059 ns is 0.6 ns below the grade's, and
-its cause, the depth of the copied sweep start cone, is not yet repaired.
+Own checks (``make g130eco1-frozen g130eco1-own THREADS=4``, run own-checks-g130eco1-1, which
+rebuilt g130eco1-2 with the committed scripts to the same final DEF) all pass: 140 removed cells
+in ``signoff/mhd_g130_eco1.toml``; SRAM input hold +0.245 ns at fast and +0.779 ns at slow;
+latest clock sink 2.471 ns; scan through 7,030 flops on 8 chains; reset from X on both
+netlists; full load 27.551 mW of standard cells on the 7.69 ns runs, idle 3.086 mW (11.20%),
+partial 15.393 mW (55.87%); views read back, the abstract equal to the grade's pin by pin. The
+models show one change a chip would see: ``t_valid`` leaves 0.169 ns later at slow (1.843 to
+2.013 ns) and 0.095 ns at fast, and the model's own minimum period at slow rose from 4.400 to
+4.761 ns. Why ``t_valid`` moved was not traced.
+
+Not yet run: the sign-off groups other than slack, clocks and electrical. The setup margin of
++0.059 ns is 0.6 ns below the grade's, and its cause, the depth of the copied sweep start cone,
+is not repaired.

@@ -136,3 +136,5 @@ so-eco4-t2,2026-12-24,8862f39 (working checkout),signoff,0.166,,0.058,,,,,"slack
 g130eco1-1,2026-12-24,working checkout before 3b57d18,eco,-1.358,,0.080,,,,,"release 1.6 of the grade, synthesis as the grade: equal after 4 rounds, setup missed on the drop count (stage timer) (runs/g130eco1-1.rst)"
 g130eco1-2,2026-12-24,10a5a78 (working checkout),eco,-0.018,,0.080,,,,,"with constraints/eco4_synth.sdc: equal after 4 rounds, 764 cells added, 140 removed (stage timer) (runs/g130eco1-1.rst)"
 so-g130eco1-t2,2026-12-24,10a5a78 (working checkout),signoff,0.059,,0.080,,,,,"slack,clocks,electrical on g130eco1-2 pass; worst end clockgate$_298 enable from u_track_unit.match[1] (runs/g130eco1-1.rst)"
+own-checks-eco4-1,2026-12-24,934831e,own,,,,,,,,"make eco4-frozen eco4-own: SRAM hold +0.110 ns fast, insertion 2.621 ns, scan 7030 flops on 8 chains, reset from X, full load 25.542 mW, idle 9.99%, partial 55.25%, pulse 16407 cycles, abstract equal to 1.3's (runs/eco4-1.rst)"
+own-checks-g130eco1-1,2026-12-24,934831e,own,,,,,,,,"make g130eco1-frozen g130eco1-own: SRAM hold +0.245 ns fast, insertion 2.471 ns, scan 7030 flops, reset from X, full load 27.551 mW, idle 11.20%, partial 55.87%, abstract equal to the grade's (runs/g130eco1-1.rst)"
