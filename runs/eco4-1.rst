@@ -123,10 +123,24 @@ sha256 that so-eco4-t2 judged. Every own check passed:
 * views read back; the abstract is 1.3's pin by pin (``lef: equal for a drop-in``), and the
   models' arcs move by at most 0.013 ns
 
+Layout groups
+-------------
+
+``signoff run signoff/mhd_eco4.toml -j 4 --only frozen,placement,routing,antenna,power,ir,goals
+--out build/so-eco4-t3`` (run so-eco4-t3) passes placement, antenna, frozen (pins, pin order,
+outline and placement against the 1.3 final DEF, 153 changes allowed), routing, power
+(workload 33.013 mW against the goal of 33.06 mW) and IR drop (0.035%, 0.42 mV). Goals fail::
+
+   fail cells_added: 804 (at most 600)
+   fail nets_rerouted: 2074 (at most 1500)
+
+and ``bench_pulse_cycles`` had no figure, since the bench group was not in the run. The copied
+sweep start cones alone take about 650 cells, and every net on a copied or removed cell is
+rerouted, so both goals were set below what copying the synthesized cones costs.
+
 Not yet run
 -----------
 
-The sign-off groups other than slack, clocks and electrical (among them DRC, LVS, IR drop,
-power, frozen and the goals) were not run on eco4-2 when this was written. The ECO's cell goal
-of at most 600 added cells is missed by 204, since the new sweep start cones alone take about
-650 copied cells.
+DRC, LVS, the function groups (bench, gate simulation, coverage, mutants, equivalence, rtl,
+structure, crossings), macros, grid and the timing groups sdc, corners, parasitics,
+constrained and exceptions were not run on eco4-2.

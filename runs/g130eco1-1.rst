@@ -72,6 +72,12 @@ models show one change a chip would see: ``t_valid`` leaves 0.169 ns later at sl
 2.013 ns) and 0.095 ns at fast, and the model's own minimum period at slow rose from 4.400 to
 4.761 ns. Why ``t_valid`` moved was not traced.
 
-Not yet run: the sign-off groups other than slack, clocks and electrical. The setup margin of
-+0.059 ns is 0.6 ns below the grade's, and its cause, the depth of the copied sweep start cone,
-is not repaired.
+The same layout groups as for 1.3 (run so-g130eco1-t3, ``--out build/so-g130eco1-t3``) pass
+placement, antenna, frozen (140 changes allowed against the grade's final DEF), routing, power
+(workload 38.546 mW) and IR drop (0.043%). Goals fail on ``cells_added`` 764 (at most 600) and
+``nets_rerouted`` 1,928 (at most 1,500), and ``period_ns``, ``exceptions``,
+``excepted_endpoints`` and ``bench_pulse_cycles`` had no figure in a run without their groups.
+
+Not yet run: DRC, LVS, the function groups, macros, grid and the timing groups other than
+slack, clocks and electrical. The setup margin of +0.059 ns is 0.6 ns below the grade's, and
+its cause, the depth of the copied sweep start cone, is not repaired.

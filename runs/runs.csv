@@ -138,3 +138,5 @@ g130eco1-2,2026-12-24,10a5a78 (working checkout),eco,-0.018,,0.080,,,,,"with con
 so-g130eco1-t2,2026-12-24,10a5a78 (working checkout),signoff,0.059,,0.080,,,,,"slack,clocks,electrical on g130eco1-2 pass; worst end clockgate$_298 enable from u_track_unit.match[1] (runs/g130eco1-1.rst)"
 own-checks-eco4-1,2026-12-24,934831e,own,,,,,,,,"make eco4-frozen eco4-own: SRAM hold +0.110 ns fast, insertion 2.621 ns, scan 7030 flops on 8 chains, reset from X, full load 25.542 mW, idle 9.99%, partial 55.25%, pulse 16407 cycles, abstract equal to 1.3's (runs/eco4-1.rst)"
 own-checks-g130eco1-1,2026-12-24,934831e,own,,,,,,,,"make g130eco1-frozen g130eco1-own: SRAM hold +0.245 ns fast, insertion 2.471 ns, scan 7030 flops, reset from X, full load 27.551 mW, idle 11.20%, partial 55.87%, abstract equal to the grade's (runs/g130eco1-1.rst)"
+so-eco4-t3,2026-12-24,934831e,signoff,,,,,,846510,44205,"frozen,placement,routing,antenna,power,ir,goals on eco4-2: all pass but goals (cells_added 804 over 600, nets_rerouted 2074 over 1500); workload 33.013 mW, IR 0.035% (runs/eco4-1.rst)"
+so-g130eco1-t3,2026-12-24,934831e,signoff,,,,,,858210,43116,"the same groups on g130eco1-2: all pass but goals (cells_added 764 over 600, nets_rerouted 1928 over 1500); workload 38.546 mW, IR 0.043% (runs/g130eco1-1.rst)"
