@@ -216,6 +216,14 @@ $(BENCH_BUILD)/obj/Vmhd_tb: tb/mhd_tb.sv tb/mhd_isolation.sv $(RTL_FILES)
 		--top-module mhd_tb -Mdir $(BENCH_BUILD)/obj tb/mhd_tb.sv tb/mhd_isolation.sv $(RTL_FILES) $(SIM_MODELS) \
 		> $(BENCH_BUILD)/build.log 2>&1 || (tail -20 $(BENCH_BUILD)/build.log && false)
 
+# The same bench on release 1.6's patched copy of the RTL
+RTL16_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design_eco4.json"))["files"]))')
+BENCH16_BUILD ?= $(MHD_ROOT)/build/bench16
+.PHONY: bench16-obj
+bench16-obj:
+	$(MAKE) --no-print-directory eco4-rtl
+	$(MAKE) --no-print-directory $(BENCH16_BUILD)/obj/Vmhd_tb BENCH_BUILD=$(BENCH16_BUILD) RTL_FILES="$(RTL16_FILES)"
+
 bench: $(BENCH_BUILD)/obj/Vmhd_tb
 	@status=0; for run in $(BENCH_RUNS); do \
 		args=$$(echo $$run | tr : ' '); log=$(BENCH_BUILD)/$$(echo $$run | tr -c 'a-z0-9=\n' _).log; \
@@ -229,16 +237,31 @@ bench: $(BENCH_BUILD)/obj/Vmhd_tb
 OWN_CHECKS += clock-report clock-report-fails check-floorplan-fails sram-hold views views-check views-check-fails
 SIGNOFF_ARGS ?= --record
 include signoff/own/own.mk
-# The current releases, 1.3 at 117.5 MHz and the 130 MHz grade, are built from a clean checkout
-# (1.3 through 1.0, 1.1 and 1.2) and judged: the sign-off command on each configuration and every
-# own check on each database. Each earlier release is judged by its own targets.
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-g130
+# The current release, 1.6, at 117.5 MHz and as the 130 MHz grade, is built from a clean checkout
+# (1.0 through the 1.1, 1.2, 1.3 and 1.6 ECOs, and the grade from synthesis through its 1.6 ECO) and
+# judged: the sign-off command on each configuration and every own check on each database. Each
+# earlier release is judged by its own targets, 1.3 and the grade as release 1.5 left them.
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-g130 signoff-1.6 signoff-1.6-g130
 signoff:
-	$(MAKE) eco3 LANES=$(LANES) THREADS=$(THREADS)
-	$(MAKE) g130 LANES=$(LANES) THREADS=$(THREADS)
+	$(MAKE) eco4 LANES=$(LANES) THREADS=$(THREADS)
+	$(MAKE) g130eco1 LANES=$(LANES) THREADS=$(THREADS)
 	@status=0; \
-		$(MAKE) --no-print-directory signoff-1.3 LANES=$(LANES) THREADS=$(THREADS) || status=1; \
-		$(MAKE) --no-print-directory signoff-g130 LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		$(MAKE) --no-print-directory signoff-1.6 LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		$(MAKE) --no-print-directory signoff-1.6-g130 LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		test $$status -eq 0
+
+signoff-1.6:
+	$(MAKE) eco4 LANES=$(LANES) THREADS=$(THREADS)
+	signoff run signoff/mhd_eco4.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/eco4/signoff.log 2>&1; status=$$?; \
+		tail -3 $(B)/eco4/signoff.log; \
+		$(MAKE) --no-print-directory eco4-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		test $$status -eq 0
+
+signoff-1.6-g130:
+	$(MAKE) g130eco1 LANES=$(LANES) THREADS=$(THREADS)
+	signoff run signoff/mhd_g130_eco1.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/g130eco1/signoff.log 2>&1; status=$$?; \
+		tail -3 $(B)/g130eco1/signoff.log; \
+		$(MAKE) --no-print-directory g130eco1-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
 		test $$status -eq 0
 
 signoff-1.3:

@@ -53,7 +53,8 @@ drops-fails:
 
 # The codes run's miss on its own: DROPS.DETECTIONS shows a drop from the second cycle after
 # it, where the specification lets only a read in the drop's own cycle miss it. This target
-# fails until the design counts the drop a cycle earlier, and it is not a landing check.
+# fails on the RTL of releases 1.0 to 1.5 and is not a landing check. On release 1.6's RTL the
+# same case must pass.
 .PHONY: drops-range
 drops-range:
 	$(MAKE) --no-print-directory $(BENCH_BUILD)/obj/Vmhd_tb
@@ -62,3 +63,12 @@ drops-range:
 		$(BENCH_BUILD)/obj/Vmhd_tb +test=drops_burst +seed=8 +period_ns=$$period > $(SPACING_BUILD)/drops_burst_$$period.log 2>&1; \
 		grep -m1 'ERROR\|BENCH' $(SPACING_BUILD)/drops_burst_$$period.log; \
 	done; grep -q '^BENCH PASS' $(SPACING_BUILD)/drops_burst_8.51.log && grep -q '^BENCH PASS' $(SPACING_BUILD)/drops_burst_7.69.log
+
+.PHONY: drops-range-1.6
+drops-range-1.6:
+	$(MAKE) --no-print-directory bench16-obj
+	mkdir -p $(SPACING_BUILD)
+	@for period in 8.51 7.69; do \
+		$(BENCH16_BUILD)/obj/Vmhd_tb +test=drops_burst +seed=8 +period_ns=$$period > $(SPACING_BUILD)/drops_burst_16_$$period.log 2>&1; \
+		grep -m1 'ERROR\|BENCH' $(SPACING_BUILD)/drops_burst_16_$$period.log; \
+	done; grep -q '^BENCH PASS' $(SPACING_BUILD)/drops_burst_16_8.51.log && grep -q '^BENCH PASS' $(SPACING_BUILD)/drops_burst_16_7.69.log

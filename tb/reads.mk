@@ -35,8 +35,8 @@ reads-fails:
 	else echo "the wait bounds passed the longer synchronizers, see $(READS_BUILD)/slow_sync.log"; false; fi
 
 # The windows run's one miss on its own: t_valid after a map that ends with the track unit idle
-# rises one cycle later than the specification gives. This target fails until the design meets
-# that cycle, and it is not a landing check.
+# rises one cycle later than the specification gives on the RTL of releases 1.0 to 1.5, so this
+# target fails there and is not a landing check. On release 1.6's RTL the same case must pass.
 .PHONY: sweep-start
 sweep-start:
 	$(MAKE) --no-print-directory $(BENCH_BUILD)/obj/Vmhd_tb
@@ -45,3 +45,12 @@ sweep-start:
 		$(BENCH_BUILD)/obj/Vmhd_tb +test=sweep_start +seed=2 +period_ns=$$period > $(READS_BUILD)/sweep_start_$$period.log 2>&1; \
 		grep -m1 'ERROR\|BENCH' $(READS_BUILD)/sweep_start_$$period.log; \
 	done; grep -q '^BENCH PASS' $(READS_BUILD)/sweep_start_8.51.log && grep -q '^BENCH PASS' $(READS_BUILD)/sweep_start_7.69.log
+
+.PHONY: sweep-start-1.6
+sweep-start-1.6:
+	$(MAKE) --no-print-directory bench16-obj
+	mkdir -p $(READS_BUILD)
+	@for period in 8.51 7.69; do \
+		$(BENCH16_BUILD)/obj/Vmhd_tb +test=sweep_start +seed=2 +period_ns=$$period > $(READS_BUILD)/sweep_start_16_$$period.log 2>&1; \
+		grep -m1 'ERROR\|BENCH' $(READS_BUILD)/sweep_start_16_$$period.log; \
+	done; grep -q '^BENCH PASS' $(READS_BUILD)/sweep_start_16_8.51.log && grep -q '^BENCH PASS' $(READS_BUILD)/sweep_start_16_7.69.log
