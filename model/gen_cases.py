@@ -1277,6 +1277,7 @@ def slot_copy_case(release='1.0'):
 
 import scenes_codes  # noqa: E402, its scenes use the functions above
 import scenes_resets  # noqa: E402
+import scenes_placed  # noqa: E402
 
 def sweep_start_case(release='1.0'):
     """The smallest case of the windows run's one miss: one echo, one pair at
@@ -1325,6 +1326,7 @@ SCENES = {
     'spacing_9': lambda release: scenes_codes.spacing_case(9, release),
     'drops_burst': lambda release: scenes_codes.drops_burst_case(release),
     'sweep_start': sweep_start_case,
+    'shadow_copy': lambda release: scenes_placed.shadow_copy_case(release),
     'reads': reads_case,
     'reads_backlog': reads_backlog_case,
 }
@@ -1340,7 +1342,7 @@ RUNS = {
         'errors': ('errors',),
         'stall': ('stall', 'fifo_held'),
         'resets': ('resets', 'reset_traffic'),
-        'masks': ('masks',),
+        'masks': ('masks', 'shadow_copy'),
         'function': ('function',),
         'codes': ('codes', 'fifo', 'spacing_32', 'spacing_9', 'drops_burst'),
         'tracks': ('tracks', 'slot_copy'),

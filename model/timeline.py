@@ -41,6 +41,7 @@ OP_READSET = 0x11
 OP_VALUE = 0x12
 OP_REPORT_AT = 0x13
 OP_READRANGE = 0x14
+OP_PLACE = 0x15
 OP_END = 0xFF
 
 # access flags
@@ -87,6 +88,11 @@ CORE_PERIODS_NS = (8.51, 7.69)
 
 # cycles in which a track-window read may wait for the unit
 ADMISSION_WAIT = 6
+
+# A placed access has its E2 this many core edges before its first cycle, and
+# the bench needs this many cycles ahead of that cycle to place it.
+PLACE_EDGES = 3
+PLACE_LEAD = 40
 
 
 def crossing_cycles(period_ns):
@@ -360,6 +366,26 @@ class Case:
             flags |= EXPECT_ERROR if error else 0
         self.emit(OP_WRITE, a=address, b=data, d=flags)
         return flags & EXPECT_ERROR
+
+    def placed_write(self, address, data, cycle, late=False, either=False):
+        """A register write that the core carries out in cycle or cycle + 1
+        (late), placed by the bench from both clocks. A pulse event in
+        cycle + 1 makes the outcome depend on which, and is refused unless
+        either is set, when the caller builds both."""
+        if not self.anchored or self.hi > cycle - PLACE_LEAD:
+            raise SceneError(f'{self.name}: write placed at {cycle} without {PLACE_LEAD} cycles '
+                             f'of lead')
+        self.run_until(cycle + 1)
+        if not either and any(time == cycle + 1 for time, _, _ in self.events):
+            raise SceneError(f'{self.name}: write placed at {cycle} meets a pulse event in the '
+                             f'next cycle')
+        self.run_until(cycle + 1 + late)
+        if self.model.write(address, data):
+            raise SceneError(f'{self.name}: placed write {address:#05x} is refused')
+        self.emit(OP_PLACE, b=cycle, c=PLACE_EDGES)
+        self.emit(OP_WRITE, a=address, b=data, d=START_NOW)
+        self.lo = cycle + 2
+        self.hi = cycle + ACCESS[1]
 
     def read(self, address, flags=0, sensitive=True, mask=None):
         window = address >= COEF_WINDOW

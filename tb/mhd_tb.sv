@@ -85,6 +85,8 @@ module mhd_tb;
   real     core_period;
   real     pclk_period;
   real     pclk_phase;
+  real     pclk_stretch = 0.0;
+  realtime placed_e0 = -1.0;
   int      seed;
 
   task automatic fail(input string message);
@@ -121,7 +123,13 @@ module mhd_tb;
     void'($urandom(seed));
     pclk_phase = real'($urandom % 20000) / 1000.0;
     #(pclk_phase);
-    forever #(pclk_period / 2.0) pclk = ~pclk;
+    forever begin
+      pclk = 1'b1;
+      #(pclk_period / 2.0);
+      pclk = 1'b0;
+      #(pclk_period / 2.0 + pclk_stretch);
+      pclk_stretch = 0.0;
+    end
   end
 
   always @(posedge core_clk)
@@ -301,6 +309,11 @@ module mhd_tb;
     apb_pwdata = write ? data : 32'($urandom);
     @(posedge pclk);
     ->setup_edge;
+    if (placed_e0 >= 0.0) begin
+      if ($realtime - placed_e0 > 0.002 || placed_e0 - $realtime > 0.002)
+        fail($sformatf("placed access sampled at %0.3f ns, due at %0.3f ns", $realtime, placed_e0));
+      placed_e0 = -1.0;
+    end
     if (!presetn) begin
       cut = 1'b1;
     end else begin
@@ -676,6 +689,32 @@ module mhd_tb;
     end
   endtask
 
+  // Placed access. The low phase of one pclk cycle is stretched so that the
+  // next access, started at once, has its E2 half a core period before the
+  // core edge that lies edges core edges before cycle target. The core then
+  // carries the access out in cycle target or target + 1.
+  task automatic place_access(input longint target, input int edges);
+    realtime edge_time;
+    realtime e2_time;
+    realtime e0_time;
+    next_cycle();
+    edge_time = $realtime - 1.0 + real'(target - edges - cycle) * core_period;
+    e2_time = edge_time - core_period / 2.0;
+    e0_time = e2_time - 2.0 * pclk_period;
+    @(posedge pclk);
+    if ($realtime + pclk_period > e0_time) begin
+      fail($sformatf("access placed for cycle %0d too late", target - timebase));
+      return;
+    end
+    while ($realtime + 2.0 * pclk_period <= e0_time)
+      @(posedge pclk);
+    pclk_stretch = e0_time - $realtime - pclk_period;
+    placed_e0 = e0_time;
+    #1;
+    $display("access placed for cycle %0d: E2 at %0.3f ns, %0d core edges before it",
+             target - timebase, e2_time, edges);
+  endtask
+
   // Commands
 
   task automatic poll(input logic [23:0] a, input logic [31:0] value, input logic [31:0] mask,
@@ -811,6 +850,7 @@ module mhd_tb;
           index += int'(b);
         end
         8'h14: range_read(a[11:0], b, c, d);
+        8'h15: place_access(timebase + b, int'(c));
         8'h13: begin
           if (rise_due >= 0)
             fail("report_at while an earlier one waits");
