@@ -1,5 +1,6 @@
 """Reset and counter scenes of the testbench; model/gen_cases.py registers them."""
 
+import itertools
 import os
 
 import numpy as np
@@ -11,13 +12,14 @@ from mhd_model import (COEF_WINDOW, COUNTS, CTRL, DETECT_COUNT, DROPS, NF_INIT, 
                        TRACK_VALID, TRACK_WINDOW)
 from timeline import (ACCESS, APB, APB_RESET_MIN_PS, BOTH, BY_LAST_WRITE, CORE,
                       EXPECT_ERROR, HEADER_LINE, LENIENT, MAY_BE_CUT, OP_ARM, OP_NOTE, OP_READ,
-                      OP_READ2, OP_RESET, OP_WAIT, OP_WRITE, START_NOW, WINDOW_ACCESS, Case,
-                      SceneError)
+                      OP_PLACE, OP_READ2, OP_RESET, OP_WAIT, OP_WRITE, START_NOW, WINDOW_ACCESS,
+                      Case, SceneError)
 
 # pclk edges after the rise of core_rst_n: the setup phase of an access on
 # edge 1 to 3 may meet the core still in reset, from edge 4 on it may not
 EITHER_EDGE = 1
 SERVED_EDGE = 4
+SETUP_EDGES = (EITHER_EDGE, SERVED_EDGE)
 
 STATUS_BITS = 0x1F
 BUSY, PENDING, TRACK_BUSY, BACKLOG = 0x1, 0x4, 0x8, 0x10
@@ -236,12 +238,12 @@ def reset_traffic_case(release='1.0'):
                 CORE)]
     for address, draw, which in targets:
         for edge in range(14 if address == THRESH else 16):
-            for setup_edge in (EITHER_EDGE, SERVED_EDGE):
+            for offset, setup_edge in itertools.product(two_offsets(rng), SETUP_EDGES):
                 if which == BOTH and setup_edge == SERVED_EDGE:
                     continue
                 if draw is not None:
                     case.write(address, draw())
-                case.arm(which, edge, int(rng.integers(500, 19_500)))
+                case.arm(which, edge, offset)
                 case.read(address, flags=LENIENT | (MAY_BE_CUT if which & APB else 0))
                 case.core_reset_model()
                 first_access(case, rng, setup_edge)
@@ -256,26 +258,29 @@ def reset_traffic_case(release='1.0'):
     neighbour = COEF_WINDOW | 1 << 9 | 62 << 3 | 1 << 2
     case.write(neighbour, int(rng.integers(0, 1 << 32)))
     for edge in range(16):
-        for setup_edge in (EITHER_EDGE, SERVED_EDGE):
-            reset_in_write(case, rng, word, CORE, edge, setup_edge, neighbour)
+        for offset, setup_edge in itertools.product(two_offsets(rng), SETUP_EDGES):
+            reset_in_write(case, rng, word, CORE, edge, setup_edge, neighbour, offset)
     for edge in range(16):
-        reset_in_write(case, rng, word, BOTH, edge, EITHER_EDGE, neighbour)
+        for offset in two_offsets(rng):
+            reset_in_write(case, rng, word, BOTH, edge, EITHER_EDGE, neighbour, offset)
     for edge in range(16):
-        case.write(neighbour, int(rng.integers(0, 1 << 32)))
-        case.arm(BOTH, edge, int(rng.integers(500, 19_500)))
-        case.read(neighbour, flags=LENIENT | MAY_BE_CUT)
-        case.core_reset_model()
-        first_access(case, rng, EITHER_EDGE)
-        case.read(neighbour)
+        for offset in two_offsets(rng):
+            case.write(neighbour, int(rng.integers(0, 1 << 32)))
+            case.arm(BOTH, edge, offset)
+            case.read(neighbour, flags=LENIENT | MAY_BE_CUT)
+            case.core_reset_model()
+            first_access(case, rng, EITHER_EDGE)
+            case.read(neighbour)
     other_track = TRACK_WINDOW | (track + 1) % 64 << 5 | 1 << 3
     for edge in range(16):
         address = TRACK_WINDOW | track << 5 | (edge % 4) << 3 | (edge & 1) << 2
-        case.arm(BOTH, edge, int(rng.integers(500, 19_500)))
-        case.read(address, flags=LENIENT | MAY_BE_CUT)
-        case.core_reset_model()
-        first_access(case, rng, EITHER_EDGE)
-        case.read(other_track)
-        case.read(THRESH)
+        for offset in two_offsets(rng):
+            case.arm(BOTH, edge, offset)
+            case.read(address, flags=LENIENT | MAY_BE_CUT)
+            case.core_reset_model()
+            first_access(case, rng, EITHER_EDGE)
+            case.read(other_track)
+            case.read(THRESH)
 
     # presetn alone in every pclk cycle of a register read and a
     # coefficient-window read
@@ -338,6 +343,48 @@ def reset_traffic_case(release='1.0'):
     # still working after the last one
     case.note(8)
     fresh_pair(case, scene, 14, tracking)
+
+    # Core reset at its minimum length in a train of single samples that each
+    # begin a pulse, one drop every 4 cycles, in each of the 4 cycles against
+    # the drop. The first train follows the pair above, so COUNTS and
+    # PULSE_CYCLES are cleared too.
+    case.note(9)
+    read_value(case, PULSE_CYCLES, 0x08000800, 0xF800F800)
+    for phase in range(4):
+        if phase:
+            setup(case, scene, passes=1, tracking=tracking, load=False)
+        case.timebase()
+        case.pulse([(5, -5)], 200, 4, count=100, every_start=True)
+        case.at(400 + phase)
+        case.reset(CORE, sensitive=False)
+        for address in (DROPS, COUNTS, PULSE_CYCLES):
+            read_value(case, address, 0, sensitive=False)
+        case.abandon()
+        read_value(case, STATUS, 0)
+        case.read(DROPS)
+
+    # The first sample that can begin a pulse after the CTRL write that sets
+    # ENABLE: the core carries the write out in W or W + 1, so a start in
+    # W + 2 begins a pulse. A start 4 cycles earlier, the shortest spacing,
+    # is ignored.
+    case.note(10)
+    case.reset(CORE)
+    setup(case, scene, passes=1, tracking=tracking, load=False, enable=False)
+    case.timebase()
+    write_cycle = 600
+    case.at(write_cycle - 60)
+    case.pulse([(5, -5)], write_cycle - 2, 4, count=1)
+    first = case.pulse(scene.pulse(22), write_cycle + 2, 4)
+    case.placed_write(CTRL, ctrl(1, passes=1), write_cycle)
+    case.at(first.last_sample + 2600)
+    case.read(STATUS, mask=BUSY | PENDING)
+    case.read(COUNTS)
+    case.pulse(scene.pulse(23), first.last_sample + 3000, 4)
+    case.settle()
+    if first.fate != 'received' or not case.model.reports:
+        raise SceneError('reset_traffic: the pulse after the CTRL write gives no report')
+    case.check_registers()
+    case.check_track_memory()
     return case
 
 
@@ -354,11 +401,16 @@ def first_access(case, rng, setup_edge):
         case.read_either(PAIR_GAP, value, 1600, flags=BY_LAST_WRITE)
 
 
-def reset_in_write(case, rng, word, which, edge, setup_edge, neighbour):
-    """A reset in pclk cycle edge of a coefficient-window write."""
+def two_offsets(rng):
+    """Two reset offsets in one pclk cycle, one in each half."""
+    return int(rng.integers(500, 10_000)), int(rng.integers(10_000, 19_500))
+
+
+def reset_in_write(case, rng, word, which, edge, setup_edge, neighbour, offset):
+    """A reset offset ps after pclk edge edge of a coefficient-window write."""
     before, after = (int(v) for v in rng.integers(0, 1 << 32, 2))
     case.write(word, before)
-    case.arm(which, edge, int(rng.integers(500, 19_500)))
+    case.arm(which, edge, offset)
     case.write(word, after, flags=LENIENT | (MAY_BE_CUT if which & APB else 0))
     case.core_reset_model()
     first_access(case, rng, setup_edge)
@@ -413,8 +465,9 @@ def wrong_values(case):
     coefficient-window read, the first access after both resets meet a
     track-window read, COUNTS and DROPS after the reset that meets a waiting
     pulse, the access after presetn inside the core reset (no error
-    expected), and THRESH after the core's release (the value of the refused
-    write)."""
+    expected), THRESH after the core's release (the value of the refused
+    write), DROPS after the reset that meets a drop, and the CTRL write
+    before the first pulse placed four cycles late."""
     commands = list(case.commands)
     step, arms, after_reset, refused = 0, -1, False, None
     spoilt = set()
@@ -439,11 +492,11 @@ def wrong_values(case):
             step = b
         elif step == 5 and op == OP_ARM:
             arms += 1
-        elif step == 5 and op == OP_READ2 and a == word and arms in (0, 32):
+        elif step == 5 and op == OP_READ2 and a == word and arms in (0, 64):
             spoil(index, arms, b=b ^ 1, c=c ^ 1)
-        elif step == 5 and op == OP_READ and a == neighbour and arms == 48 and not d:
+        elif step == 5 and op == OP_READ and a == neighbour and arms == 96 and not d:
             spoil(index, 'neighbour', b=b ^ 1)
-        elif step == 5 and op == OP_READ2 and a == PAIR_GAP and arms == 64:
+        elif step == 5 and op == OP_READ2 and a == PAIR_GAP and arms == 128:
             spoil(index, 'first access', b=c, c=b)
         elif step == 6 and op == OP_RESET:
             after_reset = True
@@ -459,8 +512,14 @@ def wrong_values(case):
             refused = b
         elif step == 7 and op == OP_READ and a == THRESH and refused is not None:
             spoil(index, 'released', b=refused)
-    if len(spoilt) != 8:
-        raise SceneError(f'resets_fails: {len(spoilt)} of 8 expectations spoilt')
+        elif step == 9 and op == OP_RESET:
+            after_reset = 'drop'
+        elif step == 9 and op == OP_READ and a == DROPS and after_reset == 'drop':
+            spoil(index, 'drop met', b=1)
+        elif step == 10 and op == OP_PLACE:
+            spoil(index, 'enable', b=b + 4)
+    if len(spoilt) != 10:
+        raise SceneError(f'resets_fails: {len(spoilt)} of 10 expectations spoilt')
     return commands
 
 
