@@ -861,10 +861,10 @@ testbench runs are listed in ``doc/testbench.rst``.
        write, ``presetn`` alone in every cycle of a register read and a
        coefficient-window read, both together in every cycle of a
        coefficient-window write and read and of a track-window read; each
-       followed by an access on edge 1 or 4). Still none with two offsets in
-       a cycle (one random offset each), and a track-window read that meets a
-       core reset after the first finds its track invalid, so only its
-       completion is checked
+       followed by an access on edge 1 or 4). Every ``core_rst_n`` reset of
+       steps 4 and 5 falls at two random offsets in its cycle, one in each half.
+       A track-window read that meets a core reset after the first finds its
+       track invalid, so only its completion is checked
    * - 85
      - high
      - A track-window read meets the track unit's work (Requests that meet,
@@ -921,7 +921,10 @@ testbench runs are listed in ``doc/testbench.rst``.
        the detection count: W = S - 2 expects the new value, W = S the old one,
        and W = S - 1 either (read2 on ``DETECT_COUNT`` and ``TRACK_VALID``),
        with ``CONFIRM_HITS`` 15 so that no report depends on the outcome.
-     - none: no access is placed within 120 cycles of a copy
+     - ``masks`` (scene ``shadow_copy``: ``THRESH`` placed with the bench's
+       ``place`` command at W = S - 2, S and S - 1, the last read with read2 on
+       ``DETECT_COUNT``, ``NOISE_FLOOR`` and ``TRACK_VALID``); ``make
+       shadow-fails``
    * - 88
      - medium
      - The two mid-traffic core resets of ``resets`` (steps 1 and 5) find no
@@ -988,8 +991,12 @@ testbench runs are listed in ``doc/testbench.rst``.
        ``PULSE_CYCLES``, all 0.
      - ``resets`` (``COUNTS``, steps 1 and 5; release 1.1 ``held_reset``
        step 2 reads ``COUNTS``, ``DROPS``, ``DETECT_COUNT`` and
-       ``PULSE_CYCLES`` as 0 after a held pulse of over 20,000 cycles); none
-       for a reset that meets a drop
+       ``PULSE_CYCLES`` as 0 after a held pulse of over 20,000 cycles;
+       ``reset_traffic`` step 9: a pair, then a core reset at its minimum
+       length in a train of single-sample pulses in each of the 4 cycles
+       against a drop, with ``DROPS``, ``COUNTS`` and ``PULSE_CYCLES`` read 0).
+       The model still gives ``PULSE_CYCLES`` no value, so the scene states 0
+       itself
    * - 92
      - medium
      - Echo history, sample write and bank read: no sample may be lost at the
@@ -1050,8 +1057,12 @@ testbench runs are listed in ``doc/testbench.rst``.
        pulse is given relative to the core cycle of that write.
      - Specification changed (Resets: a sample after the ``CTRL`` write
        completes begins a pulse). ``resets`` step 5 and ``held_reset`` step 2
-       see the sample on the third edge ignored; no run places the first
-       pulse right after the ``CTRL`` write
+       see the sample on the third edge ignored. ``reset_traffic`` step 10
+       places the ``CTRL`` write in W and begins a pulse in W + 2 (reports
+       checked) with a start in W - 2 ignored. Starts in W and W + 1 are not
+       played, because the specification does not say in which cycle
+       ``ENABLE`` judges a start taken at the port, and the RTL judges it one
+       cycle later
    * - 96
      - low
      - "An access whose setup cycle falls within 3 ``pclk`` cycles after

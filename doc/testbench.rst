@@ -33,11 +33,11 @@ Release 1.1's bench (``eco/design.json``) takes ``stall``, ``tracks`` and ``rese
      - ``t_ready`` low across a pair and over four maps, then random; the FIFO full behind a held port and released at six points of a burst; in release 1.1 also the port held for 3, 4 and 5 further pairs, a sweep that frees a slot in the cycle a second pulse could start, at offsets -3 to +3, and ``STATUS`` and the track window read while four maps wait
      - 1, 18, 20, 24, 27, 30 to 34, 37, 38
    * - ``resets``
-     - both resets at minimum length from a random start, alone and together in mid-traffic, in every ``pclk`` cycle of a transfer, and an access on the first ``pclk`` edge after each; a core reset while a complete pulse waits for the bank; ``presetn`` inside a 2 us core reset; in release 1.1 also a core reset with a second pulse held and a first pulse behind it, and a second pulse held past 65,535 cycles
-     - 2, 9, 17, 41, 84, 86, 89, 94
+     - both resets at minimum length from a random start, alone and together in mid-traffic, in every ``pclk`` cycle of a transfer at two offsets, and an access on the first ``pclk`` edge after each; a core reset while a complete pulse waits for the bank; ``presetn`` inside a 2 us core reset; a core reset that meets a pulse drop; the first pulse after a placed ``CTRL`` write; in release 1.1 also a core reset with a second pulse held and a first pulse behind it, and a second pulse held past 65,535 cycles
+     - 2, 9, 17, 41, 84, 86, 89, 91, 94, 95
    * - ``masks``
-     - lane, pass and threshold fields changed between pairs; one pass; lane mask 0xFB
-     - 3, 4, 8, 28
+     - lane, pass and threshold fields changed between pairs; one pass; lane mask 0xFB; ``THRESH`` written two cycles and one cycle before the shadow copy and in its cycle (scene ``shadow_copy``)
+     - 3, 4, 8, 28, 87
    * - ``function``
      - straddling, strong and weak echoes, a track that ends, a blank pair, pairs at and past ``PAIR_GAP``, short and overrun pulses, enable cleared mid-pulse, saturation
      - 4, 5, 14, 19, 20
@@ -110,6 +110,15 @@ of release 1.1's. The minimum lengths are the specification's (160 ns for ``core
      - ``resets`` 9 (every ``pclk`` cycle of a write, and skewed in either order);
        ``reset_traffic`` 3 (a pair processed), 4 (every ``pclk`` cycle of a register read) and 5
        (every cycle of a coefficient-window write and read and of a track-window read)
+   * - a core reset that meets a drop
+     - ``reset_traffic`` 9: after a pair, a train of single samples 4 cycles apart that each
+       begin a pulse and drop the one before, with ``core_rst_n`` at its minimum length from
+       1 ns after the edge of a sample and of each of the 3 cycles after it (one train each).
+       ``DROPS``, ``COUNTS`` and ``PULSE_CYCLES`` read 0 right after the reset and ``DROPS``
+       again after the train, and ``PULSE_CYCLES`` reads between 2,048 and 4,095 in both fields
+       before the first train
+   * - first pulse after the ``CTRL`` write
+     - ``reset_traffic`` 10, see Placed writes
    * - in each cycle of a transfer
      - ``presetn``: ``resets`` 4 (track-window read, edges 0 to 13), 7 (register write, edges 0
        to 11, and around the core's accept) and 8 (coefficient-window write, edges 0 to 15),
@@ -135,8 +144,9 @@ reset, never the reset value, because the minimum length lets the APB side withd
 before the core can accept it again. A coefficient-window write that meets a core reset may take
 effect whether or not it ends with ``apb_pslverr`` (the specification's Resets section), so
 ``reset_traffic`` 5 reads the word back as either its old or its new value, and a neighbouring
-word of the same memory for its own data. In ``reset_traffic`` 4 and 5 the reset falls at one
-random offset within each ``pclk`` cycle. After every core reset the scenes read the cleared
+word of the same memory for its own data. In ``reset_traffic`` 4 and 5 each ``core_rst_n``
+reset, alone or with ``presetn``, falls at two random offsets within each ``pclk`` cycle, one in
+the first half (0.5 to 10 ns after the edge) and one in the second (10 to 19.5 ns). After every core reset the scenes read the cleared
 registers and then process a fresh pair, whose first pulse must not pair with a pulse from before
 the reset and whose map is map 0.
 
@@ -147,9 +157,44 @@ and 9. Every track-window read that meets a core reset in ``reset_traffic`` 4 an
 from the first, finds its track invalid, so only its completion is checked, not its value.
 
 ``make resets-fails`` plays ``tests/cases/resets_fails``, the ``reset_traffic`` scene with one
-wrong expectation for each kind of check of steps 5 to 7 (written by ``python3
-model/scenes_resets.py``), and passes only when all eight fail, after the true ``resets`` run
-has passed.
+wrong expectation for each kind of check of steps 5 to 7, ``DROPS`` read 1 after the first reset of
+step 9, and the ``CTRL`` write of step 10 placed four cycles late (written by ``python3
+model/scenes_resets.py``). It passes only when all ten fail, after the true ``resets`` run has
+passed.
+
+Placed writes
+-------------
+
+Two rules of the specification hang on the core cycle of a register write: the shadow copy takes
+a shadowed field's old value when the write falls in the cycle of the copy, and ``CTRL.ENABLE``
+decides whether a start sample begins a pulse. The ``place`` command (op 15) lets a scene put a
+write on a given core cycle W. The bench computes, from both clock periods, the time half a core
+period before the third core edge ahead of cycle W, stretches the low phase of one ``pclk`` cycle
+so that E2 of the next access falls exactly there, and starts the access at once. By Crossing
+timing the core then carries the write out in W or W + 1, at either clock. The stretch is below
+one ``pclk`` period and comes before the setup phase, so it only ever lengthens one ``pclk``
+cycle. The bench checks that the setup phase is sampled at the computed time and prints where E2
+fell.
+
+The ``shadow_copy`` scene of the ``masks`` run has three pairs, each after a core reset, with
+``CODE_LEN`` 8, one pass and five echoes whose detection count depends on ``THRESH_SCALE``. The
+first pulse's copy is taken in cycle S, 4 cycles after its last sample at the port. ``THRESH`` is
+written from 160 to 400 with W = S - 2 (the pair must use 400), W = S (it must use 160) and
+W = S - 1 (either). The first two are checked like any other pair. In the third, ``DETECT_COUNT``,
+``NOISE_FLOOR`` and ``TRACK_VALID`` are read with read2 on the values of both outcomes, which the
+generator gets by building the pair twice, and the scene ends there. ``CONFIRM_HITS`` is 15, so no
+pair sends a report. ``make shadow-fails`` plays ``tests/cases/shadow_fails``, the same scene with
+the first write placed two cycles later and the second two cycles earlier (written by ``python3
+model/scenes_placed.py``), and passes only when both pairs fail their ``DETECT_COUNT`` read.
+
+Step 10 of ``reset_traffic`` places the ``CTRL`` write that sets ``ENABLE`` after a core reset in
+W = 600. A sample with ``s_start`` in cycle W + 2 must begin a pulse, because the register holds
+the new value from W + 2 at the latest. The pair that it begins is checked with its reports,
+``STATUS.PAIR_PENDING`` and ``COUNTS``. A start in W - 2, 4 cycles earlier, must be ignored. The
+specification does not say whether a start in W or W + 1 is judged by ``ENABLE`` in the cycle in
+which it is taken at the port or in a later one. The RTL judges it one cycle later (the start is
+registered at the port), so a start in the cycle in which the write is carried out still begins a
+pulse, which a reading by the port cycle would forbid. Those two cycles are therefore not played.
 
 Counter limits
 --------------
