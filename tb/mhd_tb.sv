@@ -124,11 +124,10 @@ module mhd_tb;
     pclk_phase = real'($urandom % 20000) / 1000.0;
     #(pclk_phase);
     forever begin
-      pclk = 1'b1;
-      #(pclk_period / 2.0);
-      pclk = 1'b0;
-      #(pclk_period / 2.0 + pclk_stretch);
-      pclk_stretch = 0.0;
+      #(pclk_period / 2.0 + (pclk ? 0.0 : pclk_stretch));
+      pclk = ~pclk;
+      if (pclk)
+        pclk_stretch = 0.0;
     end
   end
 
@@ -708,9 +707,9 @@ module mhd_tb;
     end
     while ($realtime + 2.0 * pclk_period <= e0_time)
       @(posedge pclk);
-    pclk_stretch = e0_time - $realtime - pclk_period;
-    placed_e0 = e0_time;
     #1;
+    pclk_stretch = e0_time - ($realtime - 1.0) - pclk_period;
+    placed_e0 = e0_time;
     $display("access placed for cycle %0d: E2 at %0.3f ns, %0d core edges before it",
              target - timebase, e2_time, edges);
   endtask
