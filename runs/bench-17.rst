@@ -49,8 +49,10 @@ new) show the new checks failing on bad inputs. The ``resets`` run of release 1.
 Runs
 ----
 
-All runs are on commit 7ea9a39 (its cases and bench) with the simulator's seed 5 for the random
-start. The 24 runs are the sign-off bench's twelve at 8.51 and 7.69 ns, run two at a time.
+Runs b17-2 to b17-6 are on commit a9e14be (its cases and bench) with the simulator's seed 5 for
+the random start. The 24 runs are the sign-off bench's twelve at 8.51 and 7.69 ns, run two at a
+time. Every run that plays no ``place`` command gives the same cycle count in b17-2 as in b17-1,
+so the changed ``pclk`` generator leaves the other runs as they were.
 
 .. list-table::
    :header-rows: 1
@@ -74,9 +76,10 @@ start. The 24 runs are the sign-off bench's twelve at 8.51 and 7.69 ns, run two 
        phase), at 8.51 and 7.69 ns
      - 80 of 80 pass
    * - b17-5
-     - ``resets_fails`` with the ``CTRL`` write of step 10 placed two cycles late (W = 602), on
-       the 1.6 RTL at 8.51 ns, before the committed case moved it four
-     - the start in cycle 602 still began a pulse (below)
+     - copies of ``resets_fails`` with the ``CTRL`` write of step 10 placed at W = 602 and at 603,
+       on the 1.6 RTL (602 at 8.51 ns, 603 at 8.51 ns and at 7.69 ns with ``+seed`` 11 to 13)
+     - with W = 602 the start in cycle 602 still began a pulse, with W = 603 it was ignored
+       in all four (below)
    * - b17-6
      - ``make shadow-fails`` and ``make resets-fails`` on the 1.6 bench
      - both pass: both misplaced ``THRESH`` writes fail ``DETECT_COUNT``, and all ten wrong
@@ -98,9 +101,11 @@ Which cycle ENABLE judges
 -------------------------
 
 The first bad input of step 10 placed the ``CTRL`` write two cycles late, so the core carried it
-out in 602 or 603, and expected the start in 602 to be ignored. It began a pulse (b17-5). The RTL
-registers ``s_valid`` and ``s_start`` at the port and judges the start against ``ENABLE`` one
-cycle later, so a start in the cycle in which the write is carried out begins a pulse. The
+out in 602 or 603, and expected the start in 602 to be ignored. It began a pulse (b17-5). With
+the write placed at 603 the same start is ignored, so the core carried the write out in 602, on
+the third edge after E2 as Crossing timing allows. The RTL registers ``s_valid`` and ``s_start``
+at the port and judges the start against ``ENABLE`` one cycle later, so a start in the cycle in
+which the write is carried out begins a pulse. The
 specification says only that a start "while ``CTRL.ENABLE`` is 0" is ignored, and does not say
 whether that is the cycle in which the start is taken at the port. Step 10 therefore plays only
 the starts that both readings agree on (W - 2 ignored, W + 2 begins), and the committed bad input

@@ -126,8 +126,8 @@ ci-16b,2026-12-24,69f3307,ci,,,,,,,,".ci/run on a clean clone with an empty HOME
 so16-pend,2026-12-24,852fa09,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench -j 4 with the three new own rows in signoff/pending: 14 of 16 bench items, windows and codes open, 17 s"
 ci-16c,2026-12-24,2a44fc3,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it, machine otherwise idle: 25 passed, 0 failed, 7 min 55 s; the later commit adds only this row"
 b17-1,2026-12-24,a498e29,bench,,,,,,,,"the sign-off bench's 12 runs at 8.51 and 7.69 ns on a copy of the 1.1 RTL with the second functional patch (release 1.6, rows 98 and 99), two at a time: 24 of 24 pass (runs/bench-17.rst)"
-b17-2,2026-12-24,7ea9a39,bench,,,,,,,,"the same 24 runs with the placed writes and reset steps of rows 84, 87, 91 and 95 on the 1.6 copy: 24 of 24 pass"
-b17-3,2026-12-24,7ea9a39,bench,,,,,,,,"the same 24 runs on the 1.1 RTL: 21 of 24; windows at both periods and codes at 8.51 ns fail on rows 98 and 99 as before, the new scenes pass"
-b17-4,2026-12-24,7ea9a39,bench,,,,,,,,"masks and release 1.1 resets on the 1.6 copy with +seed 11 to 30 at 8.51 and 7.69 ns: 80 of 80 pass"
-b17-5,2026-12-24,before 7ea9a39,bench,,,,,,,,"resets_fails with the step 10 CTRL write placed two cycles late on the 1.6 copy at 8.51 ns: the start in cycle 602 began a pulse, since the RTL judges a start against ENABLE one cycle after the port; the committed bad input places it four cycles late"
-b17-6,2026-12-24,7ea9a39,bench,,,,,,,,"make shadow-fails and make resets-fails on the 1.6 bench: both pass (both misplaced THRESH writes fail DETECT_COUNT; all ten wrong expectations fail)"
+b17-2,2026-12-24,a9e14be,bench,,,,,,,,"the same 24 runs with the placed writes and reset steps of rows 84, 87, 91 and 95 on the 1.6 copy: 24 of 24 pass"
+b17-3,2026-12-24,a9e14be,bench,,,,,,,,"the same 24 runs on the 1.1 RTL: 21 of 24; windows at both periods and codes at 8.51 ns fail on rows 98 and 99 as before, the new scenes pass"
+b17-4,2026-12-24,a9e14be,bench,,,,,,,,"masks and release 1.1 resets on the 1.6 copy with +seed 11 to 30 at 8.51 and 7.69 ns: 80 of 80 pass"
+b17-5,2026-12-24,a9e14be,bench,,,,,,,,"copies of resets_fails with the step 10 CTRL write placed at 602 and 603 on the 1.6 copy: at 602 the start in cycle 602 began a pulse, at 603 it was ignored (8.51 ns, and 7.69 ns with seeds 11 to 13), so the RTL judges a start against ENABLE one cycle after the port; the committed bad input places the write four cycles late"
+b17-6,2026-12-24,a9e14be,bench,,,,,,,,"make shadow-fails and make resets-fails on the 1.6 bench: both pass (both misplaced THRESH writes fail DETECT_COUNT; all ten wrong expectations fail)"

@@ -92,9 +92,9 @@ stays on those cycle counts.
   count low, `read 028 gave 01250000, outside 01260000 to 01290000` (runs so16-eco3,
   eco3-r15; design review row 99, case `tests/cases/drops_burst`, `make drops-range`). It
   stays in, failing, and is listed in `signoff/pending`.
-- Design review rows 87 (a write in the cycle of the shadow copy) and 90 (`STATUS.OVERFLOW`),
-  the core reset that meets a drop of row 91 and the first pulse right after a `CTRL` write of
-  row 95 have no covering run (`doc/design_review.rst`).
+- Design review row 90 (`STATUS.OVERFLOW`) has no covering run, and row 95's starts in the
+  cycle of the `CTRL` write and the one after it are not played, because the specification
+  does not say in which cycle `ENABLE` judges a start (`doc/design_review.rst`, bench-17).
 - The `resets` run's random start serves only for simulator seeds that start the synchronized
   resets at 1: 9 of the seeds 1 to 30 fail, and all pass with one forced falling edge on those
   nets (rst-seeds-1, design review row 100). The own four-state reset check stands for a
