@@ -84,6 +84,11 @@ so the changed ``pclk`` generator leaves the other runs as they were.
      - ``make shadow-fails`` and ``make resets-fails`` on the 1.6 bench
      - both pass: both misplaced ``THRESH`` writes fail ``DETECT_COUNT``, and all ten wrong
        expectations of ``resets_fails`` fail
+   * - b17-7
+     - ``signoff run signoff/mhd_eco3.toml -j 2 --only lock,design,bench`` (release 1.3, the
+       1.1 RTL)
+     - 14 of 16 bench items, ``windows`` and ``codes`` open on their pending rows; the bench
+       check took 26 s at two threads (bench-16 measured 14 to 16 s at three and four)
 
 The 1.1 failures are the known ones::
 
@@ -114,8 +119,10 @@ places the write four cycles late. A review row that settles the reading is stil
 Not run
 -------
 
-The sign-off command was not run, neither on this bench nor on the 1.6 RTL, and neither were
-coverage, mutants and gate-level simulation of the new scenes. ``make sweep-start`` and
+The sign-off command ran only as b17-7, on the 1.1 RTL, because the 1.6 patch has no sign-off
+configuration yet. Coverage, mutants and gate-level simulation of the new scenes were not run.
+The new scenes add about 0.1 s to the ``resets`` run and nothing measurable to ``masks``, so the
+bench check's time is set by ``stall`` and ``limits`` as before. ``make sweep-start`` and
 ``drops-range`` were not rerun here. Row 90 (``STATUS.OVERFLOW``) can use the ``place`` command
 once the specification gives the cycle of the set. The model still gives ``PULSE_CYCLES`` no
 value after a reset, so step 9 states the 0 itself.

@@ -131,3 +131,4 @@ b17-3,2026-12-24,a9e14be,bench,,,,,,,,"the same 24 runs on the 1.1 RTL: 21 of 24
 b17-4,2026-12-24,a9e14be,bench,,,,,,,,"masks and release 1.1 resets on the 1.6 copy with +seed 11 to 30 at 8.51 and 7.69 ns: 80 of 80 pass"
 b17-5,2026-12-24,a9e14be,bench,,,,,,,,"copies of resets_fails with the step 10 CTRL write placed at 602 and 603 on the 1.6 copy: at 602 the start in cycle 602 began a pulse, at 603 it was ignored (8.51 ns, and 7.69 ns with seeds 11 to 13), so the RTL judges a start against ENABLE one cycle after the port; the committed bad input places the write four cycles late"
 b17-6,2026-12-24,a9e14be,bench,,,,,,,,"make shadow-fails and make resets-fails on the 1.6 bench: both pass (both misplaced THRESH writes fail DETECT_COUNT; all ten wrong expectations fail)"
+b17-7,2026-12-24,c1f91ca,bench,,,,,,,,"signoff run signoff/mhd_eco3.toml -j 2 --only lock,design,bench: SIGNOFF PARTIAL, bench 14 of 16 (windows and codes open on their pending rows, same errors as so16-eco3), bench check 26 s at two threads"
