@@ -129,3 +129,10 @@ cause-1,2026-12-24,a498e29,bench,,,,,,,,"a one-off probe bound into the bench on
 cause-2,2026-12-24,a498e29,bench,,,,,,,,"the same probe on the 1.1 RTL with the second functional patch, and all twelve runs of the 1.1 bench at 8.51 and 7.69 ns: every run passes, t_valid from 6836 (runs/cause-1.rst)"
 cause-3,2026-12-24,a498e29,bench,,,,,,,,"the second functional patch without its no-free-track half, codes and drops_burst at 8.51 and 7.69 ns: every run passes, so no release-1.5 run reads DROPS right after a no-free-track drop (runs/cause-1.rst)"
 cause-4,2026-12-24,9f7b046,bench,,,,,,,,"the 1.1 RTL with eco/mhd_eco4.patch (after review rows 102 and 112), all twelve runs of the 1.1 bench at 8.51 and 7.69 ns plus sweep_start and drops_burst at both: every run passes (runs/cause-1.rst)"
+b17-1,2026-12-24,a498e29,bench,,,,,,,,"the sign-off bench's 12 runs at 8.51 and 7.69 ns on a copy of the 1.1 RTL with the second functional patch (release 1.6, rows 98 and 99), two at a time: 24 of 24 pass (runs/bench-17.rst)"
+b17-2,2026-12-24,a9e14be,bench,,,,,,,,"the same 24 runs with the placed writes and reset steps of rows 84, 87, 91 and 95 on the 1.6 copy: 24 of 24 pass"
+b17-3,2026-12-24,a9e14be,bench,,,,,,,,"the same 24 runs on the 1.1 RTL: 21 of 24; windows at both periods and codes at 8.51 ns fail on rows 98 and 99 as before, the new scenes pass"
+b17-4,2026-12-24,a9e14be,bench,,,,,,,,"masks and release 1.1 resets on the 1.6 copy with +seed 11 to 30 at 8.51 and 7.69 ns: 80 of 80 pass"
+b17-5,2026-12-24,a9e14be,bench,,,,,,,,"copies of resets_fails with the step 10 CTRL write placed at 602 and 603 on the 1.6 copy: at 602 the start in cycle 602 began a pulse, at 603 it was ignored (8.51 ns, and 7.69 ns with seeds 11 to 13), so the RTL judges a start against ENABLE one cycle after the port; the committed bad input places the write four cycles late"
+b17-6,2026-12-24,a9e14be,bench,,,,,,,,"make shadow-fails and make resets-fails on the 1.6 bench: both pass (both misplaced THRESH writes fail DETECT_COUNT; all ten wrong expectations fail)"
+b17-7,2026-12-24,c1f91ca,bench,,,,,,,,"signoff run signoff/mhd_eco3.toml -j 2 --only lock,design,bench: SIGNOFF PARTIAL, bench 14 of 16 (windows and codes open on their pending rows, same errors as so16-eco3), bench check 26 s at two threads"
