@@ -2,7 +2,7 @@
 
 from gen_cases import Scene, burst_pulse, power_on, processing_cycles, setup, track_cfg
 from mhd_model import DETECT_COUNT, NOISE_FLOOR, STATUS
-from timeline import START_DELAY, Case, SceneError
+from timeline import BANK_WAIT, START_DELAY, Case, SceneError
 
 SPACING = 4
 
@@ -11,11 +11,6 @@ STREAM = 287 * SPACING
 
 # cycles kept between a stream and the start or end of the processing around it
 CLEAR = 200
-
-# A pulse that waits for the bank starts 9 cycles after the last chip cycle of
-# the pulse before. The timeline starts it 5 cycles earlier, so the phases are
-# placed from this figure and not from the model's starts.
-BANK_WAIT = 9
 
 # STATUS bits checked while a pulse is processed: BUSY, OVERFLOW, PAIR_PENDING
 STATUS_LOW = 0x7

@@ -75,6 +75,10 @@ MAP_TAIL = 2500
 # processing, when the bank is free
 START_DELAY = 4
 
+# cycles from the processing start of a pulse plus its chip cycles to the start
+# of a pulse that has waited for the bank (S' + 256 n' L + 9)
+BANK_WAIT = 9
+
 # A random t_ready is timed as always high, and again as high in one cycle of
 # this many; both timings must give the same outcome.
 SLOW_READY = 16
@@ -156,7 +160,7 @@ class Case:
         self.lo = self.hi = 0
         self.anchored = False
         self.stream_end = -10 ** 9
-        self.bank_free = -10 ** 9
+        self.bank_free = self.bank_start = -10 ** 9
         self.armed = 0
         self.shared_streams = {}
         self.exact_start = False
@@ -307,7 +311,7 @@ class Case:
         if self.bank_next is None and self.bank_queue:
             head = self.bank_queue[0]
             self.bank_next = head
-            self.push(Event(max(head.ready, self.bank_free), 'processing start', head,
+            self.push(Event(max(head.ready, self.bank_start), 'processing start', head,
                             PROCESS_MARGIN))
 
     def check_window(self, lo, hi, what):
@@ -332,7 +336,7 @@ class Case:
         self.rebase_units()
         self.lo = self.hi = 0
         self.anchored = True
-        self.stream_end = self.bank_free = -10 ** 9
+        self.stream_end = self.bank_free = self.bank_start = -10 ** 9
 
     def at(self, time):
         if not self.anchored:
@@ -510,6 +514,7 @@ class Case:
                 pulse.record['work'] = work
             pulse.processing = (event.time, length)
             self.bank_free = event.time + length + 4
+            self.bank_start = event.time + length + BANK_WAIT
             self.push(Event(self.bank_free, 'bank done', pulse, PROCESS_MARGIN))
             margin = MAP_TAIL if pulse.role == 'second' else PROCESS_MARGIN
             self.push(Event(self.bank_free + PIPELINE, 'pulse done', pulse, margin))
@@ -559,7 +564,7 @@ class Case:
             self.rebase_units()
             self.lo = self.hi = 0
             self.anchored = True
-            self.stream_end = self.bank_free = -10 ** 9
+            self.stream_end = self.bank_free = self.bank_start = -10 ** 9
 
     def apb_reset_inside(self, core_ps, apb_delay_ps, apb_ps=APB_RESET_MIN_PS, setup_edge=1,
                          sensitive=True):
@@ -586,7 +591,7 @@ class Case:
         self.window_reads = []
         self.bank_queue.clear()
         self.bank_next = None
-        self.bank_free = -10 ** 9
+        self.bank_free = self.bank_start = -10 ** 9
 
     def arm(self, which, edge, offset_ps, core_ps=CORE_RESET_MIN_PS, apb_ns=80):
         """Asserts a reset at a pclk edge of the next access (0 = the edge
