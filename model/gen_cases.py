@@ -1324,6 +1324,8 @@ SCENES = {
     'spacing_32': lambda release: scenes_codes.spacing_case(32, release),
     'spacing_9': lambda release: scenes_codes.spacing_case(9, release),
     'drops_burst': lambda release: scenes_codes.drops_burst_case(release),
+    'drops_next': lambda release: scenes_codes.drops_next(release),
+    'drops_table': lambda release: scenes_codes.drops_table(release),
     'sweep_start': sweep_start_case,
     'reads': reads_case,
     'reads_backlog': reads_backlog_case,
@@ -1342,7 +1344,8 @@ RUNS = {
         'resets': ('resets', 'reset_traffic'),
         'masks': ('masks',),
         'function': ('function',),
-        'codes': ('codes', 'fifo', 'spacing_32', 'spacing_9', 'drops_burst'),
+        'codes': ('codes', 'fifo', 'spacing_32', 'spacing_9', 'drops_burst', 'drops_next',
+                  'drops_table'),
         'tracks': ('tracks', 'slot_copy'),
         'limits': ('limits', 'drops_wrap'),
         # only in the project's bench, which preloads COUNTS (tb/counts.mk)
@@ -1354,6 +1357,9 @@ RUNS = {
         'spacing_9': ('spacing_9',),
         # the smallest case of the codes run's miss, outside the twelve runs
         'drops_burst': ('drops_burst',),
+        # the DROPS reads right after a drop, alone
+        'drops_next': ('drops_next',),
+        'drops_table': ('drops_table',),
     },
     '1.1': {
         'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet', 'reads_backlog'),

@@ -314,8 +314,10 @@ class Case:
             self.push(Event(max(head.ready, self.bank_start), 'processing start', head,
                             PROCESS_MARGIN))
 
-    def check_window(self, lo, hi, what):
+    def check_window(self, lo, hi, what, kinds=None):
         for time, _, event in self.events:
+            if kinds is not None and event.kind not in kinds:
+                continue
             if time - event.margin <= hi and lo <= time + event.margin:
                 raise SceneError(f'{self.name}: {what} in cycles {lo}..{hi} meets '
                                  f'{event.kind} at {time}')
@@ -724,7 +726,10 @@ class Case:
         if not (self.anchored and self.exact_start and self.lo == self.hi):
             raise SceneError(f'{self.name}: DROPS range read without an AT')
         start = self.lo
-        self.access('read DROPS', ACCESS)
+        # Only a dropped pulse changes PULSES, so the read keeps clear of the streams alone and
+        # may fall anywhere in a map. The read meets its wait bound, which every run checks.
+        self.check_window(start, start + READ_SPAN[False], 'read DROPS', ('stream start',))
+        self.access('read DROPS', (2, READ_SPAN[False]), sensitive=False)
         self.exact_start = False
         first = start + ACCESS_WINDOW[0] - len(self.window_reads)
         last = start + ACCESS_WINDOW[1]

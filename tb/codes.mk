@@ -62,3 +62,30 @@ drops-range:
 		$(BENCH_BUILD)/obj/Vmhd_tb +test=drops_burst +seed=8 +period_ns=$$period > $(SPACING_BUILD)/drops_burst_$$period.log 2>&1; \
 		grep -m1 'ERROR\|BENCH' $(SPACING_BUILD)/drops_burst_$$period.log; \
 	done; grep -q '^BENCH PASS' $(SPACING_BUILD)/drops_burst_8.51.log && grep -q '^BENCH PASS' $(SPACING_BUILD)/drops_burst_7.69.log
+
+# DROPS reads right after a drop (scenes drops_next and drops_table). The 1.1 RTL shows a
+# full-FIFO drop two cycles after it and a no-free-track drop three cycles after it, so both
+# cases must fail a DROPS range there at both periods.
+DROPS_LATE_BUILD ?= $(MHD_ROOT)/build/drops-late
+
+.PHONY: drops-late-fails drops-next
+drops-late-fails: eco1-rtl
+	$(MAKE) --no-print-directory $(DROPS_LATE_BUILD)/obj/Vmhd_tb BENCH_BUILD=$(DROPS_LATE_BUILD) \
+		RTL_FILES="$(ECO1_RTL)"
+	@for test in drops_next drops_table; do for period in 8.51 7.69; do \
+		$(DROPS_LATE_BUILD)/obj/Vmhd_tb +test=$$test +seed=8 +period_ns=$$period > $(DROPS_LATE_BUILD)/$${test}_$$period.log 2>&1; \
+		grep -m1 'read 028 gave .*, outside' $(DROPS_LATE_BUILD)/$${test}_$$period.log \
+			|| { echo "$$test passed on the 1.1 RTL at $$period ns, see $(DROPS_LATE_BUILD)/$${test}_$$period.log"; exit 1; }; \
+	done; done
+	@echo "the DROPS reads right after a drop failed the 1.1 RTL, as they must"
+
+# The same cases on the bench's RTL. This target fails until the design counts a drop at the
+# end of its own cycle, and it is not a landing check.
+drops-next:
+	$(MAKE) --no-print-directory $(BENCH_BUILD)/obj/Vmhd_tb
+	mkdir -p $(SPACING_BUILD)
+	@status=0; for test in drops_next drops_table; do for period in 8.51 7.69; do \
+		$(BENCH_BUILD)/obj/Vmhd_tb +test=$$test +seed=8 +period_ns=$$period > $(SPACING_BUILD)/$${test}_$$period.log 2>&1; \
+		echo "$$test $$period: $$(grep -m1 'ERROR\|BENCH' $(SPACING_BUILD)/$${test}_$$period.log)"; \
+		grep -q '^BENCH PASS' $(SPACING_BUILD)/$${test}_$$period.log || status=1; \
+	done; done; exit $$status
