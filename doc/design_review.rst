@@ -971,7 +971,12 @@ testbench runs are listed in ``doc/testbench.rst``.
        sample at the port. Then a run with that pattern, a ``STATUS`` write of
        2 placed on the set's cycle with the command of row 87 (bit read 1),
        and one placed after the last overflow (bit read 0).
-     - none: the bit's set is printed, not checked
+     - none: the bit's set is printed, not checked. The specification does
+       not yet allow the pattern and the cycle to be derived. Sample stream
+       names neither the cycles in which the bank reads the echo history nor
+       how samples pair into the buffer's words, and it gives the latency
+       from the port only for a write into an empty buffer (3 cycles), not
+       for the check that sets the bit
    * - 91
      - medium
      - Counters and a core reset. ``PULSE_CYCLES`` is never read with checked
@@ -1105,8 +1110,16 @@ testbench runs are listed in ``doc/testbench.rst``.
      - None in this release. Either the design counts the drop a cycle
        earlier, or the specification allows a read in the next cycle to
        miss it, with a review of the change.
-     - ``codes`` (scene ``drops_burst``) fails on this check; ``make
-       drops-range``; listed in ``signoff/pending``
+     - ``codes`` (scenes ``drops_burst``, ``drops_next`` and
+       ``drops_table``). The last two place ``DROPS`` reads so that, for every
+       ``pclk`` phase at 8.51 and 7.69 ns, one falls in the cycle after a
+       full-FIFO or no-free-track drop whose late count lies below its range.
+       On the 1.1 RTL the ``codes`` run fails at both periods (run b18-2), and
+       ``make drops-late-fails`` sees both scenes fail there (run b18-3). On the
+       1.1 RTL with release 1.6's functional patch, which counts each drop at
+       the end of its own cycle, all twelve runs pass at both periods (run
+       b18-1). ``make drops-range`` and ``drops-next`` fail on the bench's RTL
+       until that patch lands; listed in ``signoff/pending``
    * - 100
      - medium
      - Found by a probe, not by a reader. The ``resets`` run's power-on reset

@@ -42,8 +42,8 @@ Release 1.1's bench (``eco/design.json``) takes ``stall``, ``tracks`` and ``rese
      - straddling, strong and weak echoes, a track that ends, a blank pair, pairs at and past ``PAIR_GAP``, short and overrun pulses, enable cleared mid-pulse, saturation
      - 4, 5, 14, 19, 20
    * - ``codes``
-     - ``CODE_LEN`` 8, 9 and 32; the FIFO filled by an echo in every bin at ``CODE_LEN`` 8 and 16, drops, detection counts and reports as the timed model gives them; samples 4 cycles apart inside the processing of the pulse before at ``CODE_LEN`` 32 and 9, with ``STATUS`` read after each second pulse (scenes ``spacing_32`` and ``spacing_9``); ``DROPS`` read against a range in a burst of drops (scene ``drops_burst``)
-     - 7, 35, 39, 92, 93
+     - ``CODE_LEN`` 8, 9 and 32; the FIFO filled by an echo in every bin at ``CODE_LEN`` 8 and 16, drops, detection counts and reports as the timed model gives them; samples 4 cycles apart inside the processing of the pulse before at ``CODE_LEN`` 32 and 9, with ``STATUS`` read after each second pulse (scenes ``spacing_32`` and ``spacing_9``); ``DROPS`` read against a range in a burst of drops (scene ``drops_burst``) and right after full-FIFO and no-free-track drops at spread ``pclk`` phases (scenes ``drops_next`` and ``drops_table``)
+     - 7, 35, 39, 92, 93, 99
    * - ``tracks``
      - 59 valid tracks, a strong echo over a pass with no detection lost, then a full table; a map that has begun when the map four later rewrites its parameter slot (in 1.1 that pulse is held)
      - 15, 20, 22, 25, 27, 36
@@ -275,6 +275,51 @@ the second counts a cycle later. ``PULSES`` must equal its value exactly. The be
 ``make drops-fails`` plays ``tests/cases/drops_fails``, the scene with its first range moved above
 the count, which must fail that read while the true case passes it.
 
+DROPS right after a drop
+------------------------
+
+A read sees the drops of every cycle before its own, so a read carried out in the cycle right
+after a drop must count it. The range of ``drops_burst`` cannot show a count that comes a cycle
+late unless the read falls in the first cycle of its window, and at 7.69 ns that needs E2
+within about 0.5 ns of its earliest time. The bench draws the ``pclk`` phase from its seed, so
+the generator cannot place one read there. The scenes ``drops_next`` and ``drops_table`` place
+many reads instead, and the generator refuses them unless, for every ``pclk`` phase in 1 ps
+steps at both 8.51 and 7.69 ns, at least one read falls where a count that shows a full-FIFO
+drop two cycles late, or a no-free-track drop three cycles late, lies below the read's range.
+A phase counts only when the same read catches it 20 ps to either side, so no read is counted
+on a coinciding edge. The proof uses the bench's own timing: the access sets up on the first
+``pclk`` edge after edge b + 1 ns, E2 comes 60 ns later, and the core carries the read out in
+the cycle that begins on the third core edge after E2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 12 24
+
+   * - scene
+     - stimulus
+     - reads
+     - drops
+   * - ``drops_next``
+     - ``CODE_LEN`` 8, both passes, loud noise over samples 20 to 257. ``GATE_WIN`` 255 and
+       ``BIN_WIN`` 15 join every detection to track 0, so the FIFO alone drops
+     - 69
+     - 2,196 full-FIFO, no other
+   * - ``drops_table``
+     - ``CODE_LEN`` 32, pass 0, loud noise over samples 20 to 199 detected in every bin. The
+       first 64 detections open the tracks, and with ``GATE_WIN`` and ``BIN_WIN`` 0 every later
+       one joins none
+     - 3
+     - 1,221 no-free-track, no full-FIFO
+
+A ``DROPS`` range read keeps clear of the sample streams alone, because only a dropped pulse
+changes ``PULSES``, so these reads may fall anywhere in a map, up to its last gates. The reads
+are placed from the track unit's log of a first build without them, each where it
+covers most phases that no earlier read covers. Both scenes are also cases of their own,
+outside the twelve runs. ``make drops-late-fails`` builds the bench on the 1.1 RTL, which shows a
+full-FIFO drop from cycle t + 2 and a no-free-track drop from d + 3, and passes only when both
+cases fail a ``DROPS`` range there at both periods (run b18-3). ``make drops-next`` plays them on the
+bench's own RTL and fails while that RTL counts late.
+
 Known misses
 ------------
 
@@ -297,22 +342,25 @@ both stand in ``signoff/pending`` too, with the last figures measured with every
 functional ECO's: either the design starts the sweep one cycle earlier, or the specification
 moves the cycle, with a review row for the change.
 
-The ``codes`` run fails on the RTL of both releases at 8.51 ns on the ``DROPS`` reads of
-``drops_burst`` that the core carries out in the first cycle of their window, right after a drop
-(runs so-c0-4 and so-c1-4)::
+The ``codes`` run fails on the RTL of both releases on the ``DROPS`` reads that the core carries
+out right after a drop (runs so-c0-4 and so-c1-4 at 8.51 ns, b18-2 at both periods)::
 
    ERROR at 3922692000 ps, cycle 460951: read 028 gave 01250000, outside 01260000 to 01290000 in bits 31 to 16
-   ERROR at 3923972000 ps, cycle 461101: read 028 gave 01810000, outside 01820000 to 01860000 in bits 31 to 16
+   ERROR at 3805832000 ps, cycle 494907: read 028 gave 00650000, outside 00660000 to 00680000 in bits 31 to 16
+   ERROR at 3989072000 ps, cycle 518735: read 028 gave 00000000, outside 00010000 to 00010000 in bits 31 to 16
 
 Each read is one count low. The design registers the drop as an event before the counter adds
-it, so a drop in cycle t shows in ``DROPS`` from cycle t + 2, while Requests that meet lets only a
-read in cycle t miss it. At 7.69 ns the first cycle of the window needs E2 within 0.5 ns of its
-earliest time, so the reads seldom fall there and the run passes (run so-c2-4), which the
-specification allows. The smallest case is the scene alone, ``tests/cases/drops_burst``, outside
-the twelve runs, and ``make drops-range`` plays it at 8.51 and 7.69 ns and fails while the miss
-stands (two reads at 8.51 ns). The miss stays in the ``codes`` run and in ``signoff/pending`` for
-the configurations at 8.51 ns. Either the design counts the drop a cycle earlier, or the
-specification allows the later cycle, with a review row for the change.
+it, so a full-FIFO drop in cycle t shows in ``DROPS`` from cycle t + 2, and a no-free-track drop
+decided in cycle d, which it registers once more, from d + 3. Requests that meet lets only a read
+in the drop's own cycle miss it. Before ``drops_next`` and ``drops_table`` joined the run, the
+grade passed it only because no read fell in the first cycle of its window at 7.69 ns (run
+so-c2-4). The smallest cases are the scenes alone, ``tests/cases/drops_burst``,
+``drops_next`` and ``drops_table``, outside the twelve runs, and ``make drops-range`` and
+``drops-next`` play them at 8.51 and 7.69 ns and fail while the miss stands. The miss stays in the
+``codes`` run and in ``signoff/pending``. Release 1.6's functional patch counts each drop at the
+end of its own cycle (a second drop in the same cycle one cycle later), and on the 1.1 RTL with
+that patch all twelve runs pass at both periods (run b18-1), ``windows`` included, because the
+same patch starts the sweep after an idle map end one cycle earlier.
 
 Mutants that no run catches
 ---------------------------
