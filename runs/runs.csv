@@ -125,3 +125,10 @@ ci-16a,2026-12-24,803a400,ci,,,,,,,,".ci/run on a clean clone with an empty HOME
 ci-16b,2026-12-24,69f3307,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it, machine otherwise idle: 25 passed, 0 failed, 7 min 17 s; the later commit adds only this row"
 so16-pend,2026-12-24,852fa09,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench -j 4 with the three new own rows in signoff/pending: 14 of 16 bench items, windows and codes open, 17 s"
 ci-16c,2026-12-24,2a44fc3,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it, machine otherwise idle: 25 passed, 0 failed, 7 min 55 s; the later commit adds only this row"
+b18-1,2026-12-24,74fe652,bench,,,,,,,,"the twelve sign-off runs on the 1.1 RTL with release 1.6's functional patch (a copy outside the repository) at 8.51 and 7.69 ns, with the drops_next and drops_table scenes in codes: 24 of 24 pass"
+b18-2,2026-12-24,74fe652,bench,,,,,,,,"the same on the 1.1 RTL: 20 of 24 pass; windows (t_valid in 6883 against 6882) and codes (DROPS one count low right after a drop) fail at both periods"
+b18-3,2026-12-24,74fe652,bench,,,,,,,,"make drops-late-fails: drops_next and drops_table each fail a DROPS range on the 1.1 RTL at 8.51 and 7.69 ns, as they must"
+b18-4,2026-12-24,74fe652,bench,,,,,,,,"make drops-next on the 1.0 RTL: fails while the DROPS miss stands, one read low in each case at each period"
+b18-5,2026-12-24,74fe652 with the pending rows of bench-18,bench,,,,,,,,"signoff/mhd_g130.toml --only lock,design,bench -j 2: PARTIAL, 14 of 16 bench items, windows and codes open, 27 s"
+b18-6,2026-12-24,74fe652,bench,,,,,,,,"drops_next and drops_table alone with +seed 1 to 7 and 9 to 13 on the 1.1 and the patched RTL at 8.51 and 7.69 ns: 1.1 fails 48 of 48, patched passes 48 of 48"
+b18-7,2026-12-24,74fe652 with the pending rows of bench-18,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench -j 2: PARTIAL, 14 of 16 bench items, windows and codes open, 26 s"
