@@ -87,11 +87,14 @@ stays on those cycle counts.
   and the coverage and mutant checks, which refuse a bench with a failing run.
 - `COUNTS` passes 65,535 only in the project's own bench, from a preload (`make counts`); no
   sign-off run can hold the 65,536 pulses that events would need.
-- The `codes` run fails on the RTL of both releases at 8.51 ns: a FIFO drop shows in `DROPS`
-  one cycle later than the specification allows, so a read in the cycle after a drop is one
-  count low, `read 028 gave 01250000, outside 01260000 to 01290000` (runs so16-eco3,
-  eco3-r15; design review row 99, case `tests/cases/drops_burst`, `make drops-range`). It
-  stays in, failing, and is listed in `signoff/pending`.
+- The `codes` run fails on the RTL of both releases: a full-FIFO drop shows in `DROPS` one
+  cycle, and a no-free-track drop two cycles, later than the specification allows, so a read
+  in the cycle after a drop is one count low, `read 028 gave 01250000, outside 01260000 to
+  01290000` (runs so16-eco3, eco3-r15; design review row 99, case `tests/cases/drops_burst`,
+  `make drops-range`). Since the scenes `drops_next` and `drops_table` joined it, the grade's
+  run fails at 7.69 ns too (b18-5; cases `tests/cases/drops_next` and `drops_table`, `make
+  drops-next`). It stays in, failing, and is listed in `signoff/pending`. With release 1.6's
+  functional patch on the 1.1 RTL every run passes at both periods (b18-1).
 - Design review rows 87 (a write in the cycle of the shadow copy) and 90 (`STATUS.OVERFLOW`),
   the core reset that meets a drop of row 91 and the first pulse right after a `CTRL` write of
   row 95 have no covering run (`doc/design_review.rst`).
@@ -143,7 +146,7 @@ their known bad inputs. It ends with a line `N passed, N failed`.
 | `make counts`, `counts-fails` | `COUNTS` past 65,535 from a preload, in the project's own bench, and its bad input |
 | `make reads-fails`, `sweep-start` | the read checks and wait bounds failing on bad inputs; the `windows` miss on its own (fails while it stands) |
 | `make resets-fails` | the checks of the resets run's later reset steps failing on wrong expected values |
-| `make spacing-fails`, `drops-fails`, `drops-range` | the sample-spacing and `DROPS` range checks failing on bad inputs; the `codes` miss on its own (fails while it stands) |
+| `make spacing-fails`, `drops-fails`, `drops-late-fails`, `drops-range`, `drops-next` | the sample-spacing and `DROPS` range checks failing on bad inputs (the 1.1 RTL for the reads right after a drop); the `codes` miss on its own (fails while it stands) |
 | `make ci-flow`, `ci-flow-g130` | synthesis to global placement with checks and equivalence, for 1.0 and for the grade |
 | `make eco3-picture`, `g130-picture` | the layout pictures above, from the final DEFs |
 
