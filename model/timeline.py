@@ -76,6 +76,10 @@ MAP_TAIL = 2500
 # processing, when the bank is free
 START_DELAY = 4
 
+# cycles from the processing start of a pulse plus its chip cycles to the start
+# of a pulse that has waited for the bank (S' + 256 n' L + 9)
+BANK_WAIT = 9
+
 # A random t_ready is timed as always high, and again as high in one cycle of
 # this many; both timings must give the same outcome.
 SLOW_READY = 16
@@ -162,7 +166,7 @@ class Case:
         self.lo = self.hi = 0
         self.anchored = False
         self.stream_end = -10 ** 9
-        self.bank_free = -10 ** 9
+        self.bank_free = self.bank_start = -10 ** 9
         self.armed = 0
         self.shared_streams = {}
         self.exact_start = False
@@ -313,11 +317,13 @@ class Case:
         if self.bank_next is None and self.bank_queue:
             head = self.bank_queue[0]
             self.bank_next = head
-            self.push(Event(max(head.ready, self.bank_free), 'processing start', head,
+            self.push(Event(max(head.ready, self.bank_start), 'processing start', head,
                             PROCESS_MARGIN))
 
-    def check_window(self, lo, hi, what):
+    def check_window(self, lo, hi, what, kinds=None):
         for time, _, event in self.events:
+            if kinds is not None and event.kind not in kinds:
+                continue
             if time - event.margin <= hi and lo <= time + event.margin:
                 raise SceneError(f'{self.name}: {what} in cycles {lo}..{hi} meets '
                                  f'{event.kind} at {time}')
@@ -338,7 +344,7 @@ class Case:
         self.rebase_units()
         self.lo = self.hi = 0
         self.anchored = True
-        self.stream_end = self.bank_free = -10 ** 9
+        self.stream_end = self.bank_free = self.bank_start = -10 ** 9
 
     def at(self, time):
         if not self.anchored:
@@ -536,6 +542,7 @@ class Case:
                 pulse.record['work'] = work
             pulse.processing = (event.time, length)
             self.bank_free = event.time + length + 4
+            self.bank_start = event.time + length + BANK_WAIT
             self.push(Event(self.bank_free, 'bank done', pulse, PROCESS_MARGIN))
             margin = MAP_TAIL if pulse.role == 'second' else PROCESS_MARGIN
             self.push(Event(self.bank_free + PIPELINE, 'pulse done', pulse, margin))
@@ -585,7 +592,7 @@ class Case:
             self.rebase_units()
             self.lo = self.hi = 0
             self.anchored = True
-            self.stream_end = self.bank_free = -10 ** 9
+            self.stream_end = self.bank_free = self.bank_start = -10 ** 9
 
     def apb_reset_inside(self, core_ps, apb_delay_ps, apb_ps=APB_RESET_MIN_PS, setup_edge=1,
                          sensitive=True):
@@ -612,7 +619,7 @@ class Case:
         self.window_reads = []
         self.bank_queue.clear()
         self.bank_next = None
-        self.bank_free = -10 ** 9
+        self.bank_free = self.bank_start = -10 ** 9
 
     def arm(self, which, edge, offset_ps, core_ps=CORE_RESET_MIN_PS, apb_ns=80):
         """Asserts a reset at a pclk edge of the next access (0 = the edge
@@ -745,7 +752,10 @@ class Case:
         if not (self.anchored and self.exact_start and self.lo == self.hi):
             raise SceneError(f'{self.name}: DROPS range read without an AT')
         start = self.lo
-        self.access('read DROPS', ACCESS)
+        # Only a dropped pulse changes PULSES, so the read keeps clear of the streams alone and
+        # may fall anywhere in a map. The read meets its wait bound, which every run checks.
+        self.check_window(start, start + READ_SPAN[False], 'read DROPS', ('stream start',))
+        self.access('read DROPS', (2, READ_SPAN[False]), sensitive=False)
         self.exact_start = False
         first = start + ACCESS_WINDOW[0] - len(self.window_reads)
         last = start + ACCESS_WINDOW[1]
