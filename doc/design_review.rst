@@ -1362,3 +1362,19 @@ testbench runs are listed in ``doc/testbench.rst``.
      - Specification changed (Tracks: the cycle of each kind of drop, and that ``DROPS``
        counts a drop at the end of its cycle).
      - drops_table (row 111) checks it.
+   * - 120
+     - low
+     - Found by a run, not by a reader. The specification does not say in
+       which cycle ``CTRL.ENABLE`` judges a start taken at the port. A start
+       taken in the cycle in which the core carries out the ``CTRL`` write
+       begins a pulse in releases 1.1 to 1.6, and one taken in the cycle
+       before it is ignored (run b17-5, with the write placed in 602 and in
+       603 against a start in 602). A design that judged the start against
+       the enable of an earlier or later cycle would differ only in the cycles
+       around W.
+     - None in this release. The specification should give the cycle of the
+       judgement, for example that a start taken at the port in the cycle in
+       which the write is carried out or later begins a pulse.
+     - ``resets`` (``reset_traffic`` step 10) plays only the starts on which
+       both readings agree (W - 2 ignored, W + 2 begins); the starts in W and
+       W + 1 are not played
