@@ -1367,7 +1367,7 @@ testbench runs are listed in ``doc/testbench.rst``.
      - Found by a run, not by a reader. The specification does not say in
        which cycle ``CTRL.ENABLE`` judges a start taken at the port. A start
        taken in the cycle in which the core carries out the ``CTRL`` write
-       begins a pulse in releases 1.1 to 1.6, and one taken in the cycle
+       begins a pulse on the 1.6 RTL, and one taken in the cycle
        before it is ignored (run b17-5, with the write placed in 602 and in
        603 against a start in 602). A design that judged the start against
        the enable of an earlier or later cycle would differ only in the cycles
