@@ -467,11 +467,19 @@ module mhd_tb;
   // Cycle of the next rise of t_valid, seen at the falling edge in the middle
   // of cycle cycle + 1
   longint rise_due = -1;
+  longint rise_latest = -1;
   logic   rise_last = 1'b0;
 
   always @(negedge core_clk) begin
     if (t_valid && !rise_last && rise_due >= 0) begin
-      if (cycle + 1 != rise_due)
+      if (rise_latest > rise_due) begin
+        if (cycle + 1 < rise_due || cycle + 1 > rise_latest)
+          fail($sformatf("t_valid rose in cycle %0d, expected in cycles %0d to %0d",
+                         cycle + 1 - timebase, rise_due - timebase, rise_latest - timebase));
+        else
+          $display("t_valid rose in cycle %0d, allowed %0d to %0d", cycle + 1 - timebase,
+                   rise_due - timebase, rise_latest - timebase);
+      end else if (cycle + 1 != rise_due)
         fail($sformatf("t_valid rose in cycle %0d, expected in cycle %0d", cycle + 1 - timebase,
                        rise_due - timebase));
       rise_due = -1;
@@ -815,6 +823,7 @@ module mhd_tb;
           if (rise_due >= 0)
             fail("report_at while an earlier one waits");
           rise_due = timebase + b;
+          rise_latest = c == 0 ? -1 : timebase + c;
         end
         default: begin
           fail($sformatf("unknown command %h at %0d", command, index));
