@@ -1277,6 +1277,7 @@ def slot_copy_case(release='1.0'):
 
 import scenes_codes  # noqa: E402, its scenes use the functions above
 import scenes_resets  # noqa: E402
+import scenes_sweep  # noqa: E402
 
 def sweep_start_case(release='1.0'):
     """The smallest case of the windows run's one miss: one echo, one pair at
@@ -1325,6 +1326,9 @@ SCENES = {
     'spacing_9': lambda release: scenes_codes.spacing_case(9, release),
     'drops_burst': lambda release: scenes_codes.drops_burst_case(release),
     'sweep_start': sweep_start_case,
+    'sweep_last_slot': lambda release: scenes_sweep.sweep_last_slot_case(release),
+    'sweep_last_slot_32': lambda release: scenes_sweep.sweep_last_slot_case(release, 32),
+    'sweep_reads': lambda release: scenes_sweep.sweep_reads_case(release),
     'reads': reads_case,
     'reads_backlog': reads_backlog_case,
 }
@@ -1336,7 +1340,7 @@ RUNS = {
         'workload': ('workload',),
         'partial': ('partial',),
         'idle': ('idle',),
-        'windows': ('windows', 'reads'),
+        'windows': ('windows', 'reads', 'sweep_last_slot', 'sweep_last_slot_32', 'sweep_reads'),
         'errors': ('errors',),
         'stall': ('stall', 'fifo_held'),
         'resets': ('resets', 'reset_traffic'),
