@@ -1278,6 +1278,7 @@ def slot_copy_case(release='1.0'):
 import scenes_codes  # noqa: E402, its scenes use the functions above
 import scenes_resets  # noqa: E402
 import scenes_sweep  # noqa: E402
+import scenes_drops  # noqa: E402
 
 def sweep_start_case(release='1.0'):
     """The smallest case of the windows run's one miss: one echo, one pair at
@@ -1329,6 +1330,9 @@ SCENES = {
     'sweep_last_slot': lambda release: scenes_sweep.sweep_last_slot_case(release),
     'sweep_last_slot_32': lambda release: scenes_sweep.sweep_last_slot_case(release, 32),
     'sweep_reads': lambda release: scenes_sweep.sweep_reads_case(release),
+    'drops_double': lambda release: scenes_drops.drops_double_case(release),
+    'reset_drop': lambda release: scenes_drops.reset_drop_case(release),
+    'reset_at_end': lambda release: scenes_drops.reset_at_end_case(release),
     'reads': reads_case,
     'reads_backlog': reads_backlog_case,
 }
@@ -1343,7 +1347,7 @@ RUNS = {
         'windows': ('windows', 'reads', 'sweep_last_slot', 'sweep_last_slot_32', 'sweep_reads'),
         'errors': ('errors',),
         'stall': ('stall', 'fifo_held'),
-        'resets': ('resets', 'reset_traffic'),
+        'resets': ('resets', 'reset_traffic', 'reset_at_end', 'reset_drop', 'drops_double'),
         'masks': ('masks',),
         'function': ('function',),
         'codes': ('codes', 'fifo', 'spacing_32', 'spacing_9', 'drops_burst'),
@@ -1362,7 +1366,8 @@ RUNS = {
     '1.1': {
         'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet', 'reads_backlog'),
         'tracks': ('tracks', 'slot_copy'),
-        'resets': ('resets', 'reset_traffic', 'held_reset', 'cycles_held'),
+        'resets': ('resets', 'reset_traffic', 'held_reset', 'cycles_held', 'reset_at_end',
+                   'reset_drop', 'drops_double'),
     },
 }
 
