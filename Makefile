@@ -294,6 +294,7 @@ include tb/counts.mk
 include tb/reads.mk
 include tb/resets.mk
 include tb/codes.mk
+include tb/sweep.mk
 
 # Release 1.1: the functional ECO on the 1.0 database
 include eco/eco1.mk

@@ -204,3 +204,105 @@ def reset_at_end_case(release='1.0'):
             raise SceneError(f'reset_at_end: map {case.model.map_log[-1]["map"]} rises in {rise}')
         case.check_registers()
     return case
+
+
+# Wrong expectations for make sweep-fails
+
+def spoil(commands, first, pick, change):
+    """Changes the command that pick accepts, from index first on; returns the
+    pattern that the bench must print for it."""
+    for index in range(first, len(commands)):
+        command = commands[index]
+        fields = [int(command[:2], 16)] + [int(command[start:start + width], 16)
+                                           for start, width in ((2, 6), (8, 8), (16, 8), (24, 8))]
+        if pick(*fields):
+            fields, pattern = change(index, *fields)
+            op, a, b, c, d = fields
+            commands[index] = f'{op:02x}{a:06x}{b:08x}{c:08x}{d:08x}'
+            return pattern
+    raise SceneError('no command to spoil')
+
+
+def wrong_cases():
+    """Each new scene with one wrong expectation, and the line that the bench
+    must print for it."""
+    from scenes_sweep import sweep_last_slot_case, sweep_reads_case
+    from timeline import OP_READ, OP_READRANGE, OP_READSET, OP_REPORT_AT, OP_VALUE, OP_WAIT
+
+    def first_rise(index, op, a, b, c, d):
+        return (op, a, b - 1, c, d), f'expected in cycle {b - 1}$'
+
+    def late_range(index, op, a, b, c, d):
+        return (op, a, c + 1, c + 3, d), f'expected in cycles {c + 1} to {c + 3}$'
+
+    def drops_one(index, op, a, b, c, d):
+        return (op, a, 1 << 16, c, d), f'read 028 gave 00000000, expected 00010000'
+
+    def above(index, op, a, b, c, d):
+        low, high = c + (1 << 16), c + (8 << 16)
+        return (op, a, low, high, d), f'outside {low:08x} to {high:08x}'
+
+    cases = {}
+    case = sweep_last_slot_case()
+    cases['last_slot'] = (case, [(0, lambda op, *_: op == OP_REPORT_AT, first_rise)])
+    case = sweep_reads_case()
+    cases['reads'] = (case, [(0, lambda op, a, b, c, d: op == OP_REPORT_AT and c, late_range)])
+    case = reset_at_end_case()
+    cases['reset_at_end'] = (case, [(0, lambda op, *_: op == OP_REPORT_AT, first_rise)])
+    case = reset_drop_case()
+    cases['reset_drop'] = (case, [(0, lambda op, a, b, c, d: op == OP_WAIT and b == 3000, None),
+                                  (None, lambda op, a, b, c, d: op == OP_READ and a == 0x028,
+                                   drops_one)])
+    case = drops_double_case()
+    cases['drops_double'] = (case, [(0, lambda op, *_: op == OP_READRANGE, above)])
+
+    written = {}
+    for name, (case, spoils) in cases.items():
+        commands = list(case.commands)
+        patterns = []
+        start = 0
+        for first, pick, change in spoils:
+            first = start if first is None else first
+            if change is None:
+                start = next(i for i in range(first, len(commands))
+                             if pick(*[int(commands[i][:2], 16)] + [
+                                 int(commands[i][s:s + w], 16)
+                                 for s, w in ((2, 6), (8, 8), (16, 8), (24, 8))]))
+                continue
+            patterns.append(spoil(commands, first, pick, change))
+        written[name] = (case, commands, patterns)
+
+    # a STATUS read of sweep_reads with every allowed value inverted
+    case, commands, patterns = written['reads']
+    for index, command in enumerate(commands):
+        if int(command[:2], 16) == OP_READSET and int(command[2:8], 16) == 0x020:
+            count = int(command[8:16], 16)
+            for k in range(count):
+                line = commands[index + 1 + k]
+                value, mask = int(line[8:16], 16), int(line[16:24], 16)
+                commands[index + 1 + k] = f'{OP_VALUE:02x}{0:06x}{value ^ mask:08x}{mask:08x}{0:08x}'
+            patterns.append('read 020 gave .* none of its')
+            break
+    return written
+
+
+if __name__ == '__main__':
+    import os
+
+    from timeline import HEADER_LINE, OP_END, write_case
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases',
+                          'sweep_fails')
+    header = HEADER_LINE.replace('model/gen_cases.py from the reference model',
+                                 'model/scenes_drops.py, a scene with wrong expected values')
+    for name, (case, commands, patterns) in wrong_cases().items():
+        write_case(folder, name, case.watchdog_us, commands + ['ff' + '0' * 30], case.samples,
+                   case.model.reports)
+        for part in ('commands', 'samples', 'reports'):
+            path = os.path.join(folder, name, f'{part}.hex')
+            text = open(path).read()
+            with open(path, 'w') as f:
+                f.write(header)
+                f.write(text[len(HEADER_LINE):])
+        with open(os.path.join(folder, name, 'failures.txt'), 'w') as f:
+            f.write(header.replace('//', '#'))
+            f.write(''.join(f'{pattern}\n' for pattern in patterns))

@@ -81,6 +81,7 @@ step spacing_bad_input make spacing-fails THREADS="$threads"
 step resets_bad_input make resets-fails THREADS="$threads"
 step reads_bad_input make reads-fails THREADS="$threads"
 step drops_bad_input make drops-fails THREADS="$threads"
+step sweep_bad_input make sweep-fails THREADS="$threads"
 step mutant22_bad_input make mutant22-proof-fails
 step mutant27_compare make mutant27-check
 step mutant27_bad_input make mutant27-check-fails
