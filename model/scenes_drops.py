@@ -226,7 +226,7 @@ def spoil(commands, first, pick, change):
 def wrong_cases():
     """Each new scene with one wrong expectation, and the line that the bench
     must print for it."""
-    from scenes_sweep import sweep_last_slot_case, sweep_reads_case
+    from scenes_sweep import held_map_end_case, sweep_last_slot_case, sweep_reads_case
     from timeline import OP_READ, OP_READRANGE, OP_READSET, OP_REPORT_AT, OP_VALUE, OP_WAIT
 
     def first_rise(index, op, a, b, c, d):
@@ -272,17 +272,21 @@ def wrong_cases():
             patterns.append(spoil(commands, first, pick, change))
         written[name] = (case, commands, patterns)
 
-    # a STATUS read of sweep_reads with every allowed value inverted
-    case, commands, patterns = written['reads']
-    for index, command in enumerate(commands):
-        if int(command[:2], 16) == OP_READSET and int(command[2:8], 16) == 0x020:
-            count = int(command[8:16], 16)
-            for k in range(count):
-                line = commands[index + 1 + k]
-                value, mask = int(line[8:16], 16), int(line[16:24], 16)
-                commands[index + 1 + k] = f'{OP_VALUE:02x}{0:06x}{value ^ mask:08x}{mask:08x}{0:08x}'
-            patterns.append('read 020 gave .* none of its')
-            break
+    # a STATUS read of sweep_reads and of held_map_end with every allowed value
+    # inverted
+    case = held_map_end_case()
+    written['held_map_end'] = (case, list(case.commands), [])
+    for name in ('reads', 'held_map_end'):
+        case, commands, patterns = written[name]
+        for index, command in enumerate(commands):
+            if int(command[:2], 16) == OP_READSET and int(command[2:8], 16) == 0x020:
+                for k in range(int(command[8:16], 16)):
+                    line = commands[index + 1 + k]
+                    value, mask = int(line[8:16], 16), int(line[16:24], 16)
+                    commands[index + 1 + k] = (f'{OP_VALUE:02x}{0:06x}{value ^ mask:08x}'
+                                               f'{mask:08x}{0:08x}')
+                patterns.append('read 020 gave .* none of its')
+                break
     return written
 
 

@@ -255,3 +255,94 @@ def sweep_reads_case(release='1.0'):
             raise SceneError(f'sweep_reads: map {record["map"]} detects {detections}')
     print(f'  {pairs} pairs {period} cycles apart, {len(reads)} reads around E and W')
     return case
+
+
+# Held port at the map end, and the backlog's drain edge
+
+def held_map_end_case(release='1.0'):
+    """Two tracks report in map 0 and t_ready is held, so both reports wait
+    (port and queue) when map 1 ends. The sweep of map 1 still starts in
+    E + 1 and waits at track 0 for room; STATUS and a track-window read are
+    let in during the wait, and the host takes a report 64 cycles after E.
+    Then the release of a stopped sweep is placed so that it ends in W = E - 1
+    and W = E of the next map, whose sweep must start in W + 2."""
+    case = Case('held_map_end', watchdog_us=800, release=release)
+    scene = Scene(8, 30, 1, 161)
+    scene.target(60.0, 3.0, 200, last=1)
+    scene.target(120.0, 5.0, 200, last=1)
+    power_on(case)
+    tracking = track_cfg(2, 0, 1, 15)
+    setup(case, scene, passes=1, tracking=tracking, thresh=1000,
+          nf_init=int(2 * scene.noise_power))
+
+    case.note(1)
+    case.timebase()
+    case.tready(1)
+    seconds = []
+    for m in range(2):
+        first = case.pulse(scene.pulse(0), 200 + m * 6000, SPACING, shared=True)
+        seconds.append(case.pulse(scene.pulse(1), first.last_sample + PULSE_GAP, SPACING,
+                                  shared=True))
+    end = seconds[1].last_sample + 4 + GATES * 8 + MAP_END_DELAY
+    case.at(end - 100)
+    unit = case.model.unit
+    if unit.port is None or unit.queue is None:
+        raise SceneError('held_map_end: the port and the queue are not both full')
+    probe = case.probe(unit)
+    while probe.sweep is None and probe.now < end + 10:
+        probe.run(probe.now + 1)
+    if probe.now != end + 2:
+        raise SceneError(f'held_map_end: the sweep of map 1 starts in {probe.now - 1}, not E + 1')
+    case.at(end - 16)
+    case.unit_read(STATUS)
+    case.at(end + 14)
+    case.unit_read(TRACK_WINDOW | 1 << 5 | 1 << 3)
+    case.at(end + 64)
+    case.tready(0)
+    case.settle()
+    case.check_registers()
+
+    # W = E - 1 and W = E: the sweep of the second map stops on the held port
+    # at track 0, the third map, which has no detection, ends behind it, and
+    # the port is released so that the second map's sweep ends in W
+    for offset in (-1, 0):
+        case.note(3 + offset)
+        case.timebase()
+        case.tready(1)
+        seconds = []
+        for m in range(3):
+            quiet = 2 * (m == 2)
+            first = case.pulse(scene.pulse(quiet), 200 + m * 6000, SPACING, shared=True)
+            seconds.append(case.pulse(scene.pulse(quiet + 1), first.last_sample + PULSE_GAP,
+                                      SPACING, shared=True))
+        end = seconds[2].last_sample + 4 + GATES * 8 + MAP_END_DELAY
+        case.at(end - 400)
+        release = None
+        for trial in range(end - 399, end):
+            swept = set()
+            for unit in case.units():
+                probe = case.probe(unit)
+                probe.ready = lambda cycle, trial=trial: cycle > trial
+                probe.run(end + 2000)
+                works = sorted(list(probe.history) + list(probe.maps), key=lambda w: w.start)
+                swept.add(works[-2].swept)
+            if swept == {end + offset}:
+                release = trial
+                break
+        if release is None:
+            raise SceneError(f'held_map_end: no release gives W = E {offset:+d}')
+        case.at(release)
+        case.tready(0)
+        probe = case.probe(case.model.unit)
+        third = max(probe.maps, key=lambda w: w.start)
+        while not (probe.sweep and probe.sweep[0] is third) and probe.now < end + 3000:
+            probe.run(probe.now + 1)
+        second = max(probe.history, key=lambda w: w.start)
+        start = probe.now - 1
+        if second.swept != end + offset or third.end != end or start != second.swept + 2:
+            raise SceneError(f'held_map_end: W = {second.swept}, E = {end}, next sweep from '
+                             f'{start}')
+        print(f'  W = E {offset:+d}: the next map swept from W + {start - second.swept}')
+        case.settle()
+        case.check_registers()
+    return case

@@ -1,7 +1,7 @@
 # Checks of the sweep-start, double-drop and reset scenes against wrong expected values
 
 SWEEP_BUILD ?= $(MHD_ROOT)/build/sweep-fails
-SWEEP_FAILS := last_slot reads reset_at_end reset_drop drops_double
+SWEEP_FAILS := last_slot reads held_map_end reset_at_end reset_drop drops_double
 
 # Each scene of tests/cases/sweep_fails carries wrong expected values, and the bench must print
 # every line of its failures.txt. The true windows and resets runs must print none of them.
