@@ -24,8 +24,8 @@ Release 1.1's bench (``eco/design.json``) takes ``stall``, ``tracks`` and ``rese
      - one pass, four pulses
      - power
    * - ``windows``
-     - coefficient window written and read with every root gate closed; track-table reads in idle; track-window and ``STATUS`` reads in every state of the track unit, and the cycle in which ``t_valid`` rises after a map that ends with the unit idle (scene ``reads``)
-     - 1, 34
+     - coefficient window written and read with every root gate closed; track-table reads in idle; track-window and ``STATUS`` reads in every state of the track unit, and the cycle in which ``t_valid`` rises after a map that ends with the unit idle (scene ``reads``); the sweep start after a last detection at gate 255 (``sweep_last_slot``, ``sweep_last_slot_32``), reads around the map end and the sweep end (``sweep_reads``), a map end behind a held port and a sweep that ends in E - 1 or E (``held_map_end``)
+     - 1, 34, 101 to 105, 107, 109
    * - ``errors``
      - reset values, unmapped, read-only and out-of-range accesses, protected writes while enabled and while the last pulse drains
      - 14, 16
@@ -33,8 +33,8 @@ Release 1.1's bench (``eco/design.json``) takes ``stall``, ``tracks`` and ``rese
      - ``t_ready`` low across a pair and over four maps, then random; the FIFO full behind a held port and released at six points of a burst; in release 1.1 also the port held for 3, 4 and 5 further pairs, a sweep that frees a slot in the cycle a second pulse could start, at offsets -3 to +3, and ``STATUS`` and the track window read while four maps wait
      - 1, 18, 20, 24, 27, 30 to 34, 37, 38
    * - ``resets``
-     - both resets at minimum length from a random start, alone and together in mid-traffic, in every ``pclk`` cycle of a transfer, and an access on the first ``pclk`` edge after each; a core reset while a complete pulse waits for the bank; ``presetn`` inside a 2 us core reset; in release 1.1 also a core reset with a second pulse held and a first pulse behind it, and a second pulse held past 65,535 cycles
-     - 2, 9, 17, 41, 84, 86, 89, 94
+     - both resets at minimum length from a random start, alone and together in mid-traffic, in every ``pclk`` cycle of a transfer, and an access on the first ``pclk`` edge after each; a core reset while a complete pulse waits for the bank; ``presetn`` inside a 2 us core reset; in release 1.1 also a core reset with a second pulse held and a first pulse behind it, and a second pulse held past 65,535 cycles; a core reset around a map end (``reset_at_end``) and after a double drop (``reset_drop``); ``DROPS`` read against a range around double drops (``drops_double``)
+     - 2, 9, 17, 41, 84, 86, 89, 94, 108, 112, 114
    * - ``masks``
      - lane, pass and threshold fields changed between pairs; one pass; lane mask 0xFB
      - 3, 4, 8, 28
@@ -274,6 +274,90 @@ the second counts a cycle later. ``PULSES`` must equal its value exactly. The be
 
 ``make drops-fails`` plays ``tests/cases/drops_fails``, the scene with its first range moved above
 the count, which must fail that read while the true case passes it.
+
+Sweep start and double drops
+----------------------------
+
+Release 1.6 starts the sweep of a map that ends with the unit idle in E + 1 (E = S + 256 n L +
+27, the map's end), lets a read let in before E + 1 delay nothing, and counts both drops of a
+double drop at the end of their cycle. The scenes below check these rules from the
+specification's Track unit timing and Track-window and status reads. They are written by
+``model/scenes_sweep.py`` and ``model/scenes_drops.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - scene
+     - run
+     - what it checks
+   * - ``sweep_last_slot``
+     - ``windows``
+     - the map's only detection at gate 255 of its last pass, in drain slots 6, 5, 4, 3, 1 and 0,
+       once opening track 0 (b = 4) and once giving it its first hit (b = 2), at ``CODE_LEN``
+       8 with one pass. The generator refuses the scene unless the model decides it in t + 3
+       and sweeps from max(E + 1, d + 2) or max(E + 1, d + 5), and the bench checks the rise of
+       ``t_valid`` in s + 8. ``sweep_last_slot_32`` does slot 6 at ``CODE_LEN`` 32 with both
+       passes
+   * - ``sweep_reads``
+     - ``windows``
+     - 42 pairs at ``CODE_LEN`` 8, each with one detection at gate 60 that gives track 0 a hit
+       long before E. Every other pair has a track-window read around E, the rest a ``STATUS``
+       read around E and one around W (W = E + 70). Each read is checked against the set of its
+       possible values and the rise of ``t_valid`` against every cycle that the read's possible
+       cycles give
+   * - ``held_map_end``
+     - ``windows``
+     - two reports on the held port and in the queue when the next map ends; its sweep starts
+       in E + 1 and waits at track 0 while ``STATUS`` and a track-window read are let in, and
+       the host takes a report 64 cycles after E. Then a sweep stopped on the held port is
+       released so that it ends in W = E - 1 and W = E of a map without detections, which the
+       model sweeps from W + 2
+   * - ``reset_at_end``
+     - ``resets``
+     - ``core_rst_n`` asserted in E - 1, E and E + 1 of a map with track 0 waiting for its
+       sweep, with a report on the held port in the third. ``STATUS``, ``DROPS`` and
+       ``TRACK_VALID`` read 0 after the release and 20,000 cycles later, and the next pair is
+       map 0, whose report rises in its own E + 9
+   * - ``reset_drop``
+     - ``resets``
+     - ``core_rst_n`` asserted in c, c + 1 and c + 2 after a double drop in c, found in the
+       model's log of a burst at ``CODE_LEN`` 8; ``DROPS`` reads 0 after the release and 3,000
+       cycles later
+   * - ``drops_double``
+     - ``resets``
+     - seven bursts of loud noise with the table full, and 44 ``DROPS`` reads, each aimed at a
+       double drop in pass 0 and checked against a range as in ``drops_burst``
+
+A read's core cycle is not known to the generator, because it depends on the ``pclk`` phase at
+the timebase, the core period and whether the request is seen on the third or the fourth core
+edge after E2 (Crossing timing). For ``sweep_reads`` and ``drops_double`` the generator
+therefore places the reads and then proves the placement: for both core periods, both
+synchronizer outcomes and every ``pclk`` phase (one phase in each interval between the points
+at which some read changes its cycle) it computes each read's cycle from the bench's timing
+and requires that some read lands in each target cycle. The targets are E - 2 to E + 2 for
+track-window arrivals and for ``STATUS``, W - 1 to W + 3 for ``STATUS`` around W, and c to c + 5
+for ``DROPS``. It refuses the scene if any target is left. Within one timebase all reads share
+the one unknown phase, so the proof holds for every run.
+
+What the proof does not give is a read whose single expected value tells a read in E apart
+from one in E + 1. A read that can land in both allows both rises of ``t_valid``, and because one
+case serves both periods, no read can reach E at 8.51 ns and still stay out of E + 1 at 7.69 ns.
+So a design that let a read in E delay the sweep by a cycle would pass ``sweep_reads``, and for
+that case of row 102 the scene checks the model, not the RTL. In the same
+way a ``DROPS`` range catches a count one low only when the read lands in the first cycle of
+its window. In a steady burst with the table full the unit takes the next detection in the
+cycle of each decision, so a double drop is followed by a drop two cycles later and never by
+full-FIFO drops in c + 1 to c + 3. The case of row 112, a map's last detection dropped while the
+next map's detections fill the FIFO, needs the port held across three maps for each double
+drop and is not played.
+
+``make sweep-fails`` plays each new scene alone from ``tests/cases/sweep_fails`` (written by
+``python3 model/scenes_drops.py``) with one wrong expectation: an exact rise one cycle early, a
+rise range moved after the possible cycles, every allowed value of a ``STATUS`` read inverted
+(in ``sweep_reads`` and ``held_map_end``), ``DROPS`` expected 1 after a reset and a ``DROPS``
+range moved above the count. It passes only when the bench prints every line of each scene's
+``failures.txt`` and the true ``windows`` and ``resets`` runs print none of them.
 
 Known misses
 ------------
