@@ -1346,10 +1346,10 @@ RUNS = {
         'partial': ('partial',),
         'idle': ('idle',),
         'windows': ('windows', 'reads', 'sweep_last_slot', 'sweep_last_slot_32', 'sweep_reads',
-                    'held_map_end'),
+                    'held_map_end', 'reset_at_end', 'drops_double'),
         'errors': ('errors',),
         'stall': ('stall', 'fifo_held'),
-        'resets': ('resets', 'reset_traffic', 'reset_at_end', 'reset_drop', 'drops_double'),
+        'resets': ('resets', 'reset_traffic', 'reset_drop'),
         'masks': ('masks',),
         'function': ('function',),
         'codes': ('codes', 'fifo', 'spacing_32', 'spacing_9', 'drops_burst'),
@@ -1368,8 +1368,7 @@ RUNS = {
     '1.1': {
         'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet', 'reads_backlog'),
         'tracks': ('tracks', 'slot_copy'),
-        'resets': ('resets', 'reset_traffic', 'held_reset', 'cycles_held', 'reset_at_end',
-                   'reset_drop', 'drops_double'),
+        'resets': ('resets', 'reset_traffic', 'held_reset', 'cycles_held', 'reset_drop'),
     },
 }
 

@@ -1,4 +1,4 @@
-"""Double drops and resets around a map end, for the resets run; model/gen_cases.py registers them."""
+"""Double drops and resets around a map end; model/gen_cases.py registers them."""
 
 from gen_cases import Scene, burst_pulse, power_on, setup, track_cfg
 from mhd_model import COUNTS, DROPS, GATES, STATUS, TRACK_VALID
