@@ -128,3 +128,7 @@ ci-16c,2026-12-24,2a44fc3,ci,,,,,,,,".ci/run on a clean clone with an empty HOME
 cause-1,2026-12-24,a498e29,bench,,,,,,,,"a one-off probe bound into the bench on the 1.1 RTL, sweep_start and drops_burst at 8.51 ns: t_valid from 6837 against 6836 (track clock gate's registered enable and the ended-map count), DROPS read one count low (event register) (runs/cause-1.rst)"
 cause-2,2026-12-24,a498e29,bench,,,,,,,,"the same probe on the 1.1 RTL with the second functional patch, and all twelve runs of the 1.1 bench at 8.51 and 7.69 ns: every run passes, t_valid from 6836 (runs/cause-1.rst)"
 cause-3,2026-12-24,a498e29,bench,,,,,,,,"the second functional patch without its no-free-track half, codes and drops_burst at 8.51 and 7.69 ns: every run passes, so no release-1.5 run reads DROPS right after a no-free-track drop (runs/cause-1.rst)"
+b19-1,2026-12-24,06009c3,bench,,,,,,,,"the twelve sign-off runs at 8.51 and 7.69 ns on the 1.1 RTL with the release 1.6 patch, with the sweep-start and double-drop scenes: 24 of 24 pass (runs/bench-19.rst)"
+b19-2,2026-12-24,06009c3,bench,,,,,,,,"the same on the 1.1 RTL: 21 of 24 pass, windows fails at both clocks (sweep start) and codes at 8.51 ns (drops_burst) (runs/bench-19.rst)"
+b19-3,2026-12-24,06009c3,bench,,,,,,,,"each new scene alone at both clocks: 14 of 14 pass on 1.6; sweep_last_slot, sweep_reads, reset_at_end and drops_double fail on 1.1 (runs/bench-19.rst)"
+b19-4,2026-12-24,06009c3,bench,,,,,,,,"make sweep-fails on the 1.0, 1.1 and 1.6 RTL: passes on all three (runs/bench-19.rst)"
