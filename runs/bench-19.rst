@@ -6,7 +6,7 @@ read let in before that cycle hold the start, and counts both drops of a double 
 of their cycle. The bench gained seven scenes for the design review rows of that change, and
 ``report_at`` gained an optional last cycle, so that a rise which a read of uncertain cycle may
 delay is checked against every cycle that it can give. The scenes and the proof of their read
-placement are described in ``doc/testbench.rst`` (Sweep start and double drops). The RTL under
+placement are described in the testbench document, section Sweep start and double drops. The RTL under
 test is a copy of ``rtl/`` with the first functional patch and the release's patch, built
 outside the repository, and beside it the 1.1 RTL.
 
