@@ -318,6 +318,7 @@ include tb/reads.mk
 include tb/resets.mk
 include tb/codes.mk
 include tb/placed.mk
+include tb/sweep.mk
 
 # Release 1.1: the functional ECO on the 1.0 database
 include eco/eco1.mk
