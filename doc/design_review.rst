@@ -1168,10 +1168,9 @@ testbench runs are listed in ``doc/testbench.rst``.
      - No change to the head rule is needed. In E the ended-map count still equals the map to
        sweep, so the patched condition treats any detection at the head as one of the ending
        map and holds the sweep until it is taken, as the specification requires.
-     - sweep_last_slot: unit idle, one detection at gate 255 of the last pass, in slot 6, then
-       slot 5 (bin 8p + 4, in hand in E) and then slot 4 (bin 8p + 1, decided in E), each once
-       with b = 2 and once with b = 4, at CODE_LEN 8 and 32. Expected sweep start d + 2 or
-       d + 5, and t_valid at s + 8.
+     - ``windows`` (scenes ``sweep_last_slot`` and ``sweep_last_slot_32``: the
+       last detection in drain slots 6, 5 and 4 at ``CODE_LEN`` 8, slot 6 at
+       32, each with b = 2 and 4; run b19-1)
    * - 102
      - medium
      - A read let in in E may delay the sweep, although nothing is due in E. Case: the unit is
@@ -1187,10 +1186,11 @@ testbench runs are listed in ``doc/testbench.rst``.
      - The patch drops the read term from the sweep-start condition. A read let in in the
        step's first cycle still holds that step back, because the scan state gives every
        track's step up to a read.
-     - sweep_read_E: the unit's request is placed so that it arrives in each cycle from E - 2
-       to E + 2, once with the unit idle and once with the b = 4 case. Each case reads the
-       arrival cycle from the unit's request input. Expected track 0 start E + 1, E + 1,
-       E + 1, E + 2, and for E + 2 the start of the next track one cycle later.
+     - ``windows`` (scene ``sweep_reads``: reads proved to land in every cycle
+       from E - 2 to E + 2). Partly: each read allows every outcome of the
+       cycles it can land in, and one case serves both periods, so a design
+       whose read in E delays the sweep would still pass; the rule is checked
+       in the model only
    * - 103
      - none
      - A read in E - 1 or in E + 1 works as planned. A read that arrives in 6826 is let in in
@@ -1198,7 +1198,7 @@ testbench runs are listed in ``doc/testbench.rst``.
        arrives in 6828 has priority over track 0's start, so track 0's step is in 6829 and
        t_valid comes in 6837. Both values agree with the specification.
      - No change needed.
-     - sweep_read_E (cases E - 1 and E + 1).
+     - ``windows`` (scene ``sweep_reads``, reads arriving in E - 1 and E + 1)
    * - 104
      - none
      - STATUS.TRACK_BUSY around E. The unit is idle, the map has no detections and no track is
@@ -1208,8 +1208,9 @@ testbench runs are listed in ``doc/testbench.rst``.
        the bit were taken from the new wake condition (map ending, high in 6826), reads in 6826
        and 6827 would give 1 and break the rule.
      - No change needed. Keep TRACK_BUSY off the wake condition.
-     - status_around_E: STATUS reads carried out in every cycle from E - 2 to E + 2 and from
-       W - 1 to W + 3.
+     - ``windows`` (scene ``sweep_reads``: ``STATUS`` reads proved to land in E
+       - 2 to E + 2 and W - 1 to W + 3). Track 0 is valid there (W = E + 70),
+       not the row's empty map
    * - 105
      - none
      - The map ends with t_ready held and the port and queue full. The specification's idle
@@ -1218,8 +1219,7 @@ testbench runs are listed in ``doc/testbench.rst``.
        and TRACK_BUSY stays 1 because of the reports. The planned condition has no term for
        the queue, so it agrees.
      - No change needed.
-     - held_port_map_end: two reports waiting, map end, the host takes a report 50 cycles later,
-       and a track-window read during the wait.
+     - ``windows`` (scene ``held_map_end``)
    * - 106
      - none
      - A backlog of maps. While four maps wait, no second pulse is processed, so no map can end
@@ -1229,8 +1229,8 @@ testbench runs are listed in ``doc/testbench.rst``.
        second pulse starts at least 256 n L cycles after E, so slot m mod 4 is stable when the
        unit reads it in E.
      - No change needed.
-     - backlog_four, run again on 1.6 with the held second pulse, the slot write after W and
-       the BACKLOG bit checked.
+     - release 1.1 ``stall`` (scenes ``backlog`` and ``reads_backlog``), which
+       pass on the 1.6 RTL (run b19-1); no new scene
    * - 107
      - none
      - The W + 2 rule against the new term. If the earlier sweep ends in W = 6826, the engine
@@ -1239,8 +1239,8 @@ testbench runs are listed in ``doc/testbench.rst``.
        and the count gives the start in 6829 = W + 2. Both values agree with the
        specification.
      - No change needed.
-     - backlog_drain_edge: the host's last report take is timed so that W = E - 1, then
-       W = E.
+     - ``windows`` (scene ``held_map_end`` places W = E - 1 and W = E). Partly:
+       the start at W + 2 is checked in the model only
    * - 108
      - none
      - A core reset asserted in 6826, 6827 or 6828 (the last one after the engine has entered
@@ -1248,7 +1248,8 @@ testbench runs are listed in ``doc/testbench.rst``.
        follows, and after release TRACK_VALID, TRACK_BUSY and DROPS read 0. The next map is
        map 0 and is swept from its own E + 1.
      - No change needed.
-     - reset_at_E at three offsets, with a report pending in the third.
+     - ``windows`` (scene ``reset_at_end``: core reset in E - 1, E and E + 1, a
+       report on the held port in the third)
    * - 109
      - none
      - A busy unit that has settled now starts in E + 1. Take a slot 0 detection at gate 255
@@ -1258,14 +1259,16 @@ testbench runs are listed in ``doc/testbench.rst``.
        In all three cases the condition's "decision unfinished" term must be false in
        d + 4 (b = 4) or d + 1 (b = 2), as the plan says is already so.
      - No change needed.
-     - sweep_settled: these three cases, with t_valid checked at s + 8.
+     - ``windows`` (scene ``sweep_last_slot``: slot 0 with b = 4, slot 3 with b
+       = 2, slot 1 with b = 4)
    * - 110
      - none
      - A full-FIFO drop in t is counted at the end of t. A DROPS read carried out in t may or
        may not see it, and reads in t + 1 and t + 2 see it. In the drops_burst case (drop in
        7311 or 7312, read in 7313) this fixes row 99.
      - No change needed.
-     - drops_burst, with DROPS reads carried out in t, t + 1 and t + 2.
+     - ``codes`` (scenes ``drops_burst`` and ``drops_next``; runs b18-1 and
+       b18-3)
    * - 111
      - none
      - A no-free-track drop decided in d is counted at the end of d and shows from d + 1, where
@@ -1273,8 +1276,8 @@ testbench runs are listed in ``doc/testbench.rst``.
        that cycle, the decision fires in d + 1, and the count shows from d + 2. The
        decision-fire term covers this case.
      - No change needed.
-     - drops_table: all 64 tracks valid, reads carried out in d, d + 1 and d + 2, once with a
-       track-window read in the due cycle.
+     - ``codes`` (scene ``drops_table``; runs b18-1 and b18-3); no read is
+       placed in the cycle that a track-window read takes from a decision
    * - 112
      - medium
      - When a double drop is followed by drops in the next cycles, the backlog keeps the count
@@ -1291,8 +1294,10 @@ testbench runs are listed in ``doc/testbench.rst``.
      - The patch adds the number of drops of the cycle (0, 1 or 2) to the counter and removes
        the backlog register. A read in c + 1 then sees both drops, which the Requests-that-meet
        row allows. Releases 1.0 to 1.3 keep the backlog and the fault.
-     - drops_double_burst: the case above, with DROPS reads carried out in every cycle from c
-       to c + 5.
+     - ``windows`` (scene ``drops_double``: ranges proved to land in every
+       cycle from c to c + 5 of a double drop in a steady burst). Partly: the
+       row's pattern, with full-FIFO drops in each of c + 1 to c + 3, needs the
+       port held over three maps a double drop and is not played
    * - 113
      - low
      - There is a risk of counting a drop twice. A single no-free-track drop in d must add
@@ -1300,7 +1305,8 @@ testbench runs are listed in ``doc/testbench.rst``.
        combinational input, the count rises at the end of d and again at the end of d + 2.
      - No change needed. The patch removes the event register, and the registered flag keeps
        only its wake and ``STATUS.TRACK_BUSY`` loads.
-     - drops_single: one drop, with DROPS read in d + 5 (exact total).
+     - ``windows`` (``drops_double``) and ``codes`` (``fifo``) read exact
+       ``DROPS`` totals after the drops settle
    * - 114
      - low
      - A core reset can meet the backlog. There are two drops in c, so the backlog is 1, and
@@ -1308,15 +1314,15 @@ testbench runs are listed in ``doc/testbench.rst``.
        drop. A backlog register without the core reset would make it read 1 from the second
        cycle after release.
      - No change needed. The fix of row 112 removes the backlog register.
-     - reset_drop: the reset asserted in c, c + 1 and c + 2 after a double drop.
+     - ``resets`` (scene ``reset_drop``: core reset in c, c + 1 and c + 2 after
+       a double drop)
    * - 115
      - none
      - The 16-bit wrap. From 65,535, one drop gives 0. A double drop gives 0 and then 1 with
        the backlog, or 1 in one step with the add of row 112. From 65,534 the add gives 0.
        Every one of these values is within the specification.
      - No change needed.
-     - drops_wrap: a long held-port run of about 20 maps with every cell detected (about
-       65,536 detection drops), ending with a double drop across the wrap.
+     - ``limits`` (scene ``drops_wrap``), with no double drop across the wrap
    * - 116
      - medium
      - Timing of the table-drop count at 7.69 ns. Decision-fire (with the read arbitration,
@@ -1331,8 +1337,7 @@ testbench runs are listed in ``doc/testbench.rst``.
      - The layout ECO must time this path first. If it is short, take the read arbitration out
        of the counted term, because a drop postponed by a read still happens one cycle later,
        or OR the 64 bits from the priority encoder's existing "any match" output.
-     - ECO timing report at slow on sign-off parasitics: every path into the DROPS.DETECTIONS
-       counter and its gate, with launch points and wire.
+     - the timing of the 1.6 layouts (runs/eco4-1.rst, runs/g130eco1-1.rst)
    * - 117
      - low
      - Timing of the sweep-start term. The detector's map-end flag (band D west, integration
@@ -1344,8 +1349,7 @@ testbench runs are listed in ``doc/testbench.rst``.
        worst path, but the ECO copies the whole cone again, the weak sweep_index driver
        included.
      - No change needed. The ECO should check that end again.
-     - ECO timing report on the track unit's gates, the sweep_index register and the
-       parameter registers, with the path from the map-end flag listed.
+     - the timing of the 1.6 layouts (runs/eco4-1.rst, runs/g130eco1-1.rst)
    * - 118
      - low
      - The change adds a backlog flop, and the old drop event register loses its only
@@ -1353,7 +1357,8 @@ testbench runs are listed in ``doc/testbench.rst``.
        chains and clock tree.
      - The patch adds no flop. The event and backlog registers lose their loads, and the
        layout ECO must keep the scan chains whole around them.
-     - ECO frozen check and scan chain check listing the flops added and removed.
+     - the frozen check of the 1.6 sign-off runs and the own scan shift check
+       (runs/eco4-1.rst, runs/g130eco1-1.rst)
    * - 119
      - low
      - The specification does not say in which cycle a no-free-track drop happens. The DROPS
@@ -1361,7 +1366,7 @@ testbench runs are listed in ``doc/testbench.rst``.
        d + 1.
      - Specification changed (Tracks: the cycle of each kind of drop, and that ``DROPS``
        counts a drop at the end of its cycle).
-     - drops_table (row 111) checks it.
+     - ``codes`` (scene ``drops_table``)
    * - 120
      - low
      - Found by a run, not by a reader. The specification does not say in
