@@ -1229,8 +1229,8 @@ testbench runs are listed in ``doc/testbench.rst``.
        second pulse starts at least 256 n L cycles after E, so slot m mod 4 is stable when the
        unit reads it in E.
      - No change needed.
-     - release 1.1 ``stall`` (scenes ``backlog`` and ``reads_backlog``), which
-       pass on the 1.6 RTL (run b19-1); no new scene
+     - release 1.1 ``stall`` (its backlog scenes), which passes on the 1.6
+       RTL (run b19-1); no new scene
    * - 107
      - none
      - The W + 2 rule against the new term. If the earlier sweep ends in W = 6826, the engine
