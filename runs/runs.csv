@@ -147,3 +147,12 @@ b19-1,2026-12-24,06009c3,bench,,,,,,,,"the twelve sign-off runs at 8.51 and 7.69
 b19-2,2026-12-24,06009c3,bench,,,,,,,,"the same on the 1.1 RTL: 21 of 24 pass, windows fails at both clocks (sweep start) and codes at 8.51 ns (drops_burst) (runs/bench-19.rst)"
 b19-3,2026-12-24,06009c3,bench,,,,,,,,"each new scene alone at both clocks: 14 of 14 pass on 1.6; sweep_last_slot, sweep_reads, reset_at_end and drops_double fail on 1.1 (runs/bench-19.rst)"
 b19-4,2026-12-24,06009c3,bench,,,,,,,,"make sweep-fails on the 1.0, 1.1 and 1.6 RTL: passes on all three (runs/bench-19.rst)"
+eco4-1,2026-12-24,working checkout before 3b57d18,eco,-0.838,,0.060,,,,,"release 1.6 ECO on the 1.3 database, synthesis as 1.1: equal after 4 rounds, setup missed on the drop count's ripple carry (stage timer) (runs/eco4-1.rst)"
+so-eco4-t1,2026-12-24,working checkout before 3b57d18,signoff,-0.719,-5.208,,,,,,"slack,clocks,electrical on eco4-1: 12 ends miss, u_track_unit.match[41] to detection_drop_count[14] (runs/eco4-1.rst)"
+eco4-2,2026-12-24,8862f39 (working checkout),eco,0.084,,0.060,,,,,"with constraints/eco4_synth.sdc: equal after 4 rounds, 804 cells added, 153 removed, 5 resized, 0 moved (stage timer) (runs/eco4-1.rst)"
+so-eco4-t2,2026-12-24,8862f39 (working checkout),signoff,0.166,,0.058,,,,,"slack,clocks,electrical on eco4-2 pass; worst end clockgate$_428 enable from u_track_unit.match[1]; clock slew 136.93 ps (runs/eco4-1.rst)"
+g130eco1-1,2026-12-24,working checkout before 3b57d18,eco,-1.358,,0.080,,,,,"release 1.6 of the grade, synthesis as the grade: equal after 4 rounds, setup missed on the drop count (stage timer) (runs/g130eco1-1.rst)"
+g130eco1-2,2026-12-24,10a5a78 (working checkout),eco,-0.018,,0.080,,,,,"with constraints/eco4_synth.sdc: equal after 4 rounds, 764 cells added, 140 removed (stage timer) (runs/g130eco1-1.rst)"
+so-g130eco1-t2,2026-12-24,10a5a78 (working checkout),signoff,0.059,,0.080,,,,,"slack,clocks,electrical on g130eco1-2 pass; worst end clockgate$_298 enable from u_track_unit.match[1] (runs/g130eco1-1.rst)"
+own-checks-eco4-1,2026-12-24,934831e,own,,,,,,,,"make eco4-frozen eco4-own: SRAM hold +0.110 ns fast, insertion 2.621 ns, scan 7030 flops on 8 chains, reset from X, full load 25.542 mW, idle 9.99%, partial 55.25%, pulse 16407 cycles, abstract equal to 1.3's (runs/eco4-1.rst)"
+own-checks-g130eco1-1,2026-12-24,934831e,own,,,,,,,,"make g130eco1-frozen g130eco1-own: SRAM hold +0.245 ns fast, insertion 2.471 ns, scan 7030 flops, reset from X, full load 27.551 mW, idle 11.20%, partial 55.87%, abstract equal to the grade's (runs/g130eco1-1.rst)"
