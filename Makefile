@@ -242,12 +242,19 @@ include signoff/own/own.mk
 # judged: the sign-off command on each configuration and every own check on each database. Each
 # earlier release is judged by its own targets, 1.3 and the grade as release 1.5 left them.
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-g130 signoff-1.6 signoff-1.6-g130
+# Once both layouts are built, the two sign-off runs go side by side in the background while the
+# own checks of each layout run one after the other; SIGNOFF_ARGS can pin the sign-off command's
+# threads (-j N).
 signoff:
 	$(MAKE) eco4 LANES=$(LANES) THREADS=$(THREADS)
 	$(MAKE) g130eco1 LANES=$(LANES) THREADS=$(THREADS)
 	@status=0; \
-		$(MAKE) --no-print-directory signoff-1.6 LANES=$(LANES) THREADS=$(THREADS) || status=1; \
-		$(MAKE) --no-print-directory signoff-1.6-g130 LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		signoff run signoff/mhd_eco4.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/eco4/signoff.log 2>&1 & eco4_run=$$!; \
+		signoff run signoff/mhd_g130_eco1.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/g130eco1/signoff.log 2>&1 & g130_run=$$!; \
+		$(MAKE) --no-print-directory eco4-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		$(MAKE) --no-print-directory g130eco1-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		wait $$eco4_run || status=1; wait $$g130_run || status=1; \
+		tail -3 $(B)/eco4/signoff.log; tail -3 $(B)/g130eco1/signoff.log; \
 		test $$status -eq 0
 
 signoff-1.6:
