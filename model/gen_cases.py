@@ -1277,6 +1277,9 @@ def slot_copy_case(release='1.0'):
 
 import scenes_codes  # noqa: E402, its scenes use the functions above
 import scenes_resets  # noqa: E402
+import scenes_placed  # noqa: E402
+import scenes_sweep  # noqa: E402
+import scenes_drops  # noqa: E402
 
 def sweep_start_case(release='1.0'):
     """The smallest case of the windows run's one miss: one echo, one pair at
@@ -1324,7 +1327,17 @@ SCENES = {
     'spacing_32': lambda release: scenes_codes.spacing_case(32, release),
     'spacing_9': lambda release: scenes_codes.spacing_case(9, release),
     'drops_burst': lambda release: scenes_codes.drops_burst_case(release),
+    'drops_next': lambda release: scenes_codes.drops_next(release),
+    'drops_table': lambda release: scenes_codes.drops_table(release),
     'sweep_start': sweep_start_case,
+    'shadow_copy': lambda release: scenes_placed.shadow_copy_case(release),
+    'sweep_last_slot': lambda release: scenes_sweep.sweep_last_slot_case(release),
+    'sweep_last_slot_32': lambda release: scenes_sweep.sweep_last_slot_case(release, 32),
+    'sweep_reads': lambda release: scenes_sweep.sweep_reads_case(release),
+    'held_map_end': lambda release: scenes_sweep.held_map_end_case(release),
+    'drops_double': lambda release: scenes_drops.drops_double_case(release),
+    'reset_drop': lambda release: scenes_drops.reset_drop_case(release),
+    'reset_at_end': lambda release: scenes_drops.reset_at_end_case(release),
     'reads': reads_case,
     'reads_backlog': reads_backlog_case,
 }
@@ -1336,13 +1349,15 @@ RUNS = {
         'workload': ('workload',),
         'partial': ('partial',),
         'idle': ('idle',),
-        'windows': ('windows', 'reads'),
+        'windows': ('windows', 'reads', 'sweep_last_slot', 'sweep_last_slot_32', 'sweep_reads',
+                    'held_map_end', 'reset_at_end', 'drops_double'),
         'errors': ('errors',),
         'stall': ('stall', 'fifo_held'),
-        'resets': ('resets', 'reset_traffic'),
-        'masks': ('masks',),
+        'resets': ('resets', 'reset_traffic', 'reset_drop'),
+        'masks': ('masks', 'shadow_copy'),
         'function': ('function',),
-        'codes': ('codes', 'fifo', 'spacing_32', 'spacing_9', 'drops_burst'),
+        'codes': ('codes', 'fifo', 'spacing_32', 'spacing_9', 'drops_burst', 'drops_next',
+                  'drops_table'),
         'tracks': ('tracks', 'slot_copy'),
         'limits': ('limits', 'drops_wrap'),
         # only in the project's bench, which preloads COUNTS (tb/counts.mk)
@@ -1354,11 +1369,14 @@ RUNS = {
         'spacing_9': ('spacing_9',),
         # the smallest case of the codes run's miss, outside the twelve runs
         'drops_burst': ('drops_burst',),
+        # the DROPS reads right after a drop, alone
+        'drops_next': ('drops_next',),
+        'drops_table': ('drops_table',),
     },
     '1.1': {
         'stall': ('stall', 'fifo_held', 'backlog', 'backlog_meet', 'reads_backlog'),
         'tracks': ('tracks', 'slot_copy'),
-        'resets': ('resets', 'reset_traffic', 'held_reset', 'cycles_held'),
+        'resets': ('resets', 'reset_traffic', 'held_reset', 'cycles_held', 'reset_drop'),
     },
 }
 

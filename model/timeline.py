@@ -41,6 +41,7 @@ OP_READSET = 0x11
 OP_VALUE = 0x12
 OP_REPORT_AT = 0x13
 OP_READRANGE = 0x14
+OP_PLACE = 0x15
 OP_END = 0xFF
 
 # access flags
@@ -75,6 +76,10 @@ MAP_TAIL = 2500
 # processing, when the bank is free
 START_DELAY = 4
 
+# cycles from the processing start of a pulse plus its chip cycles to the start
+# of a pulse that has waited for the bank (S' + 256 n' L + 9)
+BANK_WAIT = 9
+
 # A random t_ready is timed as always high, and again as high in one cycle of
 # this many; both timings must give the same outcome.
 SLOW_READY = 16
@@ -87,6 +92,11 @@ CORE_PERIODS_NS = (8.51, 7.69)
 
 # cycles in which a track-window read may wait for the unit
 ADMISSION_WAIT = 6
+
+# A placed access has its E2 this many core edges before its first cycle, and
+# the bench needs this many cycles ahead of that cycle to place it.
+PLACE_EDGES = 3
+PLACE_LEAD = 40
 
 
 def crossing_cycles(period_ns):
@@ -156,7 +166,7 @@ class Case:
         self.lo = self.hi = 0
         self.anchored = False
         self.stream_end = -10 ** 9
-        self.bank_free = -10 ** 9
+        self.bank_free = self.bank_start = -10 ** 9
         self.armed = 0
         self.shared_streams = {}
         self.exact_start = False
@@ -307,11 +317,13 @@ class Case:
         if self.bank_next is None and self.bank_queue:
             head = self.bank_queue[0]
             self.bank_next = head
-            self.push(Event(max(head.ready, self.bank_free), 'processing start', head,
+            self.push(Event(max(head.ready, self.bank_start), 'processing start', head,
                             PROCESS_MARGIN))
 
-    def check_window(self, lo, hi, what):
+    def check_window(self, lo, hi, what, kinds=None):
         for time, _, event in self.events:
+            if kinds is not None and event.kind not in kinds:
+                continue
             if time - event.margin <= hi and lo <= time + event.margin:
                 raise SceneError(f'{self.name}: {what} in cycles {lo}..{hi} meets '
                                  f'{event.kind} at {time}')
@@ -332,7 +344,7 @@ class Case:
         self.rebase_units()
         self.lo = self.hi = 0
         self.anchored = True
-        self.stream_end = self.bank_free = -10 ** 9
+        self.stream_end = self.bank_free = self.bank_start = -10 ** 9
 
     def at(self, time):
         if not self.anchored:
@@ -360,6 +372,26 @@ class Case:
             flags |= EXPECT_ERROR if error else 0
         self.emit(OP_WRITE, a=address, b=data, d=flags)
         return flags & EXPECT_ERROR
+
+    def placed_write(self, address, data, cycle, late=False, either=False):
+        """A register write that the core carries out in cycle or cycle + 1
+        (late), placed by the bench from both clocks. A pulse event in
+        cycle + 1 makes the outcome depend on which, and is refused unless
+        either is set, when the caller builds both."""
+        if not self.anchored or self.hi > cycle - PLACE_LEAD:
+            raise SceneError(f'{self.name}: write placed at {cycle} without {PLACE_LEAD} cycles '
+                             f'of lead')
+        self.run_until(cycle + 1)
+        if not either and any(time == cycle + 1 for time, _, _ in self.events):
+            raise SceneError(f'{self.name}: write placed at {cycle} meets a pulse event in the '
+                             f'next cycle')
+        self.run_until(cycle + 1 + late)
+        if self.model.write(address, data):
+            raise SceneError(f'{self.name}: placed write {address:#05x} is refused')
+        self.emit(OP_PLACE, b=cycle, c=PLACE_EDGES)
+        self.emit(OP_WRITE, a=address, b=data, d=START_NOW)
+        self.lo = cycle + 2
+        self.hi = cycle + ACCESS[1]
 
     def read(self, address, flags=0, sensitive=True, mask=None):
         window = address >= COEF_WINDOW
@@ -510,6 +542,7 @@ class Case:
                 pulse.record['work'] = work
             pulse.processing = (event.time, length)
             self.bank_free = event.time + length + 4
+            self.bank_start = event.time + length + BANK_WAIT
             self.push(Event(self.bank_free, 'bank done', pulse, PROCESS_MARGIN))
             margin = MAP_TAIL if pulse.role == 'second' else PROCESS_MARGIN
             self.push(Event(self.bank_free + PIPELINE, 'pulse done', pulse, margin))
@@ -559,7 +592,7 @@ class Case:
             self.rebase_units()
             self.lo = self.hi = 0
             self.anchored = True
-            self.stream_end = self.bank_free = -10 ** 9
+            self.stream_end = self.bank_free = self.bank_start = -10 ** 9
 
     def apb_reset_inside(self, core_ps, apb_delay_ps, apb_ps=APB_RESET_MIN_PS, setup_edge=1,
                          sensitive=True):
@@ -586,7 +619,7 @@ class Case:
         self.window_reads = []
         self.bank_queue.clear()
         self.bank_next = None
-        self.bank_free = -10 ** 9
+        self.bank_free = self.bank_start = -10 ** 9
 
     def arm(self, which, edge, offset_ps, core_ps=CORE_RESET_MIN_PS, apb_ns=80):
         """Asserts a reset at a pclk edge of the next access (0 = the edge
@@ -719,7 +752,10 @@ class Case:
         if not (self.anchored and self.exact_start and self.lo == self.hi):
             raise SceneError(f'{self.name}: DROPS range read without an AT')
         start = self.lo
-        self.access('read DROPS', ACCESS)
+        # Only a dropped pulse changes PULSES, so the read keeps clear of the streams alone and
+        # may fall anywhere in a map. The read meets its wait bound, which every run checks.
+        self.check_window(start, start + READ_SPAN[False], 'read DROPS', ('stream start',))
+        self.access('read DROPS', (2, READ_SPAN[False]), sensitive=False)
         self.exact_start = False
         first = start + ACCESS_WINDOW[0] - len(self.window_reads)
         last = start + ACCESS_WINDOW[1]

@@ -129,6 +129,24 @@ cause-1,2026-12-24,a498e29,bench,,,,,,,,"a one-off probe bound into the bench on
 cause-2,2026-12-24,a498e29,bench,,,,,,,,"the same probe on the 1.1 RTL with the second functional patch, and all twelve runs of the 1.1 bench at 8.51 and 7.69 ns: every run passes, t_valid from 6836 (runs/cause-1.rst)"
 cause-3,2026-12-24,a498e29,bench,,,,,,,,"the second functional patch without its no-free-track half, codes and drops_burst at 8.51 and 7.69 ns: every run passes, so no release-1.5 run reads DROPS right after a no-free-track drop (runs/cause-1.rst)"
 cause-4,2026-12-24,9f7b046,bench,,,,,,,,"the 1.1 RTL with eco/mhd_eco4.patch (after review rows 102 and 112), all twelve runs of the 1.1 bench at 8.51 and 7.69 ns plus sweep_start and drops_burst at both: every run passes (runs/cause-1.rst)"
+b17-1,2026-12-24,a498e29,bench,,,,,,,,"the sign-off bench's 12 runs at 8.51 and 7.69 ns on a copy of the 1.1 RTL with the second functional patch (release 1.6, rows 98 and 99), two at a time: 24 of 24 pass (runs/bench-17.rst)"
+b17-2,2026-12-24,a9e14be,bench,,,,,,,,"the same 24 runs with the placed writes and reset steps of rows 84, 87, 91 and 95 on the 1.6 copy: 24 of 24 pass"
+b17-3,2026-12-24,a9e14be,bench,,,,,,,,"the same 24 runs on the 1.1 RTL: 21 of 24; windows at both periods and codes at 8.51 ns fail on rows 98 and 99 as before, the new scenes pass"
+b17-4,2026-12-24,a9e14be,bench,,,,,,,,"masks and release 1.1 resets on the 1.6 copy with +seed 11 to 30 at 8.51 and 7.69 ns: 80 of 80 pass"
+b17-5,2026-12-24,a9e14be,bench,,,,,,,,"copies of resets_fails with the step 10 CTRL write placed at 602 and 603 on the 1.6 copy: at 602 the start in cycle 602 began a pulse, at 603 it was ignored (8.51 ns, and 7.69 ns with seeds 11 to 13), so the RTL judges a start against ENABLE one cycle after the port; the committed bad input places the write four cycles late"
+b17-6,2026-12-24,a9e14be,bench,,,,,,,,"make shadow-fails and make resets-fails on the 1.6 bench: both pass (both misplaced THRESH writes fail DETECT_COUNT; all ten wrong expectations fail)"
+b17-7,2026-12-24,c1f91ca,bench,,,,,,,,"signoff run signoff/mhd_eco3.toml -j 2 --only lock,design,bench: SIGNOFF PARTIAL, bench 14 of 16 (windows and codes open on their pending rows, same errors as so16-eco3), bench check 26 s at two threads"
+b18-1,2026-12-24,74fe652,bench,,,,,,,,"the twelve sign-off runs on the 1.1 RTL with release 1.6's functional patch (a copy outside the repository) at 8.51 and 7.69 ns, with the drops_next and drops_table scenes in codes: 24 of 24 pass"
+b18-2,2026-12-24,74fe652,bench,,,,,,,,"the same on the 1.1 RTL: 20 of 24 pass; windows (t_valid in 6883 against 6882) and codes (DROPS one count low right after a drop) fail at both periods"
+b18-3,2026-12-24,74fe652,bench,,,,,,,,"make drops-late-fails: drops_next and drops_table each fail a DROPS range on the 1.1 RTL at 8.51 and 7.69 ns, as they must"
+b18-4,2026-12-24,74fe652,bench,,,,,,,,"make drops-next on the 1.0 RTL: fails while the DROPS miss stands, one read low in each case at each period"
+b18-5,2026-12-24,74fe652 with the pending rows of bench-18,bench,,,,,,,,"signoff/mhd_g130.toml --only lock,design,bench -j 2: PARTIAL, 14 of 16 bench items, windows and codes open, 27 s"
+b18-6,2026-12-24,74fe652,bench,,,,,,,,"drops_next and drops_table alone with +seed 1 to 7 and 9 to 13 on the 1.1 and the patched RTL at 8.51 and 7.69 ns: 1.1 fails 48 of 48, patched passes 48 of 48"
+b18-7,2026-12-24,74fe652 with the pending rows of bench-18,bench,,,,,,,,"signoff/mhd_eco3.toml --only lock,design,bench -j 2: PARTIAL, 14 of 16 bench items, windows and codes open, 26 s"
+b19-1,2026-12-24,06009c3,bench,,,,,,,,"the twelve sign-off runs at 8.51 and 7.69 ns on the 1.1 RTL with the release 1.6 patch, with the sweep-start and double-drop scenes: 24 of 24 pass (runs/bench-19.rst)"
+b19-2,2026-12-24,06009c3,bench,,,,,,,,"the same on the 1.1 RTL: 21 of 24 pass, windows fails at both clocks (sweep start) and codes at 8.51 ns (drops_burst) (runs/bench-19.rst)"
+b19-3,2026-12-24,06009c3,bench,,,,,,,,"each new scene alone at both clocks: 14 of 14 pass on 1.6; sweep_last_slot, sweep_reads, reset_at_end and drops_double fail on 1.1 (runs/bench-19.rst)"
+b19-4,2026-12-24,06009c3,bench,,,,,,,,"make sweep-fails on the 1.0, 1.1 and 1.6 RTL: passes on all three (runs/bench-19.rst)"
 eco4-1,2026-12-24,working checkout before 3b57d18,eco,-0.838,,0.060,,,,,"release 1.6 ECO on the 1.3 database, synthesis as 1.1: equal after 4 rounds, setup missed on the drop count's ripple carry (stage timer) (runs/eco4-1.rst)"
 so-eco4-t1,2026-12-24,working checkout before 3b57d18,signoff,-0.719,-5.208,,,,,,"slack,clocks,electrical on eco4-1: 12 ends miss, u_track_unit.match[41] to detection_drop_count[14] (runs/eco4-1.rst)"
 eco4-2,2026-12-24,8862f39 (working checkout),eco,0.084,,0.060,,,,,"with constraints/eco4_synth.sdc: equal after 4 rounds, 804 cells added, 153 removed, 5 resized, 0 moved (stage timer) (runs/eco4-1.rst)"
