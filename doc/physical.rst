@@ -385,8 +385,12 @@ The sign-off figures are from runs so-eco4-t2 and so-g130eco1-t2, the others fro
 checks (own-checks-eco4-1, own-checks-g130eco1-1), which also found every flop on the eight
 chains and the abstracts equal to those of 1.3 and of the grade pin by pin. In both layouts the worst
 setup end is now a clock gate enable of the track engine, from ``u_track_unit.match[1]``
-through 26 levels of the copied sweep start cone, which is where the margin of 1.3 (+0.485 ns)
-and of the grade (+0.658 ns) went.
+through 33 (grade 23) copied cells of the sweep start cone, which is where the margin of 1.3
+(+0.485 ns) and of the grade (+0.658 ns) went. The gate's clock pin sees the edge 0.74 ns
+(grade 0.63 ns) before the match register, which sits behind a second gate. A synthesis
+budget on that cone is not possible as for the drop count, since an exception on a clock gate
+enable makes synthesis keep a multiplexer instead of the gate, and the rounds need the gates
+of the database (run eco4-3). The margin stays open.
 
 Supply grid
 -----------

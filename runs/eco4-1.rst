@@ -68,7 +68,7 @@ eco4-2, stage timer (``build/flow/eco4/lib/summary.txt``)::
 
 Sign-off (so-eco4-t2) passes slack, clocks and electrical. The worst setup end moved from
 1.3's ``u_scale`` to ``u_rotate`` path (+0.485 ns) to the enable of ``clockgate$_428``, the gate
-of ``u_track_unit.engine_state``, from ``u_track_unit.match[1]`` (+0.166 ns, 26 cell levels of
+of ``u_track_unit.engine_state``, from ``u_track_unit.match[1]`` (+0.166 ns, 33 cells of
 the new sweep start cone, all copied cells). The next ends are ``engine_state[1]`` (+0.298 ns) and
 paths of 1.3 from ``match[40]`` (+0.337 ns).
 
@@ -103,6 +103,43 @@ paths of 1.3 from ``match[40]`` (+0.337 ns).
      - 7,036
      - 7,030
      - eco4-2
+
+Sweep start cone (eco4-3)
+-------------------------
+
+The worst end of so-eco4-t2 runs from ``u_track_unit.match[1]`` (clock at 2.542 ns, behind
+``u_cg_track`` and ``clockgate$_235``) to the enable of ``clockgate$_428``, whose clock pin
+sits behind ``u_cg_track`` alone and sees the edge at 1.806 ns. The gate check therefore
+starts 0.74 ns early, and the setup time of the gate takes 0.305 ns more. The data path
+has 33 copied cells and little wire (no net above 47 fF)::
+
+   2.912  u_track_unit.match[1]$_DFFE_PP0P_/Q_N   (sdfrbp_1)
+   3.579  eco4_cell_470/X                          (and2_2, 7 loads)
+   4.818  eco4_cell_576/Y                          (a21oi_1)
+   5.116  eco4_cell_607/X ... 8.613 eco4_cell_639/Y  (nand3b, nor3, then a chain of
+          a221oi_1 and o21ai_1 cells, one load each)
+   9.923  clockgate$_428/GATE, slack +0.166 ns
+
+By its cells and its start, the chain of alternating a221oi and o21ai cells is most likely
+the priority select of the lowest
+matching track (``joined_select = match & (~match + 1)`` and ``joined_has_hit``), which
+feeds ``repeat_hit`` and so the enable of the engine state's gate. Synthesis built it as a
+chain because its estimate of the path left slack, and the 1.6 patch puts the whole enable
+cone into the ECO, since ``sweep_start`` changed.
+
+A budget as for the drop count does not work here, because the end is a clock gate enable.
+We tried ``set_max_delay 5.5 -to [get_pins {u_track_unit.engine_state*/D}]`` and the same
+with ``-from`` the match registers, each in a synthesis of the patched copy alone with
+the build's script (run eco4-3, on the merge commit with the line in a fourth constraint
+file). An enable
+on a path with a timing exception keeps its multiplexer in synthesis, so the build gated 1,330
+fewer bits (935 gates for 5,247 bits against 1,202 for 6,577, with 232 bits named for a late
+or untimed enable) and left ``engine_state`` on the root clock. The database keeps 1.3's
+gates, and the ECO's cone script refuses a register that was gated before and is not after, so neither trial could be taken
+into the rounds. The line was taken out again and the layout was not rebuilt. The margin of
++0.166 ns stays, and the fix is open: a budget that reaches the select without touching a
+gate enable, or a repair of the chain in the ECO's timing stage (which now only resizes and
+found no gain on it).
 
 Own checks
 ----------

@@ -34,6 +34,13 @@ worst end is the enable of ``clockgate$_298`` from ``u_track_unit.match[1]``, th
 the new sweep start cone of the track engine, all copied cells. The grade had +0.658 ns on a
 ``sweep_index`` fan-out of the same unit.
 
+The grade's worst end has the same form: ``match[1]`` at 2.383 ns behind two gates, the enable
+of ``clockgate$_298`` (clock at 1.753 ns, behind ``u_cg_track``) at 9.002 ns, with 23 copied
+cells of the same select between them, here as a chain of and, or and nand cells. The budget
+that eco4-3 tried on the 1.3 synthesis would take the clock gates of the engine's registers
+away in the grade's synthesis too, which the rounds cannot follow (``runs/eco4-1.rst``), so
+it was not tried here and the margin of +0.059 ns stays open.
+
 .. list-table::
    :header-rows: 1
 

@@ -158,3 +158,4 @@ own-checks-eco4-1,2026-12-24,934831e,own,,,,,,,,"make eco4-frozen eco4-own: SRAM
 own-checks-g130eco1-1,2026-12-24,934831e,own,,,,,,,,"make g130eco1-frozen g130eco1-own: SRAM hold +0.245 ns fast, insertion 2.471 ns, scan 7030 flops, reset from X, full load 27.551 mW, idle 11.20%, partial 55.87%, abstract equal to the grade's (runs/g130eco1-1.rst)"
 so-eco4-t3,2026-12-24,934831e,signoff,,,,,,846510,44205,"frozen,placement,routing,antenna,power,ir,goals on eco4-2: all pass but goals (cells_added 804 over 600, nets_rerouted 2074 over 1500); workload 33.013 mW, IR 0.035% (runs/eco4-1.rst)"
 so-g130eco1-t3,2026-12-24,934831e,signoff,,,,,,858210,43116,"the same groups on g130eco1-2: all pass but goals (cells_added 764 over 600, nets_rerouted 1928 over 1500); workload 38.546 mW, IR 0.043% (runs/g130eco1-1.rst)"
+eco4-3,2026-12-24,2e4e851 with one more constraint file,synth,,,,,,1611129,35828,"synthesis of the patched copy with set_max_delay 5.5 to u_track_unit.engine_state D (and from match): 935 clock gates for 5247 bits against 1202 for 6577, engine_state left ungated, so the rounds cannot take it; not kept, layout not rebuilt (runs/eco4-1.rst)"
