@@ -77,7 +77,21 @@ netlists; full load 27.551 mW of standard cells on the 7.69 ns runs, idle 3.086 
 partial 15.393 mW (55.87%); views read back, the abstract equal to the grade's pin by pin. The
 models show one change a chip would see: ``t_valid`` leaves 0.169 ns later at slow (1.843 to
 2.013 ns) and 0.095 ns at fast, and the model's own minimum period at slow rose from 4.400 to
-4.761 ns. Why ``t_valid`` moved was not traced.
+4.761 ns.
+
+``t_valid`` moved because the ECO hung a new load on its register. A flat timing run of both
+views at slow (run tvalid-g130eco1, the views' netlist, slow parasitics and function
+constraints) gives the same clock path in both, 2.383 and 2.381 ns to the clock pin of
+``u_track_unit.u_port.t_valid``. In the grade the register's Q drives the port buffer
+``output1087`` and the scan input of ``queued_report[54]`` (0.036 pF, Q slew 0.236 ns). In
+g130eco1 it also drives ``g130eco1_cell_718``, a copied nor4 of the sweep start cone, placed
+beside the rest of its cone at (1637.8, 903.4) um, about 330 um from the register at
+(1879.2, 812.7) um. The net grows to 0.088 pF, the Q slew to 0.560 ns, and the register and
+the port buffer take 0.731 and 0.270 ns against 0.496 and 0.194 ns, so the port is reached at
+3.538 ns against 3.222 ns in this flat run. The model's arc, with its own port load, shows
+0.169 ns of that. The timing stage only resizes, and the register was not resized, so the
+branch stays unbuffered. A buffer at the register on the branch to the copied cell would give
+the port its old delay back, and it is open.
 
 The same layout groups as for 1.3 (run so-g130eco1-t3, ``--out build/so-g130eco1-t3``) pass
 placement, antenna, frozen (140 changes allowed against the grade's final DEF), routing, power

@@ -159,3 +159,4 @@ own-checks-g130eco1-1,2026-12-24,934831e,own,,,,,,,,"make g130eco1-frozen g130ec
 so-eco4-t3,2026-12-24,934831e,signoff,,,,,,846510,44205,"frozen,placement,routing,antenna,power,ir,goals on eco4-2: all pass but goals (cells_added 804 over 600, nets_rerouted 2074 over 1500); workload 33.013 mW, IR 0.035% (runs/eco4-1.rst)"
 so-g130eco1-t3,2026-12-24,934831e,signoff,,,,,,858210,43116,"the same groups on g130eco1-2: all pass but goals (cells_added 764 over 600, nets_rerouted 1928 over 1500); workload 38.546 mW, IR 0.043% (runs/g130eco1-1.rst)"
 eco4-3,2026-12-24,2e4e851 with one more constraint file,synth,,,,,,1611129,35828,"synthesis of the patched copy with set_max_delay 5.5 to u_track_unit.engine_state D (and from match): 935 clock gates for 5247 bits against 1202 for 6577, engine_state left ungated, so the rounds cannot take it; not kept, layout not rebuilt (runs/eco4-1.rst)"
+tvalid-g130eco1,2026-12-24,36d1105,sta,,,,,,,,"flat timing of the grade and g130eco1 views at slow to t_valid: clock pin 2.383 / 2.381 ns, arrival 3.222 / 3.538 ns; the t_valid register gains a copied nor4 load 330 um away (0.036 to 0.088 pF) (runs/g130eco1-1.rst)"
