@@ -316,6 +316,38 @@ partial 16.699 mW (own-checks-g130-2), and the SRAMs add 5.358 mW. The chip's su
 deliver about 17% more current at full load than for 1.3. The block's own static drop is
 0.043% on its worse rail (g130-a), against 0.035% for 1.3.
 
+Release 1.6
+-----------
+
+Release 1.6 is a functional ECO on both current layouts: 1.3 at 117.5 MHz and the 130 MHz
+grade. Pins, pin order, outline, macros, grid and the place of every cell that the ECO left
+alone are those of the layout it starts from, and ``flow/views/compare_lef.py`` finds each new
+abstract equal to its release's pin by pin (``make eco4-views-compare`` and
+``g130eco1-views-compare``, runs own-checks-eco4-1 and own-checks-g130eco1-1). A chip
+floorplan built for 1.3 or for the grade takes the matching 1.6 layout as it is, and the views
+drop in from the build's ``eco4/views`` and ``g130eco1/views`` folders.
+
+A host sees two changes, both to meet the specification (design review rows 98 and 99):
+
+* After a map that ends with the track unit idle, the sweep starts in the cycle after the map
+  ends, so the first report of that map comes with ``t_valid`` one cycle earlier than in
+  releases 1.0 to 1.5. A read of the track window let in just before that cycle no longer
+  holds the start back.
+* ``DROPS.DETECTIONS`` counts a drop at the end of the cycle in which it happens, a full-FIFO
+  drop one cycle and a no-free-track drop two cycles earlier than before, and both drops of
+  one cycle together. A read carried out in the cycle after a drop sees it.
+
+A host that waits for ``t_valid`` and reads ``DROPS`` as a running count needs no change.
+
+The timing views move little. In 1.6 at 117.5 MHz the models' arcs move by at most 0.013 ns
+(own-checks-eco4-1). In the grade, ``t_valid`` leaves 0.169 ns later at slow (1.843 to
+2.013 ns) and 0.095 ns later at fast, because a gate of the new sweep start logic loads the
+``t_valid`` register from 330 um away without a buffer (run tvalid-g130eco1). Its 4.3 ns
+budget outside the block still holds. Setup inside the block has less margin than before:
++0.166 ns at slow in 1.6 (1.3: +0.485) and +0.059 ns in the grade (+0.658), both on the new
+sweep start logic of the track unit (``runs/eco4-1.rst``, ``runs/g130eco1-1.rst``). Power
+does not change beyond 0.01 mW.
+
 Hand-off views
 --------------
 

@@ -5,13 +5,13 @@ Each release names the commit whose sources made its figures and the runs that j
 The repository carries no release tags, so this table is the only record of which commit
 made which release. Every release stays buildable:
 ``make signoff`` rebuilds the 1.0 database from ``rtl/`` and the flow scripts, builds the 1.1
-ECO, the 1.2 power recovery and the 1.3 timing ECO on it, builds the 130 MHz grade (1.4) from
-synthesis, and judges 1.3 and 1.4; ``make signoff-1.0``, ``make signoff-1.1`` and ``make
-signoff-1.2`` judge the earlier ones by their own configurations. Releases 1.0 to 1.2 stay
-judged as they were released, with the bench of their time; the extended bench of 1.5 judges
-only 1.3 and the grade. Releases 1.0 to 1.2 were timed and signed off on the flow platform's copy
-of the standard-cell Liberty, revision 0.1.3; releases 1.3 and 1.4 on the kit's revision 0.1.4.
-1.3 and 1.4 are two speed grades of the same function and outline, both current.
+ECO, the 1.2 power recovery, the 1.3 timing ECO and the 1.6 functional ECO on it, builds the
+130 MHz grade (1.4) from synthesis and its 1.6 ECO, and judges the two 1.6 layouts; ``make
+signoff-1.0`` to ``signoff-1.3`` and ``make signoff-g130`` judge the earlier ones by their own
+configurations. Releases 1.0 to 1.2 stay judged as they were released, with the bench of their
+time, and 1.3 and 1.4 as release 1.5 left them. Releases 1.0 to 1.2 were timed and signed off
+on the flow platform's copy of the standard-cell Liberty, revision 0.1.3; releases 1.3 to 1.6
+on the kit's revision 0.1.4.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +78,242 @@ drop (row 99, the ``codes`` run, seen at 8.51 ns). Both stay in, failing and lis
 a bench with a failing run; on a scratch copy with the two expectations moved they give 99.29%
 of lines, 98.09% of branches and 28 of 30 and 19 of 20 mutants (diag-16). Every other check of
 the release bars passes on both grades, with the figures of 1.3 and 1.4.
+
+Release 1.5: targets and results
+--------------------------------
+
+This is the table of the README of release 1.5, unchanged but for its format. It holds for
+1.3 at 117.5 MHz and the 130 MHz grade as release 1.5 left them, and ``make signoff-1.3`` and
+``make signoff-g130`` judge that state.
+
+The figures come from ``make signoff`` on a clean checkout of commit 33d95c8
+(run signoff-7, ``runs/signoff-7.rst``): the sign-off runs eco3-d for 1.3 and
+g130-c for the grade, and the own checks own-checks-eco3-3 and
+own-checks-g130-3. Release 1.5 added only verification, with the RTL and the
+layouts unchanged: ``make signoff`` with the release bars on a clean checkout of
+5806fe2 (run release-7, ``runs/release-7.rst``) rebuilt the same four final DEFs
+and repeated every figure (eco3-r15, g130-r15), with the extended bench of
+``runs/bench-15.rst`` and ``runs/bench-16.rst``. Neither grade passes the release
+bars, since that bench fails two checks on the RTL (see What is open). The run
+column names any other run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 22 16
+
+   * - target
+     - limit
+     - 1.3 at 117.5 MHz
+     - grade at 130 MHz
+     - runs
+   * - core clock, slow corner 1.08 V 125 C, Liberty 0.1.4
+     - 8.51 ns (1.3), 7.69 ns (grade)
+     - setup +0.485 ns
+     - setup +0.658 ns
+     - eco3-d, g130-c
+   * - setup, every mode and corner
+     - not negative
+     - func typ +2.526, fast +3.020; shift +26.78
+     - func typ +1.858, fast +2.319; shift +27.93
+     - eco3-d, g130-c
+   * - hold, slow, typical and fast, both modes
+     - 0 after 50 ps uncertainty; bar +0.05 at fast
+     - +0.057 fast, +0.106 typ, +0.152 slow
+     - +0.080 fast, +0.158 typ, +0.249 slow
+     - eco3-d, g130-c
+   * - SRAM input hold
+     - positive at fast and slow
+     - +0.110 fast, +0.321 slow
+     - +0.245 fast, +0.779 slow
+     - own-checks-eco3-3, own-checks-g130-3
+   * - APB clock, asynchronous
+     - 20 ns; APB to core bounded to one core period
+     - met
+     - met
+     - eco3-d, g130-c
+   * - port budgets: samples, track port, APB
+     - 3.4, 4.3, 9 ns outside the block
+     - met
+     - met
+     - eco3-d, g130-c
+   * - clock insertion delay, slow with derate
+     - at most 2.7 ns
+     - 2.624 ns
+     - 2.470 ns
+     - own-checks-eco3-3, own-checks-g130-3
+   * - clock slew at typical; port skew
+     - 150 ps; sign-off's bar
+     - 130.63 ps; 0.138 ns
+     - 61.71 ps; 0.155 ns
+     - eco3-d, g130-c
+   * - skew over all registers, slow
+     - no limit
+     - 0.410 ns
+     - 0.255 ns
+     - eco3-d, g130-c
+   * - full scan, shift at 25 MHz
+     - every flop on a chain
+     - 7,036 flops on 8 chains, 128 bits through each
+     - the same
+     - own-checks-eco3-3, own-checks-g130-3
+   * - clock gating
+     - root and fine-grained gates
+     - 4 root gates, 1,203 inferred
+     - the same
+     - power-3, power-g130-1
+   * - reset from X
+     - no unknown control output
+     - pass
+     - pass
+     - own-checks-eco3-3, own-checks-g130-3
+   * - full-load standard-cell power
+     - 25.59 mW (1.3), 31.0 mW (grade)
+     - 25.540 mW
+     - 27.552 mW
+     - own-checks-eco3-3, power-g130-2
+   * - idle / full load
+     - at most 15% (rebuild margin 14.0%)
+     - 10.00%
+     - 11.21%
+     - own-checks-eco3-3, power-g130-2
+   * - partial / full load
+     - at most 60% (rebuild margin 59.0%)
+     - 55.25%
+     - 55.88%
+     - own-checks-eco3-3, power-g130-2
+   * - workload power at typical, macros included
+     - goal 33.06 mW (1.3), 39.4 mW (grade)
+     - 33.011 mW
+     - 38.546 mW
+     - eco3-d, g130-c
+   * - pulse processing time
+     - at most 23,500 cycles
+     - 16,407 cycles
+     - 16,407 cycles
+     - eco3-d, g130-c
+   * - static IR drop, worse rail
+     - at most 3%
+     - 0.035%
+     - 0.043%
+     - eco3-d, g130-c
+   * - outline, pins, pin order
+     - 1.3's for the grade
+     - die 2,072.64 x 1,602.72 um, 195 signal pins
+     - equal to 1.3's
+     - eco3-d, g130-c (frozen)
+   * - utilization after routing
+     - started at 54%
+     - 55.05%
+     - 55.42%
+     - eco3-d, g130-c
+   * - routing layers
+     - signals Metal2 to Metal5, grid to TopMetal1
+     - 0 router violations
+     - 0 router violations
+     - eco3-d, g130-c
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+     - eco3-d, g130-c
+   * - size
+     - planned 32,000 cells
+     - 31,478 logic cells, 43,554 placed
+     - 31,733 logic cells, 42,492 placed
+     - eco3-d, g130-c
+   * - testbench
+     - every run passes
+     - 10 of 12 runs; ``windows`` and ``codes`` each miss one cycle (listed in ``signoff/pending``)
+     - 11 of 12; ``windows`` misses, ``codes`` passes at 7.69 ns
+     - eco3-r15, g130-r15
+   * - coverage, mutants
+     - 90% lines and branches; 85% and 70%
+     - refused while a run fails; 99.29% and 98.09%, 28 of 30 and 19 of 20 on a scratch copy with the two misses' expectations moved
+     - the same RTL
+     - diag-16 (bench-15-1 before the new scenes: 99.1%, 97.9%)
+   * - gate-level simulation
+     - every run on both netlists
+     - 20 of 24; ``windows`` and ``codes`` fail as on the RTL
+     - 22 of 24; ``windows`` fails as on the RTL
+     - eco3-r15, g130-r15
+   * - synchronizer MTBF at slow
+     - no limit
+     - 1.9e23 s (request)
+     - 3.5e20 s (request)
+     - mtbf-1
+
+The own power figures use the flow's final SPEF and activity from gate-level
+runs without cell delays, so glitch power is left out. The grade's ratios come
+from idle, partial and workload runs timed for 7.69 ns (2 MSPS, a 200 us
+period of 26,008 cycles); on the bench's 1.1 cycle counts they are 10.25% and
+55.38% of 30.153 mW (``runs/power-g130-2.rst``). The grade's sign-off bench
+stays on those cycle counts.
+
+Open at release 1.5, as the README listed it before release 1.6:
+
+- Hold at fast has 7 ps of margin over the +0.05 ns bar in 1.3 and 30 ps in the grade.
+- The grade's worst setup end is an inferred clock gate of the track unit behind a weak
+  ``sweep_index`` driver (+0.658 ns at slow); nothing was sized beyond what the repairs did.
+- The ``windows`` run fails on the RTL of both releases: after a map that ends with the track
+  unit idle, ``t_valid`` rises one cycle after the specification's cycle, 6883 against 6882
+  (runs bench-15-3, eco3-r15, g130-r15; design review row 98,
+  case ``tests/cases/sweep_start``, ``make sweep-start``). It stays in, failing, and is listed in
+  ``signoff/pending`` with its gate-level runs and the coverage and mutant checks, which refuse a
+  bench with a failing run. The fix is the next functional ECO's.
+- Neither grade passes ``signoff run --release`` (eco3-r15, g130-r15): only the rows of
+  ``signoff/pending`` fail, that is the ``windows`` and ``codes`` misses on the RTL and both netlists,
+  and the coverage and mutant checks, which refuse a bench with a failing run.
+- ``COUNTS`` passes 65,535 only in the project's own bench, from a preload (``make counts``); no
+  sign-off run can hold the 65,536 pulses that events would need.
+- The ``codes`` run fails on the RTL of both releases: a full-FIFO drop shows in ``DROPS`` one
+  cycle, and a no-free-track drop two cycles, later than the specification allows, so a read
+  in the cycle after a drop is one count low, ``read 028 gave 01250000, outside 01260000 to
+  01290000`` (runs so16-eco3, eco3-r15; design review row 99, case ``tests/cases/drops_burst``,
+  ``make drops-range``). Since the scenes ``drops_next`` and ``drops_table`` joined it, the grade's
+  run fails at 7.69 ns too (b18-5; cases ``tests/cases/drops_next`` and ``drops_table``, ``make
+  drops-next``). It stays in, failing, and is listed in ``signoff/pending``. With release 1.6's
+  functional patch on the 1.1 RTL every run passes at both periods (b18-1).
+- Design review row 90 (``STATUS.OVERFLOW``) has no covering run, and row 95's starts in the
+  cycle of the ``CTRL`` write and the one after it are not played, because the specification
+  does not say in which cycle ``ENABLE`` judges a start (``doc/design_review.rst``, bench-17).
+- The ``resets`` run's random start serves only for simulator seeds that start the synchronized
+  resets at 1: 9 of the seeds 1 to 30 fail, and all pass with one forced falling edge on those
+  nets (rst-seeds-1, design review row 100). The own four-state reset check stands for a
+  start from X.
+- The grade's views carry no mark of their grade; the two are told apart by their folder
+  and by the comparison in ``doc/integration.rst``.
+- The SRAM datasheets' cycle time beyond the Liberty files was not read; the Liberty files
+  give only a 0.4 ns pulse width, which sign-off checks.
+- The own clock report (``flow/clock_report.tcl``) counts the eight SRAM clock pins among its
+  register leaves, because the router gives no ``is_macro`` property; the branch report does
+  not.
+- A chip on Liberty 0.1.3 around either grade's 0.1.4 views was not timed.
+- The release runs skip the kit's extra DRC rules, which the ``--record`` runs ran, and no
+  run checked density, as for 1.3.
+- 1.0 and 1.1 were never timed on 0.1.4; ``make signoff-1.0``, ``signoff-1.1`` and
+  ``signoff-1.2`` were not run in this release.
+- The rtl check rests 518 of 23,468 compare points (the lanes' multiplier stages) on random
+  cycles for 1.3, and 298 to 519 for the grade, depending on the run (g130-c, release-6).
+- Open from earlier releases: three mutant survivors. Mutant 27 has an exhaustive check
+  (``make mutant27-check``); mutant 22's proof has not ended with a pass; mutant 103 changes
+  nothing at the ports and no sign-off bench can see it (``runs/mutants-4.rst``). Extraction is
+  nominal only. ``runs/releases.rst`` keeps the full list of 1.0 to 1.3.
+
+Release 1.6
+-----------
+
+Release 1.6 is a functional ECO on the routed databases of both current layouts, 1.3 and the
+130 MHz grade, for design review rows 98 and 99. ``runs/cause-1.rst`` traces each miss to the
+registers that add its cycle: the track clock gate's registered enable with the ended-map
+count, and the drop event register. Design review rows 101 to 119 come from a reader who worked
+the planned change through the specification before the patch was written, and two of them
+changed it (rows 102 and 112). The second functional patch, ``eco/mhd_eco4.patch``, goes on a
+copy of the RTL after the 1.1 patch, and ``rtl/`` stays as released. The cones of the changed
+registers were copied into each routed database in rounds until the equivalence tool proved it
+equal to the patched synthesis, and the 1.3 timing stage repaired hold and limits
+(``runs/eco4-1.rst``, ``runs/g130eco1-1.rst``, ``doc/physical.rst``). The bench gained the
+scenes of review rows 84, 87, 91, 95 and 101 to 115 (``runs/bench-17.rst`` to
+``runs/bench-19.rst``), every one of which passes on the patched RTL at both periods.
 
 Release notes
 -------------

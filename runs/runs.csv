@@ -160,3 +160,11 @@ so-eco4-t3,2026-12-24,934831e,signoff,,,,,,846510,44205,"frozen,placement,routin
 so-g130eco1-t3,2026-12-24,934831e,signoff,,,,,,858210,43116,"the same groups on g130eco1-2: all pass but goals (cells_added 764 over 600, nets_rerouted 1928 over 1500); workload 38.546 mW, IR 0.043% (runs/g130eco1-1.rst)"
 eco4-3,2026-12-24,2e4e851 with one more constraint file,synth,,,,,,1611129,35828,"synthesis of the patched copy with set_max_delay 5.5 to u_track_unit.engine_state D (and from match): 935 clock gates for 5247 bits against 1202 for 6577, engine_state left ungated, so the rounds cannot take it; not kept, layout not rebuilt (runs/eco4-1.rst)"
 tvalid-g130eco1,2026-12-24,36d1105,sta,,,,,,,,"flat timing of the grade and g130eco1 views at slow to t_valid: clock pin 2.383 / 2.381 ns, arrival 3.222 / 3.538 ns; the t_valid register gains a copied nor4 load 330 um away (0.036 to 0.088 pF) (runs/g130eco1-1.rst)"
+bench16-int-1,2026-12-24,dee3f3d,bench,,,,,,,,"the twelve sign-off runs at 8.51 and 7.69 ns on the 1.6 copy of the RTL after the three bench branches were merged and the cases regenerated unchanged: 24 of 24 pass"
+bench16-int-2,2026-12-24,dee3f3d,bench,,,,,,,,"the same on the 1.1 RTL: 20 of 24; windows fails at both periods (t_valid 6883 against 6882) and codes at both (DROPS one count low), the two misses of releases 1.0 to 1.5"
+ci-17a,2026-12-24,ff60ed2,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=4, lock beside it, with layout runs beside it: 32 passed, 0 failed, 15 min 22 s; its eco4_bench step gives lines 99.28%, branches 98.07%, mutants 28 of 30 and 19 of 20 on the 1.6 RTL"
+release-8,2026-12-24,0959d83,signoff,,,,,,,,"make signoff THREADS=4 SIGNOFF_ARGS='--release -j 5' on a clean clone: 1 h 48 min 29 s, exit 2; final DEFs 1.1 b065880d, 1.2 bbb19cd5, 1.3 beb7d7ef, grade 228b1d32 (signoff-7's), 1.6 3fd3d688, 1.6 grade 0639b6ce; runs eco4-r16, g130eco1-r16, own-checks-eco4-2, own-checks-g130eco1-2 (runs/release-8.rst)"
+eco4-r16,2026-12-24,0959d83,signoff,0.166,,0.058,,0,846510,44205,"signoff/mhd_eco4.toml --release -j 5 in release-8: 30 checks pass, record fails for want of a recorded row; workload 33.013 mW, IR 0.035%, 804 cells added, 153 removed, 0 moved"
+g130eco1-r16,2026-12-24,0959d83,signoff,0.059,,0.080,,0,858210,43116,"signoff/mhd_g130_eco1.toml --release -j 5 in release-8: 30 checks pass, record fails for want of a recorded row; workload 38.546 mW, IR 0.043%, 764 cells added, 140 removed, 0 moved"
+own-checks-eco4-2,2026-12-24,0959d83,own,,,,,,,,"make eco4-own in release-8: SRAM hold +0.110 ns fast, insertion 2.621 ns, scan 7030 flops on 8 chains, reset from X, full load 25.542 mW, idle 9.99%, partial 55.25%, abstract equal to 1.3's"
+own-checks-g130eco1-2,2026-12-24,0959d83,own,,,,,,,,"make g130eco1-own in release-8: SRAM hold +0.245 ns fast, insertion 2.471 ns, scan 7030 flops on 8 chains, reset from X, full load 27.551 mW, idle 11.20%, partial 55.87%, abstract equal to the grade's"

@@ -8,150 +8,103 @@ detects echoes against a noise-scaled threshold and follows them as tracks,
 which it reports on a 64-bit valid/ready port. It has eight SRAM macros and is
 configured over APB3.
 
-The block comes in two speed grades with the same function, outline and pins.
-Release 1.3 runs at 117.5 MHz. Release 1.4 is the 130 MHz grade, laid out anew
-from synthesis inside the 1.3 outline so that a chip that needs more than
-117.5 MHz can drop it in (`doc/physical.rst`, section 130 MHz grade;
-`doc/integration.rst`, section 130 MHz grade). Release 1.5 extends the verification of
-both grades with their layouts and RTL unchanged. Both are signed off on the kit's
-standard-cell Liberty 0.1.4. `runs/releases.rst` lists every release by the
-commit that made it, with its history and notes.
+The block comes in two speed grades with the same function, outline and pins:
+117.5 MHz and 130 MHz. Release 1.6 is a functional ECO on the routed layouts of
+both (1.3 and the grade of 1.4), so that the track unit's sweep start and the
+`DROPS` count meet the specification (design review rows 98 and 99,
+`doc/integration.rst`, section Release 1.6). `runs/releases.rst` lists every
+release by its commit, with the targets and notes of the earlier ones.
 
-| 1.3, 117.5 MHz | 1.4, 130 MHz grade |
+| 1.6 at 117.5 MHz | 1.6, 130 MHz grade |
 |---|---|
-| ![1.3 layout](doc/layout.png) | ![130 MHz grade layout](doc/layout_g130.png) |
+| ![1.6 layout](doc/layout.png) | ![1.6 layout of the 130 MHz grade](doc/layout_g130.png) |
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean checkout of commit 33d95c8
-(run signoff-7, `runs/signoff-7.rst`): the sign-off runs eco3-d for 1.3 and
-g130-c for the grade, and the own checks own-checks-eco3-3 and
-own-checks-g130-3. Release 1.5 added only verification, with the RTL and the
-layouts unchanged: `make signoff` with the release bars on a clean checkout of
-5806fe2 (run release-7, `runs/release-7.rst`) rebuilt the same four final DEFs
-and repeated every figure (eco3-r15, g130-r15), with the extended bench of
-`runs/bench-15.rst` and `runs/bench-16.rst`. Neither grade passes the release
-bars, since that bench fails two checks on the RTL (see What is open). The run
-column names any other run.
+The figures come from `make signoff THREADS=4 SIGNOFF_ARGS="--release -j 5"` on a
+clean checkout of 0959d83 (run release-8, `runs/release-8.rst`): the sign-off runs
+eco4-r16 and g130eco1-r16 and the own checks own-checks-eco4-2 and
+own-checks-g130eco1-2. The run column names any other run.
 
-| target | limit | 1.3 at 117.5 MHz | grade at 130 MHz | runs |
+| target | limit | 1.6 at 117.5 MHz | 1.6, grade at 130 MHz | runs |
 |---|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, Liberty 0.1.4 | 8.51 ns (1.3), 7.69 ns (grade) | setup +0.485 ns | setup +0.658 ns | eco3-d, g130-c |
-| setup, every mode and corner | not negative | func typ +2.526, fast +3.020; shift +26.78 | func typ +1.858, fast +2.319; shift +27.93 | eco3-d, g130-c |
-| hold, slow, typical and fast, both modes | 0 after 50 ps uncertainty; bar +0.05 at fast | +0.057 fast, +0.106 typ, +0.152 slow | +0.080 fast, +0.158 typ, +0.249 slow | eco3-d, g130-c |
-| SRAM input hold | positive at fast and slow | +0.110 fast, +0.321 slow | +0.245 fast, +0.779 slow | own-checks-eco3-3, own-checks-g130-3 |
-| APB clock, asynchronous | 20 ns; APB to core bounded to one core period | met | met | eco3-d, g130-c |
-| port budgets: samples, track port, APB | 3.4, 4.3, 9 ns outside the block | met | met | eco3-d, g130-c |
-| clock insertion delay, slow with derate | at most 2.7 ns | 2.624 ns | 2.470 ns | own-checks-eco3-3, own-checks-g130-3 |
-| clock slew at typical; port skew | 150 ps; sign-off's bar | 130.63 ps; 0.138 ns | 61.71 ps; 0.155 ns | eco3-d, g130-c |
-| skew over all registers, slow | no limit | 0.410 ns | 0.255 ns | eco3-d, g130-c |
-| full scan, shift at 25 MHz | every flop on a chain | 7,036 flops on 8 chains, 128 bits through each | the same | own-checks-eco3-3, own-checks-g130-3 |
-| clock gating | root and fine-grained gates | 4 root gates, 1,203 inferred | the same | power-3, power-g130-1 |
-| reset from X | no unknown control output | pass | pass | own-checks-eco3-3, own-checks-g130-3 |
-| full-load standard-cell power | 25.59 mW (1.3), 31.0 mW (grade) | 25.540 mW | 27.552 mW | own-checks-eco3-3, power-g130-2 |
-| idle / full load | at most 15% (rebuild margin 14.0%) | 10.00% | 11.21% | own-checks-eco3-3, power-g130-2 |
-| partial / full load | at most 60% (rebuild margin 59.0%) | 55.25% | 55.88% | own-checks-eco3-3, power-g130-2 |
-| workload power at typical, macros included | goal 33.06 mW (1.3), 39.4 mW (grade) | 33.011 mW | 38.546 mW | eco3-d, g130-c |
-| pulse processing time | at most 23,500 cycles | 16,407 cycles | 16,407 cycles | eco3-d, g130-c |
-| static IR drop, worse rail | at most 3% | 0.035% | 0.043% | eco3-d, g130-c |
-| outline, pins, pin order | 1.3's for the grade | die 2,072.64 x 1,602.72 um, 195 signal pins | equal to 1.3's | eco3-d, g130-c (frozen) |
-| utilization after routing | started at 54% | 55.05% | 55.42% | eco3-d, g130-c |
-| routing layers | signals Metal2 to Metal5, grid to TopMetal1 | 0 router violations | 0 router violations | eco3-d, g130-c |
-| DRC, LVS | clean | clean | clean | eco3-d, g130-c |
-| size | planned 32,000 cells | 31,478 logic cells, 43,554 placed | 31,733 logic cells, 42,492 placed | eco3-d, g130-c |
-| testbench | every run passes | 10 of 12 runs; `windows` and `codes` each miss one cycle (listed in `signoff/pending`) | 11 of 12; `windows` misses, `codes` passes at 7.69 ns | eco3-r15, g130-r15 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | refused while a run fails; 99.29% and 98.09%, 28 of 30 and 19 of 20 on a scratch copy with the two misses' expectations moved | the same RTL | diag-16 (bench-15-1 before the new scenes: 99.1%, 97.9%) |
-| gate-level simulation | every run on both netlists | 20 of 24; `windows` and `codes` fail as on the RTL | 22 of 24; `windows` fails as on the RTL | eco3-r15, g130-r15 |
-| synchronizer MTBF at slow | no limit | 1.9e23 s (request) | 3.5e20 s (request) | mtbf-1 |
+| core clock, slow corner 1.08 V 125 C, Liberty 0.1.4 | 8.51 ns, 7.69 ns (grade) | setup +0.166 ns (1.3: +0.485) | setup +0.059 ns (+0.658) | eco4-r16, g130eco1-r16 |
+| setup, every mode and corner | not negative | func typ +2.548, fast +3.023; shift +26.81 | func typ +1.859, fast +2.320; shift +27.93 | eco4-r16, g130eco1-r16 |
+| hold, slow, typical and fast, both modes | 0 after 50 ps uncertainty; bar +0.05 at fast | +0.058 fast, +0.105 typ, +0.150 slow | +0.080 fast, +0.158 typ, +0.249 slow | eco4-r16, g130eco1-r16 |
+| SRAM input hold | positive at fast and slow | +0.110 fast, +0.320 slow | +0.245 fast, +0.779 slow | own-checks-eco4-2, own-checks-g130eco1-2 |
+| APB clock, asynchronous; port budgets | 20 ns; samples 3.4, track port 4.3, APB 9 ns outside | met | met | eco4-r16, g130eco1-r16 |
+| clock insertion delay, slow with derate | at most 2.7 ns | 2.621 ns | 2.471 ns | own-checks-eco4-2, own-checks-g130eco1-2 |
+| clock slew at typical; port skew; skew over all registers | 150 ps; sign-off's bar; no limit | 136.93 ps; 0.139 ns; 0.412 ns | 61.71 ps; 0.155 ns; 0.256 ns | eco4-r16, g130eco1-r16 |
+| full scan, shift at 25 MHz | every flop on a chain | 7,030 flops on 8 chains, 128 bits through each | the same | own-checks-eco4-2, own-checks-g130eco1-2 |
+| reset from X | no unknown control output | pass | pass | own-checks-eco4-2, own-checks-g130eco1-2 |
+| full-load standard-cell power | 25.59 mW, 31.0 mW (grade) | 25.542 mW | 27.551 mW | own-checks-eco4-2, own-checks-g130eco1-2 |
+| idle / full load; partial / full load | 15% and 60% (rebuild margins 14.0% and 59.0%) | 9.99%; 55.25% | 11.20%; 55.87% | own-checks-eco4-2, own-checks-g130eco1-2 |
+| workload power at typical, macros included | goal 33.06 mW, 39.4 mW (grade) | 33.013 mW | 38.546 mW | eco4-r16, g130eco1-r16 |
+| pulse processing time | at most 23,500 cycles | 16,407 cycles | 16,407 cycles | eco4-r16, g130eco1-r16 |
+| static IR drop, worse rail | at most 3% | 0.035% | 0.043% | eco4-r16, g130eco1-r16 |
+| outline, pins, pin order, macros, untouched cells | those of 1.3 and of the grade | kept; LEF equal pin by pin | kept; LEF equal pin by pin | eco4-r16, g130eco1-r16 (frozen), own checks |
+| ECO: cells added, removed, moved; nets rerouted | goals 900, 200, 0; 2,500 | 804, 153, 0; 2,074 | 764, 140, 0; 1,928 | eco4-r16, g130eco1-r16 |
+| equivalence of the ECO with the patched synthesis | proved | proved after 4 rounds | proved after 4 rounds | eco4-2, g130eco1-2 |
+| utilization after routing; size | started at 54%; planned 32,000 cells | 55.23%; 31,515 logic cells | 55.59%; 31,856 logic cells | eco4-r16, g130eco1-r16 |
+| routing, DRC, LVS, antennas | clean | 0 router violations, clean | 0 router violations, clean | eco4-r16, g130eco1-r16 |
+| testbench; gate-level simulation | every run passes | 12 of 12; 24 of 24 on both netlists | the same at 7.69 ns | eco4-r16, g130eco1-r16 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.28%, 98.07%; 28 of 30, 19 of 20 | the same RTL | eco4-r16, ci-17a |
+| `--release` bars | nothing open | 30 checks pass; the record check needs a recorded row | the same | eco4-r16, g130eco1-r16 |
 
-The own power figures use the flow's final SPEF and activity from gate-level
-runs without cell delays, so glitch power is left out. The grade's ratios come
-from idle, partial and workload runs timed for 7.69 ns (2 MSPS, a 200 us
-period of 26,008 cycles); on the bench's 1.1 cycle counts they are 10.25% and
-55.38% of 30.153 mW (`runs/power-g130-2.rst`). The grade's sign-off bench
-stays on those cycle counts.
+The own power figures use the flow's final SPEF and activity from gate-level runs without
+cell delays, so glitch power is left out. The grade's ratios come from runs timed for
+7.69 ns (`runs/power-g130-2.rst`); its sign-off bench stays on 1.1's cycle counts.
 
 ## What is open
 
-- Hold at fast has 7 ps of margin over the +0.05 ns bar in 1.3 and 30 ps in the grade.
-- The grade's worst setup end is an inferred clock gate of the track unit behind a weak
-  `sweep_index` driver (+0.658 ns at slow); nothing was sized beyond what the repairs did.
-- The `windows` run fails on the RTL of both releases: after a map that ends with the track
-  unit idle, `t_valid` rises one cycle after the specification's cycle, 6883 against 6882
-  (runs bench-15-3, eco3-r15, g130-r15; design review row 98,
-  case `tests/cases/sweep_start`, `make sweep-start`). It stays in, failing, and is listed in
-  `signoff/pending` with its gate-level runs and the coverage and mutant checks, which refuse a
-  bench with a failing run. The fix is the next functional ECO's.
-- Neither grade passes `signoff run --release` (eco3-r15, g130-r15): only the rows of
-  `signoff/pending` fail, that is the `windows` and `codes` misses on the RTL and both netlists,
-  and the coverage and mutant checks, which refuse a bench with a failing run.
-- `COUNTS` passes 65,535 only in the project's own bench, from a preload (`make counts`); no
-  sign-off run can hold the 65,536 pulses that events would need.
-- The `codes` run fails on the RTL of both releases: a full-FIFO drop shows in `DROPS` one
-  cycle, and a no-free-track drop two cycles, later than the specification allows, so a read
-  in the cycle after a drop is one count low, `read 028 gave 01250000, outside 01260000 to
-  01290000` (runs so16-eco3, eco3-r15; design review row 99, case `tests/cases/drops_burst`,
-  `make drops-range`). Since the scenes `drops_next` and `drops_table` joined it, the grade's
-  run fails at 7.69 ns too (b18-5; cases `tests/cases/drops_next` and `drops_table`, `make
-  drops-next`). It stays in, failing, and is listed in `signoff/pending`. With release 1.6's
-  functional patch on the 1.1 RTL every run passes at both periods (b18-1).
-- Design review row 90 (`STATUS.OVERFLOW`) has no covering run, and row 95's starts in the
-  cycle of the `CTRL` write and the one after it are not played, because the specification
-  does not say in which cycle `ENABLE` judges a start (`doc/design_review.rst`, bench-17).
-- The `resets` run's random start serves only for simulator seeds that start the synchronized
-  resets at 1: 9 of the seeds 1 to 30 fail, and all pass with one forced falling edge on those
-  nets (rst-seeds-1, design review row 100). The own four-state reset check stands for a
-  start from X.
-- The grade's views carry no mark of their grade; the two are told apart by their folder
-  and by the comparison in `doc/integration.rst`.
-- The SRAM datasheets' cycle time beyond the Liberty files was not read; the Liberty files
-  give only a 0.4 ns pulse width, which sign-off checks.
-- The own clock report (`flow/clock_report.tcl`) counts the eight SRAM clock pins among its
-  register leaves, because the router gives no `is_macro` property; the branch report does
-  not.
-- A chip on Liberty 0.1.3 around either grade's 0.1.4 views was not timed.
-- The release runs skip the kit's extra DRC rules, which the `--record` runs ran, and no
-  run checked density, as for 1.3.
-- 1.0 and 1.1 were never timed on 0.1.4; `make signoff-1.0`, `signoff-1.1` and
-  `signoff-1.2` were not run in this release.
-- The rtl check rests 518 of 23,468 compare points (the lanes' multiplier stages) on random
-  cycles for 1.3, and 298 to 519 for the grade, depending on the run (g130-c, release-6).
-- Open from earlier releases: three mutant survivors. Mutant 27 has an exhaustive check
-  (`make mutant27-check`); mutant 22's proof has not ended with a pass; mutant 103 changes
-  nothing at the ports and no sign-off bench can see it (`runs/mutants-4.rst`). Extraction is
-  nominal only. `runs/releases.rst` keeps the full list of 1.0 to 1.3.
+- Setup at slow has +0.166 ns (1.6) and +0.059 ns (grade) against +0.485 and +0.658 ns
+  before the ECO. The worst end is a clock gate of the track engine behind a chain of copied
+  gates of the new sweep start logic; a synthesis budget on it takes that gate away, which the
+  ECO cannot follow, and the timing stage only resizes (eco4-3, `runs/eco4-1.rst`).
+- Hold at fast has 8 ps of margin over the +0.05 ns bar in 1.6 and 30 ps in the grade.
+- The grade's `t_valid` leaves 0.169 ns later at slow, because a copied gate loads its
+  register from 330 um away without a buffer (tvalid-g130eco1); the port budget still holds.
+- The ECO's synthesis gives the new `DROPS.DETECTIONS` adder a 4.5 ns budget
+  (`constraints/eco4_synth.sdc`); without it the ripple carry missed setup by 0.72 ns (so-eco4-t1).
+- Releases 1.0 to 1.5 keep the two misses of rows 98 and 99; their rows in `signoff/pending`
+  name each earlier configuration, and `make sweep-start`, `drops-range`, `drops-next` fail there.
+- Design review rows 102, 107 and 112 are covered only in part and row 90 (`STATUS.OVERFLOW`)
+  not at all, since the specification gives no overflowing pattern or cycle. Row 120: the
+  specification does not give the cycle in which `CTRL.ENABLE` judges a start, so the starts
+  in the cycle of the `CTRL` write and the next are not played (`doc/design_review.rst`).
+- `COUNTS` passes 65,535 only in the project's own bench, from a preload (`make counts`).
+- The `resets` run's random start fails for 9 of the simulator seeds 1 to 30 (rst-seeds-1, row
+  100); the own four-state reset check stands for a start from X.
+- Three mutant survivors: 27 has an exhaustive check (`make mutant27-check`), 22's proof has
+  not ended, and 103 changes no port (`runs/mutants-4.rst`).
+- The rtl check rests some compare points (the lanes' multiplier stages) on random cycles.
+- The grade's views carry no mark of their grade, and a chip on Liberty 0.1.3 around the
+  0.1.4 views was not timed. The SRAM datasheets' cycle time beyond the Liberty was not read.
+- The release runs skip the kit's extra DRC rules and density, and extraction is nominal only.
+- `make signoff-1.0` to `signoff-1.3` and `signoff-g130` were not run in this release; their
+  final DEFs were rebuilt with the sums of signoff-7 (release-8).
 
 ## Building and testing
 
-The flow's tools and their versions are in `tools/README.rst`. The sign-off
-command (`signoff`) and the kit (`$PDK_ROOT/ihp-sg13g2`) must be installed.
-The test command is `make ci`: the testbench, coverage and mutants on the RTL
-(coverage and mutants stay open while the `windows` and `codes` misses stand, see above),
-the 1.1 bench, lock and design of the 1.2, 1.3 and grade configurations with the
-grade's bench at 7.69 ns, the `COUNTS` preload run, the
-flows of 1.0 and of the grade through global placement with their checks,
-equivalence proofs and early sign-off runs, and the checks that must fail on
-their known bad inputs. It ends with a line `N passed, N failed`.
+The flow's tools and their versions are in `tools/README.rst`. The sign-off command
+(`signoff`) and the kit (`$PDK_ROOT/ihp-sg13g2`) must be installed. The test command is
+`make ci`: the bench, coverage and mutants on the RTL of 1.0 and of 1.6, the benches of
+1.1 and the grade, lock and design of every configuration, the flows of 1.0 and of the
+grade through global placement with their checks, equivalence proofs and early sign-off
+runs, and the checks that must fail on their known bad inputs. It ends with a line
+`N passed, N failed`.
 
 | target | what it does |
 |---|---|
-| `make signoff` | from a clean checkout: 1.0 to GDS, the 1.1, 1.2 and 1.3 ECOs on it, and the grade from synthesis; then the sign-off command on `signoff/mhd_eco3.toml` and `signoff/mhd_g130.toml` (`--record`) and every own check of both (`make eco3-own`, `make g130-own`) |
-| `make signoff-1.3`, `make signoff-g130` | one current release built and judged |
-| `make signoff-1.0`, `signoff-1.1`, `signoff-1.2` | an earlier release judged by its own configuration and own checks |
-| `make g130` | the grade from synthesis to GDS (flow variant `g130`); `g130-synth`, `g130-floorplan`, `g130-place`, `g130-cts`, `g130-route`, `g130-eco`, `g130-final` are its stages |
-| `make g130-own` | the grade's own checks: SRAM lead and hold, insertion, clock arrival by branch, scan shift, reset from X, power ratios, views with read-back and comparison with 1.3's |
-| `make g130-analysis`, `g130-paths` | the speed analysis of `runs/grade-1.rst`: 1.3 at 7.69 ns, the grade placed and final, paths by class and cause |
-| `make eco3`, `eco3-own` | release 1.3 and its own checks |
-| `make bench` | every testbench run on the RTL, with the operand isolation assertions bound in |
-| `make counts`, `counts-fails` | `COUNTS` past 65,535 from a preload, in the project's own bench, and its bad input |
-| `make reads-fails`, `sweep-start` | the read checks and wait bounds failing on bad inputs; the `windows` miss on its own (fails while it stands) |
-| `make resets-fails` | the checks of the resets run's later reset steps failing on wrong expected values |
-| `make spacing-fails`, `drops-fails`, `drops-late-fails`, `drops-range`, `drops-next` | the sample-spacing and `DROPS` range checks failing on bad inputs (the 1.1 RTL for the reads right after a drop); the `codes` miss on its own (fails while it stands) |
-| `make ci-flow`, `ci-flow-g130` | synthesis to global placement with checks and equivalence, for 1.0 and for the grade |
-| `make eco3-picture`, `g130-picture` | the layout pictures above, from the final DEFs |
-
-`runs/releases.rst` lists the targets of the earlier releases and their
-analyses.
+| `make signoff` | from a clean checkout: 1.0 to GDS, the 1.1, 1.2, 1.3 and 1.6 ECOs on it, the grade from synthesis and its 1.6 ECO; the sign-off command on `signoff/mhd_eco4.toml` and `signoff/mhd_g130_eco1.toml` and every own check of both |
+| `make signoff-1.6`, `signoff-1.6-g130` | one 1.6 layout built and judged |
+| `make signoff-1.3`, `signoff-g130`, `signoff-1.0` to `signoff-1.2` | an earlier release judged by its own configuration and own checks |
+| `make eco4`, `g130eco1` | the 1.6 ECOs (`eco/eco4.mk`, `flow/g130_eco1.mk`); `eco4-own`, `g130eco1-own` are their own checks |
+| `make bench`, `bench16-obj` | every testbench run on `rtl/`; the bench built on 1.6's patched copy |
+| `make sweep-start-1.6`, `drops-range-1.6` | the cases of rows 98 and 99 on 1.6 (must pass); `sweep-start`, `drops-range`, `drops-next` run them on `rtl/`, where they fail |
+| `make counts`, `*-fails` | `COUNTS` past 65,535 from a preload; each check failing on its bad input |
+| `make ci-flow`, `ci-flow-g130` | synthesis to global placement with checks and equivalence, for 1.0 and the grade |
+| `make eco4-picture-doc`, `g130eco1-picture-doc` | the layout pictures above, from the final DEFs |
 
 ## Documents
 
@@ -159,8 +112,8 @@ analyses.
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | the specification: ports, registers, number formats, pairing, detection, tracks, resets, operand isolation |
 | [doc/plan.rst](doc/plan.rst) | the design plan: units, memories, schedule, clocks, power, scan |
-| [doc/physical.rst](doc/physical.rst) | outline, bands, grid, clock tree, the ECO stages and the 130 MHz grade, with their derivations |
-| [doc/integration.rst](doc/integration.rst) | what the chip team needs: pins, supply, clocks, budgets, resets, scan, views, and how the grades differ |
+| [doc/physical.rst](doc/physical.rst) | outline, bands, grid, clock tree, the ECO stages and the 130 MHz grade |
+| [doc/integration.rst](doc/integration.rst) | pins, supply, clocks, budgets, resets, scan, views, and what each release changes |
 | [doc/testbench.rst](doc/testbench.rst) | the testbench runs and the review rows that each covers |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the run that covers each |
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own checks beside the sign-off command |
