@@ -63,6 +63,22 @@ mhd-eco3,setup_slack_ns,0.484603
 mhd-eco3,synth_cells,33081
 mhd-eco3,timed_endpoints,39021
 mhd-eco3,wire_length_um,3.00364e+06
+mhd-eco4,bench_power_end_ns,864613
+mhd-eco4,bench_power_start_ns,464643
+mhd-eco4,bench_pulse_cycles,16407
+mhd-eco4,cell_area_um2,846507
+mhd-eco4,core_area_um2,3.243e+06
+mhd-eco4,die_area_um2,3.32186e+06
+mhd-eco4,excepted_endpoints,330
+mhd-eco4,exceptions,18
+mhd-eco4,hold_slack_ns,0.057795
+mhd-eco4,max_delays_ns,82.51
+mhd-eco4,period_ns,8.51
+mhd-eco4,power_mw,33.0125
+mhd-eco4,setup_slack_ns,0.165508
+mhd-eco4,synth_cells,33011
+mhd-eco4,timed_endpoints,38989
+mhd-eco4,wire_length_um,3.0566e+06
 mhd-g130,bench_power_end_ns,787284
 mhd-g130,bench_power_start_ns,425854
 mhd-g130,bench_pulse_cycles,16407
@@ -79,3 +95,19 @@ mhd-g130,setup_slack_ns,0.6575
 mhd-g130,synth_cells,33182
 mhd-g130,timed_endpoints,39021
 mhd-g130,wire_length_um,3.0108e+06
+mhd-g130-eco1,bench_power_end_ns,787284
+mhd-g130-eco1,bench_power_start_ns,425854
+mhd-g130-eco1,bench_pulse_cycles,16407
+mhd-g130-eco1,cell_area_um2,858206
+mhd-g130-eco1,core_area_um2,3.243e+06
+mhd-g130-eco1,die_area_um2,3.32186e+06
+mhd-g130-eco1,excepted_endpoints,330
+mhd-g130-eco1,exceptions,18
+mhd-g130-eco1,hold_slack_ns,0.07953
+mhd-g130-eco1,max_delays_ns,81.69
+mhd-g130-eco1,period_ns,7.69
+mhd-g130-eco1,power_mw,38.5458
+mhd-g130-eco1,setup_slack_ns,0.058983
+mhd-g130-eco1,synth_cells,33151
+mhd-g130-eco1,timed_endpoints,38989
+mhd-g130-eco1,wire_length_um,3.05687e+06
