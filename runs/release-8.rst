@@ -130,6 +130,13 @@ figures with ``runs/signoff.csv`` and found no row for either new configuration:
 The releases before 1.6 had a ``--record`` run of the same database first (eco3-c before
 release-5). So neither 1.6 configuration is signed off by this run.
 
+The runs rec-eco4 and rec-g130eco1 then ran ``signoff run <configuration> --record -j 7 --only
+lock,design,size,structure,bench,placement,routing,slack,constrained,exceptions,power`` on the same
+build. Each wrote the 16 main figures to ``runs/signoff.csv``, committed as they were written,
+and every group passed. A second ``--release -j 6`` run of each configuration on the same build
+with those rows was started. It had passed every check it had reached (lock to ir, without
+mutants and gate-level simulation) when the session's time ran out, so it has no verdict.
+
 Figures
 -------
 

@@ -45,7 +45,7 @@ on the kit's revision 0.1.4.
      - signoff-6 (``make signoff`` from a clean checkout): eco3-c, own-checks-eco3-2;
        eco3-b (the working checkout's ``--record``); release-5 (``--release``, SIGNOFF PASS, 31 checks, nothing open);
        signoff-7 (``make signoff`` of 33d95c8 from a clean checkout): eco3-d, own-checks-eco3-3
-     - current at 117.5 MHz
+     - superseded by 1.6 at 117.5 MHz; judged by ``make signoff-1.3``
    * - 1.4
      - commit 33d95c8 (build inputs of 56f0a2c, sign-off figures recorded at 6502bdc)
      - g130-2, the 130 MHz grade laid out anew from synthesis on the 1.3 floorplan
@@ -53,7 +53,7 @@ on the kit's revision 0.1.4.
      - g130-a (the working checkout's ``--record``, SIGNOFF PASS); signoff-7 (``make signoff``
        from a clean checkout): g130-c, own-checks-g130-3; release-6 (``--release``, SIGNOFF
        PASS, 31 checks, nothing open)
-     - current at 130 MHz
+     - superseded by 1.6 at 130 MHz; judged by ``make signoff-g130``
    * - 1.5
      - commit 5806fe2 (specification, model, bench and cases; records landed after it)
      - the databases of 1.3 and 1.4, rebuilt unchanged (final DEF md5 sums equal to signoff-7's)
@@ -62,6 +62,15 @@ on the kit's revision 0.1.4.
        on the pending rows only; own-checks-eco3-4 and own-checks-g130-4 pass
      - the verification release of both grades, with their layouts unchanged; not signed off
        at the release bars while two listed misses of the RTL stand
+   * - 1.6
+     - commit 0959d83 (records and the recorded figures landed after it)
+     - eco4-2 and g130eco1-2, the second functional ECO on the 1.3 and the grade's final
+       databases (``make eco4``, ``make g130eco1``)
+     - release-8 (``make signoff`` with ``--release`` from a clean checkout, 1 h 48 min):
+       eco4-r16 and g130eco1-r16, 30 checks each pass and the record check wants a recorded
+       row; own-checks-eco4-2 and own-checks-g130eco1-2 pass; rec-eco4 and rec-g130eco1
+       (``--record``); the ``--release`` run again with the recorded rows on the same build did not end within the session
+     - current, at 117.5 MHz and as the 130 MHz grade
 
 Release 1.5
 -----------

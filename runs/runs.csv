@@ -168,3 +168,6 @@ eco4-r16,2026-12-24,0959d83,signoff,0.166,,0.058,,0,846510,44205,"signoff/mhd_ec
 g130eco1-r16,2026-12-24,0959d83,signoff,0.059,,0.080,,0,858210,43116,"signoff/mhd_g130_eco1.toml --release -j 5 in release-8: 30 checks pass, record fails for want of a recorded row; workload 38.546 mW, IR 0.043%, 764 cells added, 140 removed, 0 moved"
 own-checks-eco4-2,2026-12-24,0959d83,own,,,,,,,,"make eco4-own in release-8: SRAM hold +0.110 ns fast, insertion 2.621 ns, scan 7030 flops on 8 chains, reset from X, full load 25.542 mW, idle 9.99%, partial 55.25%, abstract equal to 1.3's"
 own-checks-g130eco1-2,2026-12-24,0959d83,own,,,,,,,,"make g130eco1-own in release-8: SRAM hold +0.245 ns fast, insertion 2.471 ns, scan 7030 flops on 8 chains, reset from X, full load 27.551 mW, idle 11.20%, partial 55.87%, abstract equal to the grade's"
+rec-eco4,2026-12-24,0959d83,signoff,0.166,,0.058,,,846507,,"signoff/mhd_eco4.toml --record -j 7 --only lock,design,size,structure,bench,placement,routing,slack,constrained,exceptions,power on the release-8 build: 11 groups pass, 16 main figures written to runs/signoff.csv"
+rec-g130eco1,2026-12-24,0959d83,signoff,0.059,,0.080,,,858206,,"signoff/mhd_g130_eco1.toml --record with the same groups on the release-8 build: 11 groups pass, 16 main figures written to runs/signoff.csv"
+ci-17b,2026-12-24,d71d650,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=3, lock beside it, with two sign-off runs beside it: 32 passed, 0 failed, 18 min 60 s"
