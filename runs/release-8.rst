@@ -133,9 +133,10 @@ release-5). So neither 1.6 configuration is signed off by this run.
 The runs rec-eco4 and rec-g130eco1 then ran ``signoff run <configuration> --record -j 7 --only
 lock,design,size,structure,bench,placement,routing,slack,constrained,exceptions,power`` on the same
 build. Each wrote the 16 main figures to ``runs/signoff.csv``, committed as they were written,
-and every group passed. A second ``--release -j 6`` run of each configuration on the same build
-with those rows was started. It had passed every check it had reached (lock to ir, without
-mutants and gate-level simulation) when the session's time ran out, so it has no verdict.
+and every group passed. A second ``signoff run <configuration> --release -j 6`` of each configuration on the same
+build, with those rows, ran side by side from 00:03 to 01:35 and gave ``SIGNOFF PASS mhd-eco4:
+31 passed`` (run eco4-r16b) and ``SIGNOFF PASS mhd-g130-eco1: 31 passed`` (run g130eco1-r16b),
+with ``record 18 of 18 items passed`` and every figure of the table below.
 
 Figures
 -------

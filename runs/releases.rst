@@ -69,7 +69,7 @@ on the kit's revision 0.1.4.
      - release-8 (``make signoff`` with ``--release`` from a clean checkout, 1 h 48 min):
        eco4-r16 and g130eco1-r16, 30 checks each pass and the record check wants a recorded
        row; own-checks-eco4-2 and own-checks-g130eco1-2 pass; rec-eco4 and rec-g130eco1
-       (``--record``); the ``--release`` run again with the recorded rows on the same build did not end within the session
+       (``--record``); eco4-r16b and g130eco1-r16b (``--release`` on the same build with the recorded rows, SIGNOFF PASS, 31 checks each)
      - current, at 117.5 MHz and as the 130 MHz grade
 
 Release 1.5

@@ -171,3 +171,5 @@ own-checks-g130eco1-2,2026-12-24,0959d83,own,,,,,,,,"make g130eco1-own in releas
 rec-eco4,2026-12-24,0959d83,signoff,0.166,,0.058,,,846507,,"signoff/mhd_eco4.toml --record -j 7 --only lock,design,size,structure,bench,placement,routing,slack,constrained,exceptions,power on the release-8 build: 11 groups pass, 16 main figures written to runs/signoff.csv"
 rec-g130eco1,2026-12-24,0959d83,signoff,0.059,,0.080,,,858206,,"signoff/mhd_g130_eco1.toml --record with the same groups on the release-8 build: 11 groups pass, 16 main figures written to runs/signoff.csv"
 ci-17b,2026-12-24,d71d650,ci,,,,,,,,".ci/run on a clean clone with an empty HOME and CI_THREADS=3, lock beside it, with two sign-off runs beside it: 32 passed, 0 failed, 18 min 60 s"
+eco4-r16b,2026-12-25,0959d83 with the rows of d71d650,signoff,0.166,,0.058,,0,846507,44205,"signoff/mhd_eco4.toml --release -j 6 on the release-8 build with the recorded rows: SIGNOFF PASS, 31 passed (runs/release-8.rst)"
+g130eco1-r16b,2026-12-25,0959d83 with the rows of d71d650,signoff,0.059,,0.080,,0,858206,43116,"signoff/mhd_g130_eco1.toml --release -j 6 on the release-8 build with the recorded rows: SIGNOFF PASS, 31 passed (runs/release-8.rst)"

@@ -12,10 +12,9 @@ The block comes in two speed grades with the same function, outline and pins:
 117.5 MHz and 130 MHz. Release 1.6 is a functional ECO on the routed layouts of
 both (1.3 and the grade of 1.4), so that the track unit's sweep start and the
 `DROPS` count meet the specification (design review rows 98 and 99,
-`doc/integration.rst`, section Release 1.6). Every check of the release bars
-passes on both, but the record check, which then had no recorded figures to
-compare; a release run with them did not end in time, so 1.6 is not yet signed
-off. `runs/releases.rst` lists every release by its commit.
+`doc/integration.rst`, section Release 1.6). Both are signed off at the release
+bars (SIGNOFF PASS, runs eco4-r16b and g130eco1-r16b). `runs/releases.rst` lists
+every release by its commit.
 
 | 1.6 at 117.5 MHz | 1.6, 130 MHz grade |
 |---|---|
@@ -51,7 +50,7 @@ own-checks-g130eco1-2. The run column names any other run.
 | routing, DRC, LVS, antennas | clean | 0 router violations, clean | 0 router violations, clean | eco4-r16, g130eco1-r16 |
 | testbench; gate-level simulation | every run passes | 12 of 12; 24 of 24 on both netlists | the same at 7.69 ns | eco4-r16, g130eco1-r16 |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 99.28%, 98.07%; 28 of 30, 19 of 20 | the same RTL | eco4-r16, ci-17a |
-| `--release` bars | nothing open | 30 of 31 checks pass; record had no row until rec-eco4 | the same; rec-g130eco1 | eco4-r16, g130eco1-r16 |
+| `--release` bars | nothing open | SIGNOFF PASS, 31 checks (eco4-r16b, on the release-8 build after rec-eco4) | SIGNOFF PASS, 31 checks (g130eco1-r16b) | eco4-r16b, g130eco1-r16b |
 
 The own power figures use the flow's final SPEF and activity from gate-level runs without
 cell delays, so glitch power is left out. The grade's ratios come from runs timed for
