@@ -392,6 +392,101 @@ budget on that cone is not possible as for the drop count, since an exception on
 enable makes synthesis keep a multiplexer instead of the gate, and the rounds need the gates
 of the database (run eco4-3). The margin stays open.
 
+Spare cells of release 1.7
+--------------------------
+
+Release 1.7 adds spare cells to both 1.6 layouts on all layers (the base), and then makes the
+first fix after that, the setup margin that 1.6 spent, with metal and vias only. The function
+stays 1.6's: ``rtl/``, the 1.6 patch, the testbench and its cases are unchanged. This section
+was written as the plan, before the first sign-off run of the new configurations; the figures
+of the runs follow in the next section.
+
+Mix. ``flow/spares/mix.py`` counts the cells that the two functional ECOs added, by kit cell,
+from the DEFs before and after each (run spares-mix, ``runs/spares-1.rst``). Of 371 cells in
+1.1 and 809 (grade 764) in 1.6, the largest groups were ``a22oi_1`` (37, 185, 180),
+``nand2_1`` (57, 86, 73), ``nor2_1`` (37, 81, 88), ``inv_1`` (56, 45, 62), ``buf_1`` and
+``buf_2`` (48, 100, 73), ``nand4_1`` (10, 42, 50), ``o21ai_1`` and ``a21oi_1`` (35, 42, 37),
+``nand3``/``nor3`` (18, 41, 49), ``xnor2``/``xor2`` (8, 22, 24) and 20 hold delay cells in 1.6.
+Neither ECO added a flop, but a functional change that needs a new register can only use a spare
+one. Each cluster therefore holds one of each kind that a fix is likely to need:
+
+==================  ================================================================================
+set                 kit cells (``sg13g2_`` left out)
+==================  ================================================================================
+standard (13)       ``inv_1``, ``inv_4``, ``buf_2``, ``buf_8``, ``nand2_1``, ``nor2_1``, ``a21oi_1``,
+                    ``o21ai_1``, ``a22oi_1``, ``mux2_1``, ``xor2_1``, ``dlygate4sd3_1``, ``sdfrbp_1``
+extra (8)           ``a22oi_1``, ``nand2_1``, ``nor2_1``, ``inv_1``, ``buf_2``, ``nand4_1``,
+                    ``nor2b_1``, ``and2_1``: the types that the ECOs used most, once more
+small (6)           ``inv_1``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``dlygate4sd3_1``
+select (19)         four ``nand4_1``, two each of ``nor4_1``, ``nor3_1``, ``nand3_1``, ``nor2_1``,
+                    ``nand2_1``, ``nor2b_1`` and ``inv_1``, one ``buf_2``
+tail (5)            ``buf_4``, ``buf_2``, ``inv_2``, ``nand2_1``, ``nor2_1``
+beside ``t_valid``  ``buf_2``, ``inv_2``
+tie                 ``tielo``, one for each eight spare inputs
+==================  ================================================================================
+
+Count and spread. ``flow/spares/plan.py`` plans the clusters from each grade's 1.6 final DEF.
+Each point of a 200 um grid collects the logic cells nearest to it (all placed cells but fill,
+tap, antenna, tie cells and macros), and a point with 150 cells or more becomes a cluster at
+their centroid, so that clusters sit among the logic and not over the SRAMs. Clusters are then
+added at the centroid of the cells left more than 140 um from every cluster until none is; the
+10 um below the 150 um limit leave room for legalization. A cluster that serves fewer than 200
+cells (beside the macros' pin edges) holds the small set. A cluster whose registers belong at
+least half to the units most likely to change (track unit, register file and APB, detector)
+and that serves more cells than 60% of the clusters holds the extra set as well. The plan comes
+to about 84 clusters and 1,040 spares in each grade, 2.4% of the 42,000 logic cells, with
+about 316 tie cells on top. That is above the 2% aimed at, because the 150 um reach needs about
+80 clusters over this outline, and a cluster of fewer than 13 cells would leave a fix without
+the kind it needs.
+
+Beside the cones. Three groups go to the places that the records name as the next fixes:
+
+* the select set at the centroid of each grade's chain of the lowest-match select behind the
+  worst setup end (13 cells in 1.6, 15 in the grade; ``runs/spares-1.rst`` lists them). The
+  chain is a prefix AND over the match bits, built linearly. Each of its nodes is an AND of
+  the late chain input and of early literals, so a node can be computed again in logarithmic
+  depth: the grade's last node takes 21 literals, which four ``nand4`` or ``nand3`` cells, two
+  ``nor3`` cells, one ``nor4`` and one ``nand3`` reduce in three levels, and one ``nor2`` or
+  ``nor2b`` joins the late input. The set holds that and one more of the small kinds;
+* the tail set beside each of the last cells before the slow clock gate enables
+  (``eco4_cell_522``, ``644``, ``646``, ``652``; ``g130eco1_cell_481``, ``602``), for a long
+  wire or a slow edge into a gate enable, or a side load to clone away;
+* a ``buf_2`` and an ``inv_2`` within 20 um of ``u_track_unit.u_port.t_valid`` in both grades.
+  The grade's ``t_valid`` branch costs about 3.3 ps per fF, so a buffer farther away would
+  spend the 20 ps bar on wire (design review row 18).
+
+``flow/spares/coverage.py`` measures the three distances on a DEF: every logic cell within
+150 um of a cluster's centroid, every select spare within 50 um of its cone's centroid, both
+``t_valid`` spares within 20 um of the register. It fails a DEF without spares (``make
+spares-check-fails`` runs it on the 1.6 DEFs and on a base with the ``t_valid`` pair removed,
+and passes only if both fail).
+
+Connection. ``flow/spares/insert.tcl`` creates every spare with the name
+``spare_<cluster>_<index>_<cell>`` and its tie cells as ``spare_<cluster>_tie<n>``, so that one
+prefix finds all of them. Every input is tied low through the cluster's tie cells, at most
+eight loads each, and every output is left open. A spare flop has its clock, reset, data, scan
+data and scan enable tied low: it is held in reset, sees no clock edge, is no sink of the tree
+(about 3 uW saved each and no skew to balance) and stays off the scan chains, where a tied
+flop would break shift. The own scan check leaves out only flops named ``spare_`` whose clock
+pin is on a tie net, and says how many; the own reset check counts the spare flops whose reset
+a tie-low cell holds as held at 0. The spares are placed in the free sites nearest their
+cluster's point with every other cell locked; only fill makes room, and fill is placed again
+afterwards. The tie nets are routed incrementally. Nothing of 1.6 moves, changes size or goes.
+
+Metal-only stage. ``flow/spares/metal.tcl`` reads the base's final database and applies one
+grade's edits (``eco/metal.tcl``, ``eco/metal_g130.tcl``): a spare's pins move from its tie net
+to logic nets, a pin of an existing cell moves to another net, an input is tied low on the
+nearest spare tie cell with room, and a cell that the edit leaves without a function has every
+input tied and its output disconnected, so that it neither floats nor switches. Incremental
+global route is started before the edits; each touched net loses its wires; global route is
+ended and detailed route runs. The script stops with an error if any cell was added, removed,
+moved, resized or turned, and fill is not touched, so that only wires and vias change. The
+flow's final stage then writes the GDS of a new flow variant (``metal``, ``g130metal``). Each
+edit is chosen from the slow corner's paths on the base (``make metal-paths``, which extracts
+the parasitics as sign-off reads them and lists the worst paths and ends) and judged there
+before a sign-off run.
+
+
 Supply grid
 -----------
 
