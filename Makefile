@@ -340,6 +340,9 @@ include eco/eco4.mk
 # The 130 MHz grade, laid out anew on the 1.3 floorplan
 include flow/g130.mk
 include flow/g130_eco1.mk
+include flow/spares.mk
+include flow/metal.mk
+include flow/release17.mk
 
 # Proofs and checks for the mutants that the sign-off benches leave
 include tests/formal/mutants.mk
