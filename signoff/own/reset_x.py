@@ -68,12 +68,18 @@ def main():
     with_reset = unseen = 0
     x_flops = []
     tied = collections.Counter()
+    held = 0
     for instance, (cell, pins) in sorted(netlist.cells.items()):
         if not FLOP.match(cell):
             continue
         source = reset_source(netlist, drivers, netlist.net(pins.get("RESET_B", "")))
         if source in ("sg13g2_tiehi", "open"):
             tied[unit(instance)] += 1
+            continue
+        # A spare flop (name prefix spare_) with its reset tied low by a tie cell is held at 0
+        # from the start, and has no output net to watch.
+        if source == "sg13g2_tielo" and instance.startswith("spare_"):
+            held += 1
             continue
         with_reset += 1
         outputs = [netlist.net(pins[pin]) for pin in ("Q", "Q_N") if pin in pins]
@@ -87,6 +93,7 @@ def main():
     by_unit = collections.Counter(unit(name) for name in x_flops)
     lines.append(f"flops with a reset: {with_reset}, of which X in the last {duration / 1e3:.0f} ns: "
                  f"{len(x_flops)}, not in the activity: {unseen}")
+    lines.append(f"spare flops held in reset by a tie-low cell: {held}")
     lines.append(f"flops without a reset (tied off): {sum(tied.values())}, by unit: "
                  + ", ".join(f"{name} {count}" for name, count in tied.most_common()))
     for name, count in by_unit.most_common():

@@ -11,6 +11,9 @@ from netlist import Netlist, NetlistError, read_outputs
 SCAN_FLOP = "sg13g2_sdfrbp_1"
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
+CONSTANT = re.compile(r"^1'b[01]$")
+SPARE_PREFIX = "spare_"
 
 
 def following(netlist, loads, net):
@@ -99,6 +102,16 @@ def main():
         return 1
 
     flops = [name for name, (cell, _) in netlist.cells.items() if re.match(r"sg13g2_\w*df\w*_\d+$", cell)]
+    # Spare flops (name prefix spare_) whose clock pin a tie cell or a constant holds belong to
+    # no chain by design; only those are left out, and the count is printed.
+    tie_nets = {netlist.net(net) for cell, pins in netlist.cells.values() if TIE.match(cell)
+                for pin, net in pins.items() if pin in ("L_LO", "L_HI")}
+    spare_flops = [name for name in flops if name.startswith(SPARE_PREFIX)
+                   and (netlist.net(netlist.cells[name][1].get("CLK", "")) in tie_nets
+                        or CONSTANT.match(netlist.cells[name][1].get("CLK", "")))]
+    flops = [name for name in flops if name not in spare_flops]
+    if spare_flops:
+        print(f"{len(spare_flops)} spare flops with a tied clock left out of the chains")
     plain_flops = [name for name in flops if netlist.cells[name][0] != SCAN_FLOP]
     unchained = [name for name in flops if name not in chained]
 
