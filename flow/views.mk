@@ -108,3 +108,22 @@ views-check-fails: $(VIEW_FILES)
 		$(VIEW_RUN) flow/views/check_abstract.tcl > $(VIEWS)/bad/check_abstract.log 2>&1; then \
 		echo "the read-back passed an abstract without supply pins"; false; \
 	else echo "the read-back failed an abstract without supply pins, as it must: $$(grep '^Error' $(VIEWS)/bad/check_abstract.log)"; fi
+
+# Read-back of a release's views under its own names (flow/views/release.py): the netlist with
+# its slow parasitics and constraints, the GDS against the abstract, and every model
+.PHONY: views-release-check
+VIEW_RELEASE ?= $(VIEWS)/release
+VIEW_NAME ?= mhd
+views-release-check:
+	@VIEW_CORNER=slow VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_LEFS="$(TECH_LEF) $(LEFS)" VIEW_NETLIST=$(VIEW_RELEASE)/$(VIEW_NAME).v \
+		VIEW_SPEF=$(VIEW_RELEASE)/$(VIEW_NAME)_slow.spef VIEW_SDC=$(VIEW_RELEASE)/$(VIEW_NAME)_func.sdc \
+		$(VIEW_RUN) flow/views/check_netlist.tcl > $(VIEW_RELEASE)/check_netlist.log 2>&1 \
+		|| (tail $(VIEW_RELEASE)/check_netlist.log && false)
+	@grep "^timing" $(VIEW_RELEASE)/check_netlist.log
+	@klayout -b -r flow/views/check_gds.py -rd gds=$(VIEW_RELEASE)/$(VIEW_NAME).gds -rd lef=$(VIEW_RELEASE)/$(VIEW_NAME).lef \
+		> $(VIEW_RELEASE)/check_gds.log 2>&1 || (tail $(VIEW_RELEASE)/check_gds.log && false)
+	@grep "^view" $(VIEW_RELEASE)/check_gds.log
+	@VIEW_MODELS="$(foreach c,$(VIEW_CORNERS),$(VIEW_RELEASE)/$(VIEW_NAME)_$(c).lib)" \
+		$(VIEW_RUN) flow/views/read_models.tcl > $(VIEW_RELEASE)/read_models.log 2>&1 \
+		|| (tail $(VIEW_RELEASE)/read_models.log && false)
+	@grep "^view" $(VIEW_RELEASE)/read_models.log
