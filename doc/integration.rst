@@ -111,15 +111,15 @@ Every flip-flop is a scan flip-flop on one of eight chains. Chains 0 to 6 are cl
 ``core_clk`` and chain 7 by ``pclk``; each chain shifts on the rising edge from
 ``scan_in[n]`` to ``scan_out[n]``.
 
-
-
-
-``test_mode`` = 1           the resets come straight from their pins, past the
-                            synchronizers; hold it for the whole test
-``scan_en`` = 1             every flop loads from its scan input and every clock gate
-                            is open; shift at 25 MHz
-``core_rst_n``, ``presetn``  held high during shift
-==========================  =========================================================
+============================  =========================================================
+control                       use
+============================  =========================================================
+``test_mode`` = 1             the resets come straight from their pins, past the
+                              synchronizers; hold it for the whole test
+``scan_en`` = 1               every flop loads from its scan input and every clock gate
+                              is open; shift at 25 MHz
+``core_rst_n``, ``presetn``   held high during shift
+============================  =========================================================
 
 The chains of the signed-off database hold 993 flops each (chains 0 to 5), 987 (chain 6)
 and 91 (chain 7), 7,036 in all (run own-checks-3). In functional use
@@ -347,6 +347,54 @@ budget outside the block still holds. Setup inside the block has less margin tha
 +0.166 ns at slow in 1.6 (1.3: +0.485) and +0.059 ns in the grade (+0.658), both on the new
 sweep start logic of the track unit (``runs/eco4-1.rst``, ``runs/g130eco1-1.rst``). Power
 does not change beyond 0.01 mW.
+
+Release 1.7
+-----------
+
+Release 1.7 changes no function: ``rtl/``, the 1.6 patch and the testbench are those of 1.6.
+It comes in two steps on each grade, both judged by the sign-off command.
+
+The base adds about 1,040 spare cells and 316 tie cells to the 1.6 layout on all layers
+(``doc/physical.rst``, section Spare cells of release 1.7). No 1.6 cell moved, changed size
+or went; only fill made room. A chip sees:
+
+* Spare cells by type, in each grade: about 95 ``inv_1``, 98 ``buf_2``, 94 each of
+  ``nand2_1`` and ``nor2_1``, 78 each of ``a21oi_1`` and ``dlygate4sd3_1``, 74 ``a22oi_1``,
+  60 each of ``inv_4``, ``buf_8``, ``o21ai_1``, ``mux2_1``, ``xor2_1`` and ``sdfrbp_1``, and
+  fewer ``nand4_1``, ``nor2b_1``, ``and2_1``, ``buf_4``, ``inv_2``, ``nor4_1``, ``nor3_1``
+  and ``nand3_1`` (``build/flow/spares/plan.txt`` and ``g130spares/plan.txt`` give the exact
+  counts of each build). In all 1,041 spares in 84 clusters at 117.5 MHz and 1,037 in 83 in
+  the grade, 2.4% of the logic cells.
+* Region: every logic cell lies within 150 um of a cluster (139.4 and 138.9 um at most),
+  clusters sit among the standard cells, more in the track unit, register file, APB and
+  detector, and small ones at the SRAMs' pin edges. A select set of 19 gates lies within 31 um
+  of the lowest-match select of the track unit, tail sets beside the last gates before its
+  clock gate enables, and a ``buf_2`` and ``inv_2`` within 13 um of ``t_valid``'s register.
+* How to find them: every spare is named ``spare_<cluster>_<n>_<cell>`` and every tie cell
+  of the spares ``spare_<cluster>_tie<n>``; in the netlist or DEF, the prefix ``spare_`` finds
+  all of them. Their inputs are tied low, their outputs open. The 60 spare flops per grade
+  have clock, reset and every input tied low: they are no clock sinks, sit on no scan chain
+  (the chains keep 7,030 flops), and hold 0.
+* Power and timing: full-load standard-cell power moves by 0.006 mW; setup and hold move by
+  2 ps or less (run so-spares-t1).
+
+The metal-only ECO then connects a few spares to win back the setup margin that 1.6 spent on
+the track unit's select: at 117.5 MHz a spare nor2b skips the chain of the lowest-match
+select, and two spare buffers take a long wire and two side loads; in the grade a spare buffer
+drives the clock gate enable's long wire, a spare nand2 clones a gate for its side loads, and
+a spare buffer beside ``t_valid``'s register takes the branch that 1.6 added to it. 11 nets
+change in each grade (``runs/metal-1.rst``). The cells, fill and every base layer (Activ, GatPoly,
+contacts and the rest below Metal1) are those of the base: the sign-off command's frozen check
+holds the base layers. The changed wiring uses Metal1 to Metal5 and Via1 to Via4; TopMetal1,
+TopMetal2 and the supply grid are untouched (``flow/spares/wires_changed.py`` on the two DEFs).
+Setup at slow rises to +0.326 ns (from +0.166) at 117.5 MHz and +0.315 ns (from +0.059) in
+the grade (runs so-metal-t1, so-g130metal-t1).
+
+Pins, pin order and outline are 1.6's, and ``flow/views/compare_lef.py`` finds each 1.7
+abstract equal to 1.6's pin by pin. The views carry their release and grade in their file
+names (``mhd_1.7.*`` and ``mhd_1.7_g130.*``, written by ``make metal-views-release`` and
+``g130metal-views-release`` into ``views/release`` of each build folder) and in a first
+comment line, and the GDS in its library name; the macro stays ``mhd``.
 
 Hand-off views
 --------------

@@ -1,5 +1,5 @@
 Meteor-head echo detector: design plan
-=====================================
+======================================
 
 The detector is one flat block, ``mhd``, in IHP SG13G2. It takes beam-summed
 baseband samples from the down-converter, correlates each pulse against
