@@ -237,25 +237,39 @@ bench: $(BENCH_BUILD)/obj/Vmhd_tb
 OWN_CHECKS += clock-report clock-report-fails check-floorplan-fails sram-hold views views-check views-check-fails
 SIGNOFF_ARGS ?= --record
 include signoff/own/own.mk
-# The current release, 1.6, at 117.5 MHz and as the 130 MHz grade, is built from a clean checkout
-# (1.0 through the 1.1, 1.2, 1.3 and 1.6 ECOs, and the grade from synthesis through its 1.6 ECO) and
-# judged: the sign-off command on each configuration and every own check on each database. Each
-# earlier release is judged by its own targets, 1.3 and the grade as release 1.5 left them.
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-g130 signoff-1.6 signoff-1.6-g130
-# Once both layouts are built, the two sign-off runs go side by side in the background while the
-# own checks of each layout run one after the other; SIGNOFF_ARGS can pin the sign-off command's
-# threads (-j N).
+# The current release, 1.7, at 117.5 MHz and as the 130 MHz grade, is built from a clean checkout
+# (1.0 through the 1.1, 1.2, 1.3 and 1.6 ECOs, the grade from synthesis through its 1.6 ECO, then
+# each grade's base with spares and its metal-only ECO) and judged: the sign-off command on both
+# metal-only configurations, one after the other in the background, while the own checks of each
+# layout run in the foreground. Each base and each earlier release is judged by its own target.
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-g130 signoff-1.6 signoff-1.6-g130 \
+	signoff-1.7 signoff-1.7-g130 signoff-1.7-base signoff-1.7-base-g130
 signoff:
-	$(MAKE) eco4 LANES=$(LANES) THREADS=$(THREADS)
-	$(MAKE) g130eco1 LANES=$(LANES) THREADS=$(THREADS)
+	$(MAKE) metal LANES=$(LANES) THREADS=$(THREADS)
+	$(MAKE) g130metal LANES=$(LANES) THREADS=$(THREADS)
 	@status=0; \
-		signoff run signoff/mhd_eco4.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/eco4/signoff.log 2>&1 & eco4_run=$$!; \
-		signoff run signoff/mhd_g130_eco1.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/g130eco1/signoff.log 2>&1 & g130_run=$$!; \
-		$(MAKE) --no-print-directory eco4-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
-		$(MAKE) --no-print-directory g130eco1-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
-		wait $$eco4_run || status=1; wait $$g130_run || status=1; \
-		tail -3 $(B)/eco4/signoff.log; tail -3 $(B)/g130eco1/signoff.log; \
+		( signoff run signoff/mhd_metal.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/metal/signoff.log 2>&1; echo $$? > $(B)/metal/signoff.rc; \
+		  signoff run signoff/mhd_g130_metal.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/g130metal/signoff.log 2>&1; echo $$? > $(B)/g130metal/signoff.rc ) & runs=$$!; \
+		$(MAKE) --no-print-directory metal-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		$(MAKE) --no-print-directory g130metal-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		wait $$runs; test "$$(cat $(B)/metal/signoff.rc)" = 0 || status=1; test "$$(cat $(B)/g130metal/signoff.rc)" = 0 || status=1; \
+		tail -3 $(B)/metal/signoff.log; tail -3 $(B)/g130metal/signoff.log; \
 		test $$status -eq 0
+
+# $(call signoff_stage,CONFIG,DIR,TARGET,OWN)
+signoff_stage = $(MAKE) $(3) LANES=$(LANES) THREADS=$(THREADS) && \
+	{ signoff run signoff/$(1).toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/$(2)/signoff.log 2>&1; status=$$?; \
+	tail -3 $(B)/$(2)/signoff.log; $(MAKE) --no-print-directory $(4) LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+	test $$status -eq 0; }
+
+signoff-1.7:
+	$(call signoff_stage,mhd_metal,metal,metal,metal-own)
+signoff-1.7-g130:
+	$(call signoff_stage,mhd_g130_metal,g130metal,g130metal,g130metal-own)
+signoff-1.7-base:
+	$(call signoff_stage,mhd_spares,spares,spares,spares-own)
+signoff-1.7-base-g130:
+	$(call signoff_stage,mhd_g130_spares,g130spares,g130spares,g130spares-own)
 
 signoff-1.6:
 	$(MAKE) eco4 LANES=$(LANES) THREADS=$(THREADS)

@@ -109,7 +109,7 @@ metal-own:
 		metal-views-release metal-views-compare; do $(MAKE) --no-print-directory $$check || status=1; done; test $$status -eq 0
 g130metal-own:
 	@status=0; for check in g130metal-sram-hold g130metal-clock-report g130metal-clock-branches g130metal-own-scripts \
-		g130metal-own-equiv g130metal-views g130metal-views-release g130metal-views-compare; do \
+		g130metal-own-equiv g130metal-views g130metal-views-release g130metal-views-compare pin-arc-fails; do \
 		$(MAKE) --no-print-directory $$check || status=1; done; test $$status -eq 0
 
 # Views of the two releases, read back, then copied under the release's names with headers that
@@ -144,6 +144,13 @@ g130metal-views-compare: g130metal-views g130eco1-views g130-views
 	@for corner in slow typ fast; do echo "the grade's 1.6 to 1.7 at $$corner"; \
 		$(PYTHON) flow/views/compare_models.py $(G130ECO1)/views/mhd_$$corner.lib $(G130METAL)/views/mhd_$$corner.lib || exit 1; done
 	$(PYTHON) flow/views/pin_arc.py --pin t_valid --within 0.020 $(G130)/views/mhd_slow.lib $(G130METAL)/views/mhd_slow.lib
+
+# The t_valid comparison must fail the grade's 1.6 model, whose t_valid leaves later
+.PHONY: pin-arc-fails
+pin-arc-fails: g130eco1-views g130-views
+	@if $(PYTHON) flow/views/pin_arc.py --pin t_valid --within 0.020 $(G130)/views/mhd_slow.lib $(G130ECO1)/views/mhd_slow.lib; then \
+		echo "the t_valid comparison passed the grade's 1.6 model"; false; \
+	else echo "the t_valid comparison failed the grade's 1.6 model, as it must"; fi
 
 .PHONY: metal-picture-doc g130metal-picture-doc
 metal-picture-doc: metal-picture

@@ -66,6 +66,15 @@ g130eco1_bench_step() {
   make eco4-rtl && signoff run signoff/mhd_g130_eco1.toml -j "$threads" --only lock,design,bench --out build/ci/signoff_g130eco1_bench
 }
 
+# Release 1.7 keeps 1.6's function: lock and design of its four configurations, the two bases
+# with spares and the two metal-only ECOs
+release17_design_step() {
+  make eco4-rtl || return 1
+  for config in mhd_spares mhd_g130_spares mhd_metal mhd_g130_metal; do
+    signoff run signoff/$config.toml -j "$threads" --only lock,design --out build/ci/signoff_${config}_design || return 1
+  done
+}
+
 g130_early_step() {
   signoff run signoff/mhd_g130.toml -j "$threads" --early build/flow/g130/placed.def --out build/ci/signoff_g130_early
 }
@@ -74,6 +83,7 @@ step bench signoff_step --only lock,design,bench,coverage,mutants --out build/ci
 step eco1_bench eco1_bench_step
 step eco4_bench eco4_bench_step
 step g130eco1_bench g130eco1_bench_step
+step release17_design release17_design_step
 step sweep_start_16 make sweep-start-1.6 THREADS="$threads"
 step drops_range_16 make drops-range-1.6 THREADS="$threads"
 step eco2_design eco2_design_step
