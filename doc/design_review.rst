@@ -24,7 +24,11 @@ of those rows that give two behaviours. Where no run covers one of their cases,
 the last column says why. Rows 101 on come from a ninth round, in which a reader
 with only the specification and the planned change of release 1.6 (the second
 functional patch, for rows 98 and 99) worked cases around the map end and the
-drops through it; their fix column says what the patch does. The last column names
+drops through it; their fix column says what the patch does. Rows 121 to 125 come from a
+tenth round, on the job of release 1.7 (spare cells and a metal-only ECO), in which a reader
+had only the requirements, the job, the sign-off command's notes and the 1.6 records, and
+looked for faults across the whole job; their fix column says what the plan or the stages
+do. The last column names
 the testbench run (``+test=NAME``) or the layout run that covers the row. The
 testbench runs are listed in ``doc/testbench.rst``.
 
@@ -1383,3 +1387,48 @@ testbench runs are listed in ``doc/testbench.rst``.
      - ``resets`` (``reset_traffic`` step 10) plays only the starts on which
        both readings agree (W - 2 ignored, W + 2 begins); the starts in W and
        W + 1 are not played
+   * - 121
+     - high
+     - A missed +0.25 ns setup margin could neither pass the release bars nor be listed, since
+       no pending row may match the new configurations and a pending row fails at release.
+     - +0.25 ns and +0.05 ns are ``setup_slack_ns`` and ``hold_slack_ns`` goals in each
+       metal-only configuration. After three well-founded attempts a missed goal would be that
+       configuration's one pending row, and that grade's release would end open.
+     - the sign-off runs of both metal-only configurations (so-metal-t1: +0.326 ns,
+       so-g130metal-t1: +0.315 ns, and the release runs); not needed
+   * - 122
+     - high
+     - A later clock tap alone cannot give +0.25 ns: in the grade the engine-state path at
+       +0.380 ns loses what the tap gains, and at 117.5 MHz the tap needs more than the 79 ps
+       of insertion left.
+     - Spare gates for a restructured lowest-match select of logarithmic depth lie within
+       about 50 um of each grade's cone in the base (the select set), with buffers and clone
+       gates beside the cone's last cells (the tail sets). No clock tap was moved.
+     - ``make metal-paths``, ``g130metal-paths`` and ``runs/metal-1.rst`` (runs metal-1 to
+       metal-4, g130metal-1 to g130metal-6); ``make spares-check``
+   * - 123
+     - high
+     - A spare flop on a clock leaf costs about 3 uW and a tree sink; a tied flop on a scan
+       chain breaks shift; any added flop fails the frozen clock-tree check.
+     - Spare flops have every input, clock and reset included, tied low and stay off the
+       chains. The own scan check leaves out only flops named ``spare_`` with a tied clock and
+       counts them; the base's ``except`` names the prefix.
+     - the own scan check of both bases (60 spare flops left out, 7,030 flops on the chains),
+       ``make spares-scan-fails``, and the base's frozen check (so-spares-t1, so-spares-1)
+   * - 124
+     - medium
+     - The project's own equivalence proof pairs registers one to one and refuses a netlist
+       with spare flops.
+     - The own proof runs on a copy without the unused spares and their tie cells
+       (``flow/spares/strip.py``), and says so; the sign-off command's equivalence check judges
+       each netlist as it is.
+     - ``make spares-own-equiv`` and the other three stages' ``*-own-equiv``, and the equiv
+       group of so-spares-t1, so-metal-t1 and so-g130metal-t1
+   * - 125
+     - medium
+     - The ``t_valid`` branch cost about 3.3 ps per fF, so a spare 100 to 150 um away would
+       spend the 20 ps bar on wire alone.
+     - A spare ``buf_2`` and ``inv_2`` within 20 um of the ``t_valid`` register in both bases
+       (12.8 and 11.0 um); the grade's metal-only ECO puts its 1.6 branch behind the buffer.
+     - ``make spares-check-fails``, ``g130spares-check`` and the grade's comparison of
+       ``t_valid`` in ``make g130metal-views-compare``
