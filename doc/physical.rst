@@ -487,6 +487,55 @@ the parasitics as sign-off reads them and lists the worst paths and ends) and ju
 before a sign-off run.
 
 
+Metal-only ECO of release 1.7
+-----------------------------
+
+``make spares`` and ``g130spares`` (``flow/spares.mk``) build the bases; ``make metal`` and
+``g130metal`` (``flow/metal.mk``) apply the edits. ``runs/spares-1.rst`` records the six base
+builds and ``runs/metal-1.rst`` every attempt of the ECO.
+
+The cones. In both grades the worst end of 1.6 is a clock gate enable of the track engine,
+behind the lowest-match select (``joined_select = match & (~match + 1)`` and the hit it
+selects). Synthesis built the select as two linear chains: a prefix AND over the match bits
+(``no lower track matches``), whose every node feeds a select term, and at 117.5 MHz also an
+accumulating chain of a221oi and o21ai cells that ORs the terms. The late signal is a low
+match bit, which enters at the start of both chains.
+
+What was done. At 117.5 MHz the accumulating chain has single-load nodes, and a 1 at its
+start forces every later cell to its controlling value, so its output is the late input's
+complement ANDed with the chain's value for a 0 there. The chain now starts from a tied 0 and
+a spare nor2b joins the late net at its end (13 cells become one on that path). That moved
+the worst path into the prefix chain, whose last cell, a nor4 with four series pull-ups,
+drove an 80 um wire in 0.80 ns; a spare buffer beside it now drives the wire, and a second
+takes two side loads of a cell further on. In the grade every prefix node feeds several
+select terms, so no node carries the whole path, and every tree that computes a node again
+from its literals loaded nets that were themselves late and lost more than it gained
+(g130metal-1, -4 and -5). The edits that held were on the cone's tail: a spare buffer beside
+the last gate, an o21ai that drove a 120 um wire into the clock gate with a 0.42 ns edge
+(which also lengthened the gate's setup time), and a spare nand2, with the same inputs as a
+nand2 of the path, that takes its two side loads, one of which leads to the second engine
+gate. A spare buffer beside the ``t_valid`` register takes the branch that the 1.6 ECO hung on
+it. A buffer on the gate's own enable at 117.5 MHz (metal-2) cost more in delay than it saved
+in setup time, and was taken out again.
+
+No clock tap moved: the grade's engine-state paths would lose what a later gate clock gains,
+and 1.6 has 79 ps of insertion delay left (design review row 122).
+
+==================================  ====================  ====================
+figure                              117.5 MHz             130 MHz grade
+==================================  ====================  ====================
+setup at slow (sign-off)            +0.326 ns (1.6:       +0.315 ns (1.6:
+                                    +0.166)               +0.059)
+hold at fast (sign-off)             +0.057 ns             +0.080 ns
+spares used                         nor2b, 2 buf_2, one   buf_4, nand2, buf_2
+                                    tie input
+nets changed                        11                    11
+cells added, removed, moved,        0                     0
+resized
+==================================  ====================  ====================
+
+The sign-off figures are from runs so-metal-t1 and so-g130metal-t1.
+
 Supply grid
 -----------
 

@@ -1,10 +1,12 @@
-# Reads each Liberty model of the block back and finds the cell mhd in it.
+# Reads each Liberty model of the block back and finds one more cell mhd after each.
 # VIEW_MODELS: the model files.
+set found 0
 foreach model $::env(VIEW_MODELS) {
-  set library [read_liberty $model]
-  set cells [get_lib_cells -quiet [$library name]/mhd]
-  if {[llength $cells] != 1} {
-    error "view: no cell mhd in $model"
+  read_liberty $model
+  set cells [llength [get_lib_cells -quiet */mhd]]
+  if {$cells != $found + 1} {
+    error "view: no new cell mhd after reading $model"
   }
-  puts "view model $model: cell mhd, [llength [get_lib_pins [$library name]/mhd/*]] pins"
+  set found $cells
+  puts "view model $model: cell mhd read"
 }
