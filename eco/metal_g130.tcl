@@ -16,6 +16,10 @@ metal_move g130eco1_cell_660 A new:metal_tail_481_clone
 metal_move g130eco1_cell_673 A2 new:metal_tail_481_clone
 
 # 3. The grade's t_valid register drives a copied nor4 of the 1.6 ECO, g130eco1_cell_718, 250 um
-# away (tvalid-g130eco1). The spare buffer beside the register takes that branch.
+# away (tvalid-g130eco1). The spare buffer beside the register takes that branch, and the scan
+# input of the next flop on the chain, whose wire alone kept t_valid 30 ps later than in the
+# grade's 1.5 model (g130metal-6, g130metal-7 in runs/metal-1.rst); the register then drives
+# only the port buffer and the spare.
 metal_spare spare_near_00_buf_2 {A net1087 X new:metal_t_valid_branch}
 metal_move g130eco1_cell_718 A new:metal_t_valid_branch
+metal_move {u_track_unit.u_port.queued_report\[54\]$_DFFE_PP0P_} SCD new:metal_t_valid_branch

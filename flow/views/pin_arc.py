@@ -43,7 +43,7 @@ def main():
     args = parser.parse_args()
     old = pin_delay(args.old, args.pin)
     new = pin_delay(args.new, args.pin)
-    verdict = "within" if new - old <= args.within else "LATER than"
+    verdict = "not later by more than" if new - old <= args.within else "LATER by more than"
     print(f"{args.pin}: {old:.3f} ns in {args.old}, {new:.3f} ns in {args.new}, "
           f"{1000 * (new - old):+.0f} ps, {verdict} {1000 * args.within:.0f} ps")
     return 0 if new - old <= args.within else 1
