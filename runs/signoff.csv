@@ -111,3 +111,35 @@ mhd-g130-eco1,setup_slack_ns,0.058983
 mhd-g130-eco1,synth_cells,33151
 mhd-g130-eco1,timed_endpoints,38989
 mhd-g130-eco1,wire_length_um,3.05687e+06
+mhd-g130-metal,bench_power_end_ns,787284
+mhd-g130-metal,bench_power_start_ns,425854
+mhd-g130-metal,bench_pulse_cycles,16407
+mhd-g130-metal,cell_area_um2,875403
+mhd-g130-metal,core_area_um2,3.243e+06
+mhd-g130-metal,die_area_um2,3.32186e+06
+mhd-g130-metal,excepted_endpoints,330
+mhd-g130-metal,exceptions,18
+mhd-g130-metal,hold_slack_ns,0.079552
+mhd-g130-metal,max_delays_ns,81.69
+mhd-g130-metal,period_ns,7.69
+mhd-g130-metal,power_mw,38.5516
+mhd-g130-metal,setup_slack_ns,0.314981
+mhd-g130-metal,synth_cells,33151
+mhd-g130-metal,timed_endpoints,38989
+mhd-g130-metal,wire_length_um,3.07031e+06
+mhd-metal,bench_power_end_ns,864613
+mhd-metal,bench_power_start_ns,464643
+mhd-metal,bench_pulse_cycles,16407
+mhd-metal,cell_area_um2,863740
+mhd-metal,core_area_um2,3.243e+06
+mhd-metal,die_area_um2,3.32186e+06
+mhd-metal,excepted_endpoints,330
+mhd-metal,exceptions,18
+mhd-metal,hold_slack_ns,0.057367
+mhd-metal,max_delays_ns,82.51
+mhd-metal,period_ns,8.51
+mhd-metal,power_mw,33.0179
+mhd-metal,setup_slack_ns,0.326168
+mhd-metal,synth_cells,33011
+mhd-metal,timed_endpoints,38989
+mhd-metal,wire_length_um,3.06993e+06
