@@ -109,6 +109,14 @@ reports 63 wrong bits of 128, and 64 with one too many, so the order of events b
 hides no lost or extra bit. We chose it over Verilator with cells read from Liberty because it
 needs no cell library of our own and keeps the X that an unloaded flop leaves.
 
+Spare cells (release 1.7). A spare flop is named with the prefix ``spare_`` and has its clock,
+reset and every input tied low by a tie cell; it belongs on no chain. The tracer leaves out
+exactly those flops, a flop named ``spare_`` whose clock pin is on a tie cell's net or a
+constant, and prints how many it left out; every other flop must still be on a chain.
+``make spares-scan-fails`` puts one spare flop of the 117.5 MHz base on a clock net and
+passes only because the check then fails (``1 flops on no chain``). The reset check counts a
+spare flop whose reset a tie-low cell holds as held at 0, and says how many.
+
 The shift is simulated without delays, so hold in shift mode is left to the sign-off timing
 of the ``shift`` mode. Capture is not tested, and the tracer does not check the clock domain
 of each chain, which the flow's placement checks do.
