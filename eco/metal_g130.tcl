@@ -23,3 +23,4 @@ metal_move g130eco1_cell_673 A2 new:metal_tail_481_clone
 metal_spare spare_near_00_buf_2 {A net1087 X new:metal_t_valid_branch}
 metal_move g130eco1_cell_718 A new:metal_t_valid_branch
 metal_move {u_track_unit.u_port.queued_report\[54\]$_DFFE_PP0P_} SCD new:metal_t_valid_branch
+

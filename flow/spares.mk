@@ -24,9 +24,14 @@ G130SPARES_TAIL := g130eco1_cell_481,g130eco1_cell_602
 spares_plan = mkdir -p $(2) && $(PYTHON) flow/spares/plan.py --def $(1) --out $(2)/plan.tcl --table $(2)/plan.txt \
 	--select $(3) --near '$(SPARES_TVALID)' --tail $(4)
 
-# $(call spares_insert,IN,OUT,DIR)
+# Tie nets of the grade's base that are routed a second time: the first route of
+# spare_c25_tie2_net reads open in the sign-off command's extraction (run so-g130spares-1)
+G130SPARES_REROUTE := spare_c25_tie2_net
+
+# $(call spares_insert,IN,OUT,DIR,REROUTE)
 spares_insert = rm -rf $(3)/insert && mkdir -p $(3)/insert && \
 	SPARES_IN=$(1) SPARES_OUT=$(2) SPARES_DIR=$(3)/insert SPARES_PLAN=$(3)/plan.tcl SPARES_THREADS=$(THREADS) \
+		SPARES_REROUTE="$(4)" \
 		FILL_CELLS="$(ECO_FILL_CELLS)" $(PNR_EXE) -exit flow/spares/insert.tcl > $(3)/insert/insert.log 2>&1 \
 		|| (tail $(3)/insert/insert.log && false); \
 	grep "^spares" $(3)/insert/insert.log | tee $(3)/insert/summary.txt
@@ -61,10 +66,10 @@ $(G130SPARES)/plan.tcl: $(K)/g130spares_plan.key
 	$(call spares_plan,$(G130ECO1)/final/mhd.def,$(G130SPARES),$(G130SPARES_SELECT),$(G130SPARES_TAIL))
 g130spares-plan: $(G130SPARES)/plan.tcl
 
-$(eval $(call key,g130spares_insert,flow/spares/insert.tcl $(G130SPARES)/plan.tcl $(G130ECO1_RESULTS)/6_final.odb,$(G130SPARES)/plan.tcl,))
+$(eval $(call key,g130spares_insert,flow/spares/insert.tcl $(G130SPARES)/plan.tcl $(G130ECO1_RESULTS)/6_final.odb,$(G130SPARES)/plan.tcl,reroute=$(G130SPARES_REROUTE)))
 $(G130SPARES)/insert.done: $(K)/g130spares_insert.key
 	mkdir -p $(G130SPARES_RESULTS)
-	$(call spares_insert,$(G130ECO1_RESULTS)/6_final.odb,$(G130SPARES_RESULTS)/5_route.odb,$(G130SPARES))
+	$(call spares_insert,$(G130ECO1_RESULTS)/6_final.odb,$(G130SPARES_RESULTS)/5_route.odb,$(G130SPARES),$(G130SPARES_REROUTE))
 	cp $(G130ECO1_RESULTS)/6_final.sdc $(G130SPARES_RESULTS)/5_route.sdc
 	touch $@
 

@@ -131,6 +131,23 @@ close $report
 
 global_route -end_incremental
 detailed_route -output_drc $::env(SPARES_DIR)/route_drc.rpt -verbose 0
+
+# Nets to route a second time (SPARES_REROUTE): a net whose first route the sign-off command's
+# extraction, reading the DEF, finds cut off from its driver although the router, LVS and the
+# own extraction find it whole
+if {[info exists ::env(SPARES_REROUTE)] && [string trim $::env(SPARES_REROUTE)] ne ""} {
+  global_route -start_incremental
+  foreach name $::env(SPARES_REROUTE) {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "spares: no routed net $name to route again"
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "spares: $name routed again"
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(SPARES_DIR)/route_drc_again.rpt -verbose 0
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

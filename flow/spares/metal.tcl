@@ -10,6 +10,7 @@
 #   metal_tie INST PIN               tie one input pin low, on the nearest spare tie cell with room
 #   metal_retire INST                a cell left without a function: every input tied low, every
 #                                    output disconnected
+#   metal_reroute NET                the net's wires removed and routed again, pins unchanged
 
 set_thread_count $::env(METAL_THREADS)
 read_db $::env(METAL_IN)
@@ -107,6 +108,13 @@ proc metal_retire {name} {
       metal_connect $inst [$mterm getName] NULL
     }
   }
+}
+
+proc metal_reroute {name} {
+  global touched report
+  metal_net $name
+  dict set touched $name 1
+  puts $report "$name: routed again"
 }
 
 source $::env(METAL_EDITS)
