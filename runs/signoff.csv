@@ -127,6 +127,22 @@ mhd-g130-metal,setup_slack_ns,0.314981
 mhd-g130-metal,synth_cells,33151
 mhd-g130-metal,timed_endpoints,38989
 mhd-g130-metal,wire_length_um,3.07031e+06
+mhd-g130-spares,bench_power_end_ns,787284
+mhd-g130-spares,bench_power_start_ns,425854
+mhd-g130-spares,bench_pulse_cycles,16407
+mhd-g130-spares,cell_area_um2,875403
+mhd-g130-spares,core_area_um2,3.243e+06
+mhd-g130-spares,die_area_um2,3.32186e+06
+mhd-g130-spares,excepted_endpoints,330
+mhd-g130-spares,exceptions,18
+mhd-g130-spares,hold_slack_ns,0.079552
+mhd-g130-spares,max_delays_ns,81.69
+mhd-g130-spares,period_ns,7.69
+mhd-g130-spares,power_mw,38.5516
+mhd-g130-spares,setup_slack_ns,0.036799
+mhd-g130-spares,synth_cells,33151
+mhd-g130-spares,timed_endpoints,38989
+mhd-g130-spares,wire_length_um,3.07027e+06
 mhd-metal,bench_power_end_ns,864613
 mhd-metal,bench_power_start_ns,464643
 mhd-metal,bench_pulse_cycles,16407
@@ -143,3 +159,19 @@ mhd-metal,setup_slack_ns,0.326168
 mhd-metal,synth_cells,33011
 mhd-metal,timed_endpoints,38989
 mhd-metal,wire_length_um,3.06993e+06
+mhd-spares,bench_power_end_ns,864613
+mhd-spares,bench_power_start_ns,464643
+mhd-spares,bench_pulse_cycles,16407
+mhd-spares,cell_area_um2,863740
+mhd-spares,core_area_um2,3.243e+06
+mhd-spares,die_area_um2,3.32186e+06
+mhd-spares,excepted_endpoints,330
+mhd-spares,exceptions,18
+mhd-spares,hold_slack_ns,0.057495
+mhd-spares,max_delays_ns,82.51
+mhd-spares,period_ns,8.51
+mhd-spares,power_mw,33.0179
+mhd-spares,setup_slack_ns,0.159181
+mhd-spares,synth_cells,33011
+mhd-spares,timed_endpoints,38989
+mhd-spares,wire_length_um,3.06986e+06
