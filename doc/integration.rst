@@ -358,13 +358,13 @@ The base adds about 1,040 spare cells and 316 tie cells to the 1.6 layout on all
 (``doc/physical.rst``, section Spare cells of release 1.7). No 1.6 cell moved, changed size
 or went; only fill made room. A chip sees:
 
-* Spare cells by type, in each grade: about 95 ``inv_1``, 98 ``buf_2``, 94 each of
-  ``nand2_1`` and ``nor2_1``, 78 each of ``a21oi_1`` and ``dlygate4sd3_1``, 74 ``a22oi_1``,
-  60 each of ``inv_4``, ``buf_8``, ``o21ai_1``, ``mux2_1``, ``xor2_1`` and ``sdfrbp_1``, and
-  fewer ``nand4_1``, ``nor2b_1``, ``and2_1``, ``buf_4``, ``inv_2``, ``nor4_1``, ``nor3_1``
-  and ``nand3_1`` (``build/flow/spares/plan.txt`` and ``g130spares/plan.txt`` give the exact
-  counts of each build). In all 1,041 spares in 84 clusters at 117.5 MHz and 1,037 in 83 in
-  the grade, 2.4% of the logic cells.
+* Spare cells by type, 117.5 MHz (grade in parentheses): ``buf_2`` 98 (97), ``nand2_1`` 98
+  (97), ``nor2_1`` 98 (97), ``inv_1`` 94 (95), ``a21oi_1`` 78 (79), ``dlygate4sd3_1`` 78 (79),
+  ``a22oi_1`` 74, ``inv_4``, ``buf_8``, ``o21ai_1``, ``mux2_1``, ``xor2_1`` and ``sdfrbp_1`` 60
+  each, ``nand4_1`` 18, ``nor2b_1`` 16, ``and2_1`` 14, ``inv_2`` 5 (3), ``buf_4`` 4 (2), and 2
+  each of ``nor4_1``, ``nor3_1`` and ``nand3_1``: 1,041 spares in 84 clusters (1,037 in 83),
+  2.4% of the logic cells, and 316 tie cells in each (``plan.txt`` of each build's ``spares``
+  and ``g130spares`` folder, written by ``flow/spares/plan.py``).
 * Region: every logic cell lies within 150 um of a cluster (139.4 and 138.9 um at most),
   clusters sit among the standard cells, more in the track unit, register file, APB and
   detector, and small ones at the SRAMs' pin edges. A select set of 19 gates lies within 31 um
@@ -375,8 +375,9 @@ or went; only fill made room. A chip sees:
   all of them. Their inputs are tied low, their outputs open. The 60 spare flops per grade
   have clock, reset and every input tied low: they are no clock sinks, sit on no scan chain
   (the chains keep 7,030 flops), and hold 0.
-* Power and timing: full-load standard-cell power moves by 0.006 mW; setup and hold move by
-  2 ps or less (run so-spares-t1).
+* Power and timing: full-load standard-cell power rises by 0.006 mW at 117.5 MHz and in the
+  grade (own-checks-spares-1, own-checks-g130spares-1); setup at slow falls by 6 ps at 117.5 MHz
+  (+0.159 against +0.166 ns) and hold at fast by less than 1 ps (whole run so-spares-1).
 
 The metal-only ECO then connects a few spares to win back the setup margin that 1.6 spent on
 the track unit's select: at 117.5 MHz a spare nor2b skips the chain of the lowest-match
@@ -389,6 +390,17 @@ holds the base layers. The changed wiring uses Metal1 to Metal5 and Via1 to Via4
 TopMetal2 and the supply grid are untouched (``flow/spares/wires_changed.py`` on the two DEFs).
 Setup at slow rises to +0.326 ns (from +0.166) at 117.5 MHz and +0.315 ns (from +0.059) in
 the grade (runs so-metal-t1, so-g130metal-t1).
+
+The timing views: at 117.5 MHz the models' arcs move by at most 0.011 ns against 1.6
+(``t_data[42]``), and the model's own minimum period at slow falls from 8.426 to 8.263 ns. In
+the grade, ``t_valid`` leaves 0.364 ns earlier at slow than in 1.6, and against the grade's 1.5
+model 62 ps earlier at slow (2.862 against 2.924 ns), 35 ps at typical (1.808 against
+1.843 ns) and 21 ps at fast (1.214 against 1.235 ns): the register now drives only the port
+buffer and one spare buffer, where in 1.5 it also drove the next flop's scan input. A chip
+that timed ``t_valid``'s hold against the 1.5 model at fast has 21 ps less there; the 4.3 ns
+budget outside the block holds. The grade's minimum period at slow falls from 7.708 to
+7.449 ns. Every other arc moves by at most 0.011 ns (own checks of release-9,
+``make metal-views-compare`` and ``g130metal-views-compare``).
 
 Pins, pin order and outline are 1.6's, and ``flow/views/compare_lef.py`` finds each 1.7
 abstract equal to 1.6's pin by pin. The views carry their release and grade in their file

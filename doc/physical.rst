@@ -471,7 +471,11 @@ flop would break shift. The own scan check leaves out only flops named ``spare_`
 pin is on a tie net, and says how many; the own reset check counts the spare flops whose reset
 a tie-low cell holds as held at 0. The spares are placed in the free sites nearest their
 cluster's point with every other cell locked; only fill makes room, and fill is placed again
-afterwards. The tie nets are routed incrementally. Nothing of 1.6 moves, changes size or goes.
+afterwards. The tie nets are routed incrementally. Nothing of 1.6 moves, changes size or goes. Nets
+listed in ``SPARES_REROUTE`` are routed a second time after the first detailed route: in the
+grade, ``spare_c25_tie2_net``, whose first route the sign-off command's extraction read as cut
+from its tie cell although the router, LVS and the own extraction found it whole
+(``runs/spares-1.rst``).
 
 Metal-only stage. ``flow/spares/metal.tcl`` reads the base's final database and applies one
 grade's edits (``eco/metal.tcl``, ``eco/metal_g130.tcl``): a spare's pins move from its tie net

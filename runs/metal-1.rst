@@ -66,3 +66,15 @@ Frozen keeps the base layers (the same cells in the same places, fill too), pins
 and outline against each base's final DEF, and the equivalence check proves each result
 against 1.6's patched synthesis. Setup at slow gained 0.161 ns (1.6's +0.166 ns) and 0.256 ns
 (the grade's +0.059 ns).
+
+The tie net of the grade's base (g130metal-8, g130metal-9)
+----------------------------------------------------------
+
+Release-9's run g130metal-r17 failed parasitics on ``spare_c25_tie2_net``, a tie net of the
+base that the sign-off command reads open (``runs/spares-1.rst``). g130metal-8 added
+``metal_reroute spare_c25_tie2_net`` to g130metal-7's edits: 12 nets touched, and
+``signoff run signoff/mhd_g130_metal.toml --only parasitics`` (so-g130metal-t3) passes at all
+three corners. The fix belongs in the base, so the base stage now routes the net again
+(spares-7) and the metal-only edits are g130metal-7's again; on spares-7 they give
+g130metal-9, the grade's 1.7 (final DEF md5 ``8f5bb740``), in which the OpenROAD read-back of
+the DEF connects the net.

@@ -59,8 +59,12 @@ spares-4   + tails      1,033 spares in both; used by the metal-only           a
                         attempts metal-2 and g130metal-2 to -4                 ``eco4_cell_522`` (1.6 only)
 spares-5   + 522        1.6 only, rebuilt with the tail set at 522; used by    the tail set gains a nand2
                         metal-3                                                and a nor2 for clones
-spares-6   final        1,041 (1,037) spares in 84 (83) clusters, 316 (316)    none
-                        tie cells, 2.43% (2.48%) of the logic cells
+spares-6   final        1,041 (1,037) spares in 84 (83) clusters, 316 (316)    the grade's tie net
+                        tie cells, 2.43% (2.48%) of the logic cells            ``spare_c25_tie2_net`` is
+                                                                               routed a second time
+spares-7   grade only   ``spare_c25_tie2_net`` routed again after the first    none
+                        detailed route; the only net that differs from
+                        spares-6
 =========  ===========  =====================================================  ==============================
 
 Figures of the 117.5 MHz base first, the grade's in parentheses. Every build locked the 1.6
@@ -107,3 +111,30 @@ Setup at slow is 2 ps below 1.6's +0.16551 ns and hold at fast 0.4 ps below its 
 the sign-off command's equivalence check proves the base, spares and all, against 1.6's
 patched synthesis, and the clock tree check counts the 60 spare flops, which the ``except``
 list names.
+
+Whole sign-off runs of the bases
+--------------------------------
+
+* so-spares-1 (``signoff run signoff/mhd_spares.toml -j 8``, spares-6): 30 checks pass; record
+  fails, since ``runs/signoff.csv`` had no row for the configuration.
+* so-spares-2 (the same with ``--record -j 4``): SIGNOFF PASS, 30 checks pass and record has
+  nothing to compare (it wrote the rows). Setup at slow +0.159 ns (1.6: +0.166), hold at fast
+  +0.057 ns, clock slew 138.70 ps, IR drop 0.035%, workload power 33.018 mW (goal 33.11),
+  cells added 1,357 (goal 1,400), removed, resized and moved 0, nets rerouted 682 (goal
+  1,000), coverage 99.28% of lines and 98.07% of branches, gate-level simulation 24 of 24.
+* so-g130spares-1 (``mhd_g130_spares.toml --record -j 4``, spares-6): 29 checks pass; the
+  parasitics check fails at all three corners on one net::
+
+     fail slow_1p08V_125C: 1 of 47594 loaded nets have no or partial parasitics
+          (unrouted or open?): spare_c25_tie2_net
+
+  The net is whole in the router's database, LVS passes in the same run, and the own
+  extraction on the database connects every pin. OpenROAD reading the final DEF and extracting
+  it (the way the sign-off command reads a layout) gives the same cut as the sign-off command:
+  the tie cell's pin and its via stand apart from the eight loads. The route reached the pin
+  with a vertical Metal2 segment that ends on the via; the reading loses that link. The
+  metal-only stage with the net routed again read whole (so-g130metal-t3, ``--only
+  parasitics``), so the base stage now routes that net a second time (spares-7), and the DEF
+  read-back in OpenROAD connects it. The first-route problem is one net of 48,410; the 117.5
+  MHz base has none.
+* so-g130spares-2 (``mhd_g130_spares.toml -j 4``, spares-7): see ``runs/release-10.rst``.
