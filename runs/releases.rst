@@ -6,11 +6,12 @@ The repository carries no release tags, so this table is the only record of whic
 made which release. Every release stays buildable:
 ``make signoff`` rebuilds the 1.0 database from ``rtl/`` and the flow scripts, builds the 1.1
 ECO, the 1.2 power recovery, the 1.3 timing ECO and the 1.6 functional ECO on it, builds the
-130 MHz grade (1.4) from synthesis and its 1.6 ECO, and judges the two 1.6 layouts; ``make
-signoff-1.0`` to ``signoff-1.3`` and ``make signoff-g130`` judge the earlier ones by their own
-configurations. Releases 1.0 to 1.2 stay judged as they were released, with the bench of their
+130 MHz grade (1.4) from synthesis and its 1.6 ECO, then both 1.7 bases with spares and both
+metal-only ECOs, and judges the two 1.7 releases; ``make signoff-1.7-base``,
+``signoff-1.7-base-g130``, ``signoff-1.6``, ``signoff-1.6-g130``, ``signoff-1.0`` to
+``signoff-1.3`` and ``make signoff-g130`` judge the others by their own configurations. Releases 1.0 to 1.2 stay judged as they were released, with the bench of their
 time, and 1.3 and 1.4 as release 1.5 left them. Releases 1.0 to 1.2 were timed and signed off
-on the flow platform's copy of the standard-cell Liberty, revision 0.1.3; releases 1.3 to 1.6
+on the flow platform's copy of the standard-cell Liberty, revision 0.1.3; releases 1.3 to 1.7
 on the kit's revision 0.1.4.
 
 .. list-table::
@@ -70,7 +71,32 @@ on the kit's revision 0.1.4.
        eco4-r16 and g130eco1-r16, 30 checks each pass and the record check wants a recorded
        row; own-checks-eco4-2 and own-checks-g130eco1-2 pass; rec-eco4 and rec-g130eco1
        (``--record``); eco4-r16b and g130eco1-r16b (``--release`` on the same build with the recorded rows, SIGNOFF PASS, 31 checks each)
+     - superseded by 1.7; judged by ``make signoff-1.6`` and ``signoff-1.6-g130``
+   * - 1.7
+     - commit 0fc9718 (records and the README landed after it)
+     - spares-6 and spares-7, the bases with spares on the 1.6 final databases (``make spares``,
+       ``make g130spares``); metal-4 and g130metal-9, the metal-only ECOs on them (``make
+       metal``, ``make g130metal``)
+     - release-9 (``make signoff`` with ``--release`` from a clean checkout of fe89d96):
+       metal-r17 SIGNOFF PASS, g130metal-r17 stopped on a tie net that parasitics read open;
+       release-10 (the same on 0fc9718): RELEASE10; bases: so-spares-2 (SIGNOFF PASS),
+       so-g130spares-2 (BASEG130)
      - current, at 117.5 MHz and as the 130 MHz grade
+
+Release 1.7
+-----------
+
+Release 1.7 keeps the function of 1.6 and prepares both layouts for later fixes without new
+base masks. The base stage adds 1,041 (grade 1,037) spare cells and 316 tie cells to each 1.6
+final database on all layers, in clusters that reach every logic cell within 150 um, with sets
+beside the lowest-match select of the track unit, the last gates before its slow clock gate
+enables and ``t_valid``'s register (``doc/physical.rst``, section Spare cells of release 1.7;
+``runs/spares-1.rst``). No 1.6 cell moved, changed size or went. The metal-only stage then
+connects three spares in each grade and changes 11 nets, on Metal1 to Metal5 only: setup at
+slow rises from +0.166 to +0.326 ns at 117.5 MHz and from +0.059 to +0.315 ns in the grade,
+and the grade's ``t_valid`` no longer carries the branch that 1.6 hung on its register
+(``runs/metal-1.rst``, ten attempts in all). The configurations ``signoff/mhd_spares.toml``,
+``mhd_g130_spares.toml``, ``mhd_metal.toml`` and ``mhd_g130_metal.toml`` judge the four stages.
 
 Release 1.5
 -----------
