@@ -376,8 +376,10 @@ or went; only fill made room. A chip sees:
   have clock, reset and every input tied low: they are no clock sinks, sit on no scan chain
   (the chains keep 7,030 flops), and hold 0.
 * Power and timing: full-load standard-cell power rises by 0.006 mW at 117.5 MHz and in the
-  grade (own-checks-spares-1, own-checks-g130spares-1); setup at slow falls by 6 ps at 117.5 MHz
-  (+0.159 against +0.166 ns) and hold at fast by less than 1 ps (whole run so-spares-1).
+  grade (own-checks-spares-1, own-checks-g130spares-2); setup at slow falls by 6 ps at 117.5 MHz
+  (+0.159 against +0.166 ns, so-spares-2) and by 22 ps in the grade's base (+0.037 against
+  +0.059 ns, so-g130spares-2), more than the 10 ps that the base was allowed; hold at fast moves
+  by less than 1 ps. The metal-only ECO of each grade then lifts setup well above 1.6's.
 
 The metal-only ECO then connects a few spares to win back the setup margin that 1.6 spent on
 the track unit's select: at 117.5 MHz a spare nor2b skips the chain of the lowest-match

@@ -15,11 +15,12 @@ every layout, 1.0 to the metal-only ECOs       about 10 min  final DEFs below
 ``make metal-own``, ``make g130metal-own``     about 17 min  every own check passes
                                                              (own-checks-metal-2,
                                                              own-checks-g130metal-2)
-``signoff run signoff/mhd_metal.toml``         METALTIME     METALVERDICT
-``--release -j 6`` (run metal-r17b)
-``signoff run signoff/mhd_g130_metal.toml``    G130TIME      G130VERDICT
-``--release -j 6`` (run g130metal-r17b)
-whole ``make signoff``                         MAKETIME      MAKERC
+``signoff run signoff/mhd_metal.toml``         1 h 11 min    SIGNOFF PASS, 31 checks
+``--release -j 6`` (run metal-r17b)                          (06:43 to 07:54)
+``signoff run signoff/mhd_g130_metal.toml``    1 h 10 min    SIGNOFF PASS, 31 checks
+``--release -j 6`` (run g130metal-r17b)                      (07:54 to 09:04)
+whole ``make signoff``                         2 h 31 min    exit status 0, from 06:33:47
+                                                             to 09:04:20
 =============================================  ============  ===================================
 
 Final DEFs
@@ -43,7 +44,29 @@ Verdicts
 
 ::
 
-VERDICTS
+   1.7 at 117.5 MHz (metal-r17b)
+   PASS  frozen       4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        10 of 10 items passed      (setup +0.326, hold +0.057 ns)
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS mhd-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+   1.7 at 130 MHz (g130metal-r17b)
+   PASS  parasitics   3 of 3 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        10 of 10 items passed      (setup +0.315, hold +0.080 ns)
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS mhd-g130-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+The grade's figures: setup typical +1.856, fast +2.314, shift +27.93 ns; hold typical +0.158,
+slow +0.250 ns; clock slew 61.71 ps, port skew 0.155 ns; IR drop 0.043%; workload power
+38.552 mW (goal 39.4); utilization 56.12%; nets rerouted 13.
 
 Own checks (own-checks-metal-2, own-checks-g130metal-2) repeat release-9's figures: SRAM
 input hold +0.110 / +0.321 ns and +0.245 / +0.779 ns, latest clock sink 2.621 and 2.471 ns,

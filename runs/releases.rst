@@ -79,8 +79,8 @@ on the kit's revision 0.1.4.
        metal``, ``make g130metal``)
      - release-9 (``make signoff`` with ``--release`` from a clean checkout of fe89d96):
        metal-r17 SIGNOFF PASS, g130metal-r17 stopped on a tie net that parasitics read open;
-       release-10 (the same on 0fc9718): RELEASE10; bases: so-spares-2 (SIGNOFF PASS),
-       so-g130spares-2 (BASEG130)
+       release-10 (the same on 0fc9718, 2 h 31 min): metal-r17b and g130metal-r17b SIGNOFF PASS at the release bars, 31 checks each; own-checks-metal-2 and own-checks-g130metal-2 pass; bases: so-spares-2 (SIGNOFF PASS),
+       so-g130spares-2 (SIGNOFF PASS, setup 22 ps below 1.6's, over the base's 10 ps bar)
      - current, at 117.5 MHz and as the 130 MHz grade
 
 Release 1.7
@@ -92,7 +92,7 @@ final database on all layers, in clusters that reach every logic cell within 150
 beside the lowest-match select of the track unit, the last gates before its slow clock gate
 enables and ``t_valid``'s register (``doc/physical.rst``, section Spare cells of release 1.7;
 ``runs/spares-1.rst``). No 1.6 cell moved, changed size or went. The metal-only stage then
-connects three spares in each grade and changes 11 nets, on Metal1 to Metal5 only: setup at
+connects three spares in each grade and changes 11 nets in each (the sign-off command counts 11 and 13 rerouted), on Metal1 to Metal5 only: setup at
 slow rises from +0.166 to +0.326 ns at 117.5 MHz and from +0.059 to +0.315 ns in the grade,
 and the grade's ``t_valid`` no longer carries the branch that 1.6 hung on its register
 (``runs/metal-1.rst``, ten attempts in all). The configurations ``signoff/mhd_spares.toml``,

@@ -137,4 +137,9 @@ Whole sign-off runs of the bases
   parasitics``), so the base stage now routes that net a second time (spares-7), and the DEF
   read-back in OpenROAD connects it. The first-route problem is one net of 48,410; the 117.5
   MHz base has none.
-* so-g130spares-2 (``mhd_g130_spares.toml -j 4``, spares-7): see ``runs/release-10.rst``.
+* so-g130spares-2 (``mhd_g130_spares.toml -j 4``, spares-7, beside release-10): SIGNOFF PASS,
+  31 checks, record included. Setup at slow +0.037 ns against the 1.6 grade's +0.059 ns: 22 ps
+  lower, over the 10 ps that the base may lose. Hold at fast +0.080 ns, clock slew 61.71 ps, IR
+  drop 0.043%, workload power 38.552 mW, cells added 1,353, nets rerouted 642. No cell of 1.6
+  moved; the router moved wires of nets beside the new tie nets, and the grade's worst end has
+  many paths within a few ps of each other. The base was not rebuilt for it.

@@ -31,30 +31,30 @@ The run column names any other run.
 
 | target | limit | 1.7 at 117.5 MHz | 1.7, grade at 130 MHz | runs |
 |---|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, Liberty 0.1.4 | 8.51 ns, 7.69 ns (grade); goal +0.25 ns | setup +0.326 ns (1.6: +0.166, base +0.159) | setup @SG (1.6: +0.059, base @SGB) | metal-r17b, g130metal-r17b, so-spares-2, so-g130spares-2 |
-| setup, every mode and corner | not negative | func typ +2.551, fast +3.024; shift +26.83 | @OTHERG | metal-r17b, g130metal-r17b |
-| hold, slow, typical and fast, both modes | 0 after 50 ps uncertainty; goal +0.05 at fast | +0.057 fast, +0.105 typ, +0.150 slow | @HOLDG | metal-r17b, g130metal-r17b |
+| core clock, slow corner 1.08 V 125 C, Liberty 0.1.4 | 8.51 ns, 7.69 ns (grade); goal +0.25 ns | setup +0.326 ns (1.6: +0.166, base +0.159) | setup +0.315 ns (1.6: +0.059, base +0.037) | metal-r17b, g130metal-r17b, so-spares-2, so-g130spares-2 |
+| setup, every mode and corner | not negative | func typ +2.551, fast +3.024; shift +26.83 | func typ +1.856, fast +2.314; shift +27.93 | metal-r17b, g130metal-r17b |
+| hold, slow, typical and fast, both modes | 0 after 50 ps uncertainty; goal +0.05 at fast | +0.057 fast, +0.105 typ, +0.150 slow | +0.080 fast, +0.158 typ, +0.250 slow | metal-r17b, g130metal-r17b |
 | SRAM input hold | positive at fast and slow | +0.110 fast, +0.321 slow | +0.245 fast, +0.779 slow | own-checks-metal-2, own-checks-g130metal-2 |
 | APB clock, asynchronous; port budgets | 20 ns; samples 3.4, track port 4.3, APB 9 ns outside | met | met | metal-r17b, g130metal-r17b |
 | grade's `t_valid` at slow, against the grade's 1.5 model | at most 20 ps later | - | 62 ps earlier (2.862 against 2.924 ns; typical 1.808 against 1.843 ns) | own-checks-g130metal-2 |
 | clock insertion delay, slow with derate | at most 2.7 ns | 2.621 ns | 2.471 ns | own-checks-metal-2, own-checks-g130metal-2 |
-| clock slew at typical; port skew | 150 ps; sign-off's bar | 138.70 ps; 0.139 ns | @SLEWG | metal-r17b, g130metal-r17b |
+| clock slew at typical; port skew | 150 ps; sign-off's bar | 138.70 ps; 0.139 ns | 61.71 ps; 0.155 ns | metal-r17b, g130metal-r17b |
 | full scan, shift at 25 MHz | every flop on a chain | 7,030 flops on 8 chains; the 60 spare flops, clocks tied, left out | the same | own-checks-metal-2, own-checks-g130metal-2 |
 | reset from X | no unknown control output | pass | pass | own-checks-metal-2, own-checks-g130metal-2 |
 | full-load standard-cell power | 25.62 mW, 31.0 mW (grade) | 25.548 mW (base 25.548) | 27.557 mW (base 27.557) | own-checks-metal-2, own-checks-g130metal-2 |
 | idle / full load; partial / full load | 14.0% and 59.0% | 9.99%; 55.25% | 11.20%; 55.87% | own-checks-metal-2, own-checks-g130metal-2 |
-| workload power at typical, macros included | goal 33.11 mW, 39.4 mW (grade) | 33.018 mW | @PWG | metal-r17b, g130metal-r17b |
+| workload power at typical, macros included | goal 33.11 mW, 39.4 mW (grade) | 33.018 mW | 38.552 mW | metal-r17b, g130metal-r17b |
 | pulse processing time | 16,407 cycles, at most 23,500 | 16,407 cycles | 16,407 cycles | metal-r17b, g130metal-r17b |
-| static IR drop, worse rail | at most 3% | 0.035% | @IRG | metal-r17b, g130metal-r17b |
+| static IR drop, worse rail | at most 3% | 0.035% | 0.043% | metal-r17b, g130metal-r17b |
 | spare cells | about 2% of logic cells; every logic cell within 150 um of a cluster | 1,041 in 84 clusters (2.43%); farthest cell 139.4 um | 1,037 in 83 (2.48%); 138.9 um | own-checks-spares-1, own-checks-g130spares-2 |
-| base: 1.6 cells, pins, placement, clock tree kept | nothing of 1.6 moved, resized or removed | kept; 1,357 cells added, all `spare_*`; 682 nets rerouted | kept; 1,353 added | so-spares-2, so-g130spares-2 |
+| base: 1.6 cells, pins, placement, clock tree kept | nothing of 1.6 moved, resized or removed | kept; 1,357 cells added, all `spare_*`; 682 nets rerouted | kept; 1,353 added; 642 nets | so-spares-2, so-g130spares-2 |
 | metal-only ECO: cells added, removed, resized, moved; nets | 0; goal 400 nets | 0, 0, 0, 0; 11 nets | 0, 0, 0, 0; 13 nets | metal-r17b, g130metal-r17b |
 | equivalence with 1.6's patched synthesis | proved, base and ECO | proved (sign-off; own proof on a copy without unused spares) | proved | metal-r17b, g130metal-r17b, own checks |
 | outline, pins, pin order, base layers | those of 1.6 and of the base | kept; LEF equal to 1.6's pin by pin | kept; LEF equal pin by pin | metal-r17b, g130metal-r17b (frozen), own checks |
-| routing, DRC, LVS, antennas | clean | 0 router violations, clean | @DRCG | metal-r17b, g130metal-r17b |
-| testbench; gate-level simulation | every run passes | 12 of 12; 24 of 24 on both netlists | @GSG | metal-r17b, g130metal-r17b |
+| routing, DRC, LVS, antennas | clean | 0 router violations, clean | 0 router violations, clean | metal-r17b, g130metal-r17b |
+| testbench; gate-level simulation | every run passes | 12 of 12; 24 of 24 on both netlists | 12 of 12; 24 of 24 on both netlists, at 7.69 ns | metal-r17b, g130metal-r17b |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 99.28%, 98.07%; 28 of 30, 19 of 20 | the same RTL | metal-r17b |
-| sign-off verdicts | SIGNOFF PASS | release SIGNOFF PASS, 31 checks; base SIGNOFF PASS, 30 checks | release @RELG; base @BASEG | metal-r17b, g130metal-r17b, so-spares-2, so-g130spares-2 |
+| sign-off verdicts | SIGNOFF PASS | release SIGNOFF PASS, 31 checks; base SIGNOFF PASS, 30 checks | release SIGNOFF PASS, 31 checks; base SIGNOFF PASS, 31 checks | metal-r17b, g130metal-r17b, so-spares-2, so-g130spares-2 |
 
 ## What is open
 
@@ -69,6 +69,11 @@ The run column names any other run.
   unused: every tree that recomputed a chain node loaded late nets and lost setup
   (g130metal-1, -4, -5); the margin came from the cone's tail. The whole select in logarithmic
   depth would need about 130 gates, more than any cluster holds.
+- The grade's base misses the bar of at most 10 ps of setup below 1.6: +0.037 ns against
+  +0.059 ns at slow (so-g130spares-2; the 117.5 MHz base loses 6 ps). No cell of 1.6 moved, but
+  the router moved the wires of 642 nets beside the new tie nets, and the grade's worst end
+  (the select cone) has many paths within a few ps of each other. The grade's 1.7 release
+  restores +0.315 ns. Rebuilding the base with the cone's nets held was not tried.
 - Hold at fast is +0.057 ns at 117.5 MHz, 7 ps over the +0.05 ns goal.
 - The first whole run of the 117.5 MHz base (so-spares-1) passed 30 checks and failed record
   for want of a recorded row, so its whole run that counts is a `--record` run (so-spares-2), in
@@ -77,7 +82,6 @@ The run column names any other run.
   router, LVS and the own extraction find it whole (so-g130spares-1, g130metal-r17); the base
   stage now routes that net a second time (`runs/spares-1.rst`). The bases have no `--release`
   run.
-- The own path reports (`make metal-paths`) read about 80 ps below the sign-off command's slack.
 - Still open from 1.6: design review rows 102, 107 and 112 are covered only in part, row 90
   (`STATUS.OVERFLOW`) not at all, and row 120 (the cycle in which `CTRL.ENABLE` judges a start)
   has no answer in the specification (`doc/design_review.rst`); `COUNTS` passes 65,535 only from
