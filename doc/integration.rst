@@ -5,8 +5,9 @@ Integrating mhd
 Metal1 to Metal5 for signals and Metal5 with TopMetal1 for its supply grid, and leaves
 TopMetal2 to the chip. This note gives what the chip team needs to place it, supply it,
 clock it and test it. Figures name the run that made them; runs/runs.csv gives each run's
-commit. The sections up to Release 1.1 give release 1.0's figures; the sections Release 1.1
-and Release 1.2 say what each later release changed, and release 1.2 is current.
+commit. The sections before Release 1.1 give release 1.0's figures. The release sections, from
+Release 1.1 on, say what each release changed (the section 130 MHz grade is release 1.4), and
+the last of them is the current release.
 
 Outline and pins
 ----------------
@@ -95,8 +96,8 @@ cycle of an APB transfer.
 ==============  ==========================================  ================================
 reset           minimum low time                            clears
 ==============  ==========================================  ================================
-``core_rst_n``  8 ``pclk`` and 4 ``core_clk`` periods       the core, its pipelines and the
-                (160 ns at the nominal clocks)              track flags
+``core_rst_n``  8 ``pclk`` and 4 ``core_clk`` periods       the core's configuration,
+                (160 ns at the nominal clocks)              counters, pipelines and track flags
 ``presetn``     4 ``pclk`` and 4 ``core_clk`` periods       the APB slave
 ==============  ==========================================  ================================
 

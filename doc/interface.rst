@@ -14,6 +14,11 @@ b = 8p + k, so the 14 bins are 0 to 6 and 8 to 14; bins 7 and 15 do not
 exist. There are 256 range gates (``gate`` 0 to 255). A map is the set of
 3,584 cells (bin, gate) that one pulse pair produces.
 
+The design can also be built with ``LANES`` from 6 to 8. Lane k of 4 or more
+then takes slot 7 - k of memory 1, ``LANE_MASK`` resets to the built lanes and
+reads 0 at the others, and drain slot 2j carries lane 3 - j and slot 2j + 1
+lane ``LANES`` - 1 - j where that is 4 or more.
+
 Ports
 -----
 
@@ -121,7 +126,9 @@ Sample stream
 The stream has no back-pressure. A sample is taken in each cycle with
 ``s_valid`` high. Samples must be at least 4 cycles apart (the down-converter
 gives one every 58.75 cycles on average at 2 MSPS). ``s_start`` is read only
-with ``s_valid``.
+with ``s_valid``. A sample is judged against ``CTRL.ENABLE`` as it stands in
+the next cycle, so a start in the cycle in which a ``CTRL`` write is carried
+out sees the new value.
 
 A pulse is 288 samples, numbered 0 to 287. It begins with a sample that has
 ``s_start`` high and is complete at its 288th sample. The following rules
@@ -141,7 +148,9 @@ decide what happens to each sample.
        pulse would use still holds a pulse that is waiting or being
        processed
      - overrun: the new pulse is dropped and counted in ``DROPS.PULSES``;
-       its samples are ignored up to the next ``s_start``
+       its samples are ignored up to the next ``s_start``. A half is free
+       for a start on the port from cycle S + 256 n L of the pulse in it (S, n
+       and L as in Track unit timing).
    * - ``s_valid`` without ``s_start`` outside a pulse (after a complete
        pulse, after a drop, after reset)
      - ignored
@@ -203,8 +212,9 @@ next pulse is a first pulse, on any of these events:
 * ``CTRL.ENABLE`` is cleared;
 * a core reset;
 * the second pulse's ``s_start`` comes more than ``PAIR_GAP`` x 16 core cycles
-  after the first pulse's ``s_start``; the late pulse then becomes a new first
-  pulse.
+  after the first pulse's ``s_start``, with the ``PAIR_GAP`` in force when the
+  first pulse begins, two cycles after its ``s_start``; the late pulse then
+  becomes a new first pulse.
 
 When a first pulse starts processing, ``LANE_MASK``, ``PASS_MASK``,
 ``THRESH_SCALE`` and the track parameters (``GATE_WIN``, ``BIN_WIN``,
@@ -248,13 +258,21 @@ The noise floor follows the clipped mean cell power of the previous map:
    C = number of enabled cells (256 per enabled bin)
    N_next = max( ceil(S / C), NF_INIT )
 
-The first map after a core reset, after ``CTRL.ENABLE`` is set, and the first
-map whose shadow ``LANE_MASK`` or ``PASS_MASK`` differs from the previous
-map's use N = ``NF_INIT``. Because N never falls below ``NF_INIT`` and
-``THRESH_SCALE`` is at least 32 (T at least 2N), the floor recovers from a
-quiet map. ``NOISE_FLOOR`` reads the N of the map in progress, and between
-maps, once the divide has finished, the N that the next map will use;
-``DETECT_COUNT`` the number of detections in the last complete map.
+N_next takes ``NF_INIT`` as it stands in cycle E + 46, when the divide
+finishes (E is the cycle in which the map ends, see Track unit timing). The
+first map after a core reset, the first after ``CTRL.ENABLE`` changes from 0
+to 1, and the first map whose shadow ``LANE_MASK`` or ``PASS_MASK`` differs
+from the previous map's use N = ``NF_INIT``. Such a map takes ``NF_INIT`` as
+it stands in one of the three cycles after its second pulse starts processing
+(S + 1 to S + 3 in the terms of Track unit timing). Because N never falls
+below ``NF_INIT`` and ``THRESH_SCALE`` is at least 32 (T at least 2N), the
+floor recovers from a quiet map.
+
+``NOISE_FLOOR`` reads the N of the map in progress and, between maps once the
+divide has finished, max(ceil(S / C), ``NF_INIT``) of the last map
+(``NF_INIT`` before the first map after a core reset). A map that restarts
+from ``NF_INIT`` shows it from its start. ``DETECT_COUNT`` reads the number of
+detections in the last complete map.
 
 Detections leave the detector in processing order: pass 0 before pass 1,
 gate 0 to 255 within a pass, and within a gate the bins 8p + 3, 6, 2, 5, 1, 4, 0
@@ -297,12 +315,12 @@ bin bh, power ph):
 
 * rate = gh - pos if the track had a hit before, else 0, clamped to
   -128..127; pos = gh; bin = bh; hits = min(hits + 1, 255); misses = 0;
-* if the track is not confirmed and hits reaches ``CONFIRM_HITS``, it is
+* if the track is not confirmed and hits is ``CONFIRM_HITS`` or more, it is
   confirmed and a *confirm* report is sent; a confirmed track that was
   already confirmed sends a *hit* report.
 
 For a track without a hit: pos = pos + rate (clamped to -512..511),
-misses = misses + 1, and when misses reaches ``DROP_MISSES`` the track is
+misses = misses + 1, and when misses is ``DROP_MISSES`` or more the track is
 closed (its valid and confirmed flags clear). Closing a confirmed track sends
 a *close* report. The hit flags then clear for the next map.
 
@@ -352,33 +370,31 @@ start, four maps still wait in that cycle: the pulse starts in the next
 cycle, and its slot is written after that. In general a held second pulse
 starts in the cycle after the sweep that frees a slot ends, or in the cycle
 after its last sample is written, whichever is later, provided it is next in
-order and the bank is free. In release 1.0
-a second pulse started regardless, so that a map which had not started when
-the map four numbers later started its second pulse used that map's copy,
-and more than 4,095 waiting maps lost a multiple of 4,096 maps.
+order and the bank is free.
 
 Track unit timing
 ~~~~~~~~~~~~~~~~~
 
 The unit is exactly timed, so that the drops of a full FIFO follow from the
-detections. Let S be the cycle in which the second pulse of the map starts
-processing, L = ``CODE_LEN``, n the number of enabled passes and q = 0 for
-the first enabled pass, 1 for the second. The detection of gate g in drain
-slot k (k = 0 to 6 for bins 8p + 3, 6, 2, 5, 1, 4, 0) leaves the detector in
-cycle
+detections. Let S be the cycle in which a pulse starts processing (for a
+map, its second pulse), L = ``CODE_LEN``, n the number of enabled passes,
+q = 0 for the first enabled pass and 1 for the second, and k_last the last
+drain slot whose lane is enabled. The detection of gate g in drain slot k
+(k = 0 to 6 for bins 8p + 3, 6, 2, 5, 1, 4, 0) leaves the detector in cycle
 
 .. code-block:: text
 
    t = S + (256 q + g + 1) L + 20 + k
 
 whether or not the lanes of the other slots are enabled. The map's last
-detection leaves by S + 256 n L + 26, and the map ends in cycle
-S + 256 n L + 27. A pulse starts processing in the
-cycle after its last sample is written to the echo history, which is 3 cycles
-after the sample is taken at the port if the write buffer is empty, or, if the
-bank is still busy then, 9 cycles after the last chip cycle of the pulse
-before it (S' + 256 n' L + 9 for a pulse before it that started in cycle S'
-with n' passes).
+detection leaves in S + 256 n L + 20 + k_last, and the map ends in the next
+cycle, E = S + 256 n L + 21 + k_last (S + 256 n L + 27 with every lane).
+
+A pulse starts processing in the cycle after its last sample is written to
+the echo history. With the write buffer empty, that is 4 cycles after its
+last sample is on the port. If the bank is still busy then, the pulse starts
+9 cycles after the last chip cycle of the pulse before it (S' + 256 n' L + 9
+for a pulse before it that started in cycle S' with n' passes).
 
 A detection that leaves in cycle t is stored if fewer than 16 detections are
 stored at the start of cycle t; a detection that the unit takes in cycle t
@@ -397,8 +413,9 @@ a(i) and decided in cycle d(i):
 For the first detection of a map, or one after an idle gap, d(i-1) is in the
 past and a(i) = t(i) + 1, but never earlier than the cycle after the sweep of
 an earlier map ends. A track-window read that the unit lets in delays the
-next decision, or the start of the next track in a sweep, by one cycle (see
-Track-window and status reads). The cycle in which a read arrives depends on
+next decision or the next valid track's step by one cycle. It delays neither
+a sweep's start nor the visit of a track that is not valid (see Track-window
+and status reads). The cycle in which a read arrives depends on
 the APB crossing, so the drops of a burst during which the track table is read
 are not exactly predictable. So the unit takes one detection every 2 cycles
 while detections join tracks that have no hit yet, and one every 4 cycles
@@ -408,11 +425,11 @@ that is detected in every bin over many gates fills the FIFO.
 
 The sweep of a map starts in the first cycle after the map ends in which the
 unit has no detection in hand, has finished its last decision (from cycle
-d + 2 after a decision with b = 2, from d + 5 after one with b = 4), lets in no
-track-table read, and finds no detection of that map at the FIFO head. It visits tracks 0
-to 63, one cycle for a track that is not valid, and 7 cycles for a valid
-track, which starts only when the report queue has room. A report is queued
-in the last of the track's 7 cycles. The sweep ends in the last cycle of
+d + 2 after a decision with b = 2, from d + 5 after one with b = 4), and
+finds no detection of that map at the FIFO head. It visits tracks 0 to 63,
+one cycle for a track that is not valid, and 7 cycles for a valid track,
+which starts only when the report queue has room. A report is queued in the
+last of the track's 7 cycles. The sweep ends in the last cycle of
 track 63 (cycle W). The unit can take a detection of the next map from cycle
 W + 1, and start the sweep of the next map from cycle W + 2.
 
@@ -436,18 +453,16 @@ waits on that report.
 The unit works in steps. A decision that opens a track or meets a track's
 earlier hit occupies the memory for the 3 cycles after the cycle in which it is
 made, and a valid track's sweep step occupies it for the 6 cycles after its
-first.
-A track-window read is let in in the first cycle, from the cycle in which the
-request reaches the unit, that lies outside those steps. It has priority over a
-decision that is due in that cycle and over the start of the next track, each
-of which then comes one cycle later. Between steps, before a sweep starts,
-while a sweep waits for room in the report queue, while four maps wait and in
-idle, the read is let in at once. The unit therefore lets a read in at most 6
-cycles after it arrives, in every state, whatever ``t_ready`` does. A read
-that takes a cycle in which a decision or a track's step was due delays that
-work, and everything after it, by one cycle; a read in a cycle with nothing due
-delays nothing. A word read while a step updates it gives its value before or
-after that update; either is allowed.
+first. A track-window read is let in in the first cycle, from the cycle in
+which the request reaches the unit, that lies outside those steps. It has
+priority over a decision or a valid track's step that is due in that cycle,
+which then comes one cycle later together with all the work after it. A read
+in a cycle with nothing due delays nothing. Between steps, before a sweep
+starts, while a sweep waits for room in the report queue, while four maps wait
+and in idle, the read is let in at once. The unit therefore lets a read in at
+most 6 cycles after it arrives, in every state, whatever ``t_ready`` does. A
+word read while a step updates it gives its value before or after that
+update, and either is allowed.
 
 A ``STATUS`` read never waits for the track unit. Its bits show the state of the
 cycle in which the core carries out the read (see APB, Crossing timing).
@@ -455,17 +470,16 @@ cycle in which the core carries out the read (see APB, Crossing timing).
 in every cycle in which none of them has held for that cycle and the 2 before it:
 
 * a detection is stored in the FIFO (from the cycle after it leaves the
-  detector) or is being decided (until its decision has finished, see the
-  sweep rule above);
+  detector) or is being decided (up to cycle d after a decision with b = 2,
+  and up to d + 3 after one with b = 4);
 * a map is waiting (section Held track port), which covers its sweep;
 * a report is in the queue or on the port (``t_valid`` high).
 
 Within 2 cycles after the last of these ends, either value is allowed.
 
 The sweep of a map that ends while the unit is idle (no detection stored or
-in hand, no decision unfinished, no read let in, no earlier map waiting)
-starts in the cycle after the map ends, S + 256 n L + 28 in the terms of
-Track unit timing. With tracks 0 to j - 1 taking one cycle each if not valid
+in hand, no decision unfinished, no earlier map waiting) starts in the cycle
+after the map ends. With tracks 0 to j - 1 taking one cycle each if not valid
 and 7 if valid, a report that track j queues comes with ``t_valid`` high from
 cycle s + 8, where s is the first cycle of track j's step, provided the port
 and the queue are empty.
@@ -499,7 +513,8 @@ Track memory words
 
 Track t has words 4t to 4t + 3 of the track memory; the track window reads
 them. Unused bits read 0 once a word has been written. Words of a track that
-has never been valid hold whatever the memory holds.
+has never been valid hold whatever the memory holds. A track opened in the
+current map reads 0 in word 0 until its first sweep.
 
 .. list-table::
    :header-rows: 1
@@ -531,12 +546,12 @@ Crossing timing
 ~~~~~~~~~~~~~~~
 
 Let E0 be the rising ``pclk`` edge that samples the setup cycle of an access,
-and E2 the edge two cycles later. When no earlier access is still in the core
-and the core is out of reset, the core carries out a register access (it reads
-or writes the register, or passes a window request to its memory) in the
-``core_clk`` cycle that begins on the third or the fourth rising ``core_clk``
-edge after E2. Which of the two depends on where the request's synchronizer
-resolves. A track-window request reaches the track unit one cycle later.
+and E2 the edge two cycles later. For an access that meets no reset and does
+not follow an access cut by ``presetn``, the core carries out a register
+access (it reads or writes the register, or passes a window request to its
+memory) in the ``core_clk`` cycle that begins on the third or the fourth
+rising ``core_clk`` edge after E2. Which of the two depends on where the
+request's synchronizer resolves. A track-window request reaches the track unit one cycle later.
 
 With ``pclk`` at 50 MHz and ``core_clk`` at 117.5 MHz or faster, counting the
 access cycles in which ``apb_pready`` is still low:
@@ -553,9 +568,8 @@ access cycles in which ``apb_pready`` is still low:
    * - track window, in every state of the track unit
      - 14
 
-These bounds do not depend on ``t_ready``, the detection FIFO or the report
-queue. They do not hold for an access that meets a reset, or that follows an
-access cut by ``presetn`` (section Resets).
+These bounds hold for the same accesses (section Resets gives the others),
+and they do not depend on ``t_ready``, the detection FIFO or the report queue.
 
 An access ends with ``apb_pslverr`` high, and changes nothing, when:
 
@@ -566,8 +580,12 @@ An access ends with ``apb_pslverr`` high, and changes nothing, when:
 * the core domain is in reset.
 
 The detector is disabled when ``CTRL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0.
-Clearing ``CTRL.ENABLE`` lets a pulse that is complete or in processing
-finish, including its detection; ``STATUS.BUSY`` shows when it has. A second
+``BUSY`` is 1 from the third cycle after a pulse's last sample is on the port
+until its processing, its detection and the noise floor's divide have
+finished (within 32 cycles after a first pulse's last chip cycle, and within
+50 after a map ends). A pulse being received does not set it. Clearing
+``CTRL.ENABLE`` lets a pulse that is complete or in processing finish,
+including its detection, and ``STATUS.BUSY`` shows when it has. A second
 pulse held for a full backlog (section Held track port) finishes only once
 the host has taken enough reports.
 
@@ -587,8 +605,8 @@ are ignored on writes.
    * - 0x000
      - ``CTRL``
      - RW
-     - [0] ``ENABLE`` (0); [15:8] ``LANE_MASK`` (0x7F; bit 7 reads 0; at
-       least one of bits 8 to 14 set);
+     - [0] ``ENABLE`` (0); [15:8] ``LANE_MASK`` (0x7F, at least one of bits 8
+       to 14 set; bit 7 reads 0 and is ignored on writes);
        [17:16] ``PASS_MASK`` (3, not 0)
    * - 0x004
      - ``CODE``
@@ -615,7 +633,8 @@ are ignored on writes.
      - ``STATUS``
      - RW
      - [0] ``BUSY`` (RO); [1] ``OVERFLOW`` (sticky, write 1 to clear);
-       [2] ``PAIR_PENDING`` (RO, a first pulse is waiting);
+       [2] ``PAIR_PENDING`` (RO, set when a first pulse completes,
+       and stays 1 until the next pulse completes or the pairing restarts);
        [3] ``TRACK_BUSY`` (RO, the track unit has work);
        [4] ``BACKLOG`` (RO, four maps wait for their sweep, so a second pulse
        cannot start)
@@ -632,7 +651,7 @@ are ignored on writes.
    * - 0x02C
      - ``NOISE_FLOOR``
      - RO
-     - [31:0] N for the next map
+     - [31:0] N of the current or the last map
    * - 0x030
      - ``DETECT_COUNT``
      - RO
@@ -671,9 +690,15 @@ The counters of ``COUNTS`` and ``DROPS`` wrap at 16 bits, the fields of
 ``PULSE_CYCLES`` saturate, and all of them are cleared by a core reset.
 ``PULSE_CYCLES`` counts the core cycles from the cycle in which a pulse's
 last sample is written to the echo history to the cycle of the integrator's
-last write or output for that pulse. With ``CODE_LEN`` = 32, both passes and
-a pulse every 200 us it must stay at or below 23,500 while the track port
-takes reports.
+last write or output for that pulse. A pulse that starts at once reads
+256 n L + 14 + k_last as a first pulse and 256 n L + 17 + k_last as a second,
+with n, L and k_last as in Track unit timing (16,407 with ``CODE_LEN`` 32,
+both passes and every lane). A pulse that waits for the bank or a backlog adds
+its wait. A pulse's count and ``PULSE_CYCLES`` change within 30 cycles after
+its last chip cycle. A map's count, ``DETECT_COUNT`` and ``NOISE_FLOOR``
+change within 50 cycles after the map ends. With ``CODE_LEN`` = 32, both
+passes and a pulse every 200 us, ``PULSE_CYCLES`` must stay at or below 23,500
+while the track port takes reports.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -719,7 +744,7 @@ Requests that meet
      - the map's sweep comes between them
    * - ``DROPS.DETECTIONS``
      - a full-FIFO drop and a no-free-track drop in one cycle
-     - both are counted, the second one cycle later
+     - both are counted at the end of that cycle
    * - ``DROPS``
      - a read and a drop in the same cycle
      - whether the read sees the drop is free
@@ -730,11 +755,15 @@ Resets
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. Memory contents survive both resets.
 
-``core_rst_n`` returns every core register to its reset value: configuration,
+``core_rst_n`` returns the configuration to its reset values and clears the
 counters, pairing, pipelines, ingest, the noise floor (the next map uses
-``NF_INIT``) and the track flags. A pulse being received, waiting, held or processed is
-lost, and none is counted. A report on the port or in the queue is lost too,
-and ``t_valid`` falls with the reset.
+``NF_INIT``) and the track flags. A pulse being received, waiting, held or
+processed is lost, and none is counted. A report in the queue is lost too.
+``t_valid`` falls with the reset, asynchronously, but a report that is on the
+port when ``core_rst_n`` falls may still be taken by the host in the cycle in
+which the reset falls. A report that the host takes is always whole.
+``t_data`` has no reset. It has no meaning while ``t_valid`` is low, and after
+a core reset it holds no defined value until the first report is on the port.
 
 The core leaves reset two ``core_clk`` rising edges after ``core_rst_n``
 rises. Because ``CTRL.ENABLE`` is then 0, samples are ignored until the host
@@ -748,18 +777,23 @@ is sampled by edge 1, 2 or 3 may either end with ``apb_pslverr`` or be
 carried out, depending on where the synchronizers resolve. An access whose
 setup cycle is sampled by edge 4 or later is carried out.
 
-A core reset that meets a window write (coefficient memory) may let the write
-take effect whether the access ends with ``apb_pslverr`` or not, because the
-memory keeps its contents through the reset. The word then reads either its
-old or its new value. The rule that an access ending with ``apb_pslverr``
-changes nothing does not cover this case.
+The registers that drive the coefficient memories' address, bit-mask, data
+and enable pins have no reset, and the enables fall at the first ``core_clk``
+edge of a core reset. A core reset that meets a coefficient-window write
+therefore lets that write take effect or not, whether the access ends with
+``apb_pslverr`` or not. The addressed word then reads either its old or its
+new value, and no other coefficient word changes. The rule that an access
+ending with ``apb_pslverr`` changes nothing does not cover this case.
 
 ``presetn`` resets the APB slave. An access in progress ends with no
 response, and ``apb_pready`` is low while ``presetn`` is low. An access that
 the core had already accepted may still complete in the core, so a write can
 take effect. After ``presetn`` rises the slave starts no new access in the
-core until the core has finished the old one; a new access then waits with
-``apb_pready`` low, and always gets its own data.
+core until the core has finished the old one. A new access then waits with
+``apb_pready`` low, and always gets its own data. An access in the first
+``pclk`` cycles after ``presetn`` rises while the core is in reset waits until
+the APB side has seen the core's reset state, then ends with ``apb_pslverr``
+if the core is in reset, or is carried out.
 
 .. list-table::
    :header-rows: 1

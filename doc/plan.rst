@@ -195,16 +195,14 @@ starts, the sequencer passes the pair's shadow ``GATE_WIN``, ``BIN_WIN``,
 and the unit keeps them in four 20-bit slots by map number modulo 4. It reads
 the slot of the map that it works on, so a map whose detections reach it late
 (all in the last gates, after the next pair has begun) still uses its own
-pair's values. In release 1.0 a map took a later copy if the track port was
-held for three more pairs while it waited for its sweep. Release 1.1 bounds
-the waiting maps at four, one per slot: the track unit tells the sequencer
-when four ended maps wait, and the sequencer then holds a second pulse in the
-echo history instead of starting it. The next pulse still finds the half
-that the pair's first pulse has left; the pulses after it find no free half
-and are dropped as overruns, which ``DROPS.PULSES`` already counts, so the
-change needs no new counter and no new flip-flop. It is one compare of the map-end
-count with the unit's map number, a term in the sequencer's start condition
-and a status bit.
+pair's values. The waiting maps are bounded at four, one per slot. The
+track unit tells the sequencer when four ended maps wait, and the sequencer
+then holds a second pulse in the echo history instead of starting it. The
+next pulse still finds the half that the pair's first pulse has left. The
+pulses after it find no free half and are dropped as overruns, which
+``DROPS.PULSES`` counts, so the bound needs no counter of its own. It costs
+one compare of the map-end count with the unit's map number, a term in the
+sequencer's start condition and a status bit.
 
 The FIFO's write side, its storage, the count of ended maps and the four
 slots run on the integration clock, because detections, map ends and map
