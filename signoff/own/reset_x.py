@@ -13,18 +13,24 @@ PASS_LINE = "RESET OUTPUTS PASS"
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 FLOP = re.compile(r"sg13g2_s?dfrbp\w*_\d+$")
+TIES = {"sg13g2_tielo": "sg13g2_tiehi", "sg13g2_tiehi": "sg13g2_tielo"}
 
 
 def reset_source(netlist, drivers, net):
-    """The cell or port behind a reset pin, through buffers and inverters."""
+    """The cell or port behind a reset pin, through buffers and inverters. A tie cell behind an
+    odd number of inverters counts as the other tie (a spare inverter on a tie-low net is a 1)."""
+    inverted = False
     for _ in range(64):
         driver = drivers.get(net)
         if driver is None:
             return f"port {net}" if net in netlist.ports else "open"
         cell, pins = netlist.cells[driver[0]]
         if PASS_THROUGH.match(cell) or INVERTER.match(cell):
+            inverted ^= bool(INVERTER.match(cell))
             net = netlist.net(pins["A"])
             continue
+        if inverted and cell in TIES:
+            return TIES[cell]
         return cell
     return "loop"
 
