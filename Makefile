@@ -237,23 +237,24 @@ bench: $(BENCH_BUILD)/obj/Vmhd_tb
 OWN_CHECKS += clock-report clock-report-fails check-floorplan-fails sram-hold views views-check views-check-fails
 SIGNOFF_ARGS ?= --record
 include signoff/own/own.mk
-# The current release, 1.7, at 117.5 MHz and as the 130 MHz grade, is built from a clean checkout
-# (1.0 through the 1.1, 1.2, 1.3 and 1.6 ECOs, the grade from synthesis through its 1.6 ECO, then
-# each grade's base with spares and its metal-only ECO) and judged: the sign-off command on both
-# metal-only configurations, one after the other in the background, while the own checks of each
-# layout run in the foreground. Each base and each earlier release is judged by its own target.
+# The current release, 1.8, at 117.5 MHz and as the 130 MHz grade, is built from a clean checkout
+# (1.0 through the 1.1, 1.2, 1.3 and 1.6 ECOs, the grade from synthesis through its 1.6 ECO, each
+# grade's 1.7 base with spares and its metal-only ECO, then 1.8's metal-only ECO on each) and
+# judged: the sign-off command on both 1.8 configurations, one after the other in the background,
+# while the own checks of each layout run in the foreground. Each earlier release is judged by its
+# own target.
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-g130 signoff-1.6 signoff-1.6-g130 \
-	signoff-1.7 signoff-1.7-g130 signoff-1.7-base signoff-1.7-base-g130
+	signoff-1.7 signoff-1.7-g130 signoff-1.7-base signoff-1.7-base-g130 signoff-1.8 signoff-1.8-g130
 signoff:
-	$(MAKE) metal LANES=$(LANES) THREADS=$(THREADS)
-	$(MAKE) g130metal LANES=$(LANES) THREADS=$(THREADS)
+	$(MAKE) eco5 LANES=$(LANES) THREADS=$(THREADS)
+	$(MAKE) g130eco5 LANES=$(LANES) THREADS=$(THREADS)
 	@status=0; \
-		( signoff run signoff/mhd_metal.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/metal/signoff.log 2>&1; echo $$? > $(B)/metal/signoff.rc; \
-		  signoff run signoff/mhd_g130_metal.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/g130metal/signoff.log 2>&1; echo $$? > $(B)/g130metal/signoff.rc ) & runs=$$!; \
-		$(MAKE) --no-print-directory metal-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
-		$(MAKE) --no-print-directory g130metal-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
-		wait $$runs; test "$$(cat $(B)/metal/signoff.rc)" = 0 || status=1; test "$$(cat $(B)/g130metal/signoff.rc)" = 0 || status=1; \
-		tail -3 $(B)/metal/signoff.log; tail -3 $(B)/g130metal/signoff.log; \
+		( signoff run signoff/mhd_eco5.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/eco5/signoff.log 2>&1; echo $$? > $(B)/eco5/signoff.rc; \
+		  signoff run signoff/mhd_g130_eco5.toml -D build=$(FLOW_BUILD) $(SIGNOFF_ARGS) > $(B)/g130eco5/signoff.log 2>&1; echo $$? > $(B)/g130eco5/signoff.rc ) & runs=$$!; \
+		$(MAKE) --no-print-directory eco5-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		$(MAKE) --no-print-directory g130eco5-own LANES=$(LANES) THREADS=$(THREADS) || status=1; \
+		wait $$runs; test "$$(cat $(B)/eco5/signoff.rc)" = 0 || status=1; test "$$(cat $(B)/g130eco5/signoff.rc)" = 0 || status=1; \
+		tail -3 $(B)/eco5/signoff.log; tail -3 $(B)/g130eco5/signoff.log; \
 		test $$status -eq 0
 
 # $(call signoff_stage,CONFIG,DIR,TARGET,OWN)
@@ -262,6 +263,10 @@ signoff_stage = $(MAKE) $(3) LANES=$(LANES) THREADS=$(THREADS) && \
 	tail -3 $(B)/$(2)/signoff.log; $(MAKE) --no-print-directory $(4) LANES=$(LANES) THREADS=$(THREADS) || status=1; \
 	test $$status -eq 0; }
 
+signoff-1.8:
+	$(call signoff_stage,mhd_eco5,eco5,eco5,eco5-own)
+signoff-1.8-g130:
+	$(call signoff_stage,mhd_g130_eco5,g130eco5,g130eco5,g130eco5-own)
 signoff-1.7:
 	$(call signoff_stage,mhd_metal,metal,metal,metal-own)
 signoff-1.7-g130:
@@ -357,6 +362,8 @@ include flow/g130_eco1.mk
 include flow/spares.mk
 include flow/metal.mk
 include flow/release17.mk
+include signoff/own/pin_resets.mk
+include eco/eco5.mk
 
 # Proofs and checks for the mutants that the sign-off benches leave
 include tests/formal/mutants.mk

@@ -1,10 +1,10 @@
 #!/bin/bash
-# The landing checks: the testbench and mutants on the RTL, the COUNTS wrap run, the bench of the
-# 1.1 ECO's patched RTL, the bench, coverage and mutants of release 1.6's patched RTL, the lock and
-# design checks of the 1.2, 1.3, 130 MHz and 1.6 configurations, the flow of 1.0 and of the grade
-# through global placement with their checks and equivalence proofs, their early sign-off runs on
-# the placed designs, the compare check of mutant 27, and the checks that must fail on their known
-# bad inputs.
+# The landing checks: the testbench, coverage and mutants on the RTL, the COUNTS wrap run, the
+# benches of the patched RTL of releases 1.1 and 1.6, the bench, coverage and mutants of release
+# 1.8's, the pin reset check of 1.8's RTL, the lock and design checks of every other
+# configuration, the flow of 1.0 and of the grade through global placement with their checks and
+# equivalence proofs, their early sign-off runs on the placed designs, the compare check of
+# mutant 27, and the checks that must fail on their known bad inputs.
 # Ends with one line of totals.
 set -u
 cd "$(dirname "$0")/.."
@@ -56,10 +56,10 @@ g130_design_step() {
   make eco1-rtl && signoff run signoff/mhd_g130.toml -j "$threads" --only lock,design,bench --out build/ci/signoff_g130_design
 }
 
-# Release 1.6: the patched copy of the RTL, then lock, design, bench, coverage and mutants of the
-# 117.5 MHz configuration, and lock, design and bench of the grade's at 7.69 ns
+# Release 1.6: the patched copy of the RTL, then lock, design and bench of both grades' configurations
+# (coverage and mutants run on 1.8's copy, below)
 eco4_bench_step() {
-  make eco4-rtl && signoff run signoff/mhd_eco4.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/ci/signoff_eco4_bench
+  make eco4-rtl && signoff run signoff/mhd_eco4.toml -j "$threads" --only lock,design,bench --out build/ci/signoff_eco4_bench
 }
 
 g130eco1_bench_step() {
@@ -75,6 +75,17 @@ release17_design_step() {
   done
 }
 
+# Release 1.8: the patched copy of the RTL, then lock, design, bench, coverage and mutants of the
+# 117.5 MHz configuration, lock, design and bench of the grade's at 7.69 ns, and the check that
+# no register at a coefficient memory's pins or at t_data has the asynchronous core reset
+eco5_bench_step() {
+  make eco5-rtl && signoff run signoff/mhd_eco5.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/ci/signoff_eco5_bench
+}
+
+g130eco5_bench_step() {
+  make eco5-rtl && signoff run signoff/mhd_g130_eco5.toml -j "$threads" --only lock,design,bench --out build/ci/signoff_g130eco5_bench
+}
+
 g130_early_step() {
   signoff run signoff/mhd_g130.toml -j "$threads" --early build/flow/g130/placed.def --out build/ci/signoff_g130_early
 }
@@ -84,6 +95,10 @@ step eco1_bench eco1_bench_step
 step eco4_bench eco4_bench_step
 step g130eco1_bench g130eco1_bench_step
 step release17_design release17_design_step
+step eco5_bench eco5_bench_step
+step g130eco5_bench g130eco5_bench_step
+step pin_resets make pin-resets-rtl
+step pin_resets_bad_input make pin-resets-rtl-fails
 step sweep_start_16 make sweep-start-1.6 THREADS="$threads"
 step drops_range_16 make drops-range-1.6 THREADS="$threads"
 step eco2_design eco2_design_step
