@@ -79,6 +79,22 @@ mhd-eco4,setup_slack_ns,0.165508
 mhd-eco4,synth_cells,33011
 mhd-eco4,timed_endpoints,38989
 mhd-eco4,wire_length_um,3.0566e+06
+mhd-eco5,bench_power_end_ns,864613
+mhd-eco5,bench_power_start_ns,464643
+mhd-eco5,bench_pulse_cycles,16407
+mhd-eco5,cell_area_um2,863740
+mhd-eco5,core_area_um2,3.243e+06
+mhd-eco5,die_area_um2,3.32186e+06
+mhd-eco5,excepted_endpoints,330
+mhd-eco5,exceptions,18
+mhd-eco5,hold_slack_ns,0.057367
+mhd-eco5,max_delays_ns,82.51
+mhd-eco5,period_ns,8.51
+mhd-eco5,power_mw,33.0181
+mhd-eco5,setup_slack_ns,0.326171
+mhd-eco5,synth_cells,33085
+mhd-eco5,timed_endpoints,38911
+mhd-eco5,wire_length_um,3.07156e+06
 mhd-g130,bench_power_end_ns,787284
 mhd-g130,bench_power_start_ns,425854
 mhd-g130,bench_pulse_cycles,16407
@@ -111,6 +127,22 @@ mhd-g130-eco1,setup_slack_ns,0.058983
 mhd-g130-eco1,synth_cells,33151
 mhd-g130-eco1,timed_endpoints,38989
 mhd-g130-eco1,wire_length_um,3.05687e+06
+mhd-g130-eco5,bench_power_end_ns,787284
+mhd-g130-eco5,bench_power_start_ns,425854
+mhd-g130-eco5,bench_pulse_cycles,16407
+mhd-g130-eco5,cell_area_um2,875403
+mhd-g130-eco5,core_area_um2,3.243e+06
+mhd-g130-eco5,die_area_um2,3.32186e+06
+mhd-g130-eco5,excepted_endpoints,330
+mhd-g130-eco5,exceptions,18
+mhd-g130-eco5,hold_slack_ns,0.079552
+mhd-g130-eco5,max_delays_ns,81.69
+mhd-g130-eco5,period_ns,7.69
+mhd-g130-eco5,power_mw,38.5522
+mhd-g130-eco5,setup_slack_ns,0.314981
+mhd-g130-eco5,synth_cells,33100
+mhd-g130-eco5,timed_endpoints,38911
+mhd-g130-eco5,wire_length_um,3.0722e+06
 mhd-g130-metal,bench_power_end_ns,787284
 mhd-g130-metal,bench_power_start_ns,425854
 mhd-g130-metal,bench_pulse_cycles,16407
