@@ -28,7 +28,8 @@ drops through it; their fix column says what the patch does. Rows 121 to 125 com
 tenth round, on the job of release 1.7 (spare cells and a metal-only ECO), in which a reader
 had only the requirements, the job, the sign-off command's notes and the 1.6 records, and
 looked for faults across the whole job; their fix column says what the plan or the stages
-do. The last column names
+do. Rows 126 to 128 come from reading release 1.7's RTL against the kit's SRAM timing
+models and the reset tree; their fix column says what the 1.8 patch does. The last column names
 the testbench run (``+test=NAME``) or the layout run that covers the row. The
 testbench runs are listed in ``doc/testbench.rst``.
 
@@ -1432,3 +1433,38 @@ testbench runs are listed in ``doc/testbench.rst``.
        (12.8 and 11.0 um); the grade's metal-only ECO puts its 1.6 branch behind the buffer.
      - ``make spares-check-fails``, ``g130spares-check`` and the grade's comparison of
        ``t_valid`` in ``make g130metal-views-compare``
+   * - 126
+     - high
+     - A core reset during a coefficient window write can write another word. In cycle W the
+       sequencer registers address 45, mask and enables for ``u_coef0``; the macro needs
+       ``A_ADDR`` and ``A_BM`` held about 0.85 ns after the next edge at slow. A reset that
+       reaches the address, mask and enable registers inside that window clears their bits
+       at the reset tree's times, so the half-word can land in word 5 or 40, and the wrong
+       word survives the reset.
+     - The address, bit-mask, data and enable registers of both coefficient memories have no
+       reset. The enables' next state is 0 in reset (the request, the pipeline valid bits and
+       the window state are cleared), so they fall at the first clock edge of a reset, in
+       step with the clock, and the pins change only at timed moments.
+     - ``make pin-resets-rtl`` and ``pin-resets-rtl-fails`` (CI), ``eco5-pin-resets``,
+       ``g130eco5-pin-resets`` and their ``-fails`` targets on the 1.7 netlists; no
+       simulation shows the race, since a simulator clears every bit at once
+   * - 127
+     - high
+     - A core reset shortly before the host's sampling edge clears ``t_valid`` and the 64
+       ``t_data`` bits at times spread by the reset tree, so a host that is not reset by
+       ``core_rst_n`` can take a report with some bits already 0.
+     - ``t_data`` has no reset and no meaning while ``t_valid`` is low; ``t_valid`` keeps its
+       reset. A report taken as the reset falls is whole.
+     - the same pin reset check, whose endpoints include every ``t_data`` bit
+   * - 128
+     - low
+     - Left open. The next state of the coefficient address register selects between the
+       bank schedule's address and the window's on ``pipe_valid[1]``, and a window write that
+       waits while a pulse is still running issues once ``running`` and ``pipe_valid[1]`` are
+       clear. A core reset that clears both before it clears the request, within tens of
+       picoseconds of a clock edge, can let the enables take the issue while some address
+       bits still take the schedule's address. The race lies in the next-state logic, not at the pins, and needs a window
+       write waiting on a pulse that runs after ``CTRL.ENABLE`` was cleared.
+     - None in 1.8: removing it needs the sequencer's window and pipeline state reset in step
+       with the clock, a larger change than the pins' registers.
+     - no run; found by reading the RTL

@@ -411,6 +411,40 @@ names (``mhd_1.7.*`` and ``mhd_1.7_g130.*``, written by ``make metal-views-relea
 ``g130metal-views-release`` into ``views/release`` of each build folder) and in a first
 comment line, and the GDS in its library name; the macro stays ``mhd``.
 
+Release 1.8
+-----------
+
+Release 1.8 changes what a core reset does at two places. The registers at the coefficient
+memories' address, bit-mask, data and enable pins and the ``t_data`` register have no reset,
+so a core reset changes none of those pins at an untimed moment: a coefficient window write
+that meets a reset writes the addressed word or nothing, and a report that the host takes as
+the reset falls is whole. ``t_valid`` still falls with the reset. After a core reset
+``t_data`` holds no defined value until the first report, and it has no meaning while
+``t_valid`` is low (the specification, section Resets). The function is otherwise 1.7's, and
+the testbench and its cases are unchanged.
+
+Both grades' 1.8 layouts are their 1.7 layouts with a metal-only change: the reset pins of the
+78 registers move from the reset tree onto 13 spare inverters (15 in the grade) whose inputs
+were tied low in 1.7, and the 6 (8) reset buffers left without loads are retired with their
+inputs tied low (``doc/physical.rst``, section Metal-only ECO of release 1.8). A chip sees:
+
+* Cells and layers: no cell is added, removed, moved or resized, and the base layers, fill
+  included, are 1.7's (the sign-off command's frozen check). 40 nets change in the 117.5 MHz
+  layout and 37 in the grade's, on Metal1 to Metal5.
+* Spares: 13 of the 159 spare inverters are used (15 of 158 in the grade). Every other
+  spare is as 1.7 left it.
+* Timing and power: setup, hold and clock insertion inside the block are those of 1.7, and the
+  timing models keep 1.7's ports and arcs. New wires pass beside two port nets. At 117.5 MHz
+  ``t_data[1]`` leaves 36 ps later at slow (3.102 against 3.066 ns). In the grade ``t_ready``
+  gains 5.6 fF of input capacitance and needs 70 ps more setup at slow (-0.099 against
+  -0.169 ns), well inside its 4.3 ns budget. Every other arc moves by at most 13 ps, and the
+  grade's ``t_valid`` leaves 4 ps later at slow than in 1.7 (2.866 ns, 58 ps earlier than the
+  grade's 1.5 model; ``make eco5-views-compare`` and ``g130eco5-views-compare``). The workload power rises by less than
+  1 uW.
+* Pins, pin order, outline and abstract are 1.7's. The views carry ``mhd_1.8`` and
+  ``mhd_1.8_g130`` in their file names and first lines (``make eco5-views-release`` and
+  ``g130eco5-views-release``).
+
 Hand-off views
 --------------
 

@@ -140,9 +140,11 @@ functional mode after reset, as expected.
 
 The stronger check counts flops. The simulator records the last microsecond of the run as
 activity, and ``reset_x.py`` marks a flop as having a reset when its ``RESET_B`` pin traces
-back, through buffers and inverters, to anything but a tie-high cell. Such a flop fails the
-check if its ``Q`` or ``Q_N`` spent any time at X in that window. The flops without a reset
-are data registers whose contents are used only behind a valid or a handshake:
+back, through buffers and inverters, to anything but a tie-high cell, or a tie-low cell behind
+an odd number of inverters (a spare inverter on a tie net, which is how the 1.8 layouts hold a
+freed reset pin high). Such a flop fails the check if its ``Q`` or ``Q_N`` spent any time at X
+in that window. The flops without a reset are data registers whose contents are used only
+behind a valid or a handshake:
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +171,33 @@ are data registers whose contents are used only behind a valid or a handshake:
    * - ``u_track_unit``
      - 64
      - ``memory_word``
+
+In release 1.8 ``u_seq`` has 174 (``coef_addr``, ``coef_mask_low``, ``coef_mask_high``,
+``coef_men``, ``coef_wen`` and ``coef_ren`` as well) and ``u_track_unit`` 128 (``t_data`` as
+well), 858 in all (own-checks-eco5-1).
+
+Pin resets
+----------
+
+From release 1.8, no register that drives a coefficient memory's ``A_ADDR``, ``A_BM``,
+``A_DIN``, ``A_MEN``, ``A_WEN`` or ``A_REN`` pin, or a bit of ``t_data``, may have the
+asynchronous core reset (design review rows 126 and 127). ``signoff/own/pin_resets.py`` reads
+a netlist that yosys writes as JSON, either the RTL (elaborated, flattened and mapped to
+single-bit gates) or a gate netlist with the kit's Liberty. From each of those 338 endpoints it
+traces back through buffers, delay cells and inverters to the driving register, which must
+exist, and evaluates the register's reset pin in three-valued logic with the Liberty functions.
+It fails a register whose reset is not a constant that never asserts. For the six enables it
+also evaluates the next state with every register that the core reset clears at its reset
+value, ``core_rst_n``, ``scan_en`` and ``test_mode`` low and everything else X, and fails one
+whose next state is not 0: that is what makes an enable fall in step with the clock. A netlist
+that cannot be read, a missing memory or port bit, or a cell without a function fails as well.
+
+``make pin-resets-rtl`` runs it on 1.8's patched RTL and ``pin-resets-rtl-fails`` on 1.7's,
+where it must find the 78 registers with the core reset; both are in CI and take about 15 s.
+``make eco5-pin-resets`` and ``g130eco5-pin-resets`` run it on the final netlists, and the
+``-fails`` targets on the 1.7 netlists. A spare inverter on a tie-low net counts as a constant 1.
+The check does not look at clocks: an enable register whose clock were gated off during reset
+would still pass.
 
 Power ratios
 ------------

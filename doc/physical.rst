@@ -540,6 +540,47 @@ resized
 
 The sign-off figures are from runs so-metal-t1 and so-g130metal-t1.
 
+Metal-only ECO of release 1.8
+-----------------------------
+
+Release 1.8 takes the asynchronous core reset off 78 registers: the six address, two
+bit-mask and six enable registers at the coefficient memories' pins and the 64 ``t_data``
+registers (``eco/mhd_eco5.patch``; the specification, section Resets). Every flop of the kit
+has a reset pin, so a register without a reset is a flop whose ``RESET_B`` is held high, and
+the change to the layout is only where 78 reset pins are connected. It is made with metal and
+vias on each grade's 1.7 database, on spares that 1.7 placed for this kind of fix.
+
+The high level comes from spare inverters, whose inputs are already tied low by the spares'
+tie cells. ``flow/spares/reset_plan.py`` finds the registers that lose their reset by
+comparing the two syntheses (a ``RESET_B`` on a reset net in 1.7's, on a tie-high net in
+1.8's), gives each register the nearest spare inverter with room, at most eight loads an
+inverter as for a tie cell, and writes the edits (``eco/eco5.tcl``, ``eco/eco5_g130.tcl``,
+committed with their generator; ``make eco5-plan-check`` writes them again and compares).
+``flow/spares/metal.tcl``, the 1.7 metal-only stage, then applies them. Reset buffers that
+drove only those registers are left without loads. They are retired as in 1.7: inputs tied
+low on the nearest spare tie cell, output open. Nothing else changes: setup and hold are 1.7's to
+the picosecond, and the workload power rises by 0.2 uW (grade 0.6 uW) for the new wires
+(33.0181 against 33.0179 mW, and 38.5522 against 38.5516 mW, runs rec-eco5 and rec-g130eco5).
+
+==================================  ====================  ====================
+figure                              117.5 MHz             130 MHz grade
+==================================  ====================  ====================
+registers freed of the core reset   78                    78
+spare inverters used                13 (7 ``inv_1``, one  15 (7 ``inv_1``, one
+                                    ``inv_2``, 5          ``inv_2``, 7
+                                    ``inv_4``)            ``inv_4``)
+farthest register from its          209 um                234 um
+inverter
+reset buffers retired               6                     8
+nets rerouted (sign-off)            40                    37
+cells added, removed, moved,        0                     0
+resized
+setup at slow, hold at fast         +0.326, +0.057 ns     +0.315, +0.080 ns
+(sign-off)
+==================================  ====================  ====================
+
+The sign-off figures are from runs so-eco5-t1 and so-g130eco5-t1 (``runs/eco5-1.rst``).
+
 Supply grid
 -----------
 
