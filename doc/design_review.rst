@@ -1382,9 +1382,10 @@ testbench runs are listed in ``doc/testbench.rst``.
        603 against a start in 602). A design that judged the start against
        the enable of an earlier or later cycle would differ only in the cycles
        around W.
-     - None in this release. The specification should give the cycle of the
-       judgement, for example that a start taken at the port in the cycle in
-       which the write is carried out or later begins a pulse.
+     - The specification (section Sample stream) now gives the cycle: a sample
+       is judged against ``CTRL.ENABLE`` as it stands in the next cycle, so a
+       start in the cycle in which a ``CTRL`` write is carried out sees the new
+       value. The RTL is unchanged.
      - ``resets`` (``reset_traffic`` step 10) plays only the starts on which
        both readings agree (W - 2 ignored, W + 2 begins); the starts in W and
        W + 1 are not played

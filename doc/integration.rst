@@ -438,7 +438,7 @@ inputs tied low (``doc/physical.rst``, section Metal-only ECO of release 1.8). A
   ``t_data[1]`` leaves 36 ps later at slow (3.102 against 3.066 ns). In the grade ``t_ready``
   gains 5.6 fF of input capacitance and needs 70 ps more setup at slow (-0.099 against
   -0.169 ns), well inside its 4.3 ns budget. Every other arc moves by at most 13 ps, and the
-  grade's ``t_valid`` leaves 4 ps later at slow than in 1.7 (2.866 ns, 58 ps earlier than the
+  grade's ``t_valid`` leaves 4 ps later at slow than in 1.7 (2.866 ns, 59 ps earlier than the
   grade's 1.5 model; ``make eco5-views-compare`` and ``g130eco5-views-compare``). The workload power rises by less than
   1 uW.
 * Pins, pin order, outline and abstract are 1.7's. The views carry ``mhd_1.8`` and

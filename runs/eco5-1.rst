@@ -66,7 +66,8 @@ Sign-off runs on the working build
 The equivalence check proves each layout equal to its grade's 1.8 synthesis, with each
 register's reset; frozen holds the 1.7 base layers, pins, pin order and outline. so-eco5-b1
 (``--only lock,design,bench,coverage,mutants``, 4 threads) passed every group on 1.8's RTL,
-the mutants in 495 s. so-eco5-g1 (``--only gatesim``) ran the bench on both netlists.
+the mutants in 495 s. so-eco5-g1 (``--only gatesim``, 4 threads beside the other runs) passed 24 of 24 items, the bench on the
+synthesized and the final netlist from three random starts and from all ones, in 89 min.
 
 The runs rec-eco5 and rec-g130eco5 (``--record --only
 lock,design,size,structure,bench,placement,routing,slack,constrained,exceptions,power``, 3 and

@@ -7,12 +7,13 @@ made which release. Every release stays buildable:
 ``make signoff`` rebuilds the 1.0 database from ``rtl/`` and the flow scripts, builds the 1.1
 ECO, the 1.2 power recovery, the 1.3 timing ECO and the 1.6 functional ECO on it, builds the
 130 MHz grade (1.4) from synthesis and its 1.6 ECO, then both 1.7 bases with spares and both
-metal-only ECOs, and judges the two 1.7 releases; ``make signoff-1.7-base``,
-``signoff-1.7-base-g130``, ``signoff-1.6``, ``signoff-1.6-g130``, ``signoff-1.0`` to
-``signoff-1.3`` and ``make signoff-g130`` judge the others by their own configurations. Releases 1.0 to 1.2 stay judged as they were released, with the bench of their
-time, and 1.3 and 1.4 as release 1.5 left them. Releases 1.0 to 1.2 were timed and signed off
-on the flow platform's copy of the standard-cell Liberty, revision 0.1.3; releases 1.3 to 1.7
-on the kit's revision 0.1.4.
+1.7 metal-only ECOs, then both 1.8 metal-only ECOs, and judges the two 1.8 releases;
+``make signoff-1.7``, ``signoff-1.7-g130``, ``signoff-1.7-base``, ``signoff-1.7-base-g130``,
+``signoff-1.6``, ``signoff-1.6-g130``, ``signoff-1.0`` to ``signoff-1.3`` and
+``make signoff-g130`` judge the others by their own configurations. Releases 1.0 to 1.2 stay
+judged as they were released, with the bench of their time, and 1.3 and 1.4 as release 1.5
+left them. Releases 1.0 to 1.2 were timed and signed off on the flow platform's copy of the
+standard-cell Liberty, revision 0.1.3; releases 1.3 to 1.8 on the kit's revision 0.1.4.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +82,30 @@ on the kit's revision 0.1.4.
        metal-r17 SIGNOFF PASS, g130metal-r17 stopped on a tie net that parasitics read open;
        release-10 (the same on 0fc9718, 2 h 31 min): metal-r17b and g130metal-r17b SIGNOFF PASS at the release bars, 31 checks each; own-checks-metal-2 and own-checks-g130metal-2 pass; bases: so-spares-2 (SIGNOFF PASS),
        so-g130spares-2 (SIGNOFF PASS, setup 22 ps below 1.6's, over the base's 10 ps bar)
+     - superseded by 1.8; judged by ``make signoff-1.7`` and ``signoff-1.7-g130``, the bases by
+       ``signoff-1.7-base`` and ``signoff-1.7-base-g130``
+   * - 1.8
+     - commit a984969 (records and the README landed after it)
+     - eco5-1 and g130eco5-1, the metal-only ECOs on the 1.7 final databases (``make eco5``,
+       ``make g130eco5``)
+     - release-11 (``make signoff`` with ``--release`` from a clean checkout of a984969, 2 h 54
+       min, exit 0): eco5-r18 and g130eco5-r18 SIGNOFF PASS at the release bars, 31 checks
+       each; own-checks-eco5-2 and own-checks-g130eco5-2 pass
      - current, at 117.5 MHz and as the 130 MHz grade
+
+Release 1.8
+-----------
+
+Release 1.8 takes the asynchronous core reset off the 78 registers at the coefficient
+memories' address, bit-mask and enable pins and at ``t_data`` (design review rows 126 and 127;
+``eco/mhd_eco5.patch`` on the copy with the 1.1 and 1.6 patches). In both 1.7 layouts a
+metal-only ECO moves their reset pins onto spare inverters whose inputs are tied low, and
+retires the reset buffers left without loads: no cell added, removed, moved or resized, 40
+and 37 nets changed, timing and power those of 1.7 (``runs/eco5-1.rst``). The own pin reset
+check (``signoff/own/pin_resets.py``) fails 1.7's RTL and netlists and passes 1.8's. The
+configurations ``signoff/mhd_eco5.toml`` and ``mhd_g130_eco5.toml`` judge both grades. The
+specification also changed where it contradicted the design or left port behaviour open,
+with no change to the RTL.
 
 Release 1.7
 -----------
@@ -349,6 +373,186 @@ equal to the patched synthesis, and the 1.3 timing stage repaired hold and limit
 (``runs/eco4-1.rst``, ``runs/g130eco1-1.rst``, ``doc/physical.rst``). The bench gained the
 scenes of review rows 84, 87, 91, 95 and 101 to 115 (``runs/bench-17.rst`` to
 ``runs/bench-19.rst``), every one of which passes on the patched RTL at both periods.
+
+Release 1.7: targets and results
+--------------------------------
+
+This is the table and the open list of the README of release 1.7, unchanged but for their
+format. ``make signoff-1.7`` and ``signoff-1.7-g130`` judge that state, and
+``signoff-1.7-base`` and ``signoff-1.7-base-g130`` the bases.
+
+The figures come from ``make signoff THREADS=4 SIGNOFF_ARGS="--release -j 6"`` on a clean
+checkout of 0fc9718 (run release-10, ``runs/release-10.rst``): the sign-off runs metal-r17b and
+g130metal-r17b and the own checks own-checks-metal-2 and own-checks-g130metal-2. The bases are
+judged by the whole runs so-spares-2 and so-g130spares-2 and the own checks own-checks-spares-1
+and own-checks-g130spares-2. The run column names any other run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.7 at 117.5 MHz
+     - 1.7, grade at 130 MHz
+     - runs
+   * - core clock, slow corner 1.08 V 125 C, Liberty 0.1.4
+     - 8.51 ns, 7.69 ns (grade); goal +0.25 ns
+     - setup +0.326 ns (1.6: +0.166, base +0.159)
+     - setup +0.315 ns (1.6: +0.059, base +0.037)
+     - metal-r17b, g130metal-r17b, so-spares-2, so-g130spares-2
+   * - setup, every mode and corner
+     - not negative
+     - func typ +2.551, fast +3.024; shift +26.83
+     - func typ +1.856, fast +2.314; shift +27.93
+     - metal-r17b, g130metal-r17b
+   * - hold, slow, typical and fast, both modes
+     - 0 after 50 ps uncertainty; goal +0.05 at fast
+     - +0.057 fast, +0.105 typ, +0.150 slow
+     - +0.080 fast, +0.158 typ, +0.250 slow
+     - metal-r17b, g130metal-r17b
+   * - SRAM input hold
+     - positive at fast and slow
+     - +0.110 fast, +0.321 slow
+     - +0.245 fast, +0.779 slow
+     - own-checks-metal-2, own-checks-g130metal-2
+   * - APB clock, asynchronous; port budgets
+     - 20 ns; samples 3.4, track port 4.3, APB 9 ns outside
+     - met
+     - met
+     - metal-r17b, g130metal-r17b
+   * - grade's ``t_valid`` at slow, against the grade's 1.5 model
+     - at most 20 ps later
+     - -
+     - 62 ps earlier (2.862 against 2.924 ns; typical 1.808 against 1.843 ns)
+     - own-checks-g130metal-2
+   * - clock insertion delay, slow with derate
+     - at most 2.7 ns
+     - 2.621 ns
+     - 2.471 ns
+     - own-checks-metal-2, own-checks-g130metal-2
+   * - clock slew at typical; port skew
+     - 150 ps; sign-off's bar
+     - 138.70 ps; 0.139 ns
+     - 61.71 ps; 0.155 ns
+     - metal-r17b, g130metal-r17b
+   * - full scan, shift at 25 MHz
+     - every flop on a chain
+     - 7,030 flops on 8 chains; the 60 spare flops, clocks tied, left out
+     - the same
+     - own-checks-metal-2, own-checks-g130metal-2
+   * - reset from X
+     - no unknown control output
+     - pass
+     - pass
+     - own-checks-metal-2, own-checks-g130metal-2
+   * - full-load standard-cell power
+     - 25.62 mW, 31.0 mW (grade)
+     - 25.548 mW (base 25.548)
+     - 27.557 mW (base 27.557)
+     - own-checks-metal-2, own-checks-g130metal-2
+   * - idle / full load; partial / full load
+     - 14.0% and 59.0%
+     - 9.99%; 55.25%
+     - 11.20%; 55.87%
+     - own-checks-metal-2, own-checks-g130metal-2
+   * - workload power at typical, macros included
+     - goal 33.11 mW, 39.4 mW (grade)
+     - 33.018 mW
+     - 38.552 mW
+     - metal-r17b, g130metal-r17b
+   * - pulse processing time
+     - 16,407 cycles, at most 23,500
+     - 16,407 cycles
+     - 16,407 cycles
+     - metal-r17b, g130metal-r17b
+   * - static IR drop, worse rail
+     - at most 3%
+     - 0.035%
+     - 0.043%
+     - metal-r17b, g130metal-r17b
+   * - spare cells
+     - about 2% of logic cells; every logic cell within 150 um of a cluster
+     - 1,041 in 84 clusters (2.43%); farthest cell 139.4 um
+     - 1,037 in 83 (2.48%); 138.9 um
+     - own-checks-spares-1, own-checks-g130spares-2
+   * - base: 1.6 cells, pins, placement, clock tree kept
+     - nothing of 1.6 moved, resized or removed
+     - kept; 1,357 cells added, all ``spare_*``; 682 nets rerouted
+     - kept; 1,353 added; 642 nets
+     - so-spares-2, so-g130spares-2
+   * - metal-only ECO: cells added, removed, resized, moved; nets
+     - 0; goal 400 nets
+     - 0, 0, 0, 0; 11 nets
+     - 0, 0, 0, 0; 13 nets
+     - metal-r17b, g130metal-r17b
+   * - equivalence with 1.6's patched synthesis
+     - proved, base and ECO
+     - proved (sign-off; own proof on a copy without unused spares)
+     - proved
+     - metal-r17b, g130metal-r17b, own checks
+   * - outline, pins, pin order, base layers
+     - those of 1.6 and of the base
+     - kept; LEF equal to 1.6's pin by pin
+     - kept; LEF equal pin by pin
+     - metal-r17b, g130metal-r17b (frozen), own checks
+   * - routing, DRC, LVS, antennas
+     - clean
+     - 0 router violations, clean
+     - 0 router violations, clean
+     - metal-r17b, g130metal-r17b
+   * - testbench; gate-level simulation
+     - every run passes
+     - 12 of 12; 24 of 24 on both netlists
+     - 12 of 12; 24 of 24 on both netlists, at 7.69 ns
+     - metal-r17b, g130metal-r17b
+   * - coverage, mutants
+     - 90% lines and branches; 85% and 70%
+     - 99.28%, 98.07%; 28 of 30, 19 of 20
+     - the same RTL
+     - metal-r17b
+   * - sign-off verdicts
+     - SIGNOFF PASS
+     - release SIGNOFF PASS, 31 checks; base SIGNOFF PASS, 30 checks
+     - release SIGNOFF PASS, 31 checks; base SIGNOFF PASS, 31 checks
+     - metal-r17b, g130metal-r17b, so-spares-2, so-g130spares-2
+
+What was open in release 1.7:
+
+* The grade's ``t_valid`` now leaves 62 ps earlier at slow than in the grade's 1.5 model (35 ps
+  at typical, where that model reads the 1.843 ns of the job). The 20 ps bar is read as the
+  delay that 1.6 added, at most 20 ps later; a bar on both sides would not be met. The scan
+  input that shared the register's output now sits behind the same spare buffer (g130metal-6
+  and -7, ``runs/metal-1.rst``).
+* The spares are 2.4% of the logic cells, not 2%: the 150 um reach needs about 80 clusters over
+  this outline, and each holds one of each likely kind (``doc/physical.rst``).
+* The grade's select set (19 gates for a logarithmic restructure of the lowest-match select) is
+  unused: every tree that recomputed a chain node loaded late nets and lost setup (g130metal-1,
+  -4, -5); the margin came from the cone's tail. The whole select in logarithmic depth would
+  need about 130 gates, more than any cluster holds.
+* The grade's base misses the bar of at most 10 ps of setup below 1.6: +0.037 ns against +0.059
+  ns at slow (so-g130spares-2; the 117.5 MHz base loses 6 ps). No cell of 1.6 moved, but the
+  router moved the wires of 642 nets beside the new tie nets, and the grade's worst end (the
+  select cone) has many paths within a few ps of each other. The grade's 1.7 release restores
+  +0.315 ns. Rebuilding the base with the cone's nets held was not tried.
+* Hold at fast is +0.057 ns at 117.5 MHz, 7 ps over the +0.05 ns goal.
+* The first whole run of the 117.5 MHz base (so-spares-1) passed 30 checks and failed record
+  for want of a recorded row, so its whole run that counts is a ``--record`` run (so-spares-2),
+  in which the record check has nothing to compare. The grade's base failed parasitics on one
+  tie net that the sign-off command's reading of the DEF finds cut from its driver, though the
+  router, LVS and the own extraction find it whole (so-g130spares-1, g130metal-r17); the base
+  stage now routes that net a second time (``runs/spares-1.rst``). The bases have no
+  ``--release`` run.
+* Still open from 1.6: design review rows 102, 107 and 112 are covered only in part, row 90
+  (``STATUS.OVERFLOW``) not at all, and row 120 (the cycle in which ``CTRL.ENABLE`` judges a
+  start) has no answer in the specification (``doc/design_review.rst``); ``COUNTS`` passes
+  65,535 only from a preload (``make counts``); the ``resets`` run's random start fails for 9
+  of the seeds 1 to 30 (row 100); mutants 22, 27 and 103 survive (``runs/mutants-4.rst``); the
+  rtl check rests some compare points on random cycles.
+* Releases 1.0 to 1.5 keep the two misses of rows 98 and 99 (``signoff/pending``). The views of
+  1.6 and earlier carry no mark of their release or grade.
+* The release runs skip the kit's extra DRC rules and density, and extraction is nominal only.
+* ``make signoff-1.0`` to ``signoff-1.6-g130`` were not run in this release; release-9 rebuilt
+  every earlier final DEF with its recorded md5 sum.
 
 Release 1.6: targets and results
 --------------------------------
