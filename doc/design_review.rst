@@ -1461,9 +1461,9 @@ testbench runs are listed in ``doc/testbench.rst``.
      - low
      - Left open. The next state of the coefficient address register selects between the
        bank schedule's address and the window's on ``pipe_valid[1]``, and a window write that
-       waits while a pulse is still running issues once ``running`` and ``pipe_valid[1]`` are
+       waits while a pulse is still running starts once ``running`` and ``pipe_valid[1]`` are
        clear. A core reset that clears both before it clears the request, within tens of
-       picoseconds of a clock edge, can let the enables take the issue while some address
+       picoseconds of a clock edge, can let the enables take the window access while some address
        bits still take the schedule's address. The race lies in the next-state logic, not at the pins, and needs a window
        write waiting on a pulse that runs after ``CTRL.ENABLE`` was cleared.
      - None in 1.8: removing it needs the sequencer's window and pipeline state reset in step

@@ -60,11 +60,11 @@ The run column names any other run.
 
 - The coefficient address register still takes its next state from logic that the core reset
   clears asynchronously. A window write that waits on a pulse still running after
-  `CTRL.ENABLE` was cleared issues once `running` and `pipe_valid[1]` clear, and a reset that
+  `CTRL.ENABLE` was cleared starts once `running` and `pipe_valid[1]` clear, and a reset that
   clears both before the request, within tens of picoseconds of a clock edge, can let the
-  enables take the issue while some address bits take the schedule's address (design review
-  row 128). Removing it needs the sequencer's window and pipeline state reset in step with the
-  clock; not done, and no run shows it.
+  enables take the window access while some address bits take the schedule's address (design
+  review row 128). Removing it needs the sequencer's window and pipeline state reset in step
+  with the clock; not done, and no run shows it.
 - The pin reset check does not look at clocks: an enable register whose clock were gated off in
   reset would pass (`doc/own_checks.rst`, section Pin resets).
 - The grade's `t_valid` leaves 59 ps earlier at slow than in the grade's 1.5 model (33 ps at
