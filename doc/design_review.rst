@@ -1463,9 +1463,10 @@ testbench runs are listed in ``doc/testbench.rst``.
        bank schedule's address and the window's on ``pipe_valid[1]``, and a window write that
        waits while a pulse is still running starts once ``running`` and ``pipe_valid[1]`` are
        clear. A core reset that clears both before it clears the request, within tens of
-       picoseconds of a clock edge, can let the enables take the window access while some address
-       bits still take the schedule's address. The race lies in the next-state logic, not at the pins, and needs a window
-       write waiting on a pulse that runs after ``CTRL.ENABLE`` was cleared.
+       picoseconds of a clock edge, can let the enables take the window access while some
+       address bits still take the schedule's address. The race lies in the next-state logic,
+       not at the pins, and needs a window write waiting on a pulse that runs after
+       ``CTRL.ENABLE`` was cleared.
      - None in 1.8: removing it needs the sequencer's window and pipeline state reset in step
        with the clock, a larger change than the pins' registers.
      - no run; found by reading the RTL
