@@ -41,7 +41,20 @@ final DEF md5                       ``b64fd528``          ``b57717da``
 own setup report (``*-paths``)      +0.247 ns, as 1.7     +0.241 ns, as 1.7
 ==================================  ====================  ====================
 
-Each stage took under a minute at 4 threads.
+Each stage took under a minute at 4 threads. The stages, the early sign-off runs and the own
+checks below ran on the working build of commit b86d8f3 (the record rows landed in a984969);
+``runs/runs.csv`` gives each run's commit, and release-11 rebuilt the same DEFs from a984969.
+
+Excerpt of the pin reset check on the final netlists (``make eco5-pin-resets``,
+``eco5-pin-resets-fails``)::
+
+   endpoints 338: 274 at 2 coefficient memories (u_coef0.u_macro, u_coef1.u_macro), 64 at t_data
+   registers 110: 0 without a reset pin, 110 with the reset tied off, 0 with an asynchronous reset, 0 held in reset; other drivers 0
+   enables 6: 6 cleared in step with the clock; 6124 registers with core_rst_n in their reset's cone
+   PASS pin resets: build/flow/eco5/final/mhd.v
+   FAIL pin resets: build/flow/metal/final/mhd.v: 78 registers with an asynchronous reset from core_rst_n
+        (such as u_seq.coef_addr[0]$_DFFE_PP0P_ clear on RESET_B from net7396 via 11 buffers and
+        inverters, gate _32117_ (sg13g2_mux2_1))
 
 Sign-off runs on the working build
 ----------------------------------

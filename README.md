@@ -35,7 +35,7 @@ The run column names any other run.
 | setup, every mode and corner | not negative | func typ +2.561, fast +3.022; shift +26.81 | func typ +1.809, fast +2.289; shift +27.93 | eco5-r18, g130eco5-r18 |
 | hold, slow, typical and fast, both modes | 0 after 50 ps uncertainty; goal +0.05 at fast | +0.057 fast, +0.105 typ, +0.150 slow | +0.080 fast, +0.157 typ, +0.249 slow | eco5-r18, g130eco5-r18 |
 | SRAM input hold | positive at fast and slow | +0.110 fast, +0.321 slow | +0.245 fast, +0.779 slow | own-checks-eco5-2, own-checks-g130eco5-2 |
-| registers at the coefficient memories' pins and at `t_data` | no asynchronous core reset; enables cleared in step with the clock | 110 registers, none with a reset; 6 enables with next state 0 in reset (1.7: 78 with the core reset) | the same | own-checks-eco5-2, own-checks-g130eco5-2, CI |
+| registers at the coefficient memories' pins and at `t_data` | no asynchronous core reset; enables cleared in step with the clock | 110 registers, none with a reset; 6 enables with next state 0 in reset (1.7: 78 with the core reset) | the same | own-checks-eco5-2, own-checks-g130eco5-2, ci-19b |
 | APB clock, asynchronous; port budgets | 20 ns; samples 3.4, track port 4.3, APB 9 ns outside | met | met | eco5-r18, g130eco5-r18 |
 | grade's `t_valid` at slow, against the grade's 1.5 model | at most 20 ps later | - | 59 ps earlier (2.866 against 2.924 ns; typical 1.810 against 1.843 ns; 1.7: 2.862 ns) | own-checks-g130eco5-2 |
 | clock insertion delay, slow with derate | at most 2.7 ns | 2.621 ns | 2.471 ns | own-checks-eco5-2, own-checks-g130eco5-2 |
@@ -47,10 +47,10 @@ The run column names any other run.
 | workload power at typical, macros included | goal 33.11 mW, 39.4 mW (grade) | 33.018 mW | 38.552 mW | eco5-r18, g130eco5-r18 |
 | pulse processing time | 16,407 cycles, at most 23,500 | 16,407 cycles | 16,407 cycles | eco5-r18, g130eco5-r18 |
 | static IR drop, worse rail | at most 3% | 0.035% | 0.043% | eco5-r18, g130eco5-r18 |
-| spare cells | about 2% of logic cells; every logic cell within 150 um of a cluster | 1,041 in 84 clusters (2.43%); farthest cell 139.4 um; 13 inverters used by 1.8 | 1,037 in 83 (2.48%); 138.9 um; 15 used | own-checks-spares-1, own-checks-g130spares-2 |
+| spare cells | about 2% of logic cells; every logic cell within 150 um of a cluster | 1,041 in 84 clusters (2.43%); farthest cell 139.4 um; 13 inverters used by 1.8 | 1,037 in 83 (2.48%); 138.9 um; 15 used | own-checks-spares-1, own-checks-g130spares-2 (1.7, commit 0fc9718); eco5-1, g130eco5-1 |
 | metal-only ECO: cells added, removed, resized, moved; nets | 0; goal 400 nets | 0, 0, 0, 0; 40 nets | 0, 0, 0, 0; 37 nets | eco5-r18, g130eco5-r18 |
-| equivalence with 1.8's patched synthesis | proved | proved (sign-off; own proof on a copy without unused spares) | proved | eco5-r18, g130eco5-r18, own checks |
-| outline, pins, pin order, base layers | those of 1.7 | kept; LEF equal to 1.7's pin by pin | kept; LEF equal pin by pin | eco5-r18, g130eco5-r18 (frozen), own checks |
+| equivalence with 1.8's patched synthesis | proved | proved (sign-off; own proof on a copy without unused spares) | proved | eco5-r18, g130eco5-r18, own-checks-eco5-2, own-checks-g130eco5-2 |
+| outline, pins, pin order, base layers | those of 1.7 | kept; LEF equal to 1.7's pin by pin | kept; LEF equal pin by pin | eco5-r18, g130eco5-r18 (frozen), own-checks-eco5-2, own-checks-g130eco5-2 |
 | routing, DRC, LVS, antennas | clean | 0 router violations, clean | 0 router violations, clean | eco5-r18, g130eco5-r18 |
 | testbench; gate-level simulation | every run passes | 12 of 12; 24 of 24 on both netlists | 12 of 12; 24 of 24 on both netlists, at 7.69 ns | eco5-r18, g130eco5-r18 |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 99.28%, 98.06%; 28 of 30, 19 of 20 (survivors 22, 27, 103) | the same RTL | eco5-r18 |
@@ -86,6 +86,7 @@ The run column names any other run.
 - Releases 1.0 to 1.5 keep the two misses of rows 98 and 99 (`signoff/pending`). The views of
   1.6 and earlier carry no mark of their release or grade.
 - The release runs skip the kit's extra DRC rules and density, and extraction is nominal only.
+- CI takes 22 min at 8 threads (ci-19b), 2 min over the 20 min aimed at (`signoff/pending`, row ci-time).
 - Every earlier ECO stage is still part of 1.8's build, so no script or patch of an earlier
   release is left outside it. `make signoff-1.0` to `signoff-1.7-base-g130` were not run in
   this release; release-11 rebuilt every earlier final DEF with its recorded md5 sum.
