@@ -367,3 +367,6 @@ include eco/eco5.mk
 
 # Proofs and checks for the mutants that the sign-off benches leave
 include tests/formal/mutants.mk
+
+# Proof that a coefficient-window request never waits on the pulse schedule
+include tests/formal/window.mk

@@ -1,7 +1,8 @@
 #!/bin/bash
 # The landing checks: the testbench, coverage and mutants on the RTL, the COUNTS wrap run, the
 # benches of the patched RTL of releases 1.1 and 1.6, the bench, coverage and mutants of release
-# 1.8's, the pin reset check of 1.8's RTL, the lock and design checks of every other
+# 1.8's, the pin reset check of 1.8's RTL, the proof that a coefficient-window request never
+# waits on the pulse schedule, the lock and design checks of every other
 # configuration, the flow of 1.0 and of the grade through global placement with their checks and
 # equivalence proofs, their early sign-off runs on the placed designs, the compare check of
 # mutant 27, and the checks that must fail on their known bad inputs.
@@ -99,6 +100,8 @@ step eco5_bench eco5_bench_step
 step g130eco5_bench g130eco5_bench_step
 step pin_resets make pin-resets-rtl
 step pin_resets_bad_input make pin-resets-rtl-fails
+step window_wait make window-wait-proof
+step window_wait_bad_input make window-wait-proof-fails
 step sweep_start_16 make sweep-start-1.6 THREADS="$threads"
 step drops_range_16 make drops-range-1.6 THREADS="$threads"
 step eco2_design eco2_design_step
