@@ -29,7 +29,8 @@ tenth round, on the job of release 1.7 (spare cells and a metal-only ECO), in wh
 had only the requirements, the job, the sign-off command's notes and the 1.6 records, and
 looked for faults across the whole job; their fix column says what the plan or the stages
 do. Rows 126 to 128 come from reading release 1.7's RTL against the kit's SRAM timing
-models and the reset tree; their fix column says what the 1.8 patch does. The last column names
+models and the reset tree; their fix column says what the 1.8 patch does, or why none is needed.
+Row 129 comes from reading release 1.8's RTL; its fix column says what removing it needs. The last column names
 the testbench run (``+test=NAME``) or the layout run that covers the row. The
 testbench runs are listed in ``doc/testbench.rst``.
 
@@ -1458,15 +1459,36 @@ testbench runs are listed in ``doc/testbench.rst``.
        reset. A report taken as the reset falls is whole.
      - the same pin reset check, whose endpoints include every ``t_data`` bit
    * - 128
+     - none
+     - The next state of the coefficient address register selects between the bank schedule's
+       address and the window's on ``pipe_valid[1]``. A window write that waited while a pulse
+       was still running would start once ``running`` and ``pipe_valid[1]`` clear, and a core
+       reset that cleared both before it cleared the request, within tens of picoseconds of a
+       clock edge, could let the enables take the window access while some address bits take
+       the schedule's address.
+     - None needed: a window request never waits on ``running`` or ``pipe_valid[1]``, because
+       the window is refused unless the detector is disabled and ``STATUS.BUSY`` rises before a
+       pulse starts processing.
+     - ``make window-wait-proof`` (CI): on release 1.8's RTL, with the register file and the
+       sequencer joined as in the top and every other input and the core reset free,
+       k-induction proves that a request that meets an idle window finds ``running`` and
+       ``pipe_valid[1]`` clear, and covers reach both; ``make window-wait-proof-fails`` (CI)
+       finds a counterexample at step 3 when the register file ignores ``STATUS.BUSY``
+       (runs window-wait-1, window-wait-bad-1)
+   * - 129
      - low
-     - Left open. The next state of the coefficient address register selects between the
-       bank schedule's address and the window's on ``pipe_valid[1]``, and a window write that
-       waits while a pulse is still running starts once ``running`` and ``pipe_valid[1]`` are
-       clear. A core reset that clears both before it clears the request, within tens of
-       picoseconds of a clock edge, can let the enables take the window access while some
-       address bits still take the schedule's address. The race lies in the next-state logic,
-       not at the pins, and needs a window write waiting on a pulse that runs after
-       ``CTRL.ENABLE`` was cleared.
-     - None in 1.8: removing it needs the sequencer's window and pipeline state reset in step
-       with the clock, a larger change than the pins' registers.
-     - no run; found by reading the RTL
+     - In the cycle in which a coefficient-window write issues, the next state of the
+       registers at the coefficient memories' pins comes from the request (``coef_win_req``)
+       and from the crossing's copy of the access (``access_addr``, ``access_write``,
+       ``access_wdata``), which the core reset clears asynchronously. A core reset that falls
+       shortly before the clock edge that ends that cycle, within the spread of the times at
+       which the cleared values reach those registers' inputs, lets each of them take either
+       the write's value or the cleared one: an enable can take the write while some address,
+       bit-mask or data bits, or the memory select, take the cleared value. Another word, in
+       either memory, can then change, or the addressed word can take neither its old nor its
+       new value, which the specification's Resets section rules out.
+     - None in 1.8: removing it needs the request and the crossing's copy cleared in step with
+       the clock, or the pin registers' next state taken only from registers that are, an RTL
+       change that was not made.
+     - no run; found by reading the RTL. A simulator clears every bit at once, and no timing
+       report of the spread was made

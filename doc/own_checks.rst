@@ -197,7 +197,10 @@ where it must find the 78 registers with the core reset; both are in CI and take
 ``make eco5-pin-resets`` and ``g130eco5-pin-resets`` run it on the final netlists, and the
 ``-fails`` targets on the 1.7 netlists. A spare inverter on a tie-low net counts as a constant 1.
 The check does not look at clocks: an enable register whose clock were gated off during reset
-would still pass.
+would still pass. Nor does it look at where a register's next state comes from outside reset: in
+the cycle in which a coefficient-window write issues, the pin registers' next state comes from
+the window request and the crossing's copy of the access, which the core reset clears
+asynchronously, and the check passes them (design review row 129).
 
 Power ratios
 ------------

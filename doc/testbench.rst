@@ -156,6 +156,16 @@ edge 2 or 3 after ``core_rst_n`` rises, which only the clock phase gives in ``re
 and 9. Every track-window read that meets a core reset in ``reset_traffic`` 4 and 5, apart
 from the first, finds its track invalid, so only its completion is checked, not its value.
 
+A coefficient-window request issues in the cycle in which it rises and never waits behind a
+running pulse. A scene plays only some input sequences, so ``make window-wait-proof`` proves it on release
+1.8's RTL: the register file and the sequencer are joined as in the top, every other input and
+the core reset are free, and k-induction shows that a request that meets an idle window finds
+``running`` and ``pipe_valid[1]`` clear, with covers that reach both. ``make
+window-wait-proof-fails`` gives the proof a register file that ignores ``STATUS.BUSY`` and
+passes only when the proof finds a counterexample (design review row 128). What an
+asynchronous core reset does in the cycle in which the request issues is beyond the simulator,
+which clears every bit at once (row 129).
+
 ``make resets-fails`` plays ``tests/cases/resets_fails``, the ``reset_traffic`` scene with one
 wrong expectation for each kind of check of steps 5 to 7, ``DROPS`` read 1 after the first reset of
 step 9, and the ``CTRL`` write of step 10 placed four cycles late (written by ``python3

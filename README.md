@@ -10,9 +10,10 @@ configured over APB3.
 
 The block comes in two speed grades with the same function, outline and pins:
 117.5 MHz and 130 MHz. Release 1.8 takes the asynchronous core reset off the
-registers at the coefficient memories' pins and off `t_data`, so that a core
-reset can neither write a coefficient into another word nor hand the host a
-part-cleared report. The change reaches both 1.7 layouts as a metal-only ECO on
+registers at the coefficient memories' pins and off `t_data`, so that the reset
+tree's spread can neither write a coefficient into another word nor hand the host
+a part-cleared report; a reset just before the edge that ends a window write's
+issue cycle still can (design review row 129). The change reaches both 1.7 layouts as a metal-only ECO on
 spare inverters (`doc/physical.rst`, section Metal-only ECO of release 1.8;
 `doc/integration.rst`, section Release 1.8). `runs/releases.rst` lists every
 release by its commit.
@@ -58,13 +59,14 @@ The run column names any other run.
 
 ## What is open
 
-- The coefficient address register still takes its next state from logic that the core reset
-  clears asynchronously. A window write that waits on a pulse still running after
-  `CTRL.ENABLE` was cleared starts once `running` and `pipe_valid[1]` clear, and a reset that
-  clears both before the request, within tens of picoseconds of a clock edge, can let the
-  enables take the window access while some address bits take the schedule's address (design
-  review row 128). Removing it needs the sequencer's window and pipeline state reset in step
-  with the clock; not done, and no run shows it.
+- A core reset that falls shortly before the clock edge that ends the cycle in which a
+  coefficient-window write issues can write another coefficient word, or leave the addressed
+  word at neither its old nor its new value, against the specification's Resets section: the
+  registers at the memories' pins have no reset, but their next state in that cycle comes from
+  the window request and the crossing's copy of the access, which the reset clears
+  asynchronously, so each takes the write's value or the cleared one (design review row 129).
+  Removing it needs those registers cleared in step with the clock; not done, found by reading
+  the RTL, and no run shows it or measures the window.
 - The pin reset check does not look at clocks: an enable register whose clock were gated off in
   reset would pass (`doc/own_checks.rst`, section Pin resets).
 - The grade's `t_valid` leaves 59 ps earlier at slow than in the grade's 1.5 model (33 ps at
@@ -94,11 +96,13 @@ The run column names any other run.
 ## Building and testing
 
 The flow's tools and their versions are in `tools/README.rst`. The sign-off command
-(`signoff`) and the kit (`$PDK_ROOT/ihp-sg13g2`) must be installed, and yosys for the pin
-reset check. The test command is `make ci`: the bench, coverage and mutants on the RTL of 1.0
-and of 1.8, the benches of 1.1, 1.6 and the grade, the pin reset check on the RTL of 1.8 (must
-pass) and of 1.7 (must fail), lock and design of every configuration, the flows of 1.0 and of
-the grade through global placement with their checks, equivalence proofs and early sign-off
+(`signoff`) and the kit (`$PDK_ROOT/ihp-sg13g2`) must be installed, yosys for the pin
+reset check, and SymbiYosys with yices for the proofs. The test command is `make ci`: the
+bench, coverage and mutants on the RTL of 1.0 and of 1.8, the benches of 1.1, 1.6 and the
+grade, the pin reset check on the RTL of 1.8 (must pass) and of 1.7 (must fail), the proof
+that a coefficient-window request never waits on the pulse schedule (and its failure on a
+register file that ignores `STATUS.BUSY`), lock and design of every configuration, the flows
+of 1.0 and of the grade through global placement with their checks, equivalence proofs and early sign-off
 runs, and the checks that must fail on their known bad inputs. It ends with a line
 `N passed, N failed`.
 
@@ -110,6 +114,7 @@ runs, and the checks that must fail on their known bad inputs. It ends with a li
 | `make signoff-1.6`, `signoff-1.6-g130`, `signoff-1.3`, `signoff-g130`, `signoff-1.0` to `signoff-1.2` | an earlier release judged by its own configuration and own checks |
 | `make eco5`, `g130eco5` | the 1.8 stages (`eco/eco5.mk`); `eco5-own`, `g130eco5-own` their own checks, `eco5-plan` writes their edits again |
 | `make pin-resets-rtl`, `eco5-pin-resets`, `g130eco5-pin-resets` | the pin reset check on 1.8's RTL and final netlists; `*-fails` on 1.7's |
+| `make window-wait-proof`, `window-wait-proof-fails` | the proof on 1.8's RTL that a coefficient-window request never waits on a running pulse (`tests/formal/window_wait.py`); the same proof must fail on a register file that ignores `STATUS.BUSY` |
 | `make spares`, `g130spares`, `metal`, `g130metal` | the 1.7 stages (`flow/spares.mk`, `flow/metal.mk`); `*-own` are their own checks (`flow/release17.mk`), `*-paths` their own setup reports |
 | `make bench`, `bench16-obj` | every testbench run on `rtl/`; the bench built on 1.6's patched copy |
 | `make sweep-start-1.6`, `drops-range-1.6` | the cases of rows 98 and 99 on 1.6 (must pass); `sweep-start`, `drops-range`, `drops-next` run them on `rtl/`, where they fail |
