@@ -179,3 +179,18 @@ g130eco5-own:
 	@status=0; for check in g130eco5-pin-resets g130eco5-pin-resets-fails g130eco5-sram-hold g130eco5-clock-report \
 		g130eco5-clock-branches g130eco5-own-scripts g130eco5-own-equiv g130eco5-views g130eco5-views-release \
 		g130eco5-views-compare pin-arc-fails; do $(MAKE) --no-print-directory $$check || status=1; done; test $$status -eq 0
+
+# When a core reset can leave the registers at the coefficient memories' pins with a mix of next
+# states in the cycle in which a window write issues (design review row 129), at slow
+# $(call reset_window,RESULTS,STAGE)
+reset_window = mkdir -p $(2)/reports && RW_DB=$(1)/6_final.odb RW_SDC=$(1)/6_final.sdc \
+	RW_SPEF=$(2)/parasitics/slow.spef RW_LIB_FILES="$(KIT_SLOW_LIBS)" RW_OUT=$(2)/reports/reset_window.rpt \
+	$(PNR_EXE) -exit flow/reset_window.tcl > $(2)/reports/reset_window.log 2>&1 \
+	|| { grep '^FAIL' $(2)/reports/reset_window.log; tail -5 $(2)/reports/reset_window.log; false; }; \
+	grep '^group\|^reset window' $(2)/reports/reset_window.log
+
+.PHONY: eco5-reset-window g130eco5-reset-window
+eco5-reset-window: $(ECO5)/parasitics/slow.spef
+	@$(call reset_window,$(ECO5_RESULTS),$(ECO5))
+g130eco5-reset-window: $(G130ECO5)/parasitics/slow.spef
+	@$(call reset_window,$(G130ECO5_RESULTS),$(G130ECO5))
