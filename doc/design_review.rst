@@ -1476,19 +1476,26 @@ testbench runs are listed in ``doc/testbench.rst``.
        finds a counterexample at step 3 when the register file ignores ``STATUS.BUSY``
        (runs window-wait-1, window-wait-bad-1)
    * - 129
-     - low
+     - high
      - In the cycle in which a coefficient-window write issues, the next state of the
        registers at the coefficient memories' pins comes from the request (``coef_win_req``)
        and from the crossing's copy of the access (``access_addr``, ``access_write``,
-       ``access_wdata``), which the core reset clears asynchronously. A core reset that falls
-       shortly before the clock edge that ends that cycle, within the spread of the times at
-       which the cleared values reach those registers' inputs, lets each of them take either
-       the write's value or the cleared one: an enable can take the write while some address,
-       bit-mask or data bits, or the memory select, take the cleared value. Another word, in
-       either memory, can then change, or the addressed word can take neither its old nor its
-       new value, which the specification's Resets section rules out.
-     - None in 1.8: removing it needs the request and the crossing's copy cleared in step with
-       the clock, or the pin registers' next state taken only from registers that are, an RTL
-       change that was not made.
-     - no run; found by reading the RTL. A simulator clears every bit at once, and no timing
-       report of the spread was made
+       ``access_wdata``), which the core reset clears asynchronously through the reset tree. A
+       core reset that falls in that cycle reaches those registers' inputs at times spread over
+       several nanoseconds, so each can take the write's value or the cleared one: an enable can
+       still take the write while some address, bit-mask or data bits take the cleared value.
+       Another word can then change, or the addressed word take neither its old nor its new
+       value, which the specification's Resets section rules out. At slow, without derate, a
+       reset that falls between 6.122 and 1.715 ns before the edge that ends the cycle can give
+       a mix at 117.5 MHz, and between 5.929 and 2.065 ns in the grade. At 117.5 MHz the write
+       enables can still take the write for a reset up to 6.122 ns (memory 0) and 5.292 ns
+       (memory 1) before the edge, while each address bit surely takes its held value for a
+       reset more than 2.749 to 3.928 ns before it, so the write can land in the word that the
+       register held before.
+     - None in 1.8: removing it needs the request, the crossing's copy and the sequencer state
+       behind the pin registers' next state cleared in step with the clock (a reset asserted
+       at a clock edge, with its paths through the clear arcs timed), an RTL and layout change
+       that was not made.
+     - ``make eco5-reset-window`` and ``g130eco5-reset-window`` (runs reset-window-1 and
+       g130reset-window-1) give the window from the final databases; found by reading the RTL.
+       No simulation shows it, since a simulator clears every bit at once

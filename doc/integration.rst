@@ -418,11 +418,14 @@ Release 1.8 changes what a core reset does at two places. The registers at the c
 memories' address, bit-mask, data and enable pins and the ``t_data`` register have no reset,
 so a core reset changes none of those pins at an untimed moment: a coefficient window write
 that meets a reset writes the addressed word or nothing, and a report that the host takes as
-the reset falls is whole. One case is left: a core reset that falls shortly before the clock
-edge that ends the cycle in which a window write issues can still write another word, or part
-of the addressed one, because those registers' next state then comes from the window request
-and the crossing's copy of the access, which the reset clears asynchronously (design review
-row 129; no run shows it or measures the window). ``t_valid`` still falls with the reset. After a core reset
+the reset falls is whole. One case is left: a core reset that falls in the cycle in which a
+window write issues can still write another word, or part of the addressed one, because those
+registers' next state then comes from the window request and the crossing's copy of the access,
+which the reset tree clears asynchronously. At slow the reset must fall between 6.122 and
+1.715 ns before the edge that ends that cycle (5.929 and 2.065 ns in the grade; design review
+row 129, ``make eco5-reset-window`` and ``g130eco5-reset-window``). A chip that may assert
+``core_rst_n`` during coefficient-window writes should write the coefficients again after the
+reset. ``t_valid`` still falls with the reset. After a core reset
 ``t_data`` holds no defined value until the first report, and it has no meaning while
 ``t_valid`` is low (the specification, section Resets). The function is otherwise 1.7's, and
 the testbench and its cases are unchanged.

@@ -200,7 +200,8 @@ The check does not look at clocks: an enable register whose clock were gated off
 would still pass. Nor does it look at where a register's next state comes from outside reset: in
 the cycle in which a coefficient-window write issues, the pin registers' next state comes from
 the window request and the crossing's copy of the access, which the core reset clears
-asynchronously, and the check passes them (design review row 129).
+asynchronously, and the check passes them (design review row 129; ``make eco5-reset-window``
+reports when a reset can give those registers a mix of next states).
 
 Power ratios
 ------------

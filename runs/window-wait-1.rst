@@ -53,5 +53,4 @@ Excerpt of window-wait-bad-1::
 Not covered. The proof runs in the solver's clocked model, in which the core reset acts at a
 clock edge. What an asynchronous reset does in the cycle in which the request issues is outside
 it: there the pin registers' next state comes from the request and the crossing's copy of the
-access, which the reset clears asynchronously (design review row 129). No run shows that case
-and no timing report measures its window.
+access, which the reset clears asynchronously (design review row 129, runs/reset-window-1.rst).

@@ -1,0 +1,56 @@
+reset-window-1: when a core reset can mix the next states of the coefficient pin registers
+==========================================================================================
+
+Question. Release 1.8 took the core reset off the 46 registers that drive the coefficient
+memories' address, bit-mask, data and enable pins (and off ``t_data``). In the cycle in which a
+window write issues, their next state still comes from the window request and the crossing's
+copy of the access, which the core reset clears asynchronously through the reset tree (design
+review row 129). How long before a ``core_clk`` edge must a reset fall for those registers to
+take a mix of the write's next state and the cleared one?
+
+Method. ``flow/reset_window.tcl`` (``make eco5-reset-window``, ``g130eco5-reset-window``) reads
+each 1.8 final database with its slow parasitics and the kit's slow Liberty, enables the clear
+arcs, removes the constraints' exceptions on ``core_rst_n``, the derate and the clock
+uncertainty, and puts ``core_rst_n`` on ``core_clk`` with no input delay. For each register the
+path to its D pin gives a setup slack S against the next edge and a hold slack H against the
+same edge. A reset that falls y ns before an edge leaves that register's next state untouched
+for y up to H and gives it surely the cleared next state for y from period - S; in between
+either can be taken. Every register, D pin and path must be found, or the report fails; no
+damaged input was tried.
+
+Runs, commit d4f1b29, working build (final DEFs b64fd528 and b57717da):
+
+====================  ===================================  ==================================
+run                   target                               window before the edge, at slow
+====================  ===================================  ==================================
+reset-window-1        ``make eco5-reset-window``           6.122 to 1.715 ns (4.407 of 8.51)
+g130reset-window-1    ``make g130eco5-reset-window``       5.929 to 2.065 ns (3.864 of 7.69)
+====================  ===================================  ==================================
+
+Per group, y from the smallest H to the largest period - S, in ns:
+
+==========  ================  ================
+group       117.5 MHz         grade
+==========  ================  ================
+enables     2.573 to 6.122    2.348 to 5.929
+address     1.715 to 3.928    2.228 to 3.843
+mask        3.018 to 3.395    3.316 to 3.744
+data        1.735 to 5.452    2.065 to 5.776
+==========  ================  ================
+
+Excerpt of ``build/flow/eco5/reports/reset_window.rpt`` (reset-window-1)::
+
+   register                           group        setup      hold     y_min     y_max
+   u_seq.coef_wen[0]                  enables      2.388     4.059     4.059     6.122
+   u_seq.coef_wen[1]                  enables      3.218     3.223     3.223     5.292
+   u_seq.coef_addr[1]                 address      4.582     1.816     1.816     3.928
+   u_seq.coef_addr[2]                 address      5.761     1.715     1.715     2.749
+
+Reading. The reset reaches the request and the crossing's copy through the synchronizer and
+the reset tree, and the paths from there to the pin registers differ in depth, so the window is
+about half the period in both grades. A reset between 3.928 and 4.059 ns before the edge at 117.5 MHz
+lets memory 0's write enable take the write while every address and bit-mask bit surely takes
+its held value, so the write lands in the word and half that those registers held before the
+access; over the rest
+of the window the outcome depends on each register. The figures are a timing bound, not a
+simulation; nothing here shows the race in a run.
