@@ -183,10 +183,10 @@ g130eco5-own:
 # When a core reset can leave the registers at the coefficient memories' pins with a mix of next
 # states in the cycle in which a window write issues (design review row 129), at slow
 # $(call reset_window,RESULTS,STAGE)
-reset_window = mkdir -p $(2)/reports && RW_DB=$(1)/6_final.odb RW_SDC=$(1)/6_final.sdc \
+reset_window = mkdir -p $(2)/reports && { RW_DB=$(1)/6_final.odb RW_SDC=$(1)/6_final.sdc \
 	RW_SPEF=$(2)/parasitics/slow.spef RW_LIB_FILES="$(KIT_SLOW_LIBS)" RW_OUT=$(2)/reports/reset_window.rpt \
 	$(PNR_EXE) -exit flow/reset_window.tcl > $(2)/reports/reset_window.log 2>&1 \
-	|| { grep '^FAIL' $(2)/reports/reset_window.log; tail -5 $(2)/reports/reset_window.log; false; }; \
+	|| { grep '^FAIL' $(2)/reports/reset_window.log; tail -5 $(2)/reports/reset_window.log; false; }; } && \
 	grep '^group\|^reset window' $(2)/reports/reset_window.log
 
 .PHONY: eco5-reset-window g130eco5-reset-window
@@ -194,3 +194,17 @@ eco5-reset-window: $(ECO5)/parasitics/slow.spef
 	@$(call reset_window,$(ECO5_RESULTS),$(ECO5))
 g130eco5-reset-window: $(G130ECO5)/parasitics/slow.spef
 	@$(call reset_window,$(G130ECO5_RESULTS),$(G130ECO5))
+
+# The report must fail when a pin register's D pin has no path from core_rst_n
+.PHONY: eco5-reset-window-fails
+eco5-reset-window-fails: $(ECO5)/parasitics/slow.spef
+	@mkdir -p $(ECO5)/reset-window-bad && RW_DB=$(ECO5_RESULTS)/6_final.odb RW_DAMAGED_DB=$(ECO5)/reset-window-bad/6_final.odb \
+		$(PNR_EXE) -exit flow/reset_window_damage.tcl > $(ECO5)/reset-window-bad/damage.log 2>&1 \
+		|| { tail -5 $(ECO5)/reset-window-bad/damage.log; false; }
+	@cp $(ECO5_RESULTS)/6_final.sdc $(ECO5)/reset-window-bad/6_final.sdc
+	@mkdir -p $(ECO5)/reset-window-bad/parasitics && cp $(ECO5)/parasitics/slow.spef $(ECO5)/reset-window-bad/parasitics/
+	@if ( $(call reset_window,$(ECO5)/reset-window-bad,$(ECO5)/reset-window-bad) ) > $(ECO5)/reset-window-bad/run.log 2>&1; then \
+		echo "the reset window report passed a database with a cut D pin"; false; \
+	elif grep '^FAIL reset window: no path' $(ECO5)/reset-window-bad/reports/reset_window.log; then \
+		echo "the reset window report failed the cut D pin, as it must"; \
+	else echo "the reset window report stopped for another reason, see $(ECO5)/reset-window-bad/reports/reset_window.log"; false; fi
