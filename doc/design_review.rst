@@ -1496,6 +1496,6 @@ testbench runs are listed in ``doc/testbench.rst``.
        behind the pin registers' next state cleared in step with the clock (a reset asserted
        at a clock edge, with its paths through the clear arcs timed), an RTL and layout change
        that was not made.
-     - ``make eco5-reset-window`` and ``g130eco5-reset-window`` (runs reset-window-1 and
-       g130reset-window-1) give the window from the final databases; found by reading the RTL.
+     - ``make eco5-reset-window`` and ``g130eco5-reset-window`` (runs reset-window-2 and
+       g130reset-window-2) give the window from the final databases; found by reading the RTL.
        No simulation shows it, since a simulator clears every bit at once

@@ -15,17 +15,25 @@ uncertainty, and puts ``core_rst_n`` on ``core_clk`` with no input delay. For ea
 path to its D pin gives a setup slack S against the next edge and a hold slack H against the
 same edge. A reset that falls y ns before an edge leaves that register's next state untouched
 for y up to H and gives it surely the cleared next state for y from period - S; in between
-either can be taken. Every register, D pin and path must be found, or the report fails; no
-damaged input was tried.
+either can be taken. Every register, D pin and path must be found, or the report fails.
+``make eco5-reset-window-fails`` cuts the D pin of memory 0's write-enable register in a copy of
+the database (``flow/reset_window_damage.tcl``) and passes only when the report fails it for
+want of a path. That run found the first recipe (d4f1b29) ending with the status of its last
+grep, so a FAIL still passed; 6368e74 fixed the recipe, and the figures were taken again there.
 
-Runs, commit d4f1b29, working build (final DEFs b64fd528 and b57717da):
+Runs, working build (final DEFs b64fd528 and b57717da). The runs at d4f1b29 and at 6368e74
+give the same figures; those at 6368e74 are the ones with the fixed recipe:
 
-====================  ===================================  ==================================
-run                   target                               window before the edge, at slow
-====================  ===================================  ==================================
-reset-window-1        ``make eco5-reset-window``           6.122 to 1.715 ns (4.407 of 8.51)
-g130reset-window-1    ``make g130eco5-reset-window``       5.929 to 2.065 ns (3.864 of 7.69)
-====================  ===================================  ==================================
+====================  ========  ===================================  ==================================
+run                   commit    target                               result, at slow
+====================  ========  ===================================  ==================================
+reset-window-1        d4f1b29   ``make eco5-reset-window``           6.122 to 1.715 ns (4.407 of 8.51)
+g130reset-window-1    d4f1b29   ``make g130eco5-reset-window``       5.929 to 2.065 ns (3.864 of 7.69)
+reset-window-2        6368e74   ``make eco5-reset-window``           6.122 to 1.715 ns (4.407 of 8.51)
+g130reset-window-2    6368e74   ``make g130eco5-reset-window``       5.929 to 2.065 ns (3.864 of 7.69)
+reset-window-bad-1    6368e74   ``make eco5-reset-window-fails``     the report fails the cut D pin
+                                                                     (no path), as it must; exit 0
+====================  ========  ===================================  ==================================
 
 Per group, y from the smallest H to the largest period - S, in ns:
 
@@ -38,7 +46,7 @@ mask        3.018 to 3.395    3.316 to 3.744
 data        1.735 to 5.452    2.065 to 5.776
 ==========  ================  ================
 
-Excerpt of ``build/flow/eco5/reports/reset_window.rpt`` (reset-window-1)::
+Excerpt of ``build/flow/eco5/reports/reset_window.rpt`` (reset-window-2)::
 
    register                           group        setup      hold     y_min     y_max
    u_seq.coef_wen[0]                  enables      2.388     4.059     4.059     6.122
@@ -54,3 +62,8 @@ its held value, so the write lands in the word and half that those registers hel
 access; over the rest
 of the window the outcome depends on each register. The figures are a timing bound, not a
 simulation; nothing here shows the race in a run.
+
+Excerpt of reset-window-bad-1::
+
+   FAIL reset window: no path from core_rst_n to u_seq.coef_wen[0]$_DFF_PP0_/D
+   the reset window report failed the cut D pin, as it must

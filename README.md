@@ -66,7 +66,7 @@ The run column names any other run.
   copy of the access, which the reset tree clears asynchronously, so each takes the write's
   value or the cleared one. At slow a reset between 6.122 and 1.715 ns before the edge that
   ends the cycle can give a mix (4.407 of 8.51 ns; grade 5.929 to 2.065 ns, 3.864 of 7.69 ns;
-  reset-window-1, g130reset-window-1, design review row 129). Removing it needs the state
+  reset-window-2, g130reset-window-2, design review row 129). Removing it needs the state
   behind those registers cleared in step with the clock, an RTL and layout change not made.
 - The pin reset check does not look at clocks: an enable register whose clock were gated off in
   reset would pass (`doc/own_checks.rst`, section Pin resets).
@@ -115,7 +115,7 @@ runs, and the checks that must fail on their known bad inputs. It ends with a li
 | `make signoff-1.6`, `signoff-1.6-g130`, `signoff-1.3`, `signoff-g130`, `signoff-1.0` to `signoff-1.2` | an earlier release judged by its own configuration and own checks |
 | `make eco5`, `g130eco5` | the 1.8 stages (`eco/eco5.mk`); `eco5-own`, `g130eco5-own` their own checks, `eco5-plan` writes their edits again |
 | `make pin-resets-rtl`, `eco5-pin-resets`, `g130eco5-pin-resets` | the pin reset check on 1.8's RTL and final netlists; `*-fails` on 1.7's |
-| `make eco5-reset-window`, `g130eco5-reset-window` | when, before a clock edge, a core reset can leave the coefficient memories' pin registers with a mix of next states (`flow/reset_window.tcl`, design review row 129) |
+| `make eco5-reset-window`, `g130eco5-reset-window` | when, before a clock edge, a core reset can leave the coefficient memories' pin registers with a mix of next states (`flow/reset_window.tcl`, design review row 129); `eco5-reset-window-fails` must fail a copy with a cut D pin |
 | `make window-wait-proof`, `window-wait-proof-fails` | the proof on 1.8's RTL that a coefficient-window request never waits on a running pulse (`tests/formal/window_wait.py`); the same proof must fail on a register file that ignores `STATUS.BUSY` |
 | `make spares`, `g130spares`, `metal`, `g130metal` | the 1.7 stages (`flow/spares.mk`, `flow/metal.mk`); `*-own` are their own checks (`flow/release17.mk`), `*-paths` their own setup reports |
 | `make bench`, `bench16-obj` | every testbench run on `rtl/`; the bench built on 1.6's patched copy |
