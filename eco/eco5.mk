@@ -181,13 +181,14 @@ g130eco5-own:
 		g130eco5-views-compare pin-arc-fails; do $(MAKE) --no-print-directory $$check || status=1; done; test $$status -eq 0
 
 # When a core reset can leave the registers at the coefficient memories' pins with a mix of next
-# states in the cycle in which a window write issues (design review row 129), at slow
-# $(call reset_window,RESULTS,STAGE)
-reset_window = mkdir -p $(2)/reports && { RW_DB=$(1)/6_final.odb RW_SDC=$(1)/6_final.sdc \
+# states in the cycle in which a window write issues, and whether the coefficient clock gate has
+# closed before the edge that would write them (design review rows 129 and 130), at slow
+# $(call reset_window,RESULTS,STAGE[,EXTRA_TCL])
+reset_window = mkdir -p $(2)/reports && { RW_DB=$(1)/6_final.odb RW_SDC=$(1)/6_final.sdc RW_EXTRA=$(3) \
 	RW_SPEF=$(2)/parasitics/slow.spef RW_LIB_FILES="$(KIT_SLOW_LIBS)" RW_OUT=$(2)/reports/reset_window.rpt \
 	$(PNR_EXE) -exit flow/reset_window.tcl > $(2)/reports/reset_window.log 2>&1 \
 	|| { grep '^FAIL' $(2)/reports/reset_window.log; tail -5 $(2)/reports/reset_window.log; false; }; } && \
-	grep '^group\|^reset window' $(2)/reports/reset_window.log
+	grep '^group\|^reset window\|^coefficient clock gate' $(2)/reports/reset_window.log
 
 .PHONY: eco5-reset-window g130eco5-reset-window
 eco5-reset-window: $(ECO5)/parasitics/slow.spef
@@ -208,3 +209,17 @@ eco5-reset-window-fails: $(ECO5)/parasitics/slow.spef
 	elif grep '^FAIL reset window: no path' $(ECO5)/reset-window-bad/reports/reset_window.log; then \
 		echo "the reset window report failed the cut D pin, as it must"; \
 	else echo "the reset window report stopped for another reason, see $(ECO5)/reset-window-bad/reports/reset_window.log"; false; fi
+
+# The report must fail when the clear of the coefficient clock gate's enable comes too late to
+# close the gate before the edge after a mix: the bad input adds 9 ns to the wire from the enable
+# register to the gate (flow/reset_window_slow_gate.tcl), on the unchanged 1.8 database
+.PHONY: eco5-reset-window-gate-fails
+eco5-reset-window-gate-fails: $(ECO5)/parasitics/slow.spef
+	@mkdir -p $(ECO5)/reset-window-gate-bad/parasitics && cp $(ECO5)/parasitics/slow.spef $(ECO5)/reset-window-gate-bad/parasitics/
+	@if ( $(call reset_window,$(ECO5_RESULTS),$(ECO5)/reset-window-gate-bad,flow/reset_window_slow_gate.tcl) ) \
+		> $(ECO5)/reset-window-gate-bad/run.log 2>&1; then \
+		echo "the reset window report passed a gate whose clear comes 9 ns late"; false; \
+	elif grep '^FAIL reset window: the coefficient clock gate may pass an edge after the first' $(ECO5)/reset-window-gate-bad/reports/reset_window.log \
+		&& grep '^FAIL reset window: the coefficient clock gate may pass the edge after a mix' $(ECO5)/reset-window-gate-bad/reports/reset_window.log; then \
+		echo "the reset window report failed the late gate clear, as it must"; \
+	else echo "the reset window report stopped for another reason, see $(ECO5)/reset-window-gate-bad/reports/reset_window.log"; false; fi

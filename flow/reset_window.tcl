@@ -7,13 +7,21 @@
 # untouched if y <= H, and gives it surely the cleared sources' next state if y >= period - S;
 # in between it can take either. The registers can take a mix when y lies between the smallest H
 # and the largest period - S. Figures without derate or clock uncertainty, at the given corner.
-# Environment: RW_DB, RW_SDC, RW_SPEF, RW_LIB_FILES, RW_OUT
+# The same reading of the path from core_rst_n to the GATE pin of the coefficient memories'
+# clock gate (through the clear arc of its enable register) gives the reset times at which the
+# clear reaches that latch inside its setup and hold window for an edge, where the gate may pass
+# the edge, block it or cut it short. The pin registers' mix is written only if the gate passes
+# the edge after the one at which they take it, so the report fails unless every reset in their
+# window has closed the gate before its setup and hold window for that next edge.
+# Environment: RW_DB, RW_SDC, RW_SPEF, RW_LIB_FILES, RW_OUT; RW_EXTRA, if set, is a Tcl file read
+# after the parasitics (the bad-input run uses it to slow the gate's clear)
 
 foreach lib $::env(RW_LIB_FILES) { read_liberty $lib }
 read_db $::env(RW_DB)
 read_sdc $::env(RW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(RW_SPEF)
+if {[info exists ::env(RW_EXTRA)] && $::env(RW_EXTRA) ne ""} { source $::env(RW_EXTRA) }
 
 set sta_preset_clear_arcs_enabled 1
 unset_path_exceptions -from [get_ports core_rst_n]
@@ -80,7 +88,52 @@ foreach {group patterns expected} $groups {
     set all_high [expr {max($all_high, $high)}]
   }
 }
+
+# The coefficient memories' clock gate
+set gate_pin [get_pins -quiet u_cg_coef.u_cell/GATE]
+if {[llength $gate_pin] != 1} {
+  puts "FAIL reset window: no GATE pin on the coefficient clock gate u_cg_coef.u_cell"
+  set failed 1
+} else {
+  set late [find_timing_paths -from [get_ports core_rst_n] -to $gate_pin -path_delay max]
+  set early [find_timing_paths -from [get_ports core_rst_n] -to $gate_pin -path_delay min]
+  if {[llength $late] == 0 || [llength $early] == 0} {
+    puts "FAIL reset window: no path from core_rst_n to the coefficient clock gate's GATE pin"
+    set failed 1
+  } else {
+    set setup [get_property [lindex $late 0] slack]
+    set hold [get_property [lindex $early 0] slack]
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+      puts "FAIL reset window: gate slacks read as '$setup' and '$hold'"
+      set failed 1
+    } else {
+      set gate_low $hold
+      set gate_high [expr {$period - $setup}]
+      puts $out [format "%-34s %-8s %9.3f %9.3f %9.3f %9.3f" u_cg_coef.u_cell/GATE gate $setup $hold $gate_low $gate_high]
+    }
+  }
+}
 close $out
 if {$failed} { exit 1 }
 puts [format "reset window: a core reset that falls between %.3f and %.3f ns before a core_clk edge (%.3f ns of the %.3f ns period) can leave the pin registers with a mix of next states" \
   $all_high $all_low [expr {$all_high - $all_low}] $period]
+puts [format "coefficient clock gate: a core reset that falls between %.3f and %.3f ns before a core_clk edge reaches the gate's latch inside its setup and hold window for that edge" \
+  $gate_high $gate_low]
+# A reset falls less than a period before its first edge, so the gate is closed for every later
+# edge when its window ends less than a period before an edge.
+set gate_failed 0
+if {$gate_high >= $period} {
+  puts [format "FAIL reset window: the coefficient clock gate may pass an edge after the first edge of a core reset: only a reset more than %.3f ns before an edge surely closes the gate for it, against the %.3f ns period" \
+    $gate_high $period]
+  set gate_failed 1
+}
+# A reset in the pin registers' window falls at least all_low + period before the next edge.
+set margin [expr {$all_low + $period - $gate_high}]
+if {$margin <= 0} {
+  puts [format "FAIL reset window: the coefficient clock gate may pass the edge after a mix: a reset that can leave a mix falls as little as %.3f ns before that edge, and only a reset more than %.3f ns before an edge surely closes the gate for it" \
+    [expr {$all_low + $period}] $gate_high]
+  set gate_failed 1
+}
+if {$gate_failed} { exit 1 }
+puts [format "coefficient clock gate: closed for every edge after the first edge of a core reset, %.3f ns inside the period" [expr {$period - $gate_high}]]
+puts [format "coefficient clock gate: every reset that can leave a mix has closed the gate %.3f ns before its setup and hold window for the next edge, so the memories take no edge while the mix is on their pins" $margin]
