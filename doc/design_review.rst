@@ -30,7 +30,8 @@ had only the requirements, the job, the sign-off command's notes and the 1.6 rec
 looked for faults across the whole job; their fix column says what the plan or the stages
 do. Rows 126 to 128 come from reading release 1.7's RTL against the kit's SRAM timing
 models and the reset tree; their fix column says what the 1.8 patch does, or why none is needed.
-Row 129 comes from reading release 1.8's RTL; its fix column says what removing it needs. The last column names
+Rows 129 and 130 come from reading release 1.8's RTL and its coefficient clock gate; row 129's
+fix column says why no change is needed, and row 130's what removing it needs. The last column names
 the testbench run (``+test=NAME``) or the layout run that covers the row. The
 testbench runs are listed in ``doc/testbench.rst``.
 
@@ -1476,26 +1477,47 @@ testbench runs are listed in ``doc/testbench.rst``.
        finds a counterexample at step 3 when the register file ignores ``STATUS.BUSY``
        (runs window-wait-1, window-wait-bad-1)
    * - 129
-     - high
+     - none
      - In the cycle in which a coefficient-window write issues, the next state of the
        registers at the coefficient memories' pins comes from the request (``coef_win_req``)
        and from the crossing's copy of the access (``access_addr``, ``access_write``,
        ``access_wdata``), which the core reset clears asynchronously through the reset tree. A
        core reset that falls in that cycle reaches those registers' inputs at times spread over
-       several nanoseconds, so each can take the write's value or the cleared one: an enable can
-       still take the write while some address, bit-mask or data bits take the cleared value.
-       Another word can then change, or the addressed word take neither its old nor its new
-       value, which the specification's Resets section rules out. At slow, without derate, a
-       reset that falls between 6.122 and 1.715 ns before the edge that ends the cycle can give
-       a mix at 117.5 MHz, and between 5.929 and 2.065 ns in the grade. At 117.5 MHz the write
-       enables can still take the write for a reset up to 6.122 ns (memory 0) and 5.292 ns
-       (memory 1) before the edge, while each address bit surely takes its held value for a
-       reset more than 2.749 to 3.928 ns before it, so the write can land in the word that the
-       register held before.
-     - None in 1.8: removing it needs the request, the crossing's copy and the sequencer state
-       behind the pin registers' next state cleared in step with the clock (a reset asserted
-       at a clock edge, with its paths through the clear arcs timed), an RTL and layout change
-       that was not made.
-     - ``make eco5-reset-window`` and ``g130eco5-reset-window`` (runs reset-window-2 and
-       g130reset-window-2) give the window from the final databases; found by reading the RTL.
-       No simulation shows it, since a simulator clears every bit at once
+       several nanoseconds, so at the edge that ends the cycle an enable can take the write
+       while some address, bit-mask or data bits take the cleared value. At slow, without
+       derate, a reset between 6.122 and 1.715 ns before that edge can give such a mix at
+       117.5 MHz, and between 5.929 and 2.065 ns in the grade. Written at the next edge, the
+       mix would change another word or part of the addressed one.
+     - None needed: the reset clears the coefficient clock gate's enable ``cg_coef_en`` well
+       within a period, so the memories take no clock edge after the issue cycle and the pin
+       registers' next state of that cycle is never written.
+     - ``make eco5-reset-window`` and ``g130eco5-reset-window`` (runs reset-window-3 and
+       g130reset-window-3): on the final databases at slow, every reset that can give the mix
+       has cleared the gate's enable 6.450 ns (grade 5.548 ns) before the gate's setup and hold
+       window for the next edge, and the gate is closed for every edge after a reset's first
+       edge; ``make eco5-reset-window-gate-fails`` puts 9 ns on the enable's wire and passes
+       only when both checks fail (run reset-window-gate-bad-1). No simulation shows it, since
+       a simulator clears every bit at once
+   * - 130
+     - low
+     - The coefficient clock gate's enable ``cg_coef_en`` is cleared asynchronously by the core
+       reset. A reset whose clear reaches the gate's latch inside its setup and hold window for
+       the edge at which the memories take a window write can let the gate pass that edge,
+       block it or cut it short. A write made by a clock pulse shorter than the memories'
+       minimum pulse width is outside their timing models, so the addressed word may be left
+       at neither its old nor its new value, which the specification's Resets section rules
+       out. The address pins are held through that edge, so nothing in the models points to
+       another word. At slow, without derate, this needs a reset between 3.776 and 3.505 ns
+       before that edge at 117.5 MHz (0.271 ns), and between 4.207 and 3.972 ns in the grade
+       (0.235 ns). Such a reset falls in the cycle after the issue, when the pin registers
+       hold the whole write.
+     - None in 1.8. Removing it needs the gate's enable to fall only at ``core_clk`` edges
+       (for instance from a synchronized copy of the core reset); the gate would then no
+       longer close before the edge after the issue cycle, so row 129's mix would have to go
+       too, with the request, the crossing's copy and the window state cleared in step with
+       the clock. That is an RTL and layout change, and it was not made.
+     - ``make eco5-reset-window`` and ``g130eco5-reset-window`` (runs reset-window-3 and
+       g130reset-window-3) give the window from the final databases; found by reading the RTL
+       and the gate cell's timing model. No simulation shows it. The integration, bank and
+       track clock gates have enables of the same form; what a short pulse there does was not
+       worked through

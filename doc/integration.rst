@@ -418,14 +418,14 @@ Release 1.8 changes what a core reset does at two places. The registers at the c
 memories' address, bit-mask, data and enable pins and the ``t_data`` register have no reset,
 so a core reset changes none of those pins at an untimed moment: a coefficient window write
 that meets a reset writes the addressed word or nothing, and a report that the host takes as
-the reset falls is whole. One case is left: a core reset that falls in the cycle in which a
-window write issues can still write another word, or part of the addressed one, because those
-registers' next state then comes from the window request and the crossing's copy of the access,
-which the reset tree clears asynchronously. At slow the reset must fall between 6.122 and
-1.715 ns before the edge that ends that cycle (5.929 and 2.065 ns in the grade; design review
-row 129, ``make eco5-reset-window`` and ``g130eco5-reset-window``). A chip that may assert
-``core_rst_n`` during coefficient-window writes should write the coefficients again after the
-reset. ``t_valid`` still falls with the reset. After a core reset
+the reset falls is whole. The memories' clock gate closes with
+the reset, so they take no clock edge after its first edge, and a mix that the pin registers
+may take at that edge is never written (design review row 129, ``make eco5-reset-window`` and
+``g130eco5-reset-window``). One case is open: a reset whose clear of the gate's enable reaches
+the gate inside its latch's setup and hold window for the edge that takes a window write can cut
+that edge short, and the memories' models do not say what the addressed word then holds. At
+slow the reset must fall between 3.776 and 3.505 ns before that edge (4.207 and 3.972 ns in the
+grade; design review row 130). ``t_valid`` still falls with the reset. After a core reset
 ``t_data`` holds no defined value until the first report, and it has no meaning while
 ``t_valid`` is low (the specification, section Resets). The function is otherwise 1.7's, and
 the testbench and its cases are unchanged.

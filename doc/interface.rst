@@ -778,8 +778,9 @@ carried out, depending on where the synchronizers resolve. An access whose
 setup cycle is sampled by edge 4 or later is carried out.
 
 The registers that drive the coefficient memories' address, bit-mask, data
-and enable pins have no reset, and the enables fall at the first ``core_clk``
-edge of a core reset. A core reset that meets a coefficient-window write
+and enable pins have no reset, and the memories' clock gate closes with a core
+reset, so the memories take no clock edge after the first ``core_clk`` edge of
+the reset. A core reset that meets a coefficient-window write
 therefore lets that write take effect or not, whether the access ends with
 ``apb_pslverr`` or not. The addressed word then reads either its old or its
 new value, and no other coefficient word changes. The rule that an access

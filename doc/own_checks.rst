@@ -201,7 +201,8 @@ would still pass. Nor does it look at where a register's next state comes from o
 the cycle in which a coefficient-window write issues, the pin registers' next state comes from
 the window request and the crossing's copy of the access, which the core reset clears
 asynchronously, and the check passes them (design review row 129; ``make eco5-reset-window``
-reports when a reset can give those registers a mix of next states).
+reports when a reset can give those registers a mix of next states, and that the coefficient
+clock gate has closed before the edge that would write it).
 
 Power ratios
 ------------

@@ -164,8 +164,8 @@ the core reset are free, and k-induction shows that a request that meets an idle
 window-wait-proof-fails`` gives the proof a register file that ignores ``STATUS.BUSY`` and
 passes only when the proof finds a counterexample (design review row 128). What an
 asynchronous core reset does in the cycle in which the request issues is beyond the simulator,
-which clears every bit at once; ``make eco5-reset-window`` measures it on the layout instead
-(row 129).
+which clears every bit at once; ``make eco5-reset-window`` measures it on the layout instead,
+with the time at which the reset closes the coefficient clock gate (rows 129 and 130).
 
 ``make resets-fails`` plays ``tests/cases/resets_fails``, the ``reset_traffic`` scene with one
 wrong expectation for each kind of check of steps 5 to 7, ``DROPS`` read 1 after the first reset of

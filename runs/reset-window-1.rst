@@ -67,3 +67,7 @@ Excerpt of reset-window-bad-1::
 
    FAIL reset window: no path from core_rst_n to u_seq.coef_wen[0]$_DFF_PP0_/D
    the reset window report failed the cut D pin, as it must
+
+Later reading. The reading above leaves out the coefficient clock gate: ``runs/reset-window-3.rst``
+finds that every reset that can give the mix has closed the gate before the edge that would write
+it, so the mix is never written (design review row 129).

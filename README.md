@@ -12,8 +12,9 @@ The block comes in two speed grades with the same function, outline and pins:
 117.5 MHz and 130 MHz. Release 1.8 takes the asynchronous core reset off the
 registers at the coefficient memories' pins and off `t_data`, so that the reset
 tree's spread at those pins can neither write a coefficient into another word nor
-hand the host a part-cleared report. A reset that falls in the cycle in which a
-window write issues still can write another word (design review row 129). The change reaches both 1.7 layouts as a metal-only ECO on
+hand the host a part-cleared report. A reset that falls in a window of about a quarter
+nanosecond before the edge that writes a coefficient can still cut that edge short (design review
+row 130). The change reaches both 1.7 layouts as a metal-only ECO on
 spare inverters (`doc/physical.rst`, section Metal-only ECO of release 1.8;
 `doc/integration.rst`, section Release 1.8). `runs/releases.rst` lists every
 release by its commit.
@@ -59,15 +60,14 @@ The run column names any other run.
 
 ## What is open
 
-- A core reset that falls in the cycle in which a coefficient-window write issues can write
-  another coefficient word, or leave the addressed word at neither its old nor its new value,
-  against the specification's Resets section. The registers at the memories' pins have no
-  reset, but their next state in that cycle comes from the window request and the crossing's
-  copy of the access, which the reset tree clears asynchronously, so each takes the write's
-  value or the cleared one. At slow a reset between 6.122 and 1.715 ns before the edge that
-  ends the cycle can give a mix (4.407 of 8.51 ns; grade 5.929 to 2.065 ns, 3.864 of 7.69 ns;
-  reset-window-2, g130reset-window-2, design review row 129). Removing it needs the state
-  behind those registers cleared in step with the clock, an RTL and layout change not made.
+- A core reset whose clear of the coefficient clock gate's enable reaches the gate inside its
+  latch's setup and hold window for the edge at which the memories take a window write can cut
+  that edge short, and the memories' models do not say what the addressed word then holds, so it
+  may read neither its old nor its new value, against the specification's Resets section. At
+  slow the reset must fall between 3.776 and 3.505 ns before that edge (grade 4.207 to
+  3.972 ns; reset-window-3, g130reset-window-3, design review row 130). Removing it needs the
+  gate's enable to fall only at clock edges, and with it the state behind the pin registers
+  cleared in step with the clock, an RTL and layout change not made.
 - The pin reset check does not look at clocks: an enable register whose clock were gated off in
   reset would pass (`doc/own_checks.rst`, section Pin resets).
 - The grade's `t_valid` leaves 59 ps earlier at slow than in the grade's 1.5 model (33 ps at
@@ -115,7 +115,7 @@ runs, and the checks that must fail on their known bad inputs. It ends with a li
 | `make signoff-1.6`, `signoff-1.6-g130`, `signoff-1.3`, `signoff-g130`, `signoff-1.0` to `signoff-1.2` | an earlier release judged by its own configuration and own checks |
 | `make eco5`, `g130eco5` | the 1.8 stages (`eco/eco5.mk`); `eco5-own`, `g130eco5-own` their own checks, `eco5-plan` writes their edits again |
 | `make pin-resets-rtl`, `eco5-pin-resets`, `g130eco5-pin-resets` | the pin reset check on 1.8's RTL and final netlists; `*-fails` on 1.7's |
-| `make eco5-reset-window`, `g130eco5-reset-window` | when, before a clock edge, a core reset can leave the coefficient memories' pin registers with a mix of next states (`flow/reset_window.tcl`, design review row 129); `eco5-reset-window-fails` must fail a copy with a cut D pin |
+| `make eco5-reset-window`, `g130eco5-reset-window` | when, before a clock edge, a core reset can leave the coefficient memories' pin registers with a mix of next states, and whether the coefficient clock gate has closed before the edge after any mix (`flow/reset_window.tcl`, design review rows 129 and 130); `eco5-reset-window-fails` must fail a copy with a cut D pin, and `eco5-reset-window-gate-fails` a gate whose clear comes 9 ns late |
 | `make window-wait-proof`, `window-wait-proof-fails` | the proof on 1.8's RTL that a coefficient-window request never waits on a running pulse (`tests/formal/window_wait.py`); the same proof must fail on a register file that ignores `STATUS.BUSY` |
 | `make spares`, `g130spares`, `metal`, `g130metal` | the 1.7 stages (`flow/spares.mk`, `flow/metal.mk`); `*-own` are their own checks (`flow/release17.mk`), `*-paths` their own setup reports |
 | `make bench`, `bench16-obj` | every testbench run on `rtl/`; the bench built on 1.6's patched copy |
