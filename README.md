@@ -89,7 +89,7 @@ The run column names any other run.
 - Releases 1.0 to 1.5 keep the two misses of rows 98 and 99 (`signoff/pending`). The views of
   1.6 and earlier carry no mark of their release or grade.
 - The release runs skip the kit's extra DRC rules and density, and extraction is nominal only.
-- CI takes 21.6 min at 8 threads (ci-20b), over the 20 min aimed at (`signoff/pending`, row ci-time).
+- CI takes 21.3 min at 8 threads (ci-21a), over the 20 min aimed at (`signoff/pending`, row ci-time).
 - Every earlier ECO stage is still part of 1.8's build, so no script or patch of an earlier
   release is left outside it. `make signoff-1.0` to `signoff-1.7-base-g130` were not run in
   this release; release-11 rebuilt every earlier final DEF with its recorded md5 sum.
