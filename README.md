@@ -14,7 +14,7 @@ registers at the coefficient memories' pins and off `t_data`, so that the reset
 tree's spread at those pins can neither write a coefficient into another word nor
 hand the host a part-cleared report. A reset that falls in a window of about a quarter
 nanosecond before the edge that writes a coefficient can still cut that edge short (design review
-row 130). The change reaches both 1.7 layouts as a metal-only ECO on
+row 130; runs reset-window-3 and g130reset-window-3 at 21815c7). The change reaches both 1.7 layouts as a metal-only ECO on
 spare inverters (`doc/physical.rst`, section Metal-only ECO of release 1.8;
 `doc/integration.rst`, section Release 1.8). `runs/releases.rst` lists every
 release by its commit.
